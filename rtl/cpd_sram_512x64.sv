@@ -1,0 +1,93 @@
+// ----------------------------------------------------------------------------
+// cpd_sram_512x64.sv
+// 512 x 64 single-port SRAM with BIST port and comparator
+// ----------------------------------------------------------------------------
+
+module cpd_sram_512x64 (
+    input  logic         clk,
+
+    // functional port
+    input  logic         func_en,
+    input  logic         func_we,
+    input  logic [8:0]   func_addr,
+    input  logic [63:0]  func_wdata,
+    input  logic [63:0]  func_wmask,
+    output logic [63:0]  rdata,
+    output logic         blocked,
+
+    // BIST port
+    input  logic         bist_en,
+    input  logic         bist_clear,
+    input  logic         bist_men,
+    input  logic         bist_we,
+    input  logic         bist_re,
+    input  logic [8:0]   bist_addr,
+    input  logic         bist_wdata_bit,
+    input  logic         bist_compare,
+    input  logic         bist_expect_bit,
+    output logic         bist_fail
+);
+
+    localparam int WIDTH = 64;
+
+    logic             bist_enable_macro;
+    logic             bist_enable_last;
+    logic             bist_enable_settled;
+    logic             bist_guard;
+    logic [WIDTH-1:0] macro_dout;
+    logic             mismatch;
+
+    // BIST enable pipeline
+    always_ff @(posedge clk) begin
+        bist_enable_macro   <= bist_en;
+        bist_enable_last    <= bist_enable_macro;
+        bist_enable_settled <= bist_enable_last;
+    end
+
+    // The macro allows no access in the cycle before or after a change of
+    // A_BIST_EN, including an abort. Both enables are held low one cycle
+    // longer after the change, because the macro samples A_BIST_EN itself on
+    // the clock edge.
+    assign bist_guard = (bist_en ^ bist_enable_macro)
+                      | (bist_enable_macro ^ bist_enable_last)
+                      | (bist_enable_last ^ bist_enable_settled);
+    assign blocked    = bist_en | bist_enable_macro | bist_enable_last | bist_enable_settled;
+
+    // Macro
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (func_en & ~blocked),
+        .A_WEN       (func_en & func_we),
+        .A_REN       (func_en & ~func_we),
+        .A_ADDR      (func_addr),
+        .A_DIN       (func_wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        (func_wmask),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable_macro),
+        .A_BIST_MEN  (bist_men & bist_enable_macro & ~bist_guard),
+        .A_BIST_WEN  (bist_we),
+        .A_BIST_REN  (bist_re),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  ({WIDTH{bist_wdata_bit}}),
+        .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+
+    // Read data register
+    always_ff @(posedge clk) begin
+        rdata <= macro_dout;
+    end
+
+    // Comparator and sticky fail
+    assign mismatch = bist_compare & (rdata != {WIDTH{bist_expect_bit}});
+
+    always_ff @(posedge clk) begin
+        if (bist_clear) begin
+            bist_fail <= 1'b0;
+        end else if (mismatch) begin
+            bist_fail <= 1'b1;
+        end
+    end
+
+endmodule
