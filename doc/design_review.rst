@@ -1,0 +1,209 @@
+=========================
+gourdon-cpd Design Review
+=========================
+
+1. Review of the plan
+=====================
+
+The plan of the block was reviewed before design work began. Concrete cases
+were worked through it in three lines: ordinary operation, limits with errors
+and mode changes, and the budgets. A fault was reported only with a failing
+case that shows it, and the plan was fixed before the specification was
+written.
+
+The findings and their fixes are listed below. Section numbers refer to
+gourdon-cpd Specification and gourdon-cpd Interface, named Specification and
+Interface in the tables. The last column names the testbench run, assertion or
+sign-off check that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With bins 0 to 511 in ACC0 visited in order, phase B must read bin 12
+       and write bin 0 of the same single-port macro in one cycle. Phase B
+       doubles to about 2,060 cycles and a period takes 12,495 cycles.
+     - serious
+     - Bit 9 of the bin selects the bank, and the bins are visited
+       alternately in the two banks with an odd read-to-write distance
+       (Specification 5.2).
+     - RTL assertion on the accumulator macros in each run, workload
+       (``block_cycles``)
+   * - R2
+     - After reset at an offset of 3,072, the first six reference windows
+       lie in delay-line words never written, and every lag is unknown. The
+       same follows a BIST or a product change, and a second run adds onto
+       the average of the first.
+     - serious
+     - A run waits for OFFSET + 512 reference samples and two upstream
+       blocks, and its first block writes the average instead of adding
+       (Interface 6.1, 8.3).
+     - offset_max, two_runs
+   * - R3
+     - With TRST released through a synchronizer, this TAP stays in
+       Test-Logic-Reset for two more TCK edges. With TMS 0, 1, 1, 0, 0 the
+       chip TAP reaches Shift-IR and this one Run-Test/Idle, and the chained
+       IR scan loads the wrong bits.
+     - serious
+     - TRST acts directly in assertion and release, and its release is timed
+       as recovery and removal against TCK (Specification 3.2).
+     - tap, BIST simulation on the final netlist read over the TAP
+   * - R4
+     - A register written in two ring frames holds a mixed value between
+       them, for example an offset of 3,327, beyond the reach of the delay
+       line. A change in mid-run mixes two delays in one average, and a
+       twiddle write in a butterfly cycle gives that butterfly a stale
+       twiddle.
+     - serious
+     - Settings go to holding registers that are copied when START is
+       accepted. The twiddle table is open only in IDLE without a BIST, and
+       other accesses get code 2 and TWIDDLE_REFUSED (Interface 8.2, 9.4).
+     - settings_during_run
+   * - R5
+     - At two butterflies the four two-port banks, 2,742 um wide together,
+       do not fit one row of a 2,490 um core, and the macro area grows to
+       1.91 mm2.
+     - serious
+     - ``BUTTERFLIES`` is fixed at the first synthesis, before the
+       floorplan. At 2 the banks take two rows and the core grows to about
+       2,680 by 1,670 um (Specification 1).
+     - cell count of the first synthesis and the chosen value, in the run
+       records
+   * - R6
+     - A read reply placed just after the address byte leaves the node
+       before the handshake returns (about four ring cycles), and short
+       frames sent back to back arrive while the previous access is open.
+     - moderate
+     - The reply sits in bytes 13 to 17, seven bytes after the request is
+       raised, and frames can follow back to back (Interface 10.3).
+     - ring_b2b
+   * - R7
+     - A core reset during a pending request either loses the acknowledge,
+       and the core performs the stale write after its reset, or cuts the
+       request to a short pulse.
+     - moderate
+     - The node sees a synchronized core reset, drops the request and
+       replies with code 1. The core serves only a request that rises after
+       its reset, and the core reset lasts at least 256 ns (Interface 13).
+     - resets (core reset in each ring cycle of an access)
+   * - R8
+     - A BIST started at block 100 of a run leaves the macros at test
+       backgrounds, and the average and twiddles are lost without a flag.
+       Ending the BIST by TRST can change ``A_BIST_EN`` next to an access,
+       which the macro datasheet forbids.
+     - moderate
+     - A BIST start aborts the run with RUN_ABORTED and clears the
+       twiddles-loaded bit. The wrapper holds both enables low for one cycle
+       on each side of each ``A_BIST_EN`` change (Specification 7.2, Interface 12).
+     - bist_midrun
+   * - R9
+     - Phase C wrote the conjugate spectrum and the accumulator conjugated
+       it again, which gives convolution instead of correlation. A model
+       written from the same plan would agree.
+     - moderate
+     - The conjugate is taken once, when phase C writes CR (Interface 5.4).
+     - cases (echo case, a single echo at a known lag)
+   * - R10
+     - With the 0.30 ns setup of the scan flip-flop and derate on about 2 ns
+       of clock path, the macro read path leaves about 0.75 ns, not 1.1 ns.
+     - moderate
+     - The budget is restated, and the macro clock pins arrive about 0.3 ns
+       early (Specification 8.3, 10.3).
+     - slow-corner setup of the macro capture paths at placement and at
+       sign-off
+   * - R11
+     - A BIST overwrites UB, but the plan restarts the upstream block count
+       only at core reset. After a BIST, upstream_ready reads 1 over a wiped
+       buffer, and only the restarted reference count keeps the run from
+       starting on it.
+     - minor
+     - The start of a BIST clears the upstream block count as well as the
+       reference count (Interface 4.1, 8.4).
+     - bist_midrun (a run after the BIST waits for the second period start)
+
+The budgets that closed on recomputation were the block total, the reach of
+the delay line, utilization and aspect ratio, row widths and heights, channel
+tracks, pin counts per edge, static IR drop with five taps per rail, scan hold
+between domains with lockup latches, and the area of hold buffers. R11 was
+added to this table because it completes the fix of R8. It is rated minor
+because it leaves a status bit wrong without giving a wrong profile.
+
+2. Second review
+================
+
+A second review of the plan worked five more cases through it. Each held for
+the plan, and each was fixed in the specification as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The product is changed from A B to A^2 at an offset of 3,072, and
+       START follows after more than 3,584 samples. The generator switched
+       only at run start, so a count restarted at the holding write let the
+       run start at once on up to seven windows of the old product. A count
+       restarted at run start could never be met.
+     - serious
+     - The settings are copied when START is accepted. A change of PRODUCT,
+       FREQUENCY or REF_GAIN restarts the reference count there, and only
+       samples made with the new settings count (Interface 8.2).
+     - settings_during_run (the run stays PENDING until OFFSET + 512 new
+       samples are stored)
+   * - S2
+     - With a two-phase handshake, both toggles are 1 after an odd number of
+       accesses. A ring reset alone returns the request toggle to 0, and the
+       core sees a new request and repeats the last write, for example
+       START, or accesses address 0.
+     - serious
+     - A four-phase handshake with the request idle at 0 and payload
+       flip-flops without reset. The acknowledge synchronizer of the node
+       resets to 1, and the ring reset lasts at least 256 ns (Interface 10.4, 13).
+     - resets (a ring reset alone after an odd number of accesses changes no
+       register)
+   * - S3
+     - Nothing tied the A, B and U samples to one instant. With A at cycle
+       0, B at 8 and U at 16 of each slot, a reset that ends at cycle 4
+       pairs A1 with B0 until the next reset. The peak is lost or weakened,
+       and the profile can move by one lag.
+     - serious
+     - An instant is a cycle with all three ``tvalid`` high. A cycle with one
+       or two is a skew error, dropped and counted, and samples are indexed
+       from the instants (Interface 2).
+     - errors (streams out of step, STREAM_SKEW and SKEW_COUNT)
+   * - S4
+     - A BIST start while lag 200 is on offer drops ``prof_tvalid`` without
+       a transfer, and the packet never gets ``prof_tlast``. The DMA joins
+       the next profile to it, sees 712 beats and displaces the new profile
+       by 200 lags.
+     - moderate
+     - The offered beat is held until it transfers, and the packet is
+       completed to lag 511 with zero beats that read no macro, alongside
+       the BIST, with PROFILE_ABORTED set (Interface 7).
+     - bist_midrun (BIST during the profile stream)
+   * - S5
+     - ``scan_en`` was fixed by case analysis in all four modes, and its
+       paths to the scan flip-flops were never timed. With 0 ns input delay
+       a change from shift to capture can reach a flip-flop near the south
+       edge before its last shift edge, and good chips fail production
+       patterns.
+     - serious
+     - The capture mode leaves ``scan_en`` free with its input delay of 0 to
+       16 ns, and its setup and hold are repaired at both corners
+       (Specification 3.4).
+     - setup and hold of the capture mode at the slow and fast corners at
+       sign-off
+
+The testbench runs named above are those of the top-level testbench, and their
+results are kept in the run records.

@@ -1,0 +1,560 @@
+=========================
+gourdon-cpd Specification
+=========================
+
+1. Design
+=========
+
+The block ``cpd_locator`` is the common-path-distortion locator of a cable
+headend upstream receiver. It finds corroded plant connectors by correlating
+the upstream samples against an intermodulation product of the downstream
+carriers. The reference generator forms the selected second- or third-order
+product of two downstream sub-band streams and shifts it to the centre of the
+upstream channel. The delay line keeps the last 4,096 reference samples (800
+us), and the correlation window starts at a programmed offset that covers the
+fibre round trip to the node. Each block of 512 upstream samples is
+transformed by a 1,024-point FFT with overlap-save, multiplied by the
+conjugate reference spectrum and added into a coherent average over 1 to 4,096
+blocks. At the end of a run the average is inverse transformed and streamed to
+the host DMA as a delay profile of 512 lags. A peak at lag L places the
+distortion source at a round-trip delay of OFFSET + L samples.
+
+The block is built in IHP SG13G2 for a core clock of 120 MHz. It is
+implemented flat as one sign-off level whose top module is ``cpd_locator``,
+with about 31,000 placed cells (estimate) and 14 single-port SRAM macros. A
+partition would add boundary budgets and a split IR-drop budget without
+helping a level of this size, which routes in a few hours.
+
+The main figures of the block are listed below.
+
+=========================  ====================================================================
+figure                     value
+=========================  ====================================================================
+core clock                 120 MHz (8.333 ns)
+sample rate                5.12 MS/s per stream, one instant per 23.4375 core cycles on average
+block                      512 instants, 12,000 core cycles
+processing time per block  11,600 core cycles at most
+transform                  1,024 points, radix 2, one butterfly per cycle
+run length                 1 to 4,096 blocks
+offset                     0 to 3,072 samples
+delay profile              512 lags of one sample period (195.3 ns)
+memories                   14 single-port SRAM macros, 1.58 mm2
+placed cells               about 31,000 (estimate)
+=========================  ====================================================================
+
+The RTL parameter ``BUTTERFLIES`` sets the butterflies per cycle. It accepts 1
+or 2 and is 1 in this design. At 2 the pass time halves, the four working
+banks become two-port macros (685 by 220 um) and a second twiddle table is
+added. The four two-port banks then need two macro rows, and the core grows to
+about 2,680 by 1,670 um. The value is fixed at the first synthesis, before the
+floorplan is drawn, as the one that comes nearest 31,000 placed cells. The
+floorplan in section 8 is drawn for 1.
+
+2. Interfaces
+=============
+
+The block has the interfaces below. Formats, port timing, arithmetic and
+registers are specified in gourdon-cpd Interface.
+
+=====================  ==============================================================  ============  =====
+interface              ports                                                           clock         edge
+=====================  ==============================================================  ============  =====
+downstream sub-band A  ``dsa_tdata[31:0]``, ``dsa_tvalid``                             ``core_clk``  west
+downstream sub-band B  ``dsb_tdata[31:0]``, ``dsb_tvalid``                             ``core_clk``  west
+upstream samples       ``us_tdata[31:0]``, ``us_tvalid``                               ``core_clk``  west
+core clock and reset   ``core_clk``, ``core_rst_n``                                                  west
+delay profile          ``prof_tdata[31:0]``, ``prof_tvalid``, ``prof_tready``,         ``core_clk``  north
+                       ``prof_tlast``
+register ring          ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_in_start``,    ``ring_clk``  north
+                       ``ring_out_data[7:0]``, ``ring_out_valid``, ``ring_out_start``
+ring clock and reset   ``ring_clk``, ``ring_rst_n``                                                  north
+test access port       ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``      ``tck``       south
+scan                   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                all three     south
+=====================  ==============================================================  ============  =====
+
+The three sample streams carry complex 16-bit samples at 5.12 MS/s and have no
+backpressure. The profile stream has backpressure and carries one lag per
+beat. The ring carries 18-byte frames, and a frame for this node performs one
+register access and returns with its reply. The TAP is chained behind the
+boundary-scan TAP of the chip, and ``tdi`` comes from the data output of that
+TAP.
+
+3. Clocks, resets and timing modes
+==================================
+
+3.1 Clocks
+----------
+
+The three clocks below are mutually asynchronous in functional and BIST
+operation.
+
+============  ==================  ==============================================================
+clock         period              contents
+============  ==================  ==============================================================
+``core_clk``  8.333 ns (120 MHz)  datapath, the 14 macros, scheduler, register file, memory BIST
+``ring_clk``  32 ns (31.25 MHz)   register ring node
+``tck``       50 ns (20 MHz)      TAP controller, instruction and data registers
+============  ==================  ==============================================================
+
+Clock gates use the kit cell ``sg13g2_slgcp_1`` behind the wrapper
+``cpd_clock_gate``. Their test enable is driven by the scan-mode flip-flop of
+the TAP, so they are open in scan mode.
+
+3.2 Resets
+----------
+
+Each clock domain has its own reset. ``core_rst_n`` and ``ring_rst_n`` are
+asserted asynchronously and released through a two-stage synchronizer
+(``cpd_reset_sync``) in their domain. The core reset is also synchronized into
+``ring_clk``, which lets the ring node answer for the core while it is in
+reset. ``trst_n`` acts directly on the TAP controller, the instruction
+register and the test-mode flip-flops, in assertion and in release. IEEE
+1149.1 requires the controller to leave Test-Logic-Reset on the first rising
+edge of TCK after TRST is released, in step with the chip TAP, and a
+synchronizer would delay this by two edges. The release of ``trst_n`` is
+therefore timed as recovery and removal against ``tck``.
+
+What each reset alone does, and its minimum length, is given in gourdon-cpd
+Interface, section 13. In scan mode each reset synchronizer holds its output
+inactive to keep the scanned flip-flops out of reset.
+
+3.3 Clock-domain crossings
+--------------------------
+
+The crossings below are the only paths between domains in functional and BIST
+operation. Each passes through a two-stage synchronizer (``cpd_sync``) or is
+held stable while it is qualified.
+
+======================================  ====  ====  ===================================================================
+signal                                  from  to    method
+======================================  ====  ====  ===================================================================
+ring request                            ring  core  level request through ``cpd_sync``, four-phase handshake
+request payload (write, address, data)  ring  core  flip-flops without reset, held stable while the request is high
+acknowledge                             core  ring  ``cpd_sync`` with reset value 1 in the ring node
+reply (status code, read data)          core  ring  held stable while the acknowledge is high
+core reset                              core  ring  ``cpd_reset_sync`` in ``ring_clk``
+``bist_mode``                           TAP   core  ``cpd_sync``, its rise starts the BIST and its fall aborts it
+BIST active and done                    core  TAP   ``cpd_sync``
+BIST fail bits                          core  TAP   captured only when the synchronized done is 1, when they are static
+``scan_mode``                           TAP   all   static test setting, not synchronized
+======================================  ====  ====  ===================================================================
+
+The handshake is four-phase because a reset of the ring domain alone must not
+create a request. With a request idle at 0, a ring reset can only lower it,
+and the core answers a fall by dropping its acknowledge. Because the
+acknowledge synchronizer resets to 1, the node waits after a ring reset until
+the core has dropped the acknowledge before it raises a new request.
+
+3.4 Timing modes
+----------------
+
+The four timing modes below have one SDC each and are signed off in this
+order.
+
+===========  ===========================================  ==========================================================
+mode         clocks                                       settings
+===========  ===========================================  ==========================================================
+``func``     8.333, 32 and 50 ns, asynchronous            scan mode 0, ``scan_en`` 0, BIST mode 0
+``shift``    all three at 40 ns (25 MHz), timed together  scan mode 1, ``scan_en`` 1
+``capture``  all three at 40 ns, timed together           scan mode 1, ``scan_en`` timed with 0 to 16 ns input delay
+``bist``     as ``func``                                  scan mode 0, ``scan_en`` 0, BIST mode 1
+===========  ===========================================  ==========================================================
+
+In the test modes the tester drives all clocks at once, so the paths between
+domains are timed, and hold between clock trees of different delay is the main
+hazard in shift. In ``capture``, ``scan_en`` is not fixed by case analysis. It
+is a timed input, and its setup and hold to each scan flip-flop are checked
+and repaired at both corners. With a constant ``scan_en`` in all four modes, a
+fast change from shift to capture could reach a flip-flop near the south edge
+before the last shift edge and go unnoticed.
+
+Each mode closes setup and hold at the slow corner (1.08 V, 125 C) with 5%
+on-chip variation, and hold also at the fast corner. Clock uncertainty is 250
+ps for setup and 50 ps for hold. Port budgets are given in gourdon-cpd
+Interface, section 1.3.
+
+4. Units and pipeline
+=====================
+
+4.1 Units
+---------
+
+Each unit below is one module. The units are listed in the order of the data
+flow.
+
+===================  =====================  =================================================================  ====================
+unit                 module                 function                                                           macros
+===================  =====================  =================================================================  ====================
+sample alignment     ``cpd_sample_align``   accepts an instant when all three streams are valid, flags skew    none
+reference generator  ``cpd_reference_gen``  selected product, frequency shift by NCO and CORDIC, gain          none
+sample store         ``cpd_sample_store``   writes each instant into the upstream buffer and the delay line    UB, DL0 to DL3
+FFT engine           ``cpd_engine``         sequencer, conflict-free bank addressing, per-pass scaling         WB0 to WB3, TW
+butterfly            ``cpd_butterfly``      radix-2 butterfly, two multiplier stages, rounding and saturation  none
+accumulator          ``cpd_accumulator``    cross spectrum, rounding, 32-bit coherent average                  CR0, CR1, ACC0, ACC1
+readout              ``cpd_readout``        scales the average for the inverse transform, streams the profile  none
+scheduler            ``cpd_scheduler``      block timing, run control, working settings, status events         none
+ring node            ``cpd_ring_node``      frame handling in ``ring_clk``, request side of the handshake      none
+register file        ``cpd_register_file``  registers, sticky flags and counters in ``core_clk``               none
+memory BIST          ``cpd_bist``           March C- on all 14 macros in parallel                              none
+TAP                  ``cpd_tap``            IEEE 1149.1 controller, IDCODE, BIST status, test-mode flip-flops  none
+===================  =====================  =================================================================  ====================
+
+Each macro sits behind a wrapper (``cpd_sram_512x64``, ``cpd_sram_512x32``,
+``cpd_sram_256x32``) that ties ``A_DLY`` to 1 and registers ``A_DOUT`` in a
+flip-flop placed at the macro pins, with no logic before it. The wrapper also
+holds the BIST comparator and the sticky fail flag of its macro. Synchronizers
+sit behind ``cpd_sync`` and ``cpd_reset_sync``.
+
+4.2 Pipeline
+------------
+
+An instant accepted by the sample alignment reaches the sample store after the
+fixed latency of the reference generator, which is at most 16 cycles. The
+store writes the upstream sample and the reference sample in the same cycle.
+The write of the last instant of a block is the period start from which the
+block schedule counts (section 6).
+
+The butterfly has a read-to-write latency of at most 8 cycles: address
+register, macro access, capture at the macro pins, transport, two multiplier
+stages, add and scale, and transport to the write bank. Each pass issues 512
+butterflies and then drains, and the next pass starts only after the last
+write of the previous pass. The multipliers of the accumulator have two
+stages, and the 32-bit accumulate has one. Phase B issues one bin per cycle
+and drains in 12 cycles.
+
+5. Memories
+===========
+
+5.1 Macro list
+--------------
+
+The 14 macros below are kit macros with a BIST port. Their instances are
+``u_<name>.u_sram`` in the top module, and their BIST index gives the bit
+position of their fail flag.
+
+====  ===================================  ============  ===============  =====  =======================================
+name  kit macro                            words x bits  size (um)        index  contents
+====  ===================================  ============  ===============  =====  =======================================
+DL0   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  512 x 64      784.48 x 191.34  0      delay line, positions 0 to 1,023
+DL1   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  512 x 64      784.48 x 191.34  1      delay line, positions 1,024 to 2,047
+DL2   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  512 x 64      784.48 x 191.34  2      delay line, positions 2,048 to 3,071
+DL3   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  512 x 64      784.48 x 191.34  3      delay line, positions 3,072 to 4,095
+UB    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  512 x 64      784.48 x 191.34  4      upstream buffer, 1,024-sample window
+WB0   ``RM_IHPSG13_1P_512x32_c2_bm_bist``  512 x 32      416.64 x 191.34  5      working pair P0, parity 0
+WB1   ``RM_IHPSG13_1P_512x32_c2_bm_bist``  512 x 32      416.64 x 191.34  6      working pair P0, parity 1
+WB2   ``RM_IHPSG13_1P_512x32_c2_bm_bist``  512 x 32      416.64 x 191.34  7      working pair P1, parity 0
+WB3   ``RM_IHPSG13_1P_512x32_c2_bm_bist``  512 x 32      416.64 x 191.34  8      working pair P1, parity 1
+TW    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  256 x 32      416.64 x 118.78  9      quarter-wave twiddle table, host loaded
+CR0   ``RM_IHPSG13_1P_512x32_c2_bm_bist``  512 x 32      416.64 x 191.34  10     conjugate reference spectrum, parity 0
+CR1   ``RM_IHPSG13_1P_512x32_c2_bm_bist``  512 x 32      416.64 x 191.34  11     conjugate reference spectrum, parity 1
+ACC0  ``RM_IHPSG13_1P_512x64_c2_bm_bist``  512 x 64      784.48 x 191.34  12     average, bins 0 to 511
+ACC1  ``RM_IHPSG13_1P_512x64_c2_bm_bist``  512 x 64      784.48 x 191.34  13     average, bins 512 to 1,023
+====  ===================================  ============  ===============  =====  =======================================
+
+5.2 Memory maps
+---------------
+
+The working arrays, the reference spectrum and the average are mapped as
+below. Element n of a 1,024-point array has the parity p(n), the exclusive OR
+of bits 9 to 0 of n. Complex words hold I in the low half and Q in the high
+half.
+
+=============  ==================================  =========  =====================================================
+memory         element                             word       data
+=============  ==================================  =========  =====================================================
+UB             upstream sample s                   s mod 512  bits 31:0 if (s div 512) is even, else 63:32
+DL0 to DL3     reference sample s, p = s mod 4096  p[9:1]     macro DL[p[11:10]], bits 31:0 if p[0] = 0, else 63:32
+P0 (WB0, WB1)  element n of even passes            n[9:1]     bank p(n), {Q[15:0], I[15:0]}
+P1 (WB2, WB3)  element n of odd passes             n[9:1]     bank p(n), {Q[15:0], I[15:0]}
+CR0, CR1       element n of the reference result   n[9:1]     bank p(n), conjugated {Q[15:0], I[15:0]}
+ACC0, ACC1     bin k                               k[8:0]     bank k[9], {Q[31:0], I[31:0]}
+TW             entry e                             e          {S[15:0], C[15:0]}
+=============  ==================================  =========  =====================================================
+
+In each radix-2 pass the two operands of a butterfly differ in one bit of the
+element index, so they have opposite parity and are always read from different
+banks in the same cycle. Sample writes into UB and DL are 32-bit masked writes
+that keep the other half of the word. Bit 9 of the bin selects the accumulator
+bank, so bins k and k + 512 share a word address, as the first pass of the
+inverse transform needs.
+
+All macros are single-port. Where a sample write and an engine read meet on UB
+or a delay-line macro, the write is served and the engine stalls one cycle.
+Phase B visits the bins alternately in the two accumulator banks (k, k + 512,
+k + 1, k + 513 and so on) with an odd read-to-write distance. Neither
+accumulator macro is then read and written in the same cycle, and an assertion
+in the RTL fires if one is.
+
+6. Block schedule
+=================
+
+6.1 Periods and phases
+----------------------
+
+A block is 512 instants. Its period begins when its last instant is stored, at
+the period start, and lasts 12,000 cycles on average. In each period of a run
+the engine performs three phases for block b.
+
+=====  =======================================================================================================
+phase  work
+=====  =======================================================================================================
+A      forward transform of the upstream window, blocks b - 1 and b
+B      multiply-accumulate of the upstream spectrum against the reference spectrum in CR0 and CR1
+C      forward transform of the reference window of block b + 1, last pass written conjugated into CR0 and CR1
+=====  =======================================================================================================
+
+The first pass of phase A reads UB and starts within 16 cycles of the period
+start. The first instant of block b + 1 overwrites UB word 0 about 23 cycles
+after the period start, and later words follow at one per 23.4 cycles. The
+pass reads one word per cycle and stays ahead of these writes.
+
+The first period of a run performs only phase C, which prepares the reference
+spectrum for the first block. The last period performs phases A and B, and the
+run then moves to the readout. The readout takes the engine for the inverse
+transform (5,200 cycles) and the stream (512 beats or more with backpressure).
+Blocks that arrive meanwhile are skipped and counted.
+
+6.2 Cycle budget
+----------------
+
+The processing time of a period is counted from the period start to the last
+write of phase C. Its bound at the nominal sample rate is derived below.
+
+================  =================================  ======
+item              derivation                         cycles
+================  =================================  ======
+start of phase A  at most 16 after the period start  16
+phase A           10 x (512 + 8) + 23 stalls         5,223
+phase B           1,024 + 12                         1,036
+phase C           10 x (512 + 8) + 23 stalls         5,223
+phase changes     A to B and B to C                  12
+total                                                11,510
+limit                                                11,600
+================  =================================  ======
+
+Each pass issues 512 butterflies and drains for 8 cycles. Only the first pass
+of each forward transform reads a single-port store that the sample writes
+also use (UB in phase A, the delay line in phase C), and it lasts at most 535
+cycles. At 23.4375 cycles per instant at most 23 instants fall in it, so each
+of those passes stalls at most 23 cycles. The bound leaves 90 cycles against
+the limit. If phase A starts at once and the delay-line reads of phase C are
+placed in cycles free of sample writes, the total is 11,471 cycles.
+
+The register ``MAX_BLOCK_CYCLES`` holds the longest processing time of a run
+(gourdon-cpd Interface, section 8.3). The workload run of the testbench reads
+it and prints it as ``FIGURE block_cycles N``, which must not exceed 11,600.
+With ``BUTTERFLIES`` at 2 each transform takes 10 x (256 + 8) = 2,640 cycles
+plus stalls.
+
+7. Test
+=======
+
+7.1 Scan
+--------
+
+Scan is inserted during layout. Eight chains run from ``scan_in[i]`` to
+``scan_out[i]``, stitched in placement order, and the longest chain is at most
+2% longer than the shortest. A lockup latch (``sg13g2_dllrq_1``) is inserted
+wherever a chain passes from one clock domain to another. The SCAN instruction
+of the TAP sets scan mode, in which each clock gate is open and each reset
+synchronizer holds its output inactive. ``scan_en`` selects shift or capture.
+
+The TAP controller, its instruction register and the ``scan_mode`` and
+``bist_mode`` flip-flops are not scanned. They hold the test mode while the
+chains shift, and shifting through them would leave scan mode in mid-pattern.
+The macros are not scanned, but the flip-flops that register their outputs
+are.
+
+7.2 Memory BIST
+---------------
+
+The memory BIST is written in RTL and runs March C- on all 14 macros in
+parallel through their BIST ports at 120 MHz. The elements are up(w0),
+up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), with solid
+backgrounds and all bits enabled. TW is tested up to its last address, 255.
+Each wrapper compares the registered read data with the expected background
+and sets its sticky fail flag on a mismatch.
+
+The wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and
+after each change of ``A_BIST_EN`` (entry, completion and abort), as the macro
+datasheet requires. A sample write that falls in such a cycle, or while the
+BIST owns the macros, is dropped and counted. The BIST is started by the BIST
+instruction of the TAP. Because it overwrites all macros, it aborts any run or
+readout and clears the twiddles-loaded bit and the sample counts that a run
+start requires. Its status (active, done and one fail bit per macro) is read
+through a TAP data register and through the register file (gourdon-cpd
+Interface, section 12).
+
+7.3 Test access port
+--------------------
+
+The TAP follows IEEE 1149.1 and is chained behind the boundary-scan TAP of the
+chip. It has a 4-bit instruction register and the instructions BYPASS, IDCODE,
+BIST and SCAN. This TAP has no boundary-scan register, which belongs to the
+chip TAP. Codes and data registers are given in gourdon-cpd Interface, section
+11.
+
+7.4 Hand-over simulations
+-------------------------
+
+Scan shift through each of the eight chains and the BIST on all macros are
+simulated on the final netlist, with the BIST status read over the TAP.
+
+8. Floorplan and clocking
+=========================
+
+8.1 Outline and macro rows
+--------------------------
+
+The core is about 2,490 by 1,555 um, a rectangle near 1.6 to 1 at 56%
+utilization (section 10.1). The outline is fixed at RTL freeze from the
+measured cell area. Each macro has its pins on one long edge, and each macro
+row faces a logic band with its pin edge. A signal can only cross a macro row
+through a gap, because Metal5 over the macros carries power straps and no
+higher layer is used for signals. The rows and bands below run from north to
+south.
+
+=====================  ==============  =======================================================
+row or band            orientation     contents
+=====================  ==============  =======================================================
+R1, on the north edge  R0, pins south  ACC0, ACC1, and a window for the north pins
+band N, about 200 um                   accumulator, readout, ring node, register file
+R2                     MX, pins north  UB, CR0, CR1
+R3                     R0, pins south  WB0 to WB3, TW
+band C, about 200 um                   butterfly, FFT sequencer, scheduler
+R4                     MX, pins north  DL0, DL1
+R5                     R0, pins south  DL2, DL3
+band S, about 200 um                   reference generator, sample store, BIST controller, TAP
+=====================  ==============  =======================================================
+
+R2 and R3 sit back to back, as do R4 and R5. One vertical channel about 250 um
+wide runs through R2 and R3 and through R4 and R5 near the middle of the die
+and carries the buses between the bands.
+
+8.2 Pins
+--------
+
+The pins are placed on the edges below, next to the units that use them.
+
+=====  ============================================================================================
+edge   pins
+=====  ============================================================================================
+west   ``us_*`` beside band N, ``dsa_*`` and ``dsb_*`` beside band S, ``core_clk``, ``core_rst_n``
+north  ``prof_*``, ``ring_*``, ``ring_clk``, ``ring_rst_n`` (through the window in R1), supply taps
+south  ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``, ``scan_*``, supply taps
+east   none
+=====  ============================================================================================
+
+8.3 Clocking
+------------
+
+The core clock tree drives the three logic bands. The macro clock pins hang on
+a branch of that tree that arrives about 0.3 ns ahead of the flip-flops that
+capture the macro outputs, because the macro read path is the tightest path in
+the design (section 10.3). The ``ring_clk`` tree serves the ring node in band
+N, and the ``tck`` tree serves the TAP in band S. In the test modes the three
+trees are driven by the tester at once, and shift hold between them is
+repaired at both corners.
+
+9. Power grid
+=============
+
+The grid uses Metal1 rails along the cell rows, horizontal Metal5 straps and
+vertical TopMetal1 straps, with a core ring on Metal5 and TopMetal1. The
+Metal5 straps also cross each macro to reach its Metal4 supply pins. TopMetal2
+is left to the chip. Each rail (VDD and VSS) is fed from five taps in all,
+placed on the north and south edges as TopMetal1 block pins. Five taps in all
+is the stricter reading of the requirement, and the grid meets it.
+
+10. Sizes and margins
+=====================
+
+The cycle budget of a block period is derived in section 6.2. The other main
+sizes and margins are derived below.
+
+10.1 Area and outline
+---------------------
+
+The macro area follows from the kit macros in section 5.1.
+
+========  =====  ==========  ===========
+macro     count  area (um2)  total (um2)
+========  =====  ==========  ===========
+512 x 64  7      150,102     1,050,717
+512 x 32  6      79,720      478,319
+256 x 32  1      49,488      49,488
+total     14                 1,578,525
+========  =====  ==========  ===========
+
+The cells take an estimated 0.59 mm2 (31,000 cells at about 19 um2 each,
+estimate). At 56% utilization the core is (1.58 + 0.59) / 0.56 = 3.87 mm2, and
+at 1.6 to 1 this is 2,489 by 1,556 um. The cells then fill about 26% of the
+area outside the macros, which leaves room for the buffers and scan routing in
+the channels.
+
+10.2 Rows and channel
+---------------------
+
+The widths of the macro rows are checked against the core width of 2,490 um
+below.
+
+===  ===================  ===========  =================  ==========
+row  macros               macros (um)  with channel (um)  spare (um)
+===  ===================  ===========  =================  ==========
+R1   2 x 784.48           1,569                           921
+R2   784.48 + 2 x 416.64  1,618        1,868              622
+R3   5 x 416.64           2,083        2,333              157
+R4   2 x 784.48           1,569        1,819              671
+R5   2 x 784.48           1,569        1,819              671
+===  ===================  ===========  =================  ==========
+
+The spare width of R1 holds the window for the north pins. R3 is the widest
+row and leaves 157 um for macro halos. The five rows are 191.34 um high each
+(TW is lower), 957 um in all, and leave 598 um for the three logic bands,
+about 200 um each. The channel offers 520 vertical tracks on each of Metal2
+and Metal4 (0.48 um pitch), 1,040 in all, for the buses between the bands.
+
+10.3 Macro read path
+--------------------
+
+The macro read path, from the macro clock pin to the flip-flop at the macro
+outputs, is the tightest path. Its budget at the slow corner is derived below.
+
+=====================================  =====
+item                                   ns
+=====================================  =====
+clock period                           8.333
+uncertainty                            -0.25
+macro clock to output, with 5% derate  -6.80
+scan flip-flop setup                   -0.30
+derate on the clock paths              -0.20
+left for wire and real skew            0.78
+early macro clock branch               +0.30
+left with the early branch             1.08
+=====================================  =====
+
+The clock-to-output time is taken from the kit timing model at the slow corner
+(about 6.5 ns at light load).
+
+10.4 Delay-line reach
+---------------------
+
+The window of block b + 1 starts OFFSET samples before the first instant of
+block b + 1, and it must still be in the delay line when phase C reads it.
+Until the end of the period at most 512 further samples are written, so the
+oldest sample needed must lie within the newest 4,096 - 1,024 = 3,072 samples.
+OFFSET is therefore limited to 3,072 samples (600 us).
+
+10.5 IR drop
+------------
+
+Static IR drop is linear in current, so 2% at 1.25 times the workload power
+equals 1.6% at the workload power, per rail. The workload is the heavier of a
+full correlation run and an all-macro BIST, decided by measurement. As a flat
+block it takes the whole budget at this level.
+
+10.6 Hold buffers
+-----------------
+
+Hold buffers must stay under 10% of the cell area, about 0.059 mm2 at the
+estimated cell area.
