@@ -1,0 +1,442 @@
+// ----------------------------------------------------------------------------
+// cpd_reference_gen.sv
+// Mixing product, NCO rotation and gain per instant
+// ----------------------------------------------------------------------------
+
+module cpd_reference_gen (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_mode,
+
+    input  logic        instant_valid,
+    input  logic [31:0] a_sample,
+    input  logic [31:0] b_sample,
+    input  logic [31:0] us_sample,
+
+    input  logic [2:0]  product,
+    input  logic [31:0] frequency,
+    input  logic [15:0] gain,
+    input  logic        epoch,
+
+    output logic        ref_valid,
+    output logic [31:0] ref_sample,
+    output logic [31:0] ref_us_sample,
+    output logic        ref_epoch
+);
+
+    // ------------------------------------------------------------------------
+    // Sequence steps
+    // ------------------------------------------------------------------------
+
+    // Only one instant is in flight, because instants are at least 20 cycles
+    // apart and the sequence takes 16. Two multiplier lanes serve both
+    // complex products (one component per step) and the gain.
+    localparam logic [3:0] STEP_IDLE            = 4'd0;
+    localparam logic [3:0] STEP_FIRST_MULTIPLY  = 4'd1;
+    localparam logic [3:0] STEP_FIRST_REAL      = 4'd2;
+    localparam logic [3:0] STEP_FIRST_IMAG      = 4'd3;
+    localparam logic [3:0] STEP_SECOND_MULTIPLY = 4'd4;
+    localparam logic [3:0] STEP_SECOND_REAL     = 4'd5;
+    localparam logic [3:0] STEP_SECOND_IMAG     = 4'd6;
+    localparam logic [3:0] STEP_ANGLE_FIRST     = 4'd6;
+    localparam logic [3:0] STEP_ANGLE_LAST      = 4'd12;
+    localparam logic [3:0] STEP_CORDIC_FIRST    = 4'd7;
+    localparam logic [3:0] STEP_CORDIC_LAST     = 4'd13;
+    localparam logic [3:0] STEP_GAIN_ROUND      = 4'd15;
+
+    localparam int SUM_BITS   = 39;
+    localparam int ANGLE_BITS = 18;
+
+    // Arctangents in units of 2*pi/2^18, even and odd iterations
+    localparam logic [7*17-1:0] ATAN_EVEN = {17'd10,   17'd41,    17'd163,  17'd652,
+                                             17'd2604, 17'd10221, 17'd32768};
+    localparam logic [7*17-1:0] ATAN_ODD  = {17'd5,    17'd20,    17'd81,   17'd326,
+                                             17'd1303, 17'd5188,  17'd19344};
+
+    logic [3:0]  step;
+    logic [3:0]  step_next;
+    logic        busy;
+    logic [31:0] phase;
+    logic        datapath_clk;
+
+    // Registered step decodes
+    logic        angle_step;
+    logic [2:0]  angle_iteration;
+    logic        cordic_step;
+    logic [2:0]  iteration;
+    logic        gain_round;
+
+    // ------------------------------------------------------------------------
+    // Sequencer and NCO phase
+    // ------------------------------------------------------------------------
+
+    assign busy = (step != STEP_IDLE);
+
+    always_comb begin
+        if (instant_valid) begin
+            step_next = STEP_FIRST_MULTIPLY;
+        end else if (step == STEP_GAIN_ROUND) begin
+            step_next = STEP_IDLE;
+        end else if (busy) begin
+            step_next = step + 4'd1;
+        end else begin
+            step_next = STEP_IDLE;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step            <= STEP_IDLE;
+            angle_step      <= 1'b0;
+            angle_iteration <= 3'd0;
+            cordic_step     <= 1'b0;
+            iteration       <= 3'd0;
+            gain_round      <= 1'b0;
+            ref_valid       <= 1'b0;
+            phase           <= 32'd0;
+        end else begin
+            step            <= step_next;
+            angle_step      <= (step_next >= STEP_ANGLE_FIRST) && (step_next <= STEP_ANGLE_LAST);
+            angle_iteration <= 3'(step_next - STEP_ANGLE_FIRST);
+            cordic_step     <= (step_next >= STEP_CORDIC_FIRST) && (step_next <= STEP_CORDIC_LAST);
+            iteration       <= 3'(step_next - STEP_CORDIC_FIRST);
+            gain_round      <= (step_next == STEP_GAIN_ROUND);
+            ref_valid       <= gain_round;
+
+            if (instant_valid) begin
+                phase <= phase + frequency;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (busy) begin
+            assert (!instant_valid);
+        end
+    end
+
+    // Datapath clock gate
+    cpd_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (instant_valid | busy),
+        .test_enable (scan_mode),
+        .gated_clk   (datapath_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Operand selection
+    // ------------------------------------------------------------------------
+
+    function automatic logic [15:0] negate_saturate(input logic [15:0] value);
+        if (value == 16'h8000) begin
+            negate_saturate = 16'h7FFF;
+        end else begin
+            negate_saturate = -value;
+        end
+    endfunction
+
+    logic        first_is_b;
+    logic        square;
+    logic [31:0] first_operand;
+    logic [31:0] other_operand;
+    logic [31:0] b_conjugate;
+    logic [31:0] other_conjugate;
+    logic [31:0] multiplier_operand;
+    logic [31:0] second_operand;
+
+    // Codes 3, 5 and 7 start from B, codes 2 to 7 square their first operand
+    assign first_is_b = product[0] & (product != 3'd1);
+    assign square     = product[1] | product[2];
+
+    assign first_operand   = first_is_b ? b_sample : a_sample;
+    assign other_operand   = first_is_b ? a_sample : b_sample;
+    assign b_conjugate     = {negate_saturate(b_sample[31:16]), b_sample[15:0]};
+    assign other_conjugate = {negate_saturate(other_operand[31:16]), other_operand[15:0]};
+
+    assign multiplier_operand = square     ? first_operand :
+                                product[0] ? b_conjugate   :
+                                             b_sample;
+    assign second_operand     = product[1] ? other_operand : other_conjugate;
+
+    // ------------------------------------------------------------------------
+    // Instant registers
+    // ------------------------------------------------------------------------
+
+    logic [31:0] second_held;
+    logic [15:0] gain_held;
+    logic        third_order;
+    logic [1:0]  quadrant;
+    logic [31:0] us_held;
+    logic        epoch_held;
+
+    always_ff @(posedge datapath_clk) begin
+        if (instant_valid) begin
+            second_held <= second_operand;
+            gain_held   <= gain;
+            third_order <= product[2];
+            quadrant    <= phase[31:30];
+            us_held     <= us_sample;
+            epoch_held  <= epoch;
+        end
+    end
+
+    assign ref_us_sample = us_held;
+    assign ref_epoch     = epoch_held;
+
+    // ------------------------------------------------------------------------
+    // Rounding and write controls
+    // ------------------------------------------------------------------------
+
+    // The final product takes its quarter turn while it is rounded, so each
+    // component is placed by quadrant and, where needed, rounded negated.
+    logic first_next;
+    logic second_next;
+    logic real_next;
+    logic imag_next;
+    logic final_next;
+    logic negate_next;
+
+    logic final_write;
+    logic plain_write;
+    logic write_to_imag;
+    logic negate;
+    logic lane1_invert;
+
+    assign first_next  = (step_next == STEP_FIRST_REAL)  || (step_next == STEP_FIRST_IMAG);
+    assign second_next = (step_next == STEP_SECOND_REAL) || (step_next == STEP_SECOND_IMAG);
+    assign real_next   = (step_next == STEP_FIRST_REAL)  || (step_next == STEP_SECOND_REAL);
+    assign imag_next   = (step_next == STEP_FIRST_IMAG)  || (step_next == STEP_SECOND_IMAG);
+    assign final_next  = third_order ? second_next : first_next;
+    assign negate_next = final_next & (real_next ? quadrant[1] : quadrant[1] ^ quadrant[0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            final_write   <= 1'b0;
+            plain_write   <= 1'b0;
+            write_to_imag <= 1'b0;
+            negate        <= 1'b0;
+            lane1_invert  <= 1'b0;
+        end else begin
+            final_write   <= final_next;
+            plain_write   <= third_order & first_next;
+            write_to_imag <= final_next ? (real_next ? quadrant[0] : ~quadrant[0]) : imag_next;
+            negate        <= negate_next;
+            lane1_invert  <= negate_next ^ real_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Multiplier lanes, first stage
+    // ------------------------------------------------------------------------
+
+    // Each 21x17 product is split at bit 8 of operand B into a signed high
+    // part and an unsigned low part, which the second stage adds.
+    logic signed [20:0] vector_re;
+    logic signed [20:0] vector_im;
+    logic signed [16:0] lane0_b;
+    logic signed [16:0] lane1_b;
+
+    logic signed [8:0]  lane0_b_high;
+    logic signed [8:0]  lane0_b_low;
+    logic signed [8:0]  lane1_b_high;
+    logic signed [8:0]  lane1_b_low;
+
+    logic signed [29:0] lane0_high;
+    logic signed [29:0] lane0_low;
+    logic signed [29:0] lane1_high;
+    logic signed [29:0] lane1_low;
+
+    assign lane0_b_high = lane0_b[16:8];
+    assign lane0_b_low  = {1'b0, lane0_b[7:0]};
+    assign lane1_b_high = lane1_b[16:8];
+    assign lane1_b_low  = {1'b0, lane1_b[7:0]};
+
+    always_ff @(posedge datapath_clk) begin
+        lane0_high <= vector_re * lane0_b_high;
+        lane0_low  <= vector_re * lane0_b_low;
+        lane1_high <= vector_im * lane1_b_high;
+        lane1_low  <= vector_im * lane1_b_low;
+    end
+
+    // ------------------------------------------------------------------------
+    // Multiplier lanes, second stage with rounding
+    // ------------------------------------------------------------------------
+
+    function automatic logic signed [16:0] saturate16(input logic signed [SUM_BITS-1:0] value);
+        if (value > SUM_BITS'(32767)) begin
+            saturate16 = 17'sd32767;
+        end else if (value < SUM_BITS'(-32768)) begin
+            saturate16 = -17'sd32768;
+        end else begin
+            saturate16 = value[16:0];
+        end
+    endfunction
+
+    function automatic logic signed [16:0] saturate16_negated(input logic signed [SUM_BITS-1:0] value);
+        if (value > SUM_BITS'(32768)) begin
+            saturate16_negated = 17'sd32768;
+        end else if (value < SUM_BITS'(-32767)) begin
+            saturate16_negated = -17'sd32767;
+        end else begin
+            saturate16_negated = value[16:0];
+        end
+    endfunction
+
+    logic signed [SUM_BITS-1:0] lane0_product;
+    logic signed [SUM_BITS-1:0] lane1_product;
+    logic signed [SUM_BITS-1:0] lane0_term;
+    logic signed [SUM_BITS-1:0] lane1_term;
+    logic signed [SUM_BITS-1:0] round_bias;
+    logic signed [SUM_BITS-1:0] sum;
+    logic signed [SUM_BITS-1:0] sum_shifted;
+    logic signed [SUM_BITS-1:0] gain_im_sum;
+    logic signed [16:0]         rounded;
+    logic signed [16:0]         rounded_gain_im;
+
+    // Lane products
+    assign lane0_product = (SUM_BITS'(lane0_high) <<< 8) + SUM_BITS'(lane0_low);
+    assign lane1_product = (SUM_BITS'(lane1_high) <<< 8) + SUM_BITS'(lane1_low);
+
+    // A negated component is rounded as -floor((t + 2^14) / 2^15), which equals
+    // floor((-t + 2^14 - 1) / 2^15), and its clamp range moves up by one. Terms
+    // are negated as ones' complement, so the one that lane 0 lacks cancels the
+    // -1 and only an inverted lane 1 adds a one.
+    assign lane0_term = lane0_product ^ {SUM_BITS{negate}};
+    assign lane1_term = gain_round ? '0 : lane1_product ^ {SUM_BITS{lane1_invert}};
+    assign round_bias = gain_round ? SUM_BITS'(65536) : SUM_BITS'(16384) + SUM_BITS'(lane1_invert);
+
+    // Rounding and saturation
+    assign sum         = lane0_term + lane1_term + round_bias;
+    assign sum_shifted = gain_round ? (sum >>> 17) : (sum >>> 15);
+    assign rounded     = negate ? saturate16_negated(sum_shifted) : saturate16(sum_shifted);
+
+    // Gain rounding, imaginary part
+    assign gain_im_sum     = lane1_product + SUM_BITS'(65536);
+    assign rounded_gain_im = saturate16(gain_im_sum >>> 17);
+
+    // ------------------------------------------------------------------------
+    // CORDIC angle, one step ahead of the vector
+    // ------------------------------------------------------------------------
+
+    // The turn directions depend on the angle alone, so they are found one
+    // step early and held in flops, which keeps the angle adders and the wide
+    // direction fanout off the vector path.
+    logic signed [ANGLE_BITS-1:0] angle;
+    logic signed [ANGLE_BITS-1:0] atan_even;
+    logic signed [ANGLE_BITS-1:0] atan_odd;
+    logic                         angle_turn_even;
+    logic signed [ANGLE_BITS-1:0] middle_angle;
+    logic                         angle_turn_odd;
+    logic signed [ANGLE_BITS-1:0] next_angle;
+    logic                         turn_even;
+    logic                         turn_odd;
+
+    assign atan_even = ANGLE_BITS'(ATAN_EVEN[angle_iteration*17 +: 17]);
+    assign atan_odd  = ANGLE_BITS'(ATAN_ODD[angle_iteration*17 +: 17]);
+
+    // Add or subtract in one adder
+    assign angle_turn_even = ~angle[ANGLE_BITS-1];
+    assign middle_angle    = angle + (atan_even ^ {ANGLE_BITS{angle_turn_even}}) + {17'd0, angle_turn_even};
+    assign angle_turn_odd  = ~middle_angle[ANGLE_BITS-1];
+    assign next_angle      = middle_angle + (atan_odd ^ {ANGLE_BITS{angle_turn_odd}}) + {17'd0, angle_turn_odd};
+
+    always_ff @(posedge datapath_clk) begin
+        if (instant_valid) begin
+            angle <= ANGLE_BITS'({phase[29:16], 2'b00});
+        end else if (angle_step) begin
+            angle     <= next_angle;
+            turn_even <= angle_turn_even;
+            turn_odd  <= angle_turn_odd;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // CORDIC vector, two iterations per step
+    // ------------------------------------------------------------------------
+
+    logic [3:0]         shift_even;
+    logic [3:0]         shift_odd;
+    logic signed [20:0] even_re_shifted;
+    logic signed [20:0] even_im_shifted;
+    logic signed [20:0] even_re_step;
+    logic signed [20:0] even_im_step;
+    logic signed [20:0] middle_re;
+    logic signed [20:0] middle_im;
+    logic signed [20:0] odd_re_shifted;
+    logic signed [20:0] odd_im_shifted;
+    logic signed [20:0] odd_re_step;
+    logic signed [20:0] odd_im_step;
+    logic signed [20:0] next_re;
+    logic signed [20:0] next_im;
+
+    assign shift_even = {iteration, 1'b0};
+    assign shift_odd  = {iteration, 1'b1};
+
+    // Even iteration
+    assign even_re_shifted = vector_re >>> shift_even;
+    assign even_im_shifted = vector_im >>> shift_even;
+    assign even_re_step    = even_im_shifted ^ {21{turn_even}};
+    assign even_im_step    = even_re_shifted ^ {21{~turn_even}};
+    assign middle_re       = vector_re + even_re_step + {20'd0, turn_even};
+    assign middle_im       = vector_im + even_im_step + {20'd0, ~turn_even};
+
+    // Odd iteration
+    assign odd_re_shifted  = middle_re >>> shift_odd;
+    assign odd_im_shifted  = middle_im >>> shift_odd;
+    assign odd_re_step     = odd_im_shifted ^ {21{turn_odd}};
+    assign odd_im_step     = odd_re_shifted ^ {21{~turn_odd}};
+    assign next_re         = middle_re + odd_re_step + {20'd0, turn_odd};
+    assign next_im         = middle_im + odd_im_step + {20'd0, ~turn_odd};
+
+    // ------------------------------------------------------------------------
+    // Vector registers
+    // ------------------------------------------------------------------------
+
+    logic signed [20:0] write_value;
+
+    // Final product scaled by 4
+    assign write_value = final_write ? (21'(rounded) <<< 2) : 21'(rounded);
+
+    // The CORDIC update is tested first so it passes through one select only
+    always_ff @(posedge datapath_clk) begin
+        if (cordic_step) begin
+            vector_re <= next_re;
+            vector_im <= next_im;
+        end else if (instant_valid) begin
+            vector_re <= 21'(signed'(first_operand[15:0]));
+            vector_im <= 21'(signed'(first_operand[31:16]));
+        end else if (final_write || plain_write) begin
+            if (write_to_imag) begin
+                vector_im <= write_value;
+            end else begin
+                vector_re <= write_value;
+            end
+        end else if (gain_round) begin
+            vector_re <= 21'(rounded);
+            vector_im <= 21'(rounded_gain_im);
+        end
+    end
+
+    assign ref_sample = {vector_im[15:0], vector_re[15:0]};
+
+    // ------------------------------------------------------------------------
+    // Lane B operands
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge datapath_clk) begin
+        if (instant_valid) begin
+            lane0_b <= 17'(signed'(multiplier_operand[15:0]));
+            lane1_b <= 17'(signed'(multiplier_operand[31:16]));
+        end else if ((step == STEP_FIRST_MULTIPLY) || (step == STEP_SECOND_MULTIPLY)) begin
+            lane0_b <= lane1_b;
+            lane1_b <= lane0_b;
+        end else if (step == STEP_FIRST_IMAG) begin
+            lane0_b <= 17'(signed'(second_held[15:0]));
+            lane1_b <= 17'(signed'(second_held[31:16]));
+        end else if (step == STEP_SECOND_REAL) begin
+            lane0_b <= 17'({1'b0, gain_held});
+            lane1_b <= 17'({1'b0, gain_held});
+        end
+    end
+
+endmodule
