@@ -1,0 +1,51 @@
+# =============================================================================
+# Makefile
+# Build, check and sign-off targets for cpd_locator
+# =============================================================================
+
+SIGNOFF_CONFIG = signoff/cpd_locator.toml
+SIGNOFF        = signoff run $(SIGNOFF_CONFIG)
+
+include flow/flow.mk
+
+.PHONY: ci cases cases-check model-test bench mutants reset-x early
+
+# -----------------------------------------------------------------------------
+# Landing checks
+# -----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci_steps.sh
+
+# -----------------------------------------------------------------------------
+# Model and test cases
+# -----------------------------------------------------------------------------
+
+cases:
+	python3 model/make_cases.py
+
+cases-check:
+	python3 model/make_cases.py --check
+
+model-test:
+	python3 -m pytest -q model
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+reset-x:
+	scripts/reset_x_sim.sh
+
+# -----------------------------------------------------------------------------
+# Placed design
+# -----------------------------------------------------------------------------
+
+early: flow-place
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci_steps.sh
+# Checks run on every landing
+# ----------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+# ============================================================================
+# Steps
+# ============================================================================
+
+results=build/flow/results/ihp-sg13g2/cpd_locator/base
+passed=0
+failed=0
+started=$SECONDS
+
+step() {
+    local name=$1
+    shift
+    local begun=$SECONDS
+    echo "==== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "==== PASS $name ($((SECONDS - begun)) s)"
+    else
+        failed=$((failed + 1))
+        echo "==== FAIL $name ($((SECONDS - begun)) s)"
+    fi
+}
+
+# The settings copy places the upstream pins on the east edge, which the
+# floorplan check must refuse.
+rejects_wrong_pin_side() {
+    local copy
+    copy="$(mktemp -d)"
+    cp flow/*.mk flow/*.tcl "$copy"/
+    sed -i '/us_tvalid/s/-region [a-z]*:/-region right:/' "$copy"/pins.tcl
+    if ! grep -q 'region right:.*us_tvalid' "$copy"/pins.tcl; then
+        echo "the pin settings no longer place the upstream group"
+        return 1
+    fi
+    FLOW_SETTINGS="$copy" CHECK_REPORT="$copy/findings.txt" \
+        openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+    local status=$?
+    [ $status -ne 0 ] && grep -q '^settings.pin_sides: us_tvalid is set on east, target west' "$copy/findings.txt"
+}
+
+mkdir -p build
+step "generated test cases match the model" \
+    python3 model/make_cases.py --check
+step "sign-off: lock, design and bench" \
+    signoff run signoff/cpd_locator.toml --only lock,design,bench
+step "flow through placement" \
+    make --no-print-directory -f flow/flow.mk flow-place
+step "placed database: constraints, macros, supplies" \
+    openroad -exit -no_init -no_splash scripts/check_placed.tcl
+step "sign-off: early, on the placed database" \
+    signoff run signoff/cpd_locator.toml --early $results/3_place.odb
+step "floorplan and scan targets" \
+    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+step "floorplan check refuses a wrong pin side" \
+    rejects_wrong_pin_side
+
+echo "CI took $((SECONDS - started)) s"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
