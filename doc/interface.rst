@@ -407,7 +407,10 @@ run_done is set. Each period start during READOUT increments SKIPPED_BLOCKS.
 A period start that finds the engine still busy with the previous period sets
 OVERRUN and increments SKIPPED_BLOCKS, and its block is not processed. This
 does not occur at the nominal sample rate (gourdon-cpd Specification, section
-6.2). The profile of a run with OVERRUN set is not defined here.
+6.2). The period in progress completes. The skipped block is not accumulated,
+and the next period runs phase C only, because the reference spectrum in CR0
+and CR1 belongs to the skipped block. Phases A and B resume in the period after
+that.
 
 MAX_BLOCK_CYCLES holds the largest processing time of the periods of a run
 that perform phase C. The processing time is the number of core cycles from

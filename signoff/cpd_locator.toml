@@ -40,13 +40,16 @@ sdc  = ["constraints/bist.sdc"]
 # ============================================================================
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/cpd_sram_model.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv", "tb/cpd_sram_model.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/cpd_sram_model.sv"]
 
 # ============================================================================
 # Clock-domain crossings
@@ -140,16 +143,17 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 # edges, where the chip grid joins the block.
 [power]
 sources.VDD = [
-    ["TopMetal1",  450.32, 1645.29],
-    ["TopMetal1", 1290.32, 1645.29],
-    ["TopMetal1", 2130.32, 1645.29],
-    ["TopMetal1",  870.32,    2.79],
-    ["TopMetal1", 1710.32,    2.79]
+    ["TopMetal1",  420.08, 1713.21],
+    ["TopMetal1", 1320.08, 1713.21],
+    ["TopMetal1", 2220.08, 1713.21],
+    ["TopMetal1",  900.08,    2.91],
+    ["TopMetal1", 1800.08,    2.91]
 ]
 sources.VSS = [
-    ["TopMetal1",  840.32, 1636.29],
-    ["TopMetal1", 1740.32, 1636.29],
-    ["TopMetal1",  420.32,   11.79],
-    ["TopMetal1", 1320.32,   11.79],
-    ["TopMetal1", 2160.32,   11.79]
+    ["TopMetal1",  870.08, 1696.71],
+    ["TopMetal1", 1770.08, 1696.71],
+    ["TopMetal1",  450.08,   19.41],
+    ["TopMetal1", 1350.08,   19.41],
+    ["TopMetal1", 2190.08,   19.41]
 ]
+

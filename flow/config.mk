@@ -1,0 +1,83 @@
+# =============================================================================
+# config.mk
+# ORFS design configuration for cpd_locator
+# =============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS       := RM_IHPSG13_1P_512x64_c2_bm_bist \
+               RM_IHPSG13_1P_512x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export DESIGN_NAME = cpd_locator
+export PLATFORM    = ihp-sg13g2
+export NUM_CORES   = 8
+
+# -----------------------------------------------------------------------------
+# Sources and constraints
+# -----------------------------------------------------------------------------
+
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(PROJECT_DIR)/design.json))
+export SDC_FILE      := $(FLOW_DIR)/cpd_locator.sdc
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Synthesis maps against the slow corner, where every path is signed off.
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The coarse pass leaves its gates to the one ABC run at the end, whose
+# ABC_AREA script maps for delay, so adders keep their fast structure. The
+# buffers ABC adds (about one per logic cell) are removed at the floorplan
+# and rebuilt by placement repair.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS     = 1
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The core holds 1.58 mm2 of SRAM and 0.640 mm2 of cells after scan
+# replacement (2.219 mm2), at 56% utilization and 1.6:1. It is 416 cell rows
+# high, and margins of 146 sites and 19 rows take the 66 um supply ring.
+export DIE_AREA            = 0 0 2660.16 1716.12
+export CORE_AREA           = 70.08 71.82 2590.08 1644.30
+
+export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_taps.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export IO_PLACER_H           = Metal3
+export IO_PLACER_V           = Metal4
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export PLACE_DENSITY         = 0.60

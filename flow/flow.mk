@@ -1,0 +1,33 @@
+# =============================================================================
+# flow.mk
+# Physical design targets for cpd_locator
+# =============================================================================
+
+FLOW_WORK    = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/base
+ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+
+.PHONY: flow-synth flow-floorplan flow-placed flow-report flow-picture flow-place flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-placed:
+	$(ORFS) place
+
+flow-report: flow-placed
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+flow-picture: flow-report
+	mkdir -p runs
+	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_RESULTS)/3_place.def \
+	    -rd png_file=runs/placement.png
+
+flow-place: flow-report flow-picture
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,110 @@
+# =============================================================================
+# macro_place.tcl
+# SRAM rows, channel and halos
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+
+proc sram {name} {
+    set inst [[ord::get_db_block] findInst u_${name}.u_sram]
+    if {$inst == "NULL"} {
+        utl::error FLW 911 "SRAM u_${name}.u_sram not found"
+    }
+    return $inst
+}
+
+proc macro_width {name} {
+    set master [[sram $name] getMaster]
+    return [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc macro_height {name} {
+    set master [[sram $name] getMaster]
+    return [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Pins face the band next to them: R0 has them on its lower edge, MX on its upper.
+proc place {name x y orient} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set inst [sram $name]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Rows and bands
+# -----------------------------------------------------------------------------
+
+# Five macro rows share the height with three logic bands of equal height,
+# rounded down to whole standard-cell rows. R2 and R3 stand back to back, as
+# do R4 and R5, with their pins facing outwards to the bands.
+set site_height 3.78
+set row_height  [macro_height dl0]
+set band [expr {($core_top - $core_bottom - 5 * $row_height) / 3.0}]
+set band [expr {floor($band / $site_height) * $site_height}]
+
+set r5_y [expr {$core_bottom + $band}]
+set r4_y [expr {$r5_y + $row_height}]
+set r3_y [expr {$r4_y + $row_height + $band}]
+set r2_y [expr {$r3_y + $row_height}]
+set r1_y [expr {$core_top - $row_height}]
+
+utl::info FLW 912 [format "Bands S %.2f, C %.2f, N %.2f um high" \
+    $band [expr {$r3_y - $r4_y - $row_height}] [expr {$r1_y - $r2_y - $row_height}]]
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# R1: accumulators on the north corners, the window between them takes the
+# north pins
+place acc0 $core_left                                 $r1_y R0
+place acc1 [expr {$core_right - [macro_width acc1]}] $r1_y R0
+
+# R2: upstream buffer and reference spectrum, pins up to band N
+place ub  $core_left                                                      $r2_y MX
+place cr1 [expr {$core_right - [macro_width cr1]}]                       $r2_y MX
+place cr0 [expr {$core_right - [macro_width cr1] - [macro_width cr0]}]   $r2_y MX
+
+# R3: working banks and twiddles, pins down to band C. The twiddle macro is
+# shorter than the row and sits against R2, so that the slot under its pins
+# opens to band C. Set on the row's lower edge, it left a pocket above it
+# that band C could reach only across the macros, and global routing
+# overflowed there.
+set x $core_left
+foreach name {wb0 wb1 tw} {
+    place $name $x [expr {$r3_y + $row_height - [macro_height $name]}] R0
+    set x [expr {$x + [macro_width $name]}]
+}
+set channel_left $x
+set x $core_right
+foreach name {wb3 wb2} {
+    set x [expr {$x - [macro_width $name]}]
+    place $name $x $r3_y R0
+}
+set channel_right $x
+
+# R4 and R5: delay line, pins up to band C and down to band S
+place dl0 $core_left                                 $r4_y MX
+place dl1 [expr {$core_right - [macro_width dl1]}] $r4_y MX
+place dl2 $core_left                                 $r5_y R0
+place dl3 [expr {$core_right - [macro_width dl3]}] $r5_y R0
+
+utl::info FLW 913 [format "Channel through R2 and R3 from %.2f to %.2f um, %.2f um wide" \
+    $channel_left $channel_right [expr {$channel_right - $channel_left}]]
+
+# -----------------------------------------------------------------------------
+# Halos
+# -----------------------------------------------------------------------------
+
+# Rows are cut 10 um around every macro, so that the router reaches the pins
+# on Metal2 and no cell sits in a sliver beside a macro.
+cut_rows -halo_width_x 10 -halo_width_y 10
