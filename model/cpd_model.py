@@ -294,7 +294,9 @@ def readout(accumulator, table, settings, saturation):
 # ----------------------------------------------------------------------------
 
 class Locator:
-    def __init__(self):
+    # The period starts of the blocks in overruns find the engine still busy.
+    # That depends on cycle timing, which the model does not keep.
+    def __init__(self, overruns=()):
         self.working = RunSettings()
         self.generator = ReferenceGenerator()
         self.twiddles = None
@@ -310,6 +312,9 @@ class Locator:
         self.upstream_blocks = 0
         self.state = IDLE
         self.block_count = 0
+        self.overruns = frozenset(overruns)
+        self.reprime = False
+        self.skipped_blocks = 0
         self.reference_spectrum = None
         self.accumulator = [None] * POINTS
 
@@ -337,6 +342,7 @@ class Locator:
             self.reference_count = 0
         self.working = settings
         self.block_count = 0
+        self.reprime = False
         self.state = PENDING
         return True
 
@@ -372,6 +378,17 @@ class Locator:
             return
 
         if self.state != RUNNING:
+            return
+
+        # A skipped block leaves CR without the spectrum for the next window,
+        # so the period after it runs phase C only.
+        if block in self.overruns:
+            self.skipped_blocks += 1
+            self.reprime = True
+            return
+        if self.reprime:
+            self.reprime = False
+            self.reference_spectrum = self.phase_c(block)
             return
 
         upstream = self.phase_a(block)

@@ -83,6 +83,8 @@ class Case:
     u_words: list
     peak_lags: tuple
     expected_errors: int
+    fast_block: int = 0
+    corner_bins: tuple = ()
 
     @property
     def instants(self):
@@ -93,14 +95,15 @@ def earliest_start_block(offset):
     return max(1, math.ceil(offset / BLOCK))
 
 
-def instants_for(start_blocks, run_length):
-    return BLOCK * (start_blocks[-1] + run_length + 2)
+# A skipped block and the phase-C-only period after it add two blocks.
+def instants_for(start_blocks, run_length, skipped=0):
+    return BLOCK * (start_blocks[-1] + run_length + 2 + 2 * skipped)
 
 
 def single_echo_case(name, seed, settings, lag, amplitude, numerator, shift, noise_amplitude,
-                     expected_errors=0, peak_checked=True):
+                     expected_errors=0, peak_checked=True, fast_block=0):
     start_block = earliest_start_block(settings.offset)
-    count = instants_for((start_block,), settings.run_length)
+    count = instants_for((start_block,), settings.run_length, 1 if fast_block else 0)
     noise = Noise(seed)
     a_words = downstream(noise, count, amplitude)
     b_words = downstream(noise, count, amplitude)
@@ -108,7 +111,7 @@ def single_echo_case(name, seed, settings, lag, amplitude, numerator, shift, noi
     delay = settings.offset + lag
     u_words = upstream(reference, lambda s: delay, numerator, shift, noise, noise_amplitude)
     return Case(name, settings, (start_block,), a_words, b_words, u_words,
-                (lag if peak_checked else None,), expected_errors)
+                (lag if peak_checked else None,), expected_errors, fast_block)
 
 
 def workload():
@@ -176,6 +179,31 @@ def saturation():
                             expected_errors=saturated, peak_checked=False)
 
 
+# The instants of block 3 come 20 cycles apart, so it is complete after 10,240
+# cycles, while block 2 is still in phase C. Block 3 is skipped, block 4 runs
+# phase C only, and blocks 2 and 5 are accumulated.
+def overrun():
+    settings = model.RunSettings(offset=64, run_length=1, mac_shift=3)
+    return single_echo_case("overrun", 0x5EED0007, settings, lag=90, amplitude=20000,
+                            numerator=1, shift=1, noise_amplitude=300, fast_block=3)
+
+
+# A reference alternating between 12 and 0 has R = (3, 0) at bins 0 and 512,
+# and an upstream alternating between -21846 (I and Q) and 0 has
+# U = -10923 (1 + j) there. Both averages are then -32769 in I and Q, which at
+# OUT_SHIFT 0 is the one value that saturates without a rounding increment.
+def readout_corner():
+    settings = model.RunSettings(offset=0, run_length=0)
+    count = instants_for((1,), settings.run_length)
+    even = [s % 2 == 0 for s in range(count)]
+    a_words = [model.pack((12, 0)) if flag else 0 for flag in even]
+    b_words = [model.pack((32767, 0))] * count
+    u_words = [model.pack((-21846, -21846)) if flag else 0 for flag in even]
+    corner = (-32769, -32769)
+    return Case("readout_corner", settings, (1,), a_words, b_words, u_words, (None,),
+                model.READOUT_SATURATION, corner_bins=((0, corner), (512, corner)))
+
+
 CASES = {
     "workload": workload,
     "echo": echo,
@@ -183,6 +211,8 @@ CASES = {
     "offset_max": offset_max,
     "two_runs": two_runs,
     "saturation": saturation,
+    "overrun": overrun,
+    "readout_corner": readout_corner,
 }
 
 
@@ -194,7 +224,7 @@ CASES = {
 # from the first instant, as a START and STOP issued by the testbench before it
 # drives any instant would.
 def simulate(case, table):
-    locator = model.Locator()
+    locator = model.Locator(overruns=(case.fast_block,) if case.fast_block else ())
     locator.load_twiddles(table)
     if case.settings.reference_key() != model.RunSettings().reference_key():
         require(locator.start(case.settings), f"{case.name}: first START refused")
@@ -213,13 +243,24 @@ def simulate(case, table):
     return locator
 
 
+# blocks of a run, without a skipped block and the period after it
+def accumulated_blocks(case, run):
+    blocks = []
+    block = case.start_blocks[run] + 1
+    while len(blocks) < case.settings.run_length + 1:
+        if block == case.fast_block:
+            block += 2
+        blocks.append(block)
+        block += 1
+    return blocks
+
+
 def fresh_profile(case, table, run):
     settings = case.settings
     saturation = model.Saturation()
     reference = model.reference_sequence(case.a_words, case.b_words, settings)
     accumulator = [None] * model.POINTS
-    first = case.start_blocks[run]
-    for index, block in enumerate(range(first + 1, first + settings.run_length + 2)):
+    for index, block in enumerate(accumulated_blocks(case, run)):
         window = [model.unpack(word) for word in case.u_words[BLOCK * (block - 1):BLOCK * (block + 1)]]
         upstream_spectrum = model.transform(window, table, settings.forward_scale, False, saturation)
         start = BLOCK * (block - 1) - settings.offset
@@ -253,7 +294,7 @@ def hex_file(name, words):
     return "\n".join(lines) + "\n"
 
 
-def settings_words(case, errors):
+def settings_words(case, errors, skipped):
     settings = case.settings
     second_start = case.start_blocks[1] if len(case.start_blocks) > 1 else 0
     words = [
@@ -269,6 +310,8 @@ def settings_words(case, errors):
         len(case.start_blocks),
         second_start,
         errors,
+        case.fast_block,
+        skipped,
     ]
     return words + [0] * (16 - len(words))
 
@@ -280,9 +323,14 @@ def build(name, table):
     require(errors == case.expected_errors,
             f"{name}: saturation flags {errors:#04x}, expected {case.expected_errors:#04x}")
 
-    if len(locator.profiles) > 1:
-        require(locator.profiles[1] == fresh_profile(case, table, 1),
-                f"{name}: second profile differs from a fresh accumulation")
+    for run, profile in enumerate(locator.profiles):
+        require(profile == fresh_profile(case, table, run),
+                f"{name}: profile of run {run + 1} differs from a fresh accumulation")
+    require(locator.skipped_blocks == (1 if case.fast_block else 0),
+            f"{name}: {locator.skipped_blocks} blocks skipped")
+    for bin_index, value in case.corner_bins:
+        require(locator.accumulator[bin_index] == value,
+                f"{name}: bin {bin_index} averages {locator.accumulator[bin_index]}, not {value}")
 
     peaks = [peak(profile) for profile in locator.profiles]
     for run, (lag, magnitude) in enumerate(peaks):
@@ -291,7 +339,7 @@ def build(name, table):
                 f"{name}: run {run + 1} peaks at lag {lag}, expected {expected}")
 
     files = {
-        "settings.hex": hex_file(name, settings_words(case, errors)),
+        "settings.hex": hex_file(name, settings_words(case, errors, locator.skipped_blocks)),
         "twiddle.hex": hex_file(name, table),
         "a.hex": hex_file(name, case.a_words),
         "b.hex": hex_file(name, case.b_words),
@@ -302,7 +350,7 @@ def build(name, table):
         files["profile2.hex"] = hex_file(name, locator.profiles[1])
 
     cycles = case.instants * CYCLES_PER_INSTANT + READOUT_CYCLES
-    summary = (f"{name:12s} instants {case.instants:5d}  cycles ~{cycles / 1000:5.0f}k  "
+    summary = (f"{name:14s} instants {case.instants:5d}  cycles ~{cycles / 1000:5.0f}k  "
                f"runs after block {','.join(str(b) for b in case.start_blocks):5s}  "
                + "  ".join(f"peak lag {lag:3d} magnitude {magnitude:5d}" for lag, magnitude in peaks)
                + f"  saturation {errors:#04x}")

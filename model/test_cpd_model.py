@@ -246,6 +246,33 @@ def test_second_run_writes_first_block():
     assert [make_cases.peak(profile)[0] for profile in locator.profiles] == [17, 60]
 
 
+def test_skipped_block_is_not_accumulated():
+    case = make_cases.overrun()
+    locator = make_cases.simulate(case, TABLE)
+    assert locator.skipped_blocks == 1
+    assert make_cases.accumulated_blocks(case, 0) == [2, 5]
+    assert locator.profiles[0] == make_cases.fresh_profile(case, TABLE, 0)
+    assert make_cases.peak(locator.profiles[0])[0] == 90
+
+    # without the overrun, blocks 2 and 3 make another average
+    steady = model.Locator()
+    steady.load_twiddles(TABLE)
+    for s in range(case.instants):
+        if s == make_cases.BLOCK + make_cases.START_POSITION:
+            assert steady.start(case.settings)
+        steady.instant(case.a_words[s], case.b_words[s], case.u_words[s])
+    assert steady.profiles[0] != locator.profiles[0]
+
+
+def test_readout_corner_saturates_without_round_up():
+    saturation = model.Saturation()
+    assert model.scale_out(-32769, 0, saturation) == -32768
+    assert saturation.errors == model.READOUT_SATURATION
+    locator = make_cases.simulate(make_cases.readout_corner(), TABLE)
+    assert locator.accumulator[0] == (-32769, -32769)
+    assert locator.accumulator[512] == (-32769, -32769)
+
+
 def test_committed_cases_are_current():
     script = Path(__file__).resolve().parent / "make_cases.py"
     result = subprocess.run([sys.executable, str(script), "--check"], capture_output=True, text=True)
