@@ -207,3 +207,92 @@ the plan, and each was fixed in the specification as listed below.
 
 The testbench runs named above are those of the top-level testbench, and their
 results are kept in the run records.
+
+3. Review of the settled design
+===============================
+
+The decisions taken after the plan (four-phase handshake, ring frame,
+instants, register map, run control, BIST and TAP) were reviewed in the same
+way, from the statement of work, the plan and the settled decisions alone.
+The findings below each have a failing case. The ambiguities that the review
+raised are settled in gourdon-cpd Interface, section 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - The TAP reads BIST status 30 ns after a core reset. The synchronized
+       done is still 1 while the fail bits already read 0, so a failed BIST
+       reads as a pass. The same happens when BIST is loaded again and
+       captured within two TCK.
+     - serious
+     - Reloading BIST reads active 1 and done 0 until the core's active is
+       seen. After a core reset the status is valid from the third TCK, and
+       the procedure must wait for it (Interface 11.4). No hardware fix for
+       the reset case.
+     - tap, bist_fault
+   * - F2
+     - CONTROL = 0x5 during BIST sets TWIDDLES_LOADED over a table that the
+       BIST has wiped, and the next START is accepted on a blank table.
+     - moderate
+     - TWIDDLES_LOADED is ignored while BIST is active (Interface 14).
+     - no testbench run yet
+   * - F3
+     - Instants 20 cycles apart give a 10,240-cycle period. After a skipped
+       block, phase B would use the reference spectrum of the skipped block.
+     - moderate
+     - The period after a skipped block runs phase C only (Interface 8.3).
+     - errors (case overrun, bit-exact)
+   * - F4
+     - If ``us_tvalid`` follows the downstream valids by one cycle, no instant
+       is ever accepted and a run stays pending.
+     - moderate
+     - None in hardware. The three streams share one sample clock, and the
+       coincidence is stated as a port requirement (Interface 2).
+     - errors (skew cycles)
+   * - F5
+     - A ring reset 40 ns after the request rises comes after the core has
+       performed the write, so a bench that forbids the write fails correct
+       logic.
+     - moderate
+     - The access is performed exactly when the core captured the rising
+       request before it fell (Interface 14).
+     - resets (ring reset in each ring cycle of a write)
+   * - F6
+     - Starting a case before instant 0 and starting it during block b0 give
+       different runs when b0 is later than the earliest possible block.
+     - moderate
+     - The cases start at the earliest block, where both give the same run.
+     - every bit-exact case
+   * - F7
+     - PRODUCT 2 with A = (-32768, -32768) gives an imaginary sum of 2^31,
+       which wraps in 32 bits.
+     - minor
+     - The product sums are 33 bits wide (Interface 3.1).
+     - no testbench case with that input yet
+   * - F8
+     - The block budget leaves out the first 16 cycles and the delay-line
+       stalls: 11,510 cycles, not 11,471.
+     - minor
+     - Budget restated (Specification 6.2).
+     - workload (``block_cycles`` 11,482)
+   * - F9
+     - The falling-edge ``tdo`` and ``tdo_en`` flip-flops in a rising-edge
+       chain move a bit through two flip-flops in one shift cycle.
+     - minor
+     - Open. They stand in chain 3 behind a lockup latch, and the shift-mode
+       hold check and the scan simulation decide the chain length.
+     - scan shift simulation on the final netlist
+   * - F10
+     - In scan shift the macro enables follow shifted data, including the
+       change of ``A_BIST_EN`` next to an access that the datasheet forbids.
+     - minor
+     - Open. Memory contents are not used in scan test, and BIST runs after
+       scan with the enables under wrapper control.
+     - none

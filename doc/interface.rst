@@ -507,7 +507,7 @@ STATUS has the fields below.
 bits  name             meaning
 ====  ===============  =========================================================
 1:0   run state        state of section 8.1
-2     twiddles_loaded  set through CONTROL, cleared by core reset and BIST start
+2     twiddles_loaded  set through CONTROL outside BIST, cleared by core reset and BIST start
 3     reference_ready  reference count at least working OFFSET + 512
 4     upstream_ready   upstream block count is 2
 5     bist_active      BIST holds the macros
@@ -688,7 +688,9 @@ Active and done reach ``tck`` through two-stage synchronizers and can lag the
 core by up to three ``tck`` cycles. From the Update-IR that loads the BIST
 instruction until the synchronized active rises, the register reads active 1
 and done 0, which hides the status of the previous BIST. The fail bits are
-captured as 0 until the synchronized done is 1.
+captured as 0 until the synchronized done is 1. After a core reset the
+register is valid from the third rising ``tck`` edge after the reset is
+released, and a status captured earlier must be discarded.
 
 12. Memory BIST
 ===============
@@ -808,7 +810,7 @@ BIST start                     READOUT before the first beat                IDLE
 BIST start                     READOUT during the stream                    offered beat held until it transfers, packet completed with zero beats, PROFILE_ABORTED set, then IDLE, while the BIST runs
 BIST active                    sample input                                 instants dropped and counted (section 4.1)
 BIST active                    START                                        refused, START_REFUSED set
-BIST active                    TWIDDLES_LOADED write                        the bit is set, because a BIST clears it only at its start
+BIST active                    TWIDDLES_LOADED write                        ignored, because the BIST leaves the table blank
 TAP scans, IDCODE, BYPASS      core                                         core untouched
 SCAN instruction               core in functional operation                 clock gates open and resets held off, functional behaviour is not defined
 BIST status capture            BIST in progress                             active 1, done 0, fail bits 0
