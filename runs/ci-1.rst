@@ -40,3 +40,19 @@ own names, and the netlist is legal Verilog.
 Not run here: the clock tree, routing, the sign-off timing of the four modes,
 the static drop at the workload, DRC and LVS. Hold has not been judged, since
 there is no clock tree.
+
+The capture mode's SDC was also read on the placed database at the slow corner
+(ideal clocks, estimated wires) to see that ``scan_en`` is timed to the scan
+flip-flops, as the second review asked. Its worst paths:
+
+.. code-block:: text
+
+   max_delay/setup group tck
+   u_tap.tdo$_DFF_NN0_/SCE (sg13g2_sdfrbpq_1)                  19.35   18.65    0.70 (MET)
+   min_delay/hold group core_clk
+   u_engine.twiddle_entry[4]$_DFF_P_/SCE (sg13g2_sdfrbpq_1)    -0.23    2.05    2.28 (MET)
+
+Every scan flip-flop's SCE pin has a setup and a hold check from ``scan_en``.
+The fast corner and the routed layout are judged at the first sign-off run.
+The worst hold of the whole capture mode was -0.55 ns before any clock tree or
+hold repair.
