@@ -33,8 +33,9 @@ sign-off check that covers the finding.
      - Bit 9 of the bin selects the bank, and the bins are visited
        alternately in the two banks with an odd read-to-write distance
        (Specification 5.2).
-     - RTL assertion on the accumulator macros in each run, workload
-       (``block_cycles``)
+     - RTL assertion on the accumulator banks (checked where the simulator
+       enables assertions; the sign-off bench build does not), bit-exact
+       profiles of every case, workload (``block_cycles``)
    * - R2
      - After reset at an offset of 3,072, the first six reference windows
        lie in delay-line words never written, and every lag is unknown. The
