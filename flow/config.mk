@@ -81,3 +81,29 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export PLACE_DENSITY         = 0.60
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds clock buffers too, so leaves are
+# clustered by 8 and the root is buffered every 100 um. The flow drops
+# SDC_FILE after synthesis, so the hook finds the constraints by CPD_FLOW_SDC.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export CPD_FLOW_SDC           = $(FLOW_DIR)/cpd_locator.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The layer adjustments set at the floorplan are kept in the database.
+# Global route may finish with overflow so that its congestion map and slack
+# are written, and detailed routing must wait until the overflow is gone.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 \
+                              -congestion_report_iter_step 5 \
+                              -allow_congestion -verbose

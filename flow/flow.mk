@@ -8,7 +8,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/base
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
-.PHONY: flow-synth flow-floorplan flow-placed flow-report flow-picture flow-place flow-clean
+.PHONY: flow-synth flow-floorplan flow-placed flow-report flow-picture flow-place \
+        flow-cts flow-grt flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -28,6 +29,12 @@ flow-picture: flow-report
 	    -rd png_file=runs/placement.png
 
 flow-place: flow-report flow-picture
+
+flow-cts:
+	$(ORFS) cts
+
+flow-grt:
+	$(ORFS) grt
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

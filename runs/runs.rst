@@ -13,11 +13,13 @@ synth-1        2478bf3   synthesis           \-         \-         \-      \-   
 place-1        a75c7b7   detailed placement  -0.40      -1.98      \-      \-        \-     57.6% utilization
 grt-trial-1    a75c7b7   global route trial  \-         \-         \-      1,252     \-     57.4% utilization
 ci-1           d73224b   detailed placement  -0.001     -0.001     \-      \-        \-     57.4%, 52,887 cells
+cts-1          d73224b   global route        -0.064     -0.70      +0.044  1,878     \-     2.53% hold buffers
 cov-1          d73224b   RTL coverage        \-         \-         \-      \-        \-     \-
 =============  ========  ==================  =========  =========  ======  ========  =====  ======================
 
 The records are ``synth-1.rst``, ``place-1.rst``, ``grt-trial-1.rst`` and
-``ci-1.rst``. The run cov-1 is the sign-off coverage check alone: 98.9% of
+``ci-1.rst`` and ``cts-1.rst`` (its slack is after the tree and repair, before
+global route, which did not close). The run cov-1 is the sign-off coverage check alone: 98.9% of
 lines (1,148 of 1,161) and 98.9% of branches (537 of 543). Not reached: a BIST
 abort inside the entry guard, the BIST state default, the mismatch branch of the
 256x32 wrapper (the fault run uses other macros), and three saturation branches

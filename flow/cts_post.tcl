@@ -1,0 +1,26 @@
+# =============================================================================
+# cts_post.tcl
+# Propagated-clock constraints and timing repair after CTS
+# =============================================================================
+
+# Port budgets move to the built tree
+set ::clock_tree_built 1
+source $::env(CPD_FLOW_SDC)
+
+# Sourcing the SDC recreates the clocks as ideal ones, so they are
+# propagated again before any slack is read.
+set_propagated_clock [all_clocks]
+
+# Repair on the tree
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize repair buffers
+detailed_placement
+check_placement -verbose
+
+# Slack after repair
+report_worst_slack -max
+report_worst_slack -min
+report_tns

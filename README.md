@@ -20,8 +20,9 @@ and the central channel between them.
 ## Status
 
 The design is **not signed off**. It is placed at 120 MHz on the planned
-floorplan; the clock tree, routing, GDS and the sign-off run in every mode are
-the next stage. The table gives each target with the measured figure and the
+floorplan and has a first clock tree; global routing does not close yet (1,878
+units of overflow through the central channel, see runs/cts-1.rst), and
+routing, GDS and the sign-off run in every mode are the next stage. The table gives each target with the measured figure and the
 commit and run that produced it (runs are described in [runs/](runs/runs.rst)).
 
 | target | measured | commit, run |
@@ -36,13 +37,14 @@ commit and run that produced it (runs are described in [runs/](runs/runs.rst)).
 | testbench, mutants | 11 runs pass; mutants 27 of 30 and 14 of 20 (bars 26 and 14) | d73224b, ci-1 |
 | coverage 90% of lines and branches | 98.9% of lines, 98.9% of branches | d73224b, cov-1 |
 | static IR drop within 1.6% at the workload | about 2.5% on VDD (estimate at a blanket 10% toggle rate, not the workload) | a75c7b7, grt-trial-1 |
-| setup and hold in every mode at slow and fast | not measured (no clock tree yet) | |
-| hold buffers under 10% of cell area | not measured | |
+| setup and hold in every mode at slow and fast | not measured in sign-off; after the first clock tree (func, placement wires) setup -0.064 ns at slow, hold +0.044 ns at fast | d73224b, cts-1 |
+| hold buffers under 10% of cell area | 2.53% after the first clock tree | d73224b, cts-1 |
 | DRC, LVS, antennas | not run | |
 | scan shift and BIST on the final netlist | placed netlist, not yet final: all eight chains shift at their mapped lengths; BIST passes on all 14 macros, read over the TAP and the ring | d73224b, ci-1 |
 
-Open items that a later stage must close: the routing overflow of the trial
-global route (621), the static drop estimate above its limit, the falling-edge
+Open items that a later stage must close: the global-route overflow, which
+needs TW out of the R2/R3 channel, the early macro clock branch (the macros now
+arrive up to 0.265 ns after the registers instead of 0.3 ns before), the static drop estimate above its limit, the falling-edge
 TAP flip-flops in chain 3 (design review F9), and the macro enables during
 scan shift (F10).
 
@@ -64,6 +66,7 @@ on the placed database. Other targets:
 | `make bench`, `make mutants` | the testbench and the mutants under `signoff` |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make -f flow/flow.mk flow-place` | synthesis through detailed placement and the picture |
+| `make -f flow/flow.mk flow-cts`, `flow-grt` | clock tree with repair, and global route (which stops on overflow for now) |
 | `make early` | early sign-off on the placed database |
 
 The netlist simulations are `scripts/scan_shift_sim.sh` and
