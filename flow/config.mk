@@ -89,6 +89,9 @@ export PLACE_DENSITY         = 0.60
 # The kit's fanout limit of 8 binds clock buffers too, so leaves are
 # clustered by 8 and the root is buffered every 100 um. The flow drops
 # SDC_FILE after synthesis, so the hook finds the constraints by CPD_FLOW_SDC.
+# The SRAM clock pins leave the tree before it is built and join an early
+# branch after it (cts_pre.tcl, macro_clock.tcl).
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -100,10 +103,12 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing
 # -----------------------------------------------------------------------------
 
+# Fill without decap cells, whose Metal1 breaks spacing to routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # The layer adjustments set at the floorplan are kept in the database.
-# Global route may finish with overflow so that its congestion map and slack
-# are written, and detailed routing must wait until the overflow is gone.
+# Global route stops on overflow, so that detailed routing never starts on
+# a congested route.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 \
-                              -congestion_report_iter_step 5 \
-                              -allow_congestion -verbose
+                              -congestion_report_iter_step 5 -verbose

@@ -11,6 +11,9 @@ source $::env(CPD_FLOW_SDC)
 # propagated again before any slack is read.
 set_propagated_clock [all_clocks]
 
+# SRAM branch
+source [file join [file dirname [info script]] macro_clock.tcl]
+
 # Repair on the tree
 estimate_parasitics -placement
 repair_timing_helper -setup

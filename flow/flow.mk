@@ -9,7 +9,7 @@ ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
 .PHONY: flow-synth flow-floorplan flow-placed flow-report flow-picture flow-place \
-        flow-cts flow-grt flow-clean
+        flow-cts flow-grt flow-route flow-final flow-routed-picture flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -35,6 +35,17 @@ flow-cts:
 
 flow-grt:
 	$(ORFS) grt
+
+flow-route:
+	$(ORFS) route
+
+flow-final:
+	$(ORFS) finish
+
+flow-routed-picture: flow-final
+	mkdir -p runs
+	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	    -rd png_file=runs/routed.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

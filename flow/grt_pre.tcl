@@ -12,3 +12,6 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
+
+# Diodes at the SRAM edges
+source [file join [file dirname [info script]] macro_antenna.tcl]

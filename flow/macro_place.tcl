@@ -74,14 +74,11 @@ place ub  $core_left                                                      $r2_y 
 place cr1 [expr {$core_right - [macro_width cr1]}]                       $r2_y MX
 place cr0 [expr {$core_right - [macro_width cr1] - [macro_width cr0]}]   $r2_y MX
 
-# R3: working banks and twiddles, pins down to band C. The twiddle macro is
-# shorter than the row and sits against R2, so that the slot under its pins
-# opens to band C. Set on the row's lower edge, it left a pocket above it
-# that band C could reach only across the macros, and global routing
-# overflowed there.
+# R3: working banks, two from each side, pins down to band C. The gap
+# between them is the channel through R2 and R3.
 set x $core_left
-foreach name {wb0 wb1 tw} {
-    place $name $x [expr {$r3_y + $row_height - [macro_height $name]}] R0
+foreach name {wb0 wb1} {
+    place $name $x $r3_y R0
     set x [expr {$x + [macro_width $name]}]
 }
 set channel_left $x
@@ -92,14 +89,25 @@ foreach name {wb3 wb2} {
 }
 set channel_right $x
 
-# R4 and R5: delay line, pins up to band C and down to band S
+# R4 and R5: delay line, pins up to band C and down to band S. The twiddle
+# table stands in R4 beside DL0 with its pins up to band C, where the
+# butterfly reads it; it is shorter than the row, so its pin edge is set on
+# the row's upper edge. Left in R3 it took half of the channel between the
+# bands N and C, and global routing overflowed there (run cts-1).
 place dl0 $core_left                                 $r4_y MX
 place dl1 [expr {$core_right - [macro_width dl1]}] $r4_y MX
 place dl2 $core_left                                 $r5_y R0
 place dl3 [expr {$core_right - [macro_width dl3]}] $r5_y R0
+set tw_x [expr {$core_left + [macro_width dl0]}]
+set tw_y [expr {$r4_y + $row_height - [macro_height tw]}]
+place tw $tw_x $tw_y MX
+set lower_left  [expr {$tw_x + [macro_width tw]}]
+set lower_right [expr {$core_right - [macro_width dl1]}]
 
 utl::info FLW 913 [format "Channel through R2 and R3 from %.2f to %.2f um, %.2f um wide" \
     $channel_left $channel_right [expr {$channel_right - $channel_left}]]
+utl::info FLW 914 [format "Channel through R4 and R5 from %.2f to %.2f um, %.2f um wide" \
+    $lower_left $lower_right [expr {$lower_right - $lower_left}]]
 
 # -----------------------------------------------------------------------------
 # Halos

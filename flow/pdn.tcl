@@ -31,7 +31,10 @@ add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins -extend_to_c
 add_pdn_stripe  -grid core -layer TopMetal1 -width 16.0 -spacing 14.0 -pitch 60.0 -offset 20.0 \
                 -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A stack as wide as the strap closes Metal2 and Metal4 at every rail under
+# it, which took half the vertical routing tracks of the logic (zero-capacity
+# cells in run fp-1). Four columns of cuts carry a rail's current.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # -----------------------------------------------------------------------------

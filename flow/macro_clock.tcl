@@ -1,0 +1,210 @@
+# =============================================================================
+# macro_clock.tcl
+# Early clock branch for the SRAMs
+# =============================================================================
+
+# Each SRAM gets a buffer beside its clock pins, fed from the point of the
+# built register tree whose arrival leaves the pins about 0.3 ns ahead of the
+# registers' mean arrival (slow corner, placement parasitics).
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+set lead   0.30
+set ::macro_clock_reach 600.0
+
+proc pin_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc term_xy {term} {
+    lassign [$term getAvgXY] found x y
+    return [list $x $y]
+}
+
+# Ungated tree of each clock
+# Nets reached from the clock net through buffers alone, with the output pin
+# of each net's driver.
+proc tree_nets {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set out [[$inst getFirstOutput] getNet]
+            if {$out ne "NULL"} {
+                lappend found [list $out [$inst getName]/X]
+                lappend queue $out
+            }
+        }
+    }
+    return $found
+}
+
+# Pins by SRAM and clock net
+set groups [dict create]
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name term_name net_name
+    dict lappend groups [list $inst_name $net_name] $term_name
+}
+
+# Register arrival per clock
+estimate_parasitics -placement
+set targets [dict create]
+foreach key [dict keys $groups] {
+    set net_name [lindex $key 1]
+    if {[dict exists $targets $net_name]} {
+        continue
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $net_name] -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match *.u_sram/* [get_full_name $pin]] || $arrival eq ""} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    dict set targets $net_name [expr {$mean - $lead}]
+    utl::info FLW 931 [format "%s: %d register clock pins, mean arrival %.3f ns, SRAM target %.3f ns" \
+        $net_name $count $mean [expr {$mean - $lead}]]
+}
+
+# Branch buffers
+set branches {}
+foreach key [dict keys $groups] {
+    lassign $key inst_name net_name
+    set inst  [$block findInst $inst_name]
+    set terms [dict get $groups $key]
+    set first [$inst findITerm [lindex $terms 0]]
+    lassign [term_xy $first] x y
+
+    set name   [string map {. _} $inst_name]_clock
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $branch
+    foreach term_name $terms {
+        [$inst findITerm $term_name] connect $branch
+    }
+    lappend branches [list $buffer $net_name $x $y $terms $inst_name]
+}
+
+# Tap choice
+# A tap on a net with eight loads would break the fanout limit, and a tap
+# far from the SRAM would load the tree with a long wire. The candidates are
+# ranked by an estimated branch delay, the best few are tried in turn on
+# every SRAM at once, and each keeps the one whose measured arrival came
+# nearest its target.
+proc rank_taps {candidates x y target} {
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate net pin arrival cx cy
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+        if {$distance > $::macro_clock_reach} {
+            continue
+        }
+        set estimate [expr {$arrival + 0.15 + 0.0002 * $distance}]
+        lappend ranked [list [expr {abs($estimate - $target) + 0.0001 * $distance}] $net]
+    }
+    set nets {}
+    foreach entry [lsort -real -index 0 $ranked] {
+        lappend nets [lindex $entry 1]
+    }
+    return $nets
+}
+
+proc connect_tap {buffer net} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+}
+
+proc free_tap {net} {
+    return [expr {[llength [$net getITerms]] <= 8}]
+}
+
+set candidates [dict create]
+foreach net_name [dict keys $targets] {
+    set list {}
+    foreach entry [tree_nets [$block findNet $net_name]] {
+        lassign $entry net pin
+        set driver [lindex [split $pin /] 0]
+        lassign [[$block findInst $driver] getLocation] cx cy
+        lappend list [list $net $pin [pin_arrival $pin] $cx $cy]
+    }
+    dict set candidates $net_name $list
+    utl::info FLW 932 "$net_name: [llength $list] tree nets to tap"
+}
+
+set ranking [dict create]
+foreach branch $branches {
+    lassign $branch buffer net_name x y terms inst_name
+    dict set ranking $buffer [rank_taps [dict get $candidates $net_name] $x $y \
+        [dict get $targets $net_name]]
+}
+
+set trials 6
+set best [dict create]
+for {set trial 0} {$trial < $trials} {incr trial} {
+    foreach branch $branches {
+        lassign $branch buffer net_name x y terms inst_name
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        set taken 0
+        foreach net [dict get $ranking $buffer] {
+            if {[free_tap $net] && [incr taken] > $trial} {
+                connect_tap $buffer $net
+                break
+            }
+        }
+    }
+    estimate_parasitics -placement
+    foreach branch $branches {
+        lassign $branch buffer net_name x y terms inst_name
+        set net [[$buffer findITerm A] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set error [expr {[pin_arrival $inst_name/[lindex $terms 0]] - [dict get $targets $net_name]}]
+        if {![dict exists $best $buffer] || abs($error) < abs([lindex [dict get $best $buffer] 1])} {
+            dict set best $buffer [list $net $error]
+        }
+    }
+}
+
+# Final taps
+foreach branch $branches {
+    lassign $branch buffer net_name x y terms inst_name
+    if {![dict exists $best $buffer]} {
+        utl::error FLW 933 "no tree net within $::macro_clock_reach um of $inst_name"
+    }
+    connect_tap $buffer [lindex [dict get $best $buffer] 0]
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach branch $branches {
+    lassign $branch buffer net_name x y terms inst_name
+    set tap [[$buffer findITerm A] getNet]
+    set arrival [pin_arrival $inst_name/[lindex $terms 0]]
+    set error [expr {$arrival - [dict get $targets $net_name]}]
+    set worst [expr {max($worst, abs($error))}]
+    utl::info FLW 934 [format "%-24s tap %-30s arrival %.3f ns, %+.3f ns from target" \
+        $inst_name [$tap getName] $arrival $error]
+}
+utl::info FLW 935 [format "Worst SRAM clock arrival %.3f ns from target" $worst]
