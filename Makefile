@@ -49,3 +49,18 @@ reset-x:
 
 early: flow-place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: final-checks signoff
+
+final-checks:
+	bash scripts/final_checks.sh
+
+signoff: flow-final
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status

@@ -187,12 +187,19 @@ if {[catch {
         set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rules
-        set extracted [file tempfile spef_file .spef]
-        close $extracted
+
+        # The extraction is kept in CLOCK_TREE_SPEF_OUT when that is set, so
+        # that later runs on the same layout can read it.
+        set spef_file [setting CLOCK_TREE_SPEF_OUT]
+        if {$spef_file eq ""} {
+            close [file tempfile spef_file .spef]
+        }
         write_spef $spef_file
         read_spef $spef_file
-        file delete $spef_file
-        set parasitics "extracted from the routing"
+        if {$spef_file ne [setting CLOCK_TREE_SPEF_OUT]} {
+            file delete $spef_file
+        }
+        set parasitics "extracted from the routing with the nominal rules"
     } else {
         source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
         estimate_parasitics -placement
@@ -358,7 +365,8 @@ if {[catch {
     # Hold buffers
     # ========================================================================
 
-    # The resizer names the buffers it inserts for hold after this pattern.
+    # The resizer names each buffer that hold repair inserts hold<N> and
+    # marks it as a timing cell. A cell is counted only with both.
     set hold_pattern [setting CLOCK_TREE_HOLD_PATTERN hold*]
     set cell_area    0.0
     set hold_area    0.0
@@ -366,7 +374,8 @@ if {[catch {
     set dbu          [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+        set type   [$master getType]
+        if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
             continue
         }
         set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]

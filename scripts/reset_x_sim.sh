@@ -33,15 +33,26 @@ done
 # ============================================================================
 
 target=${1:-$root/rtl}
+name=$(basename "$target")
+work=${SIMULATION_WORK:-$root/build}/reset_x/${name%.*}
+mkdir -p "$work" || fail "cannot make $work"
+
 if [ -d "$target" ]; then
     kind=rtl
     sources=("$target"/*.sv)
     [ -f "${sources[0]}" ] || fail "$target holds no .sv file"
+elif [ -f "$target" ] && [ "${target%.odb}" != "$target" ]; then
+    command -v openroad >/dev/null || fail "openroad is not installed"
+    kind=netlist
+    sources=("$work/${name%.odb}.v")
+    NETLIST_DB=$target NETLIST_OUT=${sources[0]} \
+        openroad -exit -no_init -no_splash "$root/scripts/write_netlist.tcl" >"$work/write_netlist.log" 2>&1
+    [ -s "${sources[0]}" ] || fail "openroad wrote no netlist from $target, see $work/write_netlist.log"
 elif [ -f "$target" ]; then
     kind=netlist
     sources=("$target")
 else
-    fail "$target is neither an RTL folder nor a netlist"
+    fail "$target is neither an RTL folder, a netlist nor a database"
 fi
 
 # SRAM models named by the design, each with the core model it instantiates
@@ -56,9 +67,6 @@ for core in $(grep -ohE '\bSRAM_[12]P_behavioral[a-z_]*' "${models[@]:-/dev/null
     models+=("$file")
 done
 
-work=$root/build/reset_x/$(basename "$target" .v)
-mkdir -p "$work" || fail "cannot make $work"
-
 # ============================================================================
 # Compile and run
 # ============================================================================
@@ -69,6 +77,8 @@ if ! iverilog -g2012 -gno-specify -DFUNCTIONAL -s reset_x_tb -o "$work/sim.vvp" 
         "$root/tests/reset_x_tb.sv" "${sources[@]}" "${models[@]}" \
         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" >"$work/compile.log" 2>&1; then
     tail -n 20 "$work/compile.log"
+    clash=$(grep -m 1 -oE "'[^']+' has already been declared in this scope" "$work/compile.log" | cut -d"'" -f2)
+    [ -z "$clash" ] || fail "a net and an instance share the name $clash, which Verilog does not allow"
     fail "compile failed, see $work/compile.log"
 fi
 

@@ -55,6 +55,8 @@ if [ $# -eq 1 ]; then
     target=$1
 elif [ -f "$results/6_final.v" ]; then
     target=$results/6_final.v
+elif [ -f "$results/6_final.odb" ]; then
+    target=$results/6_final.odb
 else
     target=$(ls -t "$results"/5_*.v "$results"/4_*.v "$results"/3_*.v 2>/dev/null | head -n 1)
     [ -n "$target" ] || target=$(ls -t "$results"/5_*.odb "$results"/4_*.odb "$results"/3_*.odb 2>/dev/null | head -n 1)
@@ -64,7 +66,7 @@ fi
 [ -f "$map" ] || fail "chain map $map does not exist"
 
 name=$(basename "$target")
-work=$root/build/scan_shift/${name%.*}
+work=${SIMULATION_WORK:-$root/build}/scan_shift/${name%.*}
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 
@@ -75,9 +77,9 @@ case $target in
     *.odb)
         command -v openroad >/dev/null || fail "openroad is not installed"
         netlist=$work/${name%.odb}.v
-        echo "read_db {$target}; write_verilog {$netlist}" >"$work/write_verilog.tcl"
-        openroad -exit -no_init -no_splash "$work/write_verilog.tcl" >"$work/write_verilog.log" 2>&1
-        [ -s "$netlist" ] || fail "openroad wrote no netlist from $target, see $work/write_verilog.log"
+        NETLIST_DB=$target NETLIST_OUT=$netlist \
+            openroad -exit -no_init -no_splash "$root/scripts/write_netlist.tcl" >"$work/write_netlist.log" 2>&1
+        [ -s "$netlist" ] || fail "openroad wrote no netlist from $target, see $work/write_netlist.log"
         ;;
     *)
         fail "$target is neither a .v netlist nor an .odb database"
@@ -202,6 +204,8 @@ if ! iverilog -g2012 -gno-specify -DFUNCTIONAL -s scan_shift_tb -o "$work/sim.vv
         "$root/tests/scan_shift_tb.sv" "$netlist" "${models[@]}" \
         "$work/sg13g2_stdcell_delayed.v" "$cells/sg13g2_udp.v" >"$work/compile.log" 2>&1; then
     grep -v 'sorry: ifnone' "$work/compile.log" | head -n 20
+    clash=$(grep -m 1 -oE "'[^']+' has already been declared in this scope" "$work/compile.log" | cut -d"'" -f2)
+    [ -z "$clash" ] || fail "a net and an instance share the name $clash, which Verilog does not allow"
     fail "compile failed, see $work/compile.log"
 fi
 if grep -q 'delayed signal .* will not be driven' "$work/compile.log"; then
