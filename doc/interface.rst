@@ -346,7 +346,9 @@ A profile is one AXI4-Stream packet of 512 beats, lag 0 first, with
 ``core_clk`` with ``prof_tvalid`` and ``prof_tready`` both high. Once
 ``prof_tvalid`` is high it stays high until the beat transfers, and
 ``prof_tdata`` and ``prof_tlast`` hold meanwhile. The host can hold
-``prof_tready`` low for any length of time, and the readout waits.
+``prof_tready`` low for any length of time, and the readout waits. While
+``prof_tvalid`` is low, ``prof_tdata`` and ``prof_tlast`` keep the values of
+the last beat, and a core reset clears them.
 
 When a readout is stopped during the stream (section 8.4), the beat on offer
 is held until it transfers. The packet is then completed up to lag 511 with

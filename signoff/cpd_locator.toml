@@ -139,9 +139,22 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 # Supply taps
 # ============================================================================
 
+# The power workload is a full correlation run, from its START to the end of
+# its profile. The all-macro BIST is measured with the same settings by
+# -D power_run="test=bist_fault +sram_stuck=u_dl3 +sram_coupling=u_wb2"
+# -D power_from=bist_start_ns -D power_to=bist_end_ns, and the heavier of
+# the two is the one set here.
+[vars]
+power_run  = "test=workload"
+power_from = "run_start_ns"
+power_to   = "run_end_ns"
+
 # Each rail is fed only at its five TopMetal1 taps on the north and south
 # edges, where the chip grid joins the block.
 [power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 sources.VDD = [
     ["TopMetal1",  420.08, 1713.21],
     ["TopMetal1", 1320.08, 1713.21],
