@@ -420,16 +420,17 @@ row or band            orientation     contents
 R1, on the north edge  R0, pins south  ACC0, ACC1, and a window for the north pins
 band N, about 200 um                   accumulator, readout, ring node, register file
 R2                     MX, pins north  UB, CR0, CR1
-R3                     R0, pins south  WB0 to WB3, TW
+R3                     R0, pins south  WB0 and WB1 west, WB2 and WB3 east
 band C, about 200 um                   butterfly, FFT sequencer, scheduler
-R4                     MX, pins north  DL0, DL1
+R4                     MX, pins north  DL0 and TW west, DL1 east
 R5                     R0, pins south  DL2, DL3
 band S, about 200 um                   reference generator, sample store, BIST controller, TAP
 =====================  ==============  =======================================================
 
-R2 and R3 sit back to back, as do R4 and R5. One vertical channel about 250 um
-wide runs through R2 and R3 and through R4 and R5 near the middle of the die
-and carries the buses between the bands.
+R2 and R3 sit back to back, as do R4 and R5. A vertical channel near the
+middle of the die runs through R2 and R3 (853 um wide) and another through R4
+and R5 (534 um wide), and they carry the buses between the bands. TW is
+shorter than the row, and its pin edge is set on the upper edge of R4.
 
 8.2 Pins
 --------
@@ -451,7 +452,9 @@ east   none
 The core clock tree drives the three logic bands. The macro clock pins hang on
 a branch of that tree that arrives about 0.3 ns ahead of the flip-flops that
 capture the macro outputs, because the macro read path is the tightest path in
-the design (section 10.3). The ``ring_clk`` tree serves the ring node in band
+the design (section 10.3). The macro clock pins are kept out of the tree
+builder, and each macro then gets a clock buffer fed from the point of the
+built tree whose arrival comes nearest that target. The ``ring_clk`` tree serves the ring node in band
 N, and the ``tck`` tree serves the TAP in band S. In the test modes the three
 trees are driven by the tester at once, and shift hold between them is
 repaired at both corners.
@@ -464,7 +467,9 @@ vertical TopMetal1 straps, with a core ring on Metal5 and TopMetal1. The
 Metal5 straps also cross each macro to reach its Metal4 supply pins. TopMetal2
 is left to the chip. Each rail (VDD and VSS) is fed from five taps in all,
 placed on the north and south edges as TopMetal1 block pins. Five taps in all
-is the stricter reading of the requirement, and the grid meets it.
+is the stricter reading of the requirement, and the grid meets it. The rails
+reach the TopMetal1 straps through via stacks four cuts wide, because a stack
+as wide as the strap closes Metal2 and Metal4 under it at every rail.
 
 10. Sizes and margins
 =====================
@@ -503,13 +508,13 @@ row  macros               macros (um)  with channel (um)  spare (um)
 ===  ===================  ===========  =================  ==========
 R1   2 x 784.48           1,569                           921
 R2   784.48 + 2 x 416.64  1,618        1,868              622
-R3   5 x 416.64           2,083        2,333              157
-R4   2 x 784.48           1,569        1,819              671
+R3   4 x 416.64           1,667        1,917              573
+R4   2 x 784.48 + 416.64  1,986        2,236              254
 R5   2 x 784.48           1,569        1,819              671
 ===  ===================  ===========  =================  ==========
 
-The spare width of R1 holds the window for the north pins. R3 is the widest
-row and leaves 157 um for macro halos. The five rows are 191.34 um high each
+The spare width of R1 holds the window for the north pins. R4 is the widest
+row and leaves 254 um for macro halos. The five rows are 191.34 um high each
 (TW is lower), 957 um in all, and leave 598 um for the three logic bands,
 about 200 um each. The channel offers 520 vertical tracks on each of Metal2
 and Metal4 (0.48 um pitch), 1,040 in all, for the buses between the bands.

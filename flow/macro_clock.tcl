@@ -10,7 +10,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
 set lead   0.30
-set ::macro_clock_reach 600.0
+set ::macro_clock_reach 1200.0
 
 proc pin_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
@@ -115,8 +115,8 @@ proc rank_taps {candidates x y target} {
         if {$distance > $::macro_clock_reach} {
             continue
         }
-        set estimate [expr {$arrival + 0.15 + 0.0002 * $distance}]
-        lappend ranked [list [expr {abs($estimate - $target) + 0.0001 * $distance}] $net]
+        set estimate [expr {$arrival + 0.15 + 0.00005 * $distance}]
+        lappend ranked [list [expr {abs($estimate - $target) + 0.00002 * $distance}] $net]
     }
     set nets {}
     foreach entry [lsort -real -index 0 $ranked] {
@@ -157,7 +157,7 @@ foreach branch $branches {
         [dict get $targets $net_name]]
 }
 
-set trials 6
+set trials 10
 set best [dict create]
 for {set trial 0} {$trial < $trials} {incr trial} {
     foreach branch $branches {

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 fp-1: twiddle table out of the central channel
-=============================================
+==============================================
 
 Run cts-1 left 464 units of vertical overflow in the channel through rows R2
 and R3, where TW took half of its width. Two floorplans were placed and
