@@ -106,9 +106,14 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Fill without decap cells, whose Metal1 breaks spacing to routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# The last timing misses are repaired on the routed database, with extracted
+# parasitics, in the step after routing (eco.tcl).
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+
 # The layer adjustments set at the floorplan are kept in the database.
 # Global route stops on overflow, so that detailed routing never starts on
 # a congested route.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 \
-                              -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1   # repair runs in grt_pre.tcl instead
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 \
+                                -congestion_report_iter_step 5 -verbose

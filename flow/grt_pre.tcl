@@ -1,7 +1,20 @@
 # =============================================================================
 # grt_pre.tcl
-# Clock nets routed without non-default rules
+# Repair, clock rules and diodes before global route
 # =============================================================================
+
+# Repair before the route
+# With global-route parasitics the resizer legalizes the whole placement
+# after each buffer it adds, and repair ran for over 20 minutes without
+# finishing half the nets (run route-1). The flow's repair at this stage is
+# skipped, and slew, capacitance and timing are repaired here on placement
+# parasitics; what the route leaves is mended on the routed database.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -verbose -match_cell_footprint
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
 
 # Clear clock-tree spacing rules
 # With the tree's rules kept, a congested global route restarts its whole

@@ -48,8 +48,8 @@ set pin_sides {
 set macro_rows {
     {R0 acc0 acc1}
     {MX ub cr0 cr1}
-    {R0 wb0 wb1 wb2 wb3 tw}
-    {MX dl0 dl1}
+    {R0 wb0 wb1 wb2 wb3}
+    {MX dl0 tw dl1}
     {R0 dl2 dl3}
 }
 
@@ -391,7 +391,9 @@ foreach name {MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {
         lappend layer_problems "$name is $value"
     }
 }
-foreach layer [regexp -all -inline {(?:Metal\d|TopMetal\d)} $grid] {
+# Comments in the grid script may name any layer.
+regsub -all -line {^\s*#.*$} $grid "" grid_commands
+foreach layer [regexp -all -inline {(?:Metal\d|TopMetal\d)} $grid_commands] {
     if {$layer ni $supply_layers} {
         lappend layer_problems "the grid uses $layer"
     }

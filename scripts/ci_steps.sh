@@ -50,8 +50,8 @@ rejects_wrong_pin_side() {
 mkdir -p build
 step "generated test cases match the model" \
     python3 model/make_cases.py --check
-step "sign-off: lock, design, bench and mutants" \
-    signoff run signoff/cpd_locator.toml --only lock,design,bench,mutants
+step "sign-off: lock, design, bench, coverage and mutants" \
+    signoff run signoff/cpd_locator.toml --only lock,design,bench,coverage,mutants
 step "flow through placement" \
     make --no-print-directory -f flow/flow.mk flow-place
 step "placed database: constraints, macros, supplies" \
