@@ -75,6 +75,14 @@ export POST_PDN_TCL        = $(FLOW_DIR)/pdn_taps.tcl
 # Placement
 # -----------------------------------------------------------------------------
 
+# Estimates use the platform's wire parasitics scaled to what sign-off
+# extracted (set_rc.tcl), and repair keeps margins on slew, capacitance and
+# setup for the rest of the gap.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
+export SETUP_SLACK_MARGIN    = 0.1
+
 export IO_PLACER_H           = Metal3
 export IO_PLACER_V           = Metal4
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
@@ -97,7 +105,7 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export CPD_FLOW_SDC           = $(FLOW_DIR)/cpd_locator.sdc
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.15
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -105,10 +113,6 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 # Fill without decap cells, whose Metal1 breaks spacing to routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# The last timing misses are repaired on the routed database, with extracted
-# parasitics, in the step after routing (eco.tcl).
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 
 # The layer adjustments set at the floorplan are kept in the database.
 # Global route stops on overflow, so that detailed routing never starts on

@@ -44,7 +44,7 @@ flow-final:
 
 flow-routed-picture: flow-final
 	mkdir -p runs
-	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	klayout -zz -r flow/routed_picture.py -rd gds_file=$(FLOW_RESULTS)/6_final.gds \
 	    -rd png_file=runs/routed.png
 
 flow-clean:

@@ -11,7 +11,7 @@
 # parasitics; what the route leaves is mended on the routed database.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design -verbose -match_cell_footprint
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
