@@ -427,7 +427,10 @@ R5                     R0, pins south  DL2, DL3
 band S, about 200 um                   reference generator, sample store, BIST controller, TAP
 =====================  ==============  =======================================================
 
-R2 and R3 sit back to back, as do R4 and R5. A vertical channel near the
+R2 and R3 sit back to back with one cell row (3.78 um) between them, because
+their different macros would join VDD and VSS supply pins on Metal4 where
+the rows touch. R4 and R5 hold mirrored copies of one macro and touch. A
+vertical channel near the
 middle of the die runs through R2 and R3 (853 um wide) and another through R4
 and R5 (534 um wide), and they carry the buses between the bands. TW is
 shorter than the row, and its pin edge is set on the upper edge of R4.

@@ -51,10 +51,13 @@ set row_height  [macro_height dl0]
 set band [expr {($core_top - $core_bottom - 5 * $row_height) / 3.0}]
 set band [expr {floor($band / $site_height) * $site_height}]
 
+# R2 and R3 hold different macros back to back, and their upright Metal4
+# supply pins met VDD to VSS where the rows touched (run route-1), so one
+# cell row is left between them.
 set r5_y [expr {$core_bottom + $band}]
 set r4_y [expr {$r5_y + $row_height}]
 set r3_y [expr {$r4_y + $row_height + $band}]
-set r2_y [expr {$r3_y + $row_height}]
+set r2_y [expr {$r3_y + $row_height + $site_height}]
 set r1_y [expr {$core_top - $row_height}]
 
 utl::info FLW 912 [format "Bands S %.2f, C %.2f, N %.2f um high" \
