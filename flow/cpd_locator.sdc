@@ -28,12 +28,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [
 
 # scan_en into the ring and TAP domains
 # scan_en changes only in the test modes, where every domain runs at the
-# tester's 40 ns and the port has 40% of it. Its paths to ring flops get the
-# rest of that period here instead of the core crossing bound, which counted
-# the core tree against a bound that ignores it. The TAP flops that capture
-# on the falling edge of tck leave it only 20 - 16 = 4 ns.
-set_max_delay 24.0 -from [get_ports scan_en] -to [get_clocks ring_clk]
-set_max_delay 4.0 -from [get_ports scan_en] -to [get_clocks tck]
+# tester's 40 ns and the port has 40% of it. Its paths to ring and TAP flops
+# get the rest of that period here instead of the core crossing bound, which
+# counted the core tree against a bound that ignores it. The falling-edge
+# TAP flops need far less in capture mode; their own short scan-enable tree
+# (scan_stitch.tcl) serves them, because a bound here would count the core
+# tree's latency in the port's input delay.
+set_max_delay 24.0 -from [get_ports scan_en] -to [get_clocks {ring_clk tck}]
 
 # Hold between the clocks stays timed in this file. The tester clocks every
 # domain from one edge in capture, so these paths get their hold repaired

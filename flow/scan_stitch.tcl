@@ -306,14 +306,27 @@ close $map
 
 # Each chain gets its own buffer tree with a fanout of eight, grouped in
 # chain order so that every buffer drives close neighbours. The roots hang
-# on the scan_en port, and placement repair sizes the buffers.
-set enable [input_net scan_en]
-set sizes  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# on the scan_en port, and placement repair sizes the buffers. The tck
+# flops get a tree of their own next to the port: in capture mode the
+# falling-edge TAP flops leave scan_en about 1 ns after the core clock's
+# mean arrival, which a chain's tree across the die misses (run route-1).
+set enable    [input_net scan_en]
+set sizes     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set trees     {}
+set tap_loads {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set loads {}
     foreach flop $order($chain) {
-        lappend loads [[dict get $flop inst] findITerm SCE]
+        if {[dict get $flop clock] ne "tck"} {
+            lappend loads [[dict get $flop inst] findITerm SCE]
+        } else {
+            lappend tap_loads [[dict get $flop inst] findITerm SCE]
+        }
     }
+    lappend trees $chain $loads
+}
+lappend trees tap $tap_loads
+foreach {chain loads} $trees {
     set level 0
     while {[llength $loads] > 1} {
         set master [[ord::get_db] findMaster [lindex $sizes [expr {min($level, 2)}]]]
