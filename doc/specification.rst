@@ -500,6 +500,13 @@ at 1.6 to 1 this is 2,489 by 1,556 um. The cells then fill about 26% of the
 area outside the macros, which leaves room for the buffers and scan routing in
 the channels.
 
+At RTL freeze the routed standard cells took 822,045 um2 (fill excluded,
+antenna diodes, hold buffers and the clock trees included). At 56%
+utilization the core is then (1.579 + 0.822) / 0.56 = 4.287 mm2, which at 1.6
+to 1 is 2,618.9 by 1,636.8 um, and with the supply-ring margins the die is
+2,759.1 by 1,780.5 um (4.912 mm2). The first layout kept the die of the
+estimate, 2,660.16 by 1,716.12 um, where the cells fill 60.6% of the core.
+
 10.2 Rows and channel
 ---------------------
 

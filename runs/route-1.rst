@@ -45,6 +45,10 @@ macros, power, mutants, ir and rtl. It failed these:
          fail shorts: 1 shorts: VDD to VSS on Metal4 at 282.330 1054.080 um
    FAIL  lvs          11 of 12 items passed
 
+The DRC check had run for 78 minutes when the whole run was stopped by a
+command meant for another run, so route-1 has no DRC result, and the goals
+and record checks were not reached either.
+
 The causes, read from the reports and the database:
 
 * Electrical and setup. Sign-off's extracted wire capacitance was 1.24 times

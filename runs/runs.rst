@@ -6,25 +6,35 @@ The table lists each run that decided something. Slack is at the slow corner
 with 5% derates and 250 ps of setup uncertainty. Figures before the clock tree
 use ideal clocks and estimated wires. A dash means not measured at that stage.
 
-=============  ========  ==================  =========  =========  ======  ========  =====  ======================
-run            commit    stage reached       WNS (ns)   TNS (ns)   hold    overflow  DRC    area
-=============  ========  ==================  =========  =========  ======  ========  =====  ======================
-synth-1        2478bf3   synthesis           \-         \-         \-      \-        \-     0.538 mm2 of cells
-place-1        a75c7b7   detailed placement  -0.40      -1.98      \-      \-        \-     57.6% utilization
-grt-trial-1    a75c7b7   global route trial  \-         \-         \-      1,252     \-     57.4% utilization
-ci-1           d73224b   detailed placement  -0.001     -0.001     \-      \-        \-     57.4%, 52,887 cells
-cts-1          d73224b   global route        -0.064     -0.70      +0.044  1,878     \-     2.53% hold buffers
-cov-1          d73224b   RTL coverage        \-         \-         \-      \-        \-     \-
-=============  ========  ==================  =========  =========  ======  ========  =====  ======================
+=============  ========  ====================  =========  =========  ======  ========  =======  ======================
+run            commit    stage reached         WNS (ns)   TNS (ns)   hold    overflow  DRC      area
+=============  ========  ====================  =========  =========  ======  ========  =======  ======================
+synth-1        2478bf3   synthesis             \-         \-         \-      \-        \-       0.538 mm2 of cells
+place-1        a75c7b7   detailed placement    -0.40      -1.98      \-      \-        \-       57.6% utilization
+grt-trial-1    a75c7b7   global route trial    \-         \-         \-      1,252     \-       57.4% utilization
+ci-1           d73224b   detailed placement    -0.001     -0.001     \-      \-        \-       57.4%, 52,887 cells
+cts-1          d73224b   global route          -0.064     -0.70      +0.044  1,878     \-       2.53% hold buffers
+cov-1          d73224b   RTL coverage          \-         \-         \-      \-        \-       \-
+fp-1           f6e34d3   global route trial    \-         \-         \-      2,104     \-       58% utilization
+fp-2           e595085   global route trial    -0.01      \-         +0.04   0         \-       57.2% utilization
+cts-2          389a276   clock tree            -0.05      -0.10      +0.05   \-        \-       659 hold buffers
+mut-2          76e3b9b   RTL mutants           \-         \-         \-      \-        \-       \-
+route-1        3975f76   GDS, sign-off         -4.54      -130.4     -0.17   0         not run  61% utilization
+eco-1          3975f76   routed-design repair  -2.70      -690.5     -0.01   \-        0        \-
+route-2        f7dd3d3   clock tree, stopped   -3.40      -148.65    +0.15   \-        \-       \-
+route-3        cf92f7a   GDS, sign-off         -1.47      -2.61      -0.020  0         DRC_R3   60.6%, 62,023 cells
+=============  ========  ====================  =========  =========  ======  ========  =======  ======================
 
-The records are ``synth-1.rst``, ``place-1.rst``, ``grt-trial-1.rst`` and
-``ci-1.rst`` and ``cts-1.rst`` (its slack is after the tree and repair, before
-global route, which did not close). The run cov-1 is the sign-off coverage check alone: 98.9% of
-lines (1,148 of 1,161) and 98.9% of branches (537 of 543). Not reached: a BIST
-abort inside the entry guard, the BIST state default, the mismatch branch of the
-256x32 wrapper (the fault run uses other macros), and three saturation branches
-of the reference generator (conjugate of -32768 and the rotated sum limits).
+The records are the ``.rst`` files named after the runs. The runs up to
+cov-1 and their records date from the first placement; cts-1 gave its slack
+after the tree and repair, before global route, which did not close. From
+route-1 on, slack and hold are sign-off's (hold at its worst corner), except
+for eco-1 and route-2, whose figures are the flow's own (nominal extraction,
+and placement parasitics after the tree). The run cov-1 is the sign-off
+coverage check alone. The DRC of route-1 was not reached: that run was
+stopped by mistake when the DRC check had run for 78 minutes.
 
 The synthesis and placement of synth-1 and place-1 ran on the working tree
 that these commits recorded; the commit named is the first that holds the RTL
-or flow files of the run.
+or flow files of the run. Runs fp-1 and fp-2 ran on working trees between the
+commits named and the next ones, which recorded their flow files.

@@ -1,0 +1,50 @@
+==========================================
+route-3: second route and sign-off run
+==========================================
+
+The flow of commit cf92f7a was taken from synthesis to GDS with eight
+threads: placement 5 minutes of global placement, the clock tree and its
+repair 7, global route 6 (no overflow), detailed route 19 (no violation) and
+the final report 4. It differs from route-1 in the wire estimates scaled to
+sign-off's extraction, the repair margins, 71 local clock buffers for far
+sinks, the cell row between R2 and R3, and the TAP's own scan-enable tree.
+All 14 SRAM clock pins came within 0.155 ns of their target, 0.3 ns ahead of
+the registers' mean.
+
+The flow's own report on the extracted design moved from -3.46 ns (total
+-40.70 ns) in route-1 to -0.68 ns (total -0.75 ns). In the full sign-off run
+the clocks, routing, LVS and gate-level checks now pass, and the setup misses
+fell from 215 endpoints to 6:
+
+.. code-block:: text
+
+   FAIL  crossings    15 of 16 items passed
+         fail synchroniser/u_ring_node.req: u_ring_node.req to u_register_file.u_req_sync.sync_first: stage 1 of 2 (u_register_file.u_req_sync.sync_first) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_3_0, ...
+   FAIL  electrical   13 of 37 items passed
+         fail slew/func/slow_1p08V_125C: 270 pins over; worst _164333_/A 3.798 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 70 pins over; worst _124147_/Y 595.1 fF (at most 300)
+   FAIL  slack        72 of 78 items passed
+         fail setup/func/slow_1p08V_125C: -1.4728 ns (at least 0), u_dl2.rdata[35]$_DFF_P_/Q to u_engine.operand_a[3]$_DFF_P_/D; 6 of 9577 endpoints miss, by 2.612 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.020038 ns (at least 0), u_engine.u_accumulator.acc_wdata[9]$_DFFE_PP_/Q to u_acc0.u_sram/A_DIN[9]; 4 of 9569 endpoints miss
+
+The crossings miss is new. Chain 3 passes from the core domain into the ring
+domain right after the first stage of the ring request synchronizer, so that
+stage drives the lockup latch as well as its second stage. The stitcher must
+keep a synchronizer's first stage away from the end of a domain's segment.
+The slew and capacitance misses are long nets that repair sized on estimates
+(the worst input slews are on DL0's data pins), and the setup misses are the
+reads of DL2 into the butterfly operands across band S and the R4/R5 channel.
+These stand in ``signoff/pending`` for the next pass, whose first step is a
+repair on the routed database that works.
+
+==============================  ==========  ==========
+figure                          route-1     route-3
+==============================  ==========  ==========
+setup endpoints missed (func)   215         6
+worst setup (func, slow)        -4.54 ns    -1.47 ns
+hold endpoints missed (fast)    42          4
+slew pins over (func, slow)     504         270
+capacitance pins over (slow)    107         70
+register clock pins over slew   23          0
+supply shorts                   1           0
+==============================  ==========  ==========

@@ -12,41 +12,67 @@ BIST and an IEEE 1149.1 TAP. The design is described in
 [doc/specification.rst](doc/specification.rst) and its ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![placed cpd_locator](runs/placement.png)
+![routed cpd_locator](runs/routed.png)
 
-The picture shows the placed design: the macro rows (grey) with the logic bands
-and the central channel between them.
+The picture shows the routed layout of run route-3 (Metal2 to Metal5): the
+five macro rows, the three logic bands between them and the channels
+through the rows. The placement of the same run is in
+[runs/placement.png](runs/placement.png).
 
 ## Status
 
-The design is **not signed off**. It is placed at 120 MHz on the planned
-floorplan and has a first clock tree; global routing does not close yet (1,878
-units of overflow through the central channel, see runs/cts-1.rst), and
-routing, GDS and the sign-off run in every mode are the next stage. The table gives each target with the measured figure and the
-commit and run that produced it (runs are described in [runs/](runs/runs.rst)).
+The design is **not signed off**. The first full pass is complete: run
+route-3 (commit cf92f7a) is routed to GDS with no router violation, and a
+complete `signoff run` in all four modes has judged it. Every check that
+failed stands in [signoff/pending](signoff/pending) with its figure, and
+[runs/](runs/runs.rst) records each run and what it decided.
+
+The RTL is frozen. Its last change is commit 2478bf3, and the freeze is
+declared at commit cf92f7a; from here on an RTL change needs a reason from a
+report, a review or a failing test, and CI runs the coverage check.
+
+At 56% utilization the measured cell area of route-3 (822,045 um2 of
+standard cells, fill excluded, with 1,578,525 um2 of macros) gives a core of
+4,286,732 um2, which at 1.6:1 is 2,618.9 by 1,636.8 um. With the supply-ring
+margins this is a die of 2,759.1 by 1,780.5 um (`die_area_um2` 4,912,465).
+The current die, 2,660.16 by 1,716.12 um, was sized from the 0.64 mm2
+estimated before the clock tree and holds the cells at 60.6%.
+
+The table gives each target with the measured figure and the commit and run
+that produced it.
 
 | target | measured | commit, run |
 |---|---|---|
-| core clock 120 MHz, slow corner, OCV 5%, 250 ps uncertainty | placed, ideal clocks: worst setup slack -0.001 ns, total -0.001 ns | d73224b, ci-1 |
-| block processed within 11,600 cycles | 11,482 cycles (`FIGURE block_cycles`) | d73224b, ci-1 bench workload |
-| about 31,000 placed cells (estimate) | 42,530 cells after synthesis without buffers and ties; 52,887 standard cells placed, with placement buffers | d73224b, synth-1 and ci-1 |
-| 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | d73224b, ci-1 |
-| 56% utilization, near 1.6:1 | 56.0% at the floorplan after scan replacement, 57.4% placed; core 2520.00 x 1572.48 um (1.60:1), die 2660.16 x 1716.12 um | d73224b, ci-1 |
-| pins: samples west, profile and ring north, TAP and scan south | all on their sides | d73224b, ci-1 floorplan check |
-| eight scan chains within 2%, lockup latches between domains | 472, 472, 472, 472, 472, 471, 471, 471 (0.2%), four lockup latches | d73224b, ci-1 floorplan check |
-| testbench, mutants | 11 runs pass; mutants 27 of 30 and 14 of 20 (bars 26 and 14) | d73224b, ci-1 |
-| coverage 90% of lines and branches | 98.9% of lines, 98.9% of branches | d73224b, cov-1 |
-| static IR drop within 1.6% at the workload | about 2.5% on VDD (estimate at a blanket 10% toggle rate, not the workload) | a75c7b7, grt-trial-1 |
-| setup and hold in every mode at slow and fast | not measured in sign-off; after the first clock tree (func, placement wires) setup -0.064 ns at slow, hold +0.044 ns at fast | d73224b, cts-1 |
-| hold buffers under 10% of cell area | 2.53% after the first clock tree | d73224b, cts-1 |
-| DRC, LVS, antennas | not run | |
-| scan shift and BIST on the final netlist | placed netlist, not yet final: all eight chains shift at their mapped lengths; BIST passes on all 14 macros, read over the TAP and the ring | d73224b, ci-1 |
+| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | **open**: 6 of 9,577 endpoints miss, worst -1.47 ns (DL2 read data into the butterfly operands), in func and bist; shift and capture meet setup | cf92f7a, route-3 sign-off |
+| hold in every mode at every corner | **open**: 4 endpoints miss by up to 0.020 ns at the fast corner (accumulator write data into ACC0) | cf92f7a, route-3 sign-off |
+| slew, capacitance and fanout limits | **open**: 270 slew and 70 capacitance misses at the slow corner, worst slew 3.80 ns against 2.51 | cf92f7a, route-3 sign-off |
+| clocks propagated, sharp edges, ports at mean arrival | met in every mode | cf92f7a, route-3 sign-off |
+| clock-domain crossings | **open**: the first stage of the ring request synchronizer also drives a lockup latch of chain 3 | cf92f7a, route-3 sign-off |
+| block processed within 11,600 cycles | 11,482 cycles | cf92f7a, route-3 sign-off (bench) |
+| about 31,000 placed cells (estimate) | 62,023 standard cells routed, with 3,750 antenna diodes, 1,295 hold buffers and the clock tree; 42,530 after synthesis without buffers and ties | cf92f7a, route-3 final checks |
+| 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | cf92f7a, route-3 |
+| 56% utilization, near 1.6:1 | **open**: 60.6% routed in a core of 2,520.00 by 1,572.48 um (1.60:1); the outline for 56% is given above | cf92f7a, route-3 final checks |
+| macro clock pins about 0.3 ns ahead of the capture flops | all 14 within 0.155 ns of the target 0.3 ns ahead (placement parasitics) | cf92f7a, route-3 clock tree |
+| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | cf92f7a, route-3 final checks |
+| eight scan chains within 2%, lockup latches between domains | 472, 472, 472, 472, 472, 471, 471, 471 (0.21%), four lockup latches; map in [doc/scan_chains.rst](doc/scan_chains.rst) | cf92f7a, route-3 final checks |
+| scan shift through every chain, final netlist | all eight chains shift at their mapped lengths | cf92f7a, route-3 final checks |
+| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | cf92f7a, route-3 final checks |
+| no control output unknown after reset (four-state) | met | cf92f7a, route-3 final checks |
+| hold buffers under 10% of cell area | 2.57% | cf92f7a, route-3 final checks |
+| static IR drop within 1.6% at the heavier workload | the all-macro BIST is the heavier workload (114.6 mW); its drop is 0.47% on VDD and 0.50% on VSS, against 0.41% and 0.45% for the correlation run | cf92f7a, route-3 sign-off and power_bist |
+| routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | cf92f7a, route-3 sign-off |
+| DRC | see [runs/route-3.rst](runs/route-3.rst) | cf92f7a, route-3 sign-off |
+| testbench, coverage 90%, mutants | 11 runs pass on RTL, synthesized and final netlists; 98.9% of lines and branches; mutants 27 of 30 and 17 of 20 (bars 26 and 14) | cf92f7a, route-3 sign-off |
 
-Open items that a later stage must close: the global-route overflow, which
-needs TW out of the R2/R3 channel, the early macro clock branch (the macros now
-arrive up to 0.265 ns after the registers instead of 0.3 ns before), the static drop estimate above its limit, the falling-edge
-TAP flip-flops in chain 3 (design review F9), and the macro enables during
-scan shift (F10).
+Skew and insertion delay of the final trees (slow corner, sign-off
+parasitics, final checks of route-3) are reported, not judged against a bar:
+`core_clk` 0.844 ns of skew over 2.250 to 3.093 ns, `ring_clk` 0.171 ns,
+`tck` 0.175 ns.
+
+Open items that the next pass must close, besides the rows above: a repair
+on the routed database that keeps the route (both trials failed, see
+runs/eco-1.rst), the outline for 56%, the falling-edge TAP flip-flops in
+chain 3 (design review F9) and the macro enables during scan shift (F10).
 
 ## Building and testing
 
@@ -55,7 +81,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the generated test cases against the model, runs `signoff` on the
-lock, design, bench and mutants, takes the flow through placement, checks the
+lock, design, bench, coverage and mutants, takes the flow through placement, checks the
 placed database and the floorplan and scan targets, and runs the early sign-off
 on the placed database. Other targets:
 
@@ -66,13 +92,26 @@ on the placed database. Other targets:
 | `make bench`, `make mutants` | the testbench and the mutants under `signoff` |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make -f flow/flow.mk flow-place` | synthesis through detailed placement and the picture |
-| `make -f flow/flow.mk flow-cts`, `flow-grt` | clock tree with repair, and global route (which stops on overflow for now) |
+| `make -f flow/flow.mk flow-cts`, `flow-grt` | clock tree with repair, and global route (which stops on overflow) |
+| `make flow-final` | the whole flow to the final database, netlist and GDS |
+| `make flow-routed-picture` | the routed layout picture, runs/routed.png |
 | `make early` | early sign-off on the placed database |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the project's own final checks |
+| `make final-checks` | the own checks alone, on the final results |
 
-The netlist simulations are `scripts/scan_shift_sim.sh` and
-`scripts/netlist_bist_sim.sh`, and `scripts/check_clock_tree.tcl` reports skew,
-insertion delay, clock-pin slew and hold-buffer area on a database with a clock
-tree.
+The own final checks (`scripts/final_checks.sh`) cover what `signoff` does not
+measure: scan shift through every chain and BIST over the TAP, both simulated
+on the final netlist, the four-state reset simulation, outline, utilization,
+pin sides, hold-buffer area, chain lengths, clock skew and insertion per
+clock, and clock-path slew where an SDC limits it (none does, so that line
+reads N/A). `scripts/final_checks_selftest.sh` shows each of them refusing a
+bad input. Their misses stand in `signoff/pending` under keys `final.NAME`.
+`scripts/chain_map.py` writes the chain map in `doc/` from the flow's map.
+
+The power workload of the sign-off configuration is chosen by variables. The
+all-macro BIST is the heavier one and is the default; the correlation run is
+measured by `-D power_run=test=workload -D power_from=run_start_ns -D
+power_to=run_end_ns`.
 
 ## Tools
 
