@@ -37,6 +37,19 @@ reads of DL2 into the butterfly operands across band S and the R4/R5 channel.
 These stand in ``signoff/pending`` for the next pass, whose first step is a
 repair on the routed database that works.
 
+The DRC check ran the kit's decks on the 202 MB GDS. The front-end and
+back-end decks and five of the six further decks found no error (the
+longest of them, 81 minutes); the sixth had run 1 h 45 min when the session
+ended, and the run was stopped with it. So the DRC check has no verdict, and
+the goals and record checks after it did not run, which leaves
+``runs/signoff.csv`` unwritten.
+
+The all-macro BIST was measured in a run of the power and drop checks
+alone (``-D power_run=...``, window from ``bist_start_ns`` to
+``bist_end_ns``): 114.6 mW, with 0.47% of drop on VDD and 0.50% on VSS,
+against 0.41% and 0.45% for the correlation run over its window. The BIST is
+the heavier workload and is now the configuration's default.
+
 ==============================  ==========  ==========
 figure                          route-1     route-3
 ==============================  ==========  ==========

@@ -22,7 +22,7 @@ mut-2          76e3b9b   RTL mutants           \-         \-         \-      \- 
 route-1        3975f76   GDS, sign-off         -4.54      -130.4     -0.17   0         not run  61% utilization
 eco-1          3975f76   routed-design repair  -2.70      -690.5     -0.01   \-        0        \-
 route-2        f7dd3d3   clock tree, stopped   -3.40      -148.65    +0.15   \-        \-       \-
-route-3        cf92f7a   GDS, sign-off         -1.47      -2.61      -0.020  0         DRC_R3   60.6%, 62,023 cells
+route-3        cf92f7a   GDS, sign-off         -1.47      -2.61      -0.020  0         open     60.6%, 62,023 cells
 =============  ========  ====================  =========  =========  ======  ========  =======  ======================
 
 The records are the ``.rst`` files named after the runs. The runs up to

@@ -23,9 +23,12 @@ through the rows. The placement of the same run is in
 
 The design is **not signed off**. The first full pass is complete: run
 route-3 (commit cf92f7a) is routed to GDS with no router violation, and a
-complete `signoff run` in all four modes has judged it. Every check that
-failed stands in [signoff/pending](signoff/pending) with its figure, and
-[runs/](runs/runs.rst) records each run and what it decided.
+complete `signoff run` in all four modes has judged it, except the DRC check,
+whose slowest deck had not finished when the run had to stop (so the goals
+and record checks, which come after it, and `runs/signoff.csv` are missing
+too). Every check that failed stands in [signoff/pending](signoff/pending)
+with its figure, and [runs/](runs/runs.rst) records each run and what it
+decided.
 
 The RTL is frozen. Its last change is commit 2478bf3, and the freeze is
 declared at commit cf92f7a; from here on an RTL change needs a reason from a
@@ -61,7 +64,7 @@ that produced it.
 | hold buffers under 10% of cell area | 2.57% | cf92f7a, route-3 final checks |
 | static IR drop within 1.6% at the heavier workload | the all-macro BIST is the heavier workload (114.6 mW); its drop is 0.47% on VDD and 0.50% on VSS, against 0.41% and 0.45% for the correlation run | cf92f7a, route-3 sign-off and power_bist |
 | routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | cf92f7a, route-3 sign-off |
-| DRC | see [runs/route-3.rst](runs/route-3.rst) | cf92f7a, route-3 sign-off |
+| DRC | **open**: the front-end, back-end and five of the six further decks found no error; the last deck had run 1 h 45 min when the session ended, so the DRC check gave no verdict | cf92f7a, route-3 sign-off |
 | testbench, coverage 90%, mutants | 11 runs pass on RTL, synthesized and final netlists; 98.9% of lines and branches; mutants 27 of 30 and 17 of 20 (bars 26 and 14) | cf92f7a, route-3 sign-off |
 
 Skew and insertion delay of the final trees (slow corner, sign-off
