@@ -11,9 +11,9 @@ design  = "design.json"
 # ============================================================================
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/cpd_locator/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/cpd_locator/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/cpd_locator/base/6_final.gds"
+synth = "$flow_dir/results/ihp-sg13g2/cpd_locator/base/1_2_yosys.v"
+odb   = "$flow_dir/results/ihp-sg13g2/cpd_locator/base/6_final.odb"
+gds   = "$flow_dir/results/ihp-sg13g2/cpd_locator/base/6_final.gds"
 
 # ============================================================================
 # Timing modes
@@ -145,6 +145,7 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 # window is the default. The correlation run is measured by
 # -D power_run=test=workload -D power_from=run_start_ns -D power_to=run_end_ns.
 [vars]
+flow_dir   = "build/flow"
 power_run  = "test=bist_fault,sram_stuck=u_dl3,sram_coupling=u_wb2"
 power_from = "bist_start_ns"
 power_to   = "bist_end_ns"
