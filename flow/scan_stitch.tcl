@@ -145,6 +145,45 @@ proc segment {flops} {
     return [concat [snake $falling up] [snake $rising up]]
 }
 
+# A first synchronizer stage must drive only its second stage and the next
+# flop of its own clock, so it never ends a chain or a clock's segment. One
+# found there changes places with the nearest flop of the same run.
+proc first_stage {flop} {
+    set name [[dict get $flop inst] getName]
+    return [expr {[string match *sync_first* $name] || [string match *stage_first* $name]}]
+}
+
+proc first_stages_inside {order} {
+    set last [expr {[llength $order] - 1}]
+    for {set k 0} {$k <= $last} {incr k} {
+        set flop [lindex $order $k]
+        if {![first_stage $flop]} {
+            continue
+        }
+        if {$k < $last && [dict get [lindex $order [expr {$k + 1}]] clock] == [dict get $flop clock]} {
+            continue
+        }
+        set swapped 0
+        for {set j [expr {$k - 1}]} {$j >= 0} {incr j -1} {
+            set other [lindex $order $j]
+            if {[dict get $other clock] != [dict get $flop clock] ||
+                [dict get $other inverted] != [dict get $flop inverted]} {
+                break
+            }
+            if {![first_stage $other]} {
+                set order [lreplace $order $j $j $flop]
+                set order [lreplace $order $k $k $other]
+                set swapped 1
+                break
+            }
+        }
+        if {!$swapped} {
+            utl::error FLW 942 "[[dict get $flop inst] getName] is left at a segment end"
+        }
+    }
+    return $order
+}
+
 # -----------------------------------------------------------------------------
 # Scan flops and their clocks
 # -----------------------------------------------------------------------------
@@ -235,19 +274,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set order($chain) [linsert $order($chain) $best {*}$members]
     }
 
-    # A chain never ends on the first stage of a synchronizer, whose output
-    # must reach its second stage alone.
-    set last [expr {[llength $order($chain)] - 1}]
-    for {set k $last} {$k > 0} {incr k -1} {
-        if {![string match *sync_first* [[dict get [lindex $order($chain) $k] inst] getName]]} {
-            break
-        }
-    }
-    if {$k != $last} {
-        set moved [lindex $order($chain) $k]
-        set order($chain) [lreplace $order($chain) $k $k]
-        lappend order($chain) $moved
-    }
+    set order($chain) [first_stages_inside $order($chain)]
 }
 
 # -----------------------------------------------------------------------------
