@@ -406,9 +406,10 @@ simulated on the final netlist, with the BIST status read over the TAP.
 8.1 Outline and macro rows
 --------------------------
 
-The core is about 2,490 by 1,555 um, a rectangle near 1.6 to 1 at 56%
-utilization (section 10.1). The outline is fixed at RTL freeze from the
-measured cell area. Each macro has its pins on one long edge, and each macro
+The core is 2,618.88 by 1,636.74 um (5,456 sites by 433 cell rows), a
+rectangle of 1.6 to 1 at 56% utilization, and the die is 2,759.04 by
+1,780.38 um with the supply ring (section 10.1). The outline was fixed at RTL
+freeze from the measured cell area. Each macro has its pins on one long edge, and each macro
 row faces a logic band with its pin edge. A signal can only cross a macro row
 through a gap, because Metal5 over the macros carries power straps and no
 higher layer is used for signals. The rows and bands below run from north to
@@ -431,8 +432,8 @@ R2 and R3 sit back to back with one cell row (3.78 um) between them, because
 their different macros would join VDD and VSS supply pins on Metal4 where
 the rows touch. R4 and R5 hold mirrored copies of one macro and touch. A
 vertical channel near the
-middle of the die runs through R2 and R3 (853 um wide) and another through R4
-and R5 (534 um wide), and they carry the buses between the bands. TW is
+middle of the die runs through R2 and R3 (952 um wide) and another through R4
+and R5 (633 um wide), and they carry the buses between the bands. TW is
 shorter than the row, and its pin edge is set on the upper edge of R4.
 
 8.2 Pins
@@ -505,29 +506,35 @@ antenna diodes, hold buffers and the clock trees included). At 56%
 utilization the core is then (1.579 + 0.822) / 0.56 = 4.287 mm2, which at 1.6
 to 1 is 2,618.9 by 1,636.8 um, and with the supply-ring margins the die is
 2,759.1 by 1,780.5 um (4.912 mm2). The first layout kept the die of the
-estimate, 2,660.16 by 1,716.12 um, where the cells fill 60.6% of the core.
+estimate, 2,660.16 by 1,716.12 um, where the cells filled 60.6% of the core.
+The layout now has that outline on the placement grid, a core of 2,618.88 by
+1,636.74 um in a die of 2,759.04 by 1,780.38 um (4.912 mm2). At placement the
+cells fill 53.6% of it, and the clock trees, hold buffers and repairs bring
+the routed design to the target.
 
 10.2 Rows and channel
 ---------------------
 
-The widths of the macro rows are checked against the core width of 2,490 um
-below.
+The widths of the macro rows are checked below against the core width of
+2,618.88 um, with a channel of at least 250 um where one is needed.
 
 ===  ===================  ===========  =================  ==========
 row  macros               macros (um)  with channel (um)  spare (um)
 ===  ===================  ===========  =================  ==========
-R1   2 x 784.48           1,569                           921
-R2   784.48 + 2 x 416.64  1,618        1,868              622
-R3   4 x 416.64           1,667        1,917              573
-R4   2 x 784.48 + 416.64  1,986        2,236              254
-R5   2 x 784.48           1,569        1,819              671
+R1   2 x 784.48           1,569                           1,050
+R2   784.48 + 2 x 416.64  1,618        1,868              751
+R3   4 x 416.64           1,667        1,917              702
+R4   2 x 784.48 + 416.64  1,986        2,236              383
+R5   2 x 784.48           1,569        1,819              800
 ===  ===================  ===========  =================  ==========
 
-The spare width of R1 holds the window for the north pins. R4 is the widest
-row and leaves 254 um for macro halos. The five rows are 191.34 um high each
-(TW is lower), 957 um in all, and leave 598 um for the three logic bands,
-about 200 um each. The channel offers 520 vertical tracks on each of Metal2
-and Metal4 (0.48 um pitch), 1,040 in all, for the buses between the bands.
+The spare width of R1 holds the window for the north pins, and the spare
+width of the other rows widens their channels, to 952 um through R2 and R3
+and 633 um through R4 and R5. The five rows are 191.34 um high each (TW is
+lower), 957 um in all, and with the cell row between R2 and R3 they leave
+676 um for the three logic bands (223, 223 and 230 um from south to north).
+The narrower channel offers 1,319 vertical tracks on each of Metal2 and
+Metal4 (0.48 um pitch) for the buses between the bands.
 
 10.3 Macro read path
 --------------------

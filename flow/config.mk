@@ -58,11 +58,12 @@ export REMOVE_ABC_BUFFERS     = 1
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The core holds 1.58 mm2 of SRAM and 0.640 mm2 of cells after scan
-# replacement (2.219 mm2), at 56% utilization and 1.6:1. It is 416 cell rows
-# high, and margins of 146 sites and 19 rows take the 66 um supply ring.
-export DIE_AREA            = 0 0 2660.16 1716.12
-export CORE_AREA           = 70.08 71.82 2590.08 1644.30
+# The core holds 1.58 mm2 of SRAM and the 0.822 mm2 of cells measured on the
+# routed design (run route-3, 2.402 mm2), at 56% utilization and 1.6:1. It
+# is 5,456 sites wide and 433 cell rows high, and margins of 146 sites and
+# 19 rows take the 66 um supply ring.
+export DIE_AREA            = 0 0 2759.04 1780.38
+export CORE_AREA           = 70.08 71.82 2688.96 1708.56
 
 export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl

@@ -12,8 +12,8 @@ design  = "design.json"
 
 [files]
 synth = "$flow_dir/results/ihp-sg13g2/cpd_locator/base/1_2_yosys.v"
-odb   = "$flow_dir/results/ihp-sg13g2/cpd_locator/base/6_final.odb"
-gds   = "$flow_dir/results/ihp-sg13g2/cpd_locator/base/6_final.gds"
+odb   = "$flow_dir/results/ihp-sg13g2/cpd_locator/$flow_variant/6_final.odb"
+gds   = "$flow_dir/results/ihp-sg13g2/cpd_locator/$flow_variant/6_final.gds"
 
 # ============================================================================
 # Timing modes
@@ -145,10 +145,11 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 # window is the default. The correlation run is measured by
 # -D power_run=test=workload -D power_from=run_start_ns -D power_to=run_end_ns.
 [vars]
-flow_dir   = "build/flow"
-power_run  = "test=bist_fault,sram_stuck=u_dl3,sram_coupling=u_wb2"
-power_from = "bist_start_ns"
-power_to   = "bist_end_ns"
+flow_dir     = "build/flow"
+flow_variant = "eco"
+power_run    = "test=bist_fault,sram_stuck=u_dl3,sram_coupling=u_wb2"
+power_from   = "bist_start_ns"
+power_to     = "bist_end_ns"
 
 # Each rail is fed only at its five TopMetal1 taps on the north and south
 # edges, where the chip grid joins the block.
@@ -157,17 +158,17 @@ workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
 sources.VDD = [
-    ["TopMetal1",  420.08, 1713.21],
-    ["TopMetal1", 1320.08, 1713.21],
-    ["TopMetal1", 2220.08, 1713.21],
+    ["TopMetal1",  480.08, 1777.47],
+    ["TopMetal1", 1380.08, 1777.47],
+    ["TopMetal1", 2280.08, 1777.47],
     ["TopMetal1",  900.08,    2.91],
-    ["TopMetal1", 1800.08,    2.91]
+    ["TopMetal1", 1860.08,    2.91]
 ]
 sources.VSS = [
-    ["TopMetal1",  870.08, 1696.71],
-    ["TopMetal1", 1770.08, 1696.71],
+    ["TopMetal1",  930.08, 1760.97],
+    ["TopMetal1", 1830.08, 1760.97],
     ["TopMetal1",  450.08,   19.41],
     ["TopMetal1", 1350.08,   19.41],
-    ["TopMetal1", 2190.08,   19.41]
+    ["TopMetal1", 2310.08,   19.41]
 ]
 
