@@ -59,7 +59,7 @@ early: flow-place
 final-checks:
 	bash scripts/final_checks.sh
 
-signoff: flow-final
+signoff: flow-eco
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \

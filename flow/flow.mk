@@ -5,11 +5,13 @@
 
 FLOW_WORK    = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/base
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
 .PHONY: flow-synth flow-floorplan flow-placed flow-report flow-picture flow-place \
-        flow-cts flow-grt flow-route flow-final flow-routed-picture flow-clean
+        flow-cts flow-grt flow-route flow-final flow-eco flow-eco-only \
+        flow-routed-picture flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -42,9 +44,23 @@ flow-route:
 flow-final:
 	$(ORFS) finish
 
-flow-routed-picture: flow-final
+# Repair on the routed database, written as the eco variant of the final
+# stage, whose report and GDS the flow then makes as usual
+flow-eco: flow-final
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-eco-only
+
+# OpenROAD ends the repair with a segmentation fault in its teardown after
+# an incremental global route (grt::GlobalRouter::endIncremental), once the
+# results are written, so the step is judged by the SDC it writes last.
+flow-eco-only:
+	rm -rf $(ECO_RESULTS)
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(ECO_RESULTS)
+	test -s $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+flow-routed-picture: flow-eco
 	mkdir -p runs
-	klayout -zz -r flow/routed_picture.py -rd gds_file=$(FLOW_RESULTS)/6_final.gds \
+	klayout -zz -r flow/routed_picture.py -rd gds_file=$(ECO_RESULTS)/6_final.gds \
 	    -rd png_file=runs/routed.png
 
 flow-clean:

@@ -13,7 +13,10 @@ cd "$root" || exit 1
 # Inputs
 # ============================================================================
 
-results=${FINAL_RESULTS:-$root/build/flow/results/ihp-sg13g2/cpd_locator/base}
+# The database repaired after routing (eco variant), else the routed one
+results=$root/build/flow/results/ihp-sg13g2/cpd_locator/eco
+[ -f "$results/6_final.odb" ] || results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
+results=${FINAL_RESULTS:-$results}
 reports=$root/build/flow/reports/ihp-sg13g2/cpd_locator/base
 database=${FINAL_DB:-$results/6_final.odb}
 chains=${FINAL_CHAINS:-$reports/scan_chains.txt}

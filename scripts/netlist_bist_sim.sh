@@ -51,7 +51,9 @@ done
 # Netlist
 # ============================================================================
 
-results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
+# The database repaired after routing (eco variant), else the routed one
+results=$root/build/flow/results/ihp-sg13g2/cpd_locator/eco
+[ -f "$results/6_final.odb" ] || results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
 if [ $# -eq 1 ]; then
     target=$1
 elif [ -f "$results/6_final.v" ]; then

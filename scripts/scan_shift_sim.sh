@@ -18,7 +18,9 @@ usage() {
     exit 2
 }
 
-results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
+# The database repaired after routing (eco variant), else the routed one
+results=$root/build/flow/results/ihp-sg13g2/cpd_locator/eco
+[ -f "$results/6_final.odb" ] || results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
 reports=$root/build/flow/reports/ihp-sg13g2/cpd_locator/base
 map=$reports/scan_chains.txt
 while getopts "c:h" option; do
