@@ -11,7 +11,7 @@ ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: flow-synth flow-floorplan flow-placed flow-report flow-picture flow-place \
         flow-cts flow-grt flow-route flow-final flow-eco flow-eco-only \
-        flow-routed-picture flow-clean
+        flow-routed-picture flow-routed-picture-only flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -46,19 +46,28 @@ flow-final:
 
 # Repair on the routed database, written as the eco variant of the final
 # stage, whose report and GDS the flow then makes as usual
+ECO_FINAL = $(ECO_RESULTS)/6_final.gds
+
 flow-eco: flow-final
-	$(MAKE) --no-print-directory -f flow/flow.mk flow-eco-only
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_FINAL)
+
+flow-eco-only:
+	rm -f $(ECO_FINAL)
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_FINAL)
 
 # OpenROAD ends the repair with a segmentation fault in its teardown after
 # an incremental global route (grt::GlobalRouter::endIncremental), once the
 # results are written, so the step is judged by the SDC it writes last.
-flow-eco-only:
+$(ECO_FINAL): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl
 	rm -rf $(ECO_RESULTS)
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(ECO_RESULTS)
 	test -s $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-routed-picture: flow-eco
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-routed-picture-only
+
+flow-routed-picture-only:
 	mkdir -p runs
 	klayout -zz -r flow/routed_picture.py -rd gds_file=$(ECO_RESULTS)/6_final.gds \
 	    -rd png_file=runs/routed.png

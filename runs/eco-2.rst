@@ -46,27 +46,47 @@ loads with their diodes), and the new nets had no wire until they were
 routed. The diodes are now taken off their nets for the repair and put back
 before routing.
 
-With that change the stage took route-4 from the flow's own figures on the
-left to those on the right (the flow's extraction, slow corner):
+With that change (trial 3) the stage gave route-4 the flow's own figures
+in the table below (the flow's extraction, slow corner).
 
-==============================  ==========  ==========
-figure                          routed      repaired
-==============================  ==========  ==========
-worst setup                     -1.43 ns    +0.10 ns
-total negative setup            -33.25 ns   0
-setup endpoints missed          59          0
-hold endpoints missed           21          0
-slew pins over                  138         193
-capacitance pins over           26          14
-==============================  ==========  ==========
-
-Routing needed four passes of antenna repair and ended with no violation.
+Routing needed three rounds of antenna repair and ended with no violation.
 Every slew miss left is at an SRAM input, and the capacitance misses are
 drivers of long nets. The resizer buffers by the Steiner length of a net,
 which is far below the routed length around the macro rows, so it saw no
-need to buffer them. The stage therefore buffers each SRAM input still over
-its limit at the pin and sizes up each driver still over its load, before
-timing repair. The results of that version are in route-4.
+need to buffer them.
+
+A fourth trial kept the resizer's slew repair and then buffered each SRAM
+input still over its limit at the pin (93 buffers) and sized up 18 drivers.
+Routed, it left 105 SRAM inputs over, up to 2.81 ns against 0.60. Those pins
+were driven by repeaters that the resizer had just added (``wire28380``, a
+``sg13g2_buf_1`` 400 um from DL0's data pin), whose nets had no wire when
+the pins were judged.
+
+The stage as committed therefore leaves slew and load to rules and the
+resizer to timing. Every SRAM input whose slew is over its limit, or whose
+driver is more than 200 um away, gets a ``sg13g2_buf_4`` at the pin (481 on
+route-4), and the driver of each net still over its slew or load limit is
+sized up in steps of two, for up to three rounds (26 drivers). Timing repair
+follows, with 0.05 ns of margin for setup and hold. It rerouted 1,104 nets,
+with three rounds of antenna repair, and ended with no violation:
+
+==============================  ==========  ==========  ==========
+figure                          routed      trial 3     committed
+==============================  ==========  ==========  ==========
+worst setup                     -1.43 ns    +0.10 ns    +0.06 ns
+total negative setup            -33.25 ns   0           0
+setup endpoints missed          59          0           0
+hold endpoints missed           21          0           0
+slew pins over                  138         193         49
+capacitance pins over           26          14          8
+==============================  ==========  ==========  ==========
+
+Of the 49 slew misses left, 37 are SRAM inputs (worst 0.78 ns against
+0.60) and 12 are the pins of one net on which the antenna repair put nine
+diodes (2.64 ns against 2.51). A second
+round of the stage on its own result was not run, since its GDS could not
+have had a DRC run within the session. Sign-off's figures for the committed
+version are in route-4.
 
 OpenROAD ends the stage with a segmentation fault in its teardown
 (``grt::GlobalRouter::endIncremental``), after the results are written, so
