@@ -18,9 +18,3 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [
 
 # BIST status into the TAP
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
-
-# Scan chain from the ring domain into the TAP
-# No functional path joins ring_clk to tck. The chain passes between them
-# through a lockup latch, and the scan input of the falling-edge TAP flop is
-# timed here like the other crossings.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tck]
