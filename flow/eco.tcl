@@ -3,8 +3,11 @@
 # Repair on the routed database
 # =============================================================================
 
+# A round repairs the final database of the variant named by ECO_SOURCE
+# (base, or the previous round) and writes its own variant.
+set from [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "base"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design ../$from/6_final.odb ../$from/6_1_fill.sdc
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
@@ -20,7 +23,7 @@ file mkdir $eco_dir
 # this session would reorder the routed wires, and the detailed router then
 # read 548 of them as skewed segments (DRT-1010, runs eco-1 and eco-2).
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/../$from/6_final.spef
 }
 
 proc report_state {stage} {
@@ -145,7 +148,7 @@ foreach pin [violators max_slew] {
 }
 set pin_buffers 0
 foreach iterm $far_pins {
-    set name   "sram_input_[incr pin_buffers]"
+    set name   "[file tail $eco_dir]_sram_input_[incr pin_buffers]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
     set net    [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect [$iterm getNet]
@@ -164,6 +167,9 @@ for {set round 0} {$round < 3} {incr round} {
     set drivers {}
     foreach pin [concat [violators max_slew] [violators max_capacitance]] {
         set iterm [db_iterm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
         if {![$iterm isOutputSignal]} {
             set iterm [[$iterm getNet] getFirstOutput]
         }

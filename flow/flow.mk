@@ -10,7 +10,7 @@ ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
 .PHONY: flow-synth flow-floorplan flow-placed flow-report flow-picture flow-place \
-        flow-cts flow-grt flow-route flow-final flow-eco flow-eco-only \
+        flow-cts flow-grt flow-route flow-final flow-eco flow-eco-only flow-eco2 \
         flow-routed-picture flow-routed-picture-only flow-clean
 
 flow-synth:
@@ -44,9 +44,22 @@ flow-route:
 flow-final:
 	$(ORFS) finish
 
-# Repair on the routed database, written as the eco variant of the final
-# stage, whose report and GDS the flow then makes as usual
-ECO_FINAL = $(ECO_RESULTS)/6_final.gds
+# Repair on the routed database, in rounds written as variants of the final
+# stage (eco, then eco2 from eco), whose report and GDS the flow then makes
+# as usual. OpenROAD ends a round with a segmentation fault in its teardown
+# after the incremental global route (grt::GlobalRouter::endIncremental),
+# once the results are written, so a round is judged by the SDC it writes
+# last.
+ECO_FINAL  = $(ECO_RESULTS)/6_final.gds
+ECO2_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco2/6_final.gds
+
+define eco_round
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_$(2) ECO_SOURCE=$(1) \
+	    ECO_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)
+	test -s $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
 
 flow-eco: flow-final
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_FINAL)
@@ -55,14 +68,14 @@ flow-eco-only:
 	rm -f $(ECO_FINAL)
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_FINAL)
 
-# OpenROAD ends the repair with a segmentation fault in its teardown after
-# an incremental global route (grt::GlobalRouter::endIncremental), once the
-# results are written, so the step is judged by the SDC it writes last.
+flow-eco2: flow-eco
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO2_FINAL)
+
 $(ECO_FINAL): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl
-	rm -rf $(ECO_RESULTS)
-	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(ECO_RESULTS)
-	test -s $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_round,base,eco)
+
+$(ECO2_FINAL): $(ECO_FINAL) flow/eco.tcl
+	$(call eco_round,eco,eco2)
 
 flow-routed-picture: flow-eco
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-routed-picture-only

@@ -44,6 +44,26 @@ ended, and the run was stopped with it. So the DRC check has no verdict, and
 the goals and record checks after it did not run, which leaves
 ``runs/signoff.csv`` unwritten.
 
+A second full sign-off run of the same GDS, in the next session, finished
+(``-D flow_dir=`` on a copy of the route-3 results). The sixth deck took
+2 h 38 min and found no error, but the DRC check failed on markers of the
+back-end deck. The statement above that this deck found no error was read
+from its report before the check had judged it, and it was wrong:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 6 items passed, 10222 s
+         fail rule/M5.b: 4 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (1793.64, 499.27) in cpd_locator, ...
+         fail rule/TV1.a: 18 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 µm' at (1792.87, 1617.90) in cpd_locator, ...
+         fail rule/TV1.b: 40 of '5.21. TV1.b : Min. TopVia1 space: 0.42 µm' at (1794.13, 332.79) in cpd_locator, ...
+   SIGNOFF FAIL cpd_locator (not signed off): 25 passed; failed: drc; open: crossings, slack, electrical
+
+All 62 markers lie at x = 1,793 um, in the power grid where the
+TopMetal1 strap centred at 1,800.08 um crosses the west edges of ACC1, DL1
+and DL3 (1,805.60 um): the SRAM grid's TopVia1 arrays and the core grid's
+meet there. The other figures of that run equal those above, and its
+record line gave ``power_mw=114.63`` and ``die_area_um2=4.5652e+06``.
+
 The all-macro BIST was measured in a run of the power and drop checks
 alone (``-D power_run=...``, window from ``bist_start_ns`` to
 ``bist_end_ns``): 114.6 mW, with 0.47% of drop on VDD and 0.50% on VSS,

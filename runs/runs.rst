@@ -22,15 +22,19 @@ mut-2          76e3b9b   RTL mutants           \-         \-         \-      \- 
 route-1        3975f76   GDS, sign-off         -4.54      -130.4     -0.17   0         not run  61% utilization
 eco-1          3975f76   routed-design repair  -2.70      -690.5     -0.01   \-        0        \-
 route-2        f7dd3d3   clock tree, stopped   -3.40      -148.65    +0.15   \-        \-       \-
-route-3        cf92f7a   GDS, sign-off         -1.47      -2.61      -0.020  0         open     60.6%, 62,023 cells
+route-3        cf92f7a   GDS, sign-off         -1.47      -2.61      -0.020  0         62       60.6%, 62,023 cells
+eco-2          1f70046   routed-design repair  +0.06      0          met     \-        0        \-
+route-4        1f70046   GDS, repair, sign-off -0.105     -0.198     +0.041  0         pending  56.1%, 62,412 cells
 =============  ========  ====================  =========  =========  ======  ========  =======  ======================
 
 The records are the ``.rst`` files named after the runs. The runs up to
 cov-1 and their records date from the first placement; cts-1 gave its slack
 after the tree and repair, before global route, which did not close. From
 route-1 on, slack and hold are sign-off's (hold at its worst corner), except
-for eco-1 and route-2, whose figures are the flow's own (nominal extraction,
-and placement parasitics after the tree). The run cov-1 is the sign-off
+for eco-1, eco-2 and route-2, whose figures are the flow's own (nominal
+extraction, and placement parasitics after the tree). The DRC of route-3
+came from a second full sign-off run of its GDS in the next session, and
+route-4's sign-off ran at commit 9b1e91d. The run cov-1 is the sign-off
 coverage check alone. The DRC of route-1 was not reached: that run was
 stopped by mistake when the DRC check had run for 78 minutes.
 
