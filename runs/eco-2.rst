@@ -83,10 +83,31 @@ capacitance pins over           26          14          8
 
 Of the 49 slew misses left, 37 are SRAM inputs (worst 0.78 ns against
 0.60) and 12 are the pins of one net on which the antenna repair put nine
-diodes (2.64 ns against 2.51). A second
-round of the stage on its own result was not run, since its GDS could not
-have had a DRC run within the session. Sign-off's figures for the committed
-version are in route-4.
+diodes (2.64 ns against 2.51). Sign-off's figures for the committed version
+are in route-4.
+
+A second round (``flow-eco2``, at commit a32fa72 with four threads) then
+repaired the first round's result: 37 more SRAM input buffers and 6 drivers
+sized up, 69 nets rerouted with three rounds of antenna repair, no router
+violation. Its GDS had no DRC run, so it is not the signed-off result, but
+sign-off's slack and electrical checks were run on it alone
+(``--only parasitics,slack,electrical -D flow_variant=eco2``):
+
+==============================  ==========  ==========
+figure (sign-off, slow corner)  round 1     round 2
+==============================  ==========  ==========
+worst setup                     -0.105 ns   -0.026 ns
+setup endpoints missed          4           2
+slew pins over                  92          68
+capacitance pins over           26          13
+==============================  ==========  ==========
+
+The flow's own report of round 2 counts 27 slew and 2 capacitance misses,
+fewer than sign-off's, because sign-off reads the loads about 10% higher at
+the slow corner than the flow's extraction does (``hold28364/X`` drives
+385 fF there). The rules need that margin, and the two drivers left over
+their load (``hold28364``, a delay cell, and ``_144139_``, a ``sg13g2_nor2_2``) have no larger
+size, so they need a buffer instead.
 
 OpenROAD ends the stage with a segmentation fault in its teardown
 (``grt::GlobalRouter::endIncremental``), after the results are written, so
