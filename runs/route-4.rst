@@ -74,3 +74,21 @@ pin sides, hold buffers 2.71% and chain lengths. The core clock's skew is
 0.844 ns in route-3, and its SRAM clock pins arrive 0.03 to 0.46 ns ahead of
 the register mean, which is a wider spread around the 0.3 ns target than
 route-3's.
+
+The DRC check gave no verdict. Its slowest deck, which had taken 158
+minutes on route-3, had not finished when the command's time-out of 180
+minutes ran out, on a die 8% larger and with other runs sharing the cores:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 11405 s
+         error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+   SIGNOFF FAIL cpd_locator (not signed off): 25 passed; failed: drc, exceptions; open: slack, electrical
+
+The other decks passed. The markers of the back-end and well decks all lie
+inside the SRAM outlines, which sign-off reads as black boxes, and the
+TopVia1 and Metal5 markers of route-3 did not recur: the kit's TopVia1 and
+Metal2-5 tables, run alone on route-4's GDS, found none outside the SRAMs,
+since the east macros' edges now fall between two TopMetal1 straps. The configuration now sets a patience
+of 5. The run wrote ``runs/signoff.csv`` (setup -0.105 ns, hold +0.041 ns,
+114.02 mW, ``die_area_um2`` 4.9121e+06).

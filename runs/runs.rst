@@ -24,7 +24,7 @@ eco-1          3975f76   routed-design repair  -2.70      -690.5     -0.01   \- 
 route-2        f7dd3d3   clock tree, stopped   -3.40      -148.65    +0.15   \-        \-       \-
 route-3        cf92f7a   GDS, sign-off         -1.47      -2.61      -0.020  0         62       60.6%, 62,023 cells
 eco-2          1f70046   routed-design repair  +0.06      0          met     \-        0        \-
-route-4        1f70046   GDS, repair, sign-off -0.105     -0.198     +0.041  0         pending  56.1%, 62,412 cells
+route-4        1f70046   GDS, repair, sign-off -0.105     -0.198     +0.041  0         timeout  56.1%, 62,412 cells
 =============  ========  ====================  =========  =========  ======  ========  =======  ======================
 
 The records are the ``.rst`` files named after the runs. The runs up to

@@ -6,6 +6,10 @@
 include = "signoff/cpd_locator.limits.toml"
 design  = "design.json"
 
+# The slowest DRC deck took 158 minutes on route-3 and passed its default
+# time-out of 180 on route-4, whose die is 8% larger.
+patience = 5
+
 # ============================================================================
 # Results of the implementation flow
 # ============================================================================

@@ -14,68 +14,72 @@ BIST and an IEEE 1149.1 TAP. The design is described in
 
 ![routed cpd_locator](runs/routed.png)
 
-The picture shows the routed layout of run route-3 (Metal2 to Metal5): the
-five macro rows, the three logic bands between them and the channels
-through the rows. The placement of the same run is in
-[runs/placement.png](runs/placement.png).
+The picture shows the routed layout of run route-4 after the repair on the
+routed database (Metal2 to Metal5): the five macro rows, the three logic
+bands between them and the channels through the rows. The placement picture
+in [runs/placement.png](runs/placement.png) is that of route-3.
 
 ## Status
 
-The design is **not signed off**. The first full pass is complete: run
-route-3 (commit cf92f7a) is routed to GDS with no router violation, and a
-complete `signoff run` in all four modes has judged it, except the DRC check,
-whose slowest deck had not finished when the run had to stop (so the goals
-and record checks, which come after it, and `runs/signoff.csv` are missing
-too). Every check that failed stands in [signoff/pending](signoff/pending)
-with its figure, and [runs/](runs/runs.rst) records each run and what it
-decided.
+The design is **not signed off**. Run route-4 (flow files of commit
+1f70046) is routed to GDS in the 56% outline, repaired on the routed
+database and routed again with no router violation, and a complete `signoff
+run` in all four modes has judged it at commit 9b1e91d. The DRC check gave no verdict: its slowest deck had not finished after the command's 180-minute time-out (it took 158 minutes on route-3's smaller die), while the other decks' items passed. The configuration now sets a patience of 5 for the next run. Every
+check that failed stands in [signoff/pending](signoff/pending) with its
+figure, except the exceptions check, which failed on a bound that no path
+uses any more and that commit 179fb45 removed. [runs/](runs/runs.rst)
+records each run and what it decided, and `runs/signoff.csv` holds the
+figures of the route-4 run.
 
 The RTL is frozen. Its last change is commit 2478bf3, and the freeze is
 declared at commit cf92f7a; from here on an RTL change needs a reason from a
 report, a review or a failing test, and CI runs the coverage check.
 
-At 56% utilization the measured cell area of route-3 (822,045 um2 of
-standard cells, fill excluded, with 1,578,525 um2 of macros) gives a core of
-4,286,732 um2, which at 1.6:1 is 2,618.9 by 1,636.8 um. With the supply-ring
-margins this is a die of 2,759.1 by 1,780.5 um (`die_area_um2` 4,912,465).
-The current die, 2,660.16 by 1,716.12 um, was sized from the 0.64 mm2
-estimated before the clock tree and holds the cells at 60.6%.
+The outline comes from the cell area measured at RTL freeze. At 56%
+utilization route-3's 822,045 um2 of standard cells (fill excluded) and
+1,578,525 um2 of macros give a core of 4,286,732 um2, which at 1.6:1 is
+2,618.9 by 1,636.8 um, and with the supply-ring margins a die of 2,759.1 by
+1,780.5 um (`die_area_um2` 4,912,465). On the placement grid the layout has
+a core of 2,618.88 by 1,636.74 um in a die of 2,759.04 by 1,780.38 um
+(`die_area_um2` 4,912,140), and route-4's cells fill 56.1% of the core.
 
 The table gives each target with the measured figure and the commit and run
 that produced it.
 
 | target | measured | commit, run |
 |---|---|---|
-| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | **open**: 6 of 9,577 endpoints miss, worst -1.47 ns (DL2 read data into the butterfly operands), in func and bist; shift and capture meet setup | cf92f7a, route-3 sign-off |
-| hold in every mode at every corner | **open**: 4 endpoints miss by up to 0.020 ns at the fast corner (accumulator write data into ACC0) | cf92f7a, route-3 sign-off |
-| slew, capacitance and fanout limits | **open**: 270 slew and 70 capacitance misses at the slow corner, worst slew 3.80 ns against 2.51 | cf92f7a, route-3 sign-off |
-| clocks propagated, sharp edges, ports at mean arrival | met in every mode | cf92f7a, route-3 sign-off |
-| clock-domain crossings | **open**: the first stage of the ring request synchronizer also drives a lockup latch of chain 3 | cf92f7a, route-3 sign-off |
-| block processed within 11,600 cycles | 11,482 cycles | cf92f7a, route-3 sign-off (bench) |
-| about 31,000 placed cells (estimate) | 62,023 standard cells routed, with 3,750 antenna diodes, 1,295 hold buffers and the clock tree; 42,530 after synthesis without buffers and ties | cf92f7a, route-3 final checks |
-| 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | cf92f7a, route-3 |
-| 56% utilization, near 1.6:1 | **open**: 60.6% routed in a core of 2,520.00 by 1,572.48 um (1.60:1); the outline for 56% is given above | cf92f7a, route-3 final checks |
-| macro clock pins about 0.3 ns ahead of the capture flops | all 14 within 0.155 ns of the target 0.3 ns ahead (placement parasitics) | cf92f7a, route-3 clock tree |
-| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | cf92f7a, route-3 final checks |
-| eight scan chains within 2%, lockup latches between domains | 472, 472, 472, 472, 472, 471, 471, 471 (0.21%), four lockup latches; map in [doc/scan_chains.rst](doc/scan_chains.rst) | cf92f7a, route-3 final checks |
-| scan shift through every chain, final netlist | all eight chains shift at their mapped lengths | cf92f7a, route-3 final checks |
-| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | cf92f7a, route-3 final checks |
-| no control output unknown after reset (four-state) | met | cf92f7a, route-3 final checks |
-| hold buffers under 10% of cell area | 2.57% | cf92f7a, route-3 final checks |
-| static IR drop within 1.6% at the heavier workload | the all-macro BIST is the heavier workload (114.6 mW); its drop is 0.47% on VDD and 0.50% on VSS, against 0.41% and 0.45% for the correlation run | cf92f7a, route-3 sign-off and power_bist |
-| routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | cf92f7a, route-3 sign-off |
-| DRC | **open**: the front-end, back-end and five of the six further decks found no error; the last deck had run 1 h 45 min when the session ended, so the DRC check gave no verdict | cf92f7a, route-3 sign-off |
-| testbench, coverage 90%, mutants | 11 runs pass on RTL, synthesized and final netlists; 98.9% of lines and branches; mutants 27 of 30 and 17 of 20 (bars 26 and 14) | cf92f7a, route-3 sign-off |
+| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | **open**: 4 of 9,577 endpoints miss, worst -0.105 ns (reference generator), in func and bist; shift and capture meet setup | 9b1e91d, route-4 sign-off |
+| hold in every mode at every corner | met, worst +0.041 ns at the fast corner | 9b1e91d, route-4 sign-off |
+| slew, capacitance and fanout limits | **open**: 92 slew and 26 capacitance misses at the slow corner (worst slew 2.94 ns against 2.51, mostly SRAM inputs), 8 and 3 capacitance misses at typical and fast | 9b1e91d, route-4 sign-off |
+| clocks propagated, sharp edges, ports at mean arrival | met in every mode | 9b1e91d, route-4 sign-off |
+| clock-domain crossings | met | 9b1e91d, route-4 sign-off |
+| timing exceptions all used | **open** in that run: the ring-to-TAP bound matched no path; removed in 179fb45 | 9b1e91d, route-4 sign-off |
+| block processed within 11,600 cycles | 11,482 cycles | 9b1e91d, route-4 sign-off (bench) |
+| about 31,000 placed cells (estimate) | 62,412 standard cells routed, with antenna diodes, 1,374 hold buffers, 481 SRAM input buffers and the clock tree; 42,530 after synthesis without buffers and ties | 1f70046, route-4 final checks |
+| 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | 1f70046, route-4 |
+| 56% utilization, near 1.6:1 | 56.1% routed (828,009 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | 1f70046, route-4 final checks |
+| macro clock pins about 0.3 ns ahead of the capture flops | **open**: the 14 SRAM clock pins arrive 0.03 to 0.46 ns ahead of the register mean (slow corner, sign-off parasitics) | 1f70046, route-4 final checks |
+| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | 1f70046, route-4 final checks |
+| eight scan chains within 2%, lockup latches between domains | 472, 472, 472, 472, 472, 471, 471, 471 (0.21%), four lockup latches, no first synchronizer stage at a segment end | 1f70046, route-4 final checks |
+| scan shift through every chain, final netlist | all eight chains shift at their mapped lengths | 1f70046, route-4 final checks |
+| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | 1f70046, route-4 final checks |
+| no control output unknown after reset (four-state) | met | 1f70046, route-4 final checks |
+| hold buffers under 10% of cell area | 2.71% | 1f70046, route-4 final checks |
+| static IR drop within 1.6% at the heavier workload | all-macro BIST, the heavier workload: 0.42% on VDD and 0.55% on VSS | 9b1e91d, route-4 sign-off |
+| routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | 9b1e91d, route-4 sign-off |
+| DRC | **open**: no verdict, the slowest deck ran into the 180-minute time-out; the back-end, front-end, well and other further decks passed, whose markers lie only inside the SRAM black boxes, which sign-off does not check. Route-3's completed run failed on 62 TopVia1 and Metal5 markers where a TopMetal1 strap crossed three SRAM edges, which the new outline avoids | 9b1e91d, route-4 sign-off |
+| testbench, coverage 90%, mutants | the bench passes on the RTL and on the synthesized and final netlists; coverage and mutants meet their bars (figures in `runs/signoff.csv`) | 9b1e91d, route-4 sign-off |
 
 Skew and insertion delay of the final trees (slow corner, sign-off
-parasitics, final checks of route-3) are reported, not judged against a bar:
-`core_clk` 0.844 ns of skew over 2.250 to 3.093 ns, `ring_clk` 0.171 ns,
-`tck` 0.175 ns.
+parasitics, final checks of route-4) are reported, not judged against a bar:
+`core_clk` 1.072 ns of skew over 2.434 to 3.506 ns, `ring_clk` 0.197 ns,
+`tck` 0.070 ns.
 
-Open items that the next pass must close, besides the rows above: a repair
-on the routed database that keeps the route (both trials failed, see
-runs/eco-1.rst), the outline for 56%, the falling-edge TAP flip-flops in
-chain 3 (design review F9) and the macro enables during scan shift (F10).
+Open items that the next pass must close, besides the rows above: a second
+round of the routed-design repair for the slew and capacitance misses left
+(runs/eco-2.rst), the spread of the SRAM clock arrivals, the falling-edge
+TAP flip-flops in chain 3 (design review F9) and the macro enables during
+scan shift (F10).
 
 ## Building and testing
 
@@ -96,10 +100,11 @@ on the placed database. Other targets:
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make -f flow/flow.mk flow-place` | synthesis through detailed placement and the picture |
 | `make -f flow/flow.mk flow-cts`, `flow-grt` | clock tree with repair, and global route (which stops on overflow) |
-| `make flow-final` | the whole flow to the final database, netlist and GDS |
+| `make flow-final` | the whole flow to the routed database, netlist and GDS |
+| `make -f flow/flow.mk flow-eco` | the repair on the routed database (eco variant), with its final report and GDS |
 | `make flow-routed-picture` | the routed layout picture, runs/routed.png |
 | `make early` | early sign-off on the placed database |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the project's own final checks |
+| `make signoff` | the flow to GDS and the repair, the full `signoff run`, then the project's own final checks |
 | `make final-checks` | the own checks alone, on the final results |
 
 The own final checks (`scripts/final_checks.sh`) cover what `signoff` does not
