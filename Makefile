@@ -59,7 +59,7 @@ early: flow-place
 final-checks:
 	bash scripts/final_checks.sh
 
-signoff: flow-eco
+signoff: flow-eco2
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \

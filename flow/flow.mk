@@ -49,14 +49,16 @@ flow-final:
 # as usual. OpenROAD ends a round with a segmentation fault in its teardown
 # after the incremental global route (grt::GlobalRouter::endIncremental),
 # once the results are written, so a round is judged by the SDC it writes
-# last.
+# last. Each round runs at a fixed thread count (eight for the first, four
+# for the second, as in route-4's rounds), since the router's result
+# depends on it.
 ECO_FINAL  = $(ECO_RESULTS)/6_final.gds
 ECO2_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco2/6_final.gds
 
 define eco_round
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_$(2) ECO_SOURCE=$(1) \
-	    ECO_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)
+	    ECO_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2) NUM_CORES=$(3)
 	test -s $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
 endef
@@ -72,17 +74,17 @@ flow-eco2: flow-eco
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO2_FINAL)
 
 $(ECO_FINAL): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl
-	$(call eco_round,base,eco)
+	$(call eco_round,base,eco,8)
 
 $(ECO2_FINAL): $(ECO_FINAL) flow/eco.tcl
-	$(call eco_round,eco,eco2)
+	$(call eco_round,eco,eco2,4)
 
-flow-routed-picture: flow-eco
+flow-routed-picture: flow-eco2
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-routed-picture-only
 
 flow-routed-picture-only:
 	mkdir -p runs
-	klayout -zz -r flow/routed_picture.py -rd gds_file=$(ECO_RESULTS)/6_final.gds \
+	klayout -zz -r flow/routed_picture.py -rd gds_file=$(ECO2_FINAL) \
 	    -rd png_file=runs/routed.png
 
 flow-clean:

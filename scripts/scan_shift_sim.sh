@@ -18,9 +18,14 @@ usage() {
     exit 2
 }
 
-# The database repaired after routing (eco variant), else the routed one
-results=$root/build/flow/results/ihp-sg13g2/cpd_locator/eco
-[ -f "$results/6_final.odb" ] || results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
+# The database of the last repair round after routing (eco2, else eco),
+# else the routed one
+results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
+for variant in eco eco2; do
+    if [ -f "$root/build/flow/results/ihp-sg13g2/cpd_locator/$variant/6_final.odb" ]; then
+        results=$root/build/flow/results/ihp-sg13g2/cpd_locator/$variant
+    fi
+done
 reports=$root/build/flow/reports/ihp-sg13g2/cpd_locator/base
 map=$reports/scan_chains.txt
 while getopts "c:h" option; do

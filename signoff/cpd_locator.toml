@@ -150,7 +150,7 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 # -D power_run=test=workload -D power_from=run_start_ns -D power_to=run_end_ns.
 [vars]
 flow_dir     = "build/flow"
-flow_variant = "eco"
+flow_variant = "eco2"
 power_run    = "test=bist_fault,sram_stuck=u_dl3,sram_coupling=u_wb2"
 power_from   = "bist_start_ns"
 power_to     = "bist_end_ns"

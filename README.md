@@ -101,10 +101,10 @@ on the placed database. Other targets:
 | `make -f flow/flow.mk flow-place` | synthesis through detailed placement and the picture |
 | `make -f flow/flow.mk flow-cts`, `flow-grt` | clock tree with repair, and global route (which stops on overflow) |
 | `make flow-final` | the whole flow to the routed database, netlist and GDS |
-| `make -f flow/flow.mk flow-eco` | the repair on the routed database (eco variant), with its final report and GDS |
+| `make -f flow/flow.mk flow-eco`, `flow-eco2` | the first and second rounds of the repair on the routed database (variants eco and eco2, the second the signed-off result), each with its final report and GDS |
 | `make flow-routed-picture` | the routed layout picture, runs/routed.png |
 | `make early` | early sign-off on the placed database |
-| `make signoff` | the flow to GDS and the repair, the full `signoff run`, then the project's own final checks |
+| `make signoff` | the flow to GDS and both repair rounds, the full `signoff run`, then the project's own final checks |
 | `make final-checks` | the own checks alone, on the final results |
 
 The own final checks (`scripts/final_checks.sh`) cover what `signoff` does not
