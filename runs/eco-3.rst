@@ -1,0 +1,89 @@
+===================================================
+eco-3: rules for the second repair round, on trial
+===================================================
+
+Route-4's second repair round (``flow-eco2``) left 68 slew and 13
+capacitance misses and a worst setup slack of -0.026 ns at sign-off (run
+eco-2). These trials changed the rules of the repair on the routed database
+and ran the first round again on route-4's routed database, with eight
+threads (trials a and b) and four (trial c), from a working copy of
+``flow/eco.tcl`` that was not committed. Sign-off's slack and electrical
+checks judged each result alone (``--only parasitics,slack,electrical``).
+None of them beat the committed rounds, so the committed stage is unchanged
+and its second round, eco2, is the result that went to the full sign-off
+run (route-4, second run).
+
+The rules common to all trials:
+
+- A pin counts as over its limit from 85% of its slew limit and 88% of its
+  load limit on, because sign-off reads the slow corner's loads about 10%
+  above the final report's extraction.
+- Setup is repaired to a margin of 0.15 ns, because round two read
+  +0.056 ns in the flow and -0.026 ns at sign-off.
+- Every cell has the same load limit (the Liberty's default of 300 fF), so
+  sizing a driver up does not mend a load miss. A net over its load limit
+  is split by a ``sg13g2_buf_4`` that drives its loads, and a slew miss
+  whose driver has no larger size is split the same way.
+
+Trial a placed the split buffer halfway between the driver and the centre
+of its loads, with the antenna diodes off their nets while the rules ran.
+Its first round added 625 SRAM input buffers, split 64 nets and sized up 13
+drivers:
+
+.. code-block:: text
+
+   [INFO FLW-0955] 625 buffers at SRAM inputs, 64 nets split, 13 drivers sized up
+   [INFO FLW-0950] repaired: setup WNS 0.141 ns, TNS 0.000 ns, hold WNS 0.050 ns, 0 slew, 14 capacitance
+
+Sign-off read a worse setup slack than before:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.56454 ns (at least 0), u_scheduler.work_product[1]$_DFFE_PN0P_/Q to u_reference_gen.vector_re[0]$_DFFE_PP_/D; 23 of 9577 endpoints miss, by 7.262 ns in all
+   fail slew/func/slow_1p08V_125C: 49 pins over; worst ANTENNA_91/A 3.114 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 10 pins over; worst u_dl2.rdata[38]$_DFF_P_/Q 467.9 fF (at most 300)
+
+On the worst path ``_144139_`` (a ``sg13g2_nor2_2`` at y = 722 um) drove
+423 fF into its split buffer, which stood 22 um from the load at y = 253
+um. A macro row lies between the two, and the routed wire runs round it:
+the midpoint fell inside the row, and legalization put the buffer beside
+the load, so the driver kept the whole wire and gained a buffer's delay.
+
+Trial b placed the buffer halfway along the routed wire to the farthest
+load (the wire read as a graph of its segments, with distances from the
+driver), clamped into the core, and let the rules see the antenna diodes,
+which sign-off's slew check counts. Its first round added 625 SRAM input
+buffers, split 66 nets and sized up 13 drivers; sign-off read:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.3437 ns (at least 0), u_dl2.rdata[28]$_DFF_P_/Q to u_dl2.bist_fail$_SDFFE_PP0P_/D; 13 of 9577 endpoints miss, by 4.655 ns in all
+   fail slew/func/slow_1p08V_125C: 45 pins over; worst eco_split_26/A 4.003 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 12 pins over; worst u_dl2.rdata[38]$_DFF_P_/Q 600.9 fF (at most 300)
+
+``u_dl2.rdata[38]`` sits under DL2's macro row and its loads above it. Its
+wire runs round the row's west end, 1.8 mm in all, and the split buffer
+ended at the west edge of the core (84.96, 691.74 um). The buffer also took
+the load beside the driver, the scan input of ``u_dl2.rdata[39]``, so both
+halves stayed long. The second round of trial b was stopped: it started
+from -0.614 ns in the flow's own view.
+
+Trial c moves only the loads beyond the halfway point to the buffer.
+
+==============================  ==========  ==========  ==========
+figure (sign-off, slow, func)   committed   trial a     trial b
+                                round 1     round 1     round 1
+==============================  ==========  ==========  ==========
+worst setup                     -0.105 ns   -0.565 ns   -1.344 ns
+setup endpoints missed          4           23          13
+slew pins over                  92          49          45
+capacitance pins over           26          10          12
+==============================  ==========  ==========  ==========
+
+The cause common to the worst nets is placement: a driver on one side of a
+macro row and its loads on the other, joined by a wire that runs round the
+row's end or through a distant channel. A buffer can halve such a wire only
+where the route passes a legal site, and each half of the longest ones is
+still near the load limit at sign-off. Moving those drivers next to their
+loads, or keeping such nets out of the placement, is the fix that the rules
+cannot make.

@@ -14,22 +14,25 @@ BIST and an IEEE 1149.1 TAP. The design is described in
 
 ![routed cpd_locator](runs/routed.png)
 
-The picture shows the routed layout of run route-4 after the repair on the
-routed database (Metal2 to Metal5): the five macro rows, the three logic
-bands between them and the channels through the rows. The placement picture
-in [runs/placement.png](runs/placement.png) is that of route-3.
+The picture shows the routed layout of run route-4 after the second round
+of the repair on the routed database (variant eco2; Metal2 to Metal5): the
+five macro rows, the three logic bands between them and the channels
+through the rows. The placement picture in
+[runs/placement.png](runs/placement.png) is that of route-3.
 
 ## Status
 
 The design is **not signed off**. Run route-4 (flow files of commit
 1f70046) is routed to GDS in the 56% outline, repaired on the routed
-database and routed again with no router violation, and a complete `signoff
-run` in all four modes has judged it at commit 9b1e91d. The DRC check gave no verdict: its slowest deck had not finished after the command's 180-minute time-out (it took 158 minutes on route-3's smaller die), while the other decks' items passed. The configuration now sets a patience of 5 for the next run. Every
-check that failed stands in [signoff/pending](signoff/pending) with its
-figure, except the exceptions check, which failed on a bound that no path
-uses any more and that commit 179fb45 removed. [runs/](runs/runs.rst)
-records each run and what it decided, and `runs/signoff.csv` holds the
-figures of the route-4 run.
+database in two rounds (variants eco and eco2) and routed again with no
+router violation. A complete `signoff run` in all four modes judged the
+second round at commit b3bf562 (route-4, second sign-off run): its DRC check had not given its verdict when this status was written, and every other check but two passes. Setup
+misses at two endpoints by 0.026 ns at most, and 68 slew and 13 capacitance
+pins are over their limits at the slow corner; these stand in
+[signoff/pending](signoff/pending) with their figures. [runs/](runs/runs.rst) records each run and what it decided, and
+`runs/signoff.csv` holds the figures of this run. Trials of stronger repair
+rules (runs/eco-3.rst) did not beat the committed rounds: the worst nets
+run round a macro row from a driver on its other side.
 
 The RTL is frozen. Its last change is commit 2478bf3, and the freeze is
 declared at commit cf92f7a; from here on an RTL change needs a reason from a
@@ -41,45 +44,46 @@ utilization route-3's 822,045 um2 of standard cells (fill excluded) and
 2,618.9 by 1,636.8 um, and with the supply-ring margins a die of 2,759.1 by
 1,780.5 um (`die_area_um2` 4,912,465). On the placement grid the layout has
 a core of 2,618.88 by 1,636.74 um in a die of 2,759.04 by 1,780.38 um
-(`die_area_um2` 4,912,140), and route-4's cells fill 56.1% of the core.
+(`die_area_um2` 4,912,140), and route-4's cells fill 56.2% of the core after the second repair round.
 
 The table gives each target with the measured figure and the commit and run
 that produced it.
 
 | target | measured | commit, run |
 |---|---|---|
-| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | **open**: 4 of 9,577 endpoints miss, worst -0.105 ns (reference generator), in func and bist; shift and capture meet setup | 9b1e91d, route-4 sign-off |
-| hold in every mode at every corner | met, worst +0.041 ns at the fast corner | 9b1e91d, route-4 sign-off |
-| slew, capacitance and fanout limits | **open**: 92 slew and 26 capacitance misses at the slow corner (worst slew 2.94 ns against 2.51, mostly SRAM inputs), 8 and 3 capacitance misses at typical and fast | 9b1e91d, route-4 sign-off |
-| clocks propagated, sharp edges, ports at mean arrival | met in every mode | 9b1e91d, route-4 sign-off |
-| clock-domain crossings | met | 9b1e91d, route-4 sign-off |
-| timing exceptions all used | **open** in that run: the ring-to-TAP bound matched no path; removed in 179fb45 | 9b1e91d, route-4 sign-off |
-| block processed within 11,600 cycles | 11,482 cycles | 9b1e91d, route-4 sign-off (bench) |
-| about 31,000 placed cells (estimate) | 62,412 standard cells routed, with antenna diodes, 1,374 hold buffers, 481 SRAM input buffers and the clock tree; 42,530 after synthesis without buffers and ties | 1f70046, route-4 final checks |
+| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | **open**: 2 of 9,577 endpoints miss, worst -0.026 ns (reference generator), in func and bist; shift and capture meet setup | b3bf562, route-4 eco2 sign-off |
+| hold in every mode at every corner | met, worst +0.037 ns at the fast corner | b3bf562, route-4 eco2 sign-off |
+| slew, capacitance and fanout limits | **open**: 68 slew and 13 capacitance misses at the slow corner (worst slew 0.755 ns against 0.595 at an SRAM address input; 67 of the 68 at SRAM inputs; worst load 385 fF against 300), 2 capacitance misses at typical and fast; fanout met | b3bf562, route-4 eco2 sign-off |
+| clocks propagated, sharp edges, ports at mean arrival | met in every mode | b3bf562, route-4 eco2 sign-off |
+| clock-domain crossings | met | b3bf562, route-4 eco2 sign-off |
+| timing exceptions all used | met | b3bf562, route-4 eco2 sign-off |
+| block processed within 11,600 cycles | 11,482 cycles | b3bf562, route-4 eco2 sign-off (bench) |
+| about 31,000 placed cells (estimate) | 62,467 standard cells routed, with antenna diodes, 1,375 hold buffers, 518 SRAM input buffers and the clock tree; 42,530 after synthesis without buffers and ties | b3bf562, route-4 eco2 final checks |
 | 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | 1f70046, route-4 |
-| 56% utilization, near 1.6:1 | 56.1% routed (828,009 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | 1f70046, route-4 final checks |
-| macro clock pins about 0.3 ns ahead of the capture flops | **open**: the 14 SRAM clock pins arrive 0.03 to 0.46 ns ahead of the register mean (slow corner, sign-off parasitics) | 1f70046, route-4 final checks |
-| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | 1f70046, route-4 final checks |
-| eight scan chains within 2%, lockup latches between domains | 472, 472, 472, 472, 472, 471, 471, 471 (0.21%), four lockup latches, no first synchronizer stage at a segment end | 1f70046, route-4 final checks |
-| scan shift through every chain, final netlist | all eight chains shift at their mapped lengths | 1f70046, route-4 final checks |
-| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | 1f70046, route-4 final checks |
-| no control output unknown after reset (four-state) | met | 1f70046, route-4 final checks |
-| hold buffers under 10% of cell area | 2.71% | 1f70046, route-4 final checks |
-| static IR drop within 1.6% at the heavier workload | all-macro BIST, the heavier workload: 0.42% on VDD and 0.55% on VSS | 9b1e91d, route-4 sign-off |
-| routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | 9b1e91d, route-4 sign-off |
-| DRC | **open**: no verdict, the slowest deck ran into the 180-minute time-out; the back-end, front-end, well and other further decks passed, whose markers lie only inside the SRAM black boxes, which sign-off does not check. Route-3's completed run failed on 62 TopVia1 and Metal5 markers where a TopMetal1 strap crossed three SRAM edges, which the new outline avoids | 9b1e91d, route-4 sign-off |
-| testbench, coverage 90%, mutants | the bench passes on the RTL and on the synthesized and final netlists; coverage and mutants meet their bars (figures in `runs/signoff.csv`) | 9b1e91d, route-4 sign-off |
+| 56% utilization, near 1.6:1 | 56.2% routed (828,666 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | b3bf562, route-4 eco2 final checks |
+| macro clock pins about 0.3 ns ahead of the capture flops | **open**: the 14 SRAMs' 28 clock pins arrive 0.013 to 0.457 ns ahead of the register mean (slow corner, sign-off parasitics) | b3bf562, route-4 eco2 final checks |
+| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | b3bf562, route-4 eco2 final checks |
+| eight scan chains within 2%, lockup latches between domains | 472, 472, 472, 472, 472, 471, 471, 471 (0.21%), four lockup latches, no first synchronizer stage at a segment end | b3bf562, route-4 eco2 final checks |
+| scan shift through every chain, final netlist | all eight chains shift at their mapped lengths | b3bf562, route-4 eco2 final checks |
+| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | b3bf562, route-4 eco2 final checks |
+| no control output unknown after reset (four-state) | met | b3bf562, route-4 eco2 final checks |
+| hold buffers under 10% of cell area | 2.71% | b3bf562, route-4 eco2 final checks |
+| static IR drop within 1.6% at the heavier workload | all-macro BIST, the heavier workload: 0.42% on VDD and 0.55% on VSS | b3bf562, route-4 eco2 sign-off |
+| routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | b3bf562, route-4 eco2 sign-off |
+| DRC | **open**: no verdict yet in this run; route-4 eco's run timed out on the slowest deck, whose other decks passed | b3bf562, route-4 eco2 sign-off |
+| testbench, coverage 90%, mutants | the bench passes on the RTL and on the synthesized and final netlists; coverage and mutants meet their bars (figures in `runs/signoff.csv`; the six surviving mutants are explained in runs/mut-2.rst) | b3bf562, route-4 eco2 sign-off |
 
 Skew and insertion delay of the final trees (slow corner, sign-off
-parasitics, final checks of route-4) are reported, not judged against a bar:
-`core_clk` 1.072 ns of skew over 2.434 to 3.506 ns, `ring_clk` 0.197 ns,
-`tck` 0.070 ns.
+parasitics, final checks of route-4 eco2) are reported, not judged against
+a bar: `core_clk` 1.028 ns of skew over 2.434 to 3.463 ns, `ring_clk`
+0.197 ns, `tck` 0.068 ns.
 
-Open items that the next pass must close, besides the rows above: a second
-round of the routed-design repair for the slew and capacitance misses left
-(runs/eco-2.rst), the spread of the SRAM clock arrivals, the falling-edge
-TAP flip-flops in chain 3 (design review F9) and the macro enables during
-scan shift (F10).
+Open items that the next pass must close, besides the rows above: the nets
+that cross a macro row from a driver on the far side (DL2's read-data
+registers sit under its row and their loads above it), which need a
+placement change rather than more buffers (runs/eco-3.rst); the spread of
+the SRAM clock arrivals; the falling-edge TAP flip-flops in chain 3 (design
+review F9) and the macro enables during scan shift (F10).
 
 ## Building and testing
 
