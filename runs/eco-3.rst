@@ -13,11 +13,14 @@ None of them beat the committed rounds, so the committed stage is unchanged
 and its second round, eco2, is the result that went to the full sign-off
 run (route-4, second run).
 
-The rules common to all trials:
+Sign-off's corners check notes that the kit's extraction rules are nominal
+only, and that its slow and fast corners take their capacitance times 1.12
+and 0.88; the flow's own extraction is nominal. The rules common to all
+trials:
 
 - A pin counts as over its limit from 85% of its slew limit and 88% of its
-  load limit on, because sign-off reads the slow corner's loads about 10%
-  above the final report's extraction.
+  load limit on, because sign-off reads the slow corner's loads 12% above
+  the final report's nominal extraction.
 - Setup is repaired to a margin of 0.15 ns, because round two read
   +0.056 ns in the flow and -0.026 ns at sign-off.
 - Every cell has the same load limit (the Liberty's default of 300 fF), so
@@ -68,17 +71,36 @@ the load beside the driver, the scan input of ``u_dl2.rdata[39]``, so both
 halves stayed long. The second round of trial b was stopped: it started
 from -0.614 ns in the flow's own view.
 
-Trial c moves only the loads beyond the halfway point to the buffer.
+Trial c moves to the buffer only the loads beyond the halfway point (the
+distance of each load is that of the wire's point nearest its pin). With
+four threads its first round added 625 SRAM input buffers, split 66 nets
+and sized up 14 drivers, and sign-off read:
 
-==============================  ==========  ==========  ==========
-figure (sign-off, slow, func)   committed   trial a     trial b
-                                round 1     round 1     round 1
-==============================  ==========  ==========  ==========
-worst setup                     -0.105 ns   -0.565 ns   -1.344 ns
-setup endpoints missed          4           23          13
-slew pins over                  92          49          45
-capacitance pins over           26          10          12
-==============================  ==========  ==========  ==========
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.36474 ns (at least 0), u_dl2.u_sram/A_DOUT[31] to u_dl2.rdata[31]$_DFF_P_/D; 7 of 9577 endpoints miss, by 0.8434 ns in all
+   fail slew/func/slow_1p08V_125C: 35 pins over; worst eco_split_61/A 3.312 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_dl2.rdata[37]$_DFF_P_/Q 495.2 fF (at most 300)
+
+Its electrical misses are the fewest of the trials, but the worst setup
+path is now a DL2 read: the placement repeater ``wire26331``
+(``sg13g2_buf_8``) drives 518.5 fF on a read-data net of DL2; why that
+net's load grew was not traced. The load
+misses left are again DL2's read-data registers.
+
+==============================  ==========  ==========  ==========  ==========
+figure (sign-off, slow, func)   committed   trial a     trial b     trial c
+                                round 1     round 1     round 1     round 1
+==============================  ==========  ==========  ==========  ==========
+worst setup                     -0.105 ns   -0.565 ns   -1.344 ns   -0.365 ns
+setup endpoints missed          4           23          13          7
+slew pins over                  92          49          45          35
+capacitance pins over           26          10          12          7
+==============================  ==========  ==========  ==========  ==========
+
+The committed second round (eco2) reads -0.026 ns at 2 endpoints, 68 slew
+and 13 capacitance misses. A second round of trial c was started on its
+first round's result.
 
 The cause common to the worst nets is placement: a driver on one side of a
 macro row and its loads on the other, joined by a wire that runs round the

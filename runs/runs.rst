@@ -25,6 +25,8 @@ route-2        f7dd3d3   clock tree, stopped   -3.40      -148.65    +0.15   \- 
 route-3        cf92f7a   GDS, sign-off         -1.47      -2.61      -0.020  0         62       60.6%, 62,023 cells
 eco-2          1f70046   routed-design repair  +0.06      0          met     \-        0        \-
 route-4        1f70046   GDS, repair, sign-off -0.105     -0.198     +0.041  0         timeout  56.1%, 62,412 cells
+eco-3          b3bf562   routed-design repair  -0.365     -0.843     +0.028  \-        \-       trial c, first round
+route-4-eco2   b3bf562   repair 2, sign-off    -0.026     -0.028     +0.037  0         running  56.2%, 62,467 cells
 =============  ========  ====================  =========  =========  ======  ========  =======  ======================
 
 The records are the ``.rst`` files named after the runs. The runs up to
@@ -34,7 +36,11 @@ route-1 on, slack and hold are sign-off's (hold at its worst corner), except
 for eco-1, eco-2 and route-2, whose figures are the flow's own (nominal
 extraction, and placement parasitics after the tree). The DRC of route-3
 came from a second full sign-off run of its GDS in the next session, and
-route-4's sign-off ran at commit 9b1e91d. The run cov-1 is the sign-off
+route-4's sign-off ran at commit 9b1e91d. The trials of eco-3 ran rules
+from a working copy of ``flow/eco.tcl`` that was not committed, on route-4's
+routed database; their slack is sign-off's. Run route-4-eco2 is the second
+full sign-off run of route-4, on its second repair round (variant eco2), and
+its record is in route-4.rst. The run cov-1 is the sign-off
 coverage check alone. The DRC of route-1 was not reached: that run was
 stopped by mistake when the DRC check had run for 78 minutes.
 
