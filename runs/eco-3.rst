@@ -102,9 +102,14 @@ The committed second round (eco2) reads -0.026 ns at 2 endpoints, 68 slew
 and 13 capacitance misses. A second round of trial c was started on its
 first round's result.
 
-The cause common to the worst nets is placement: a driver on one side of a
-macro row and its loads on the other, joined by a wire that runs round the
-row's end or through a distant channel. A buffer can halve such a wire only
+The cause common to the worst nets is the floorplan: a driver on one side
+of a macro row and its loads on the other, joined by a wire that runs round
+the row's end or through a distant channel. DL2 (x 70 to 855 um, y 295 to
+486 um, pins on its south edge) stands back to back with DL0 (y 486 to 678
+um, mirrored, pins on its north edge). DL2's read-data registers sit mostly by its
+pins in the south band, while 154 of the 206 loads of its 128 read-data
+registers lie above DL0's north edge (read from eco2's database), so such
+nets climb round the 383 um stack. A buffer can halve such a wire only
 where the route passes a legal site, and each half of the longest ones is
 still near the load limit at sign-off. Moving those drivers next to their
 loads, or keeping such nets out of the placement, is the fix that the rules

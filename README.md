@@ -79,9 +79,11 @@ a bar: `core_clk` 1.028 ns of skew over 2.434 to 3.463 ns, `ring_clk`
 0.197 ns, `tck` 0.068 ns.
 
 Open items that the next pass must close, besides the rows above: the nets
-that cross a macro row from a driver on the far side (DL2's read-data
-registers sit under its row and their loads above it), which need a
-placement change rather than more buffers (runs/eco-3.rst); the spread of
+that cross a macro row from a driver on the far side, which need a
+floorplan change rather than more buffers (runs/eco-3.rst): DL2 stands back
+to back with DL0 and faces the south band, where its read-data registers
+mostly sit by its pins, while 154 of their 206 loads lie in the band above
+DL0; the spread of
 the SRAM clock arrivals; the falling-edge TAP flip-flops in chain 3 (design
 review F9) and the macro enables during scan shift (F10).
 
