@@ -243,7 +243,9 @@ raised are settled in gourdon-cpd Interface, section 14.
        BIST has wiped, and the next START is accepted on a blank table.
      - moderate
      - TWIDDLES_LOADED is ignored while BIST is active (Interface 14).
-     - no testbench run yet
+     - bench test ``bist_midrun`` writes CONTROL = 0x5 during the BIST and
+       checks the refused START and the clear bit; a copy of the RTL whose
+       scheduler sets the bit during BIST fails it
    * - F3
      - Instants 20 cycles apart give a 10,240-cycle period. After a skipped
        block, phase B would use the reference spectrum of the skipped block.
