@@ -278,7 +278,9 @@ raised are settled in gourdon-cpd Interface, section 14.
        which wraps in 32 bits.
      - minor
      - The product sums are 33 bits wide (Interface 3.1).
-     - no testbench case with that input yet
+     - case ``product_corner`` (PRODUCT 2, every fourth A sample
+       (-32768, -32768)), bit-exact; a copy of the RTL whose product sums
+       wrap at 32 bits fails it and passes every other test
    * - F8
      - The block budget leaves out the first 16 cycles and the delay-line
        stalls: 11,510 cycles, not 11,471.

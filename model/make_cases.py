@@ -135,6 +135,28 @@ def third_order():
                             numerator=5, shift=3, noise_amplitude=300)
 
 
+# Design review F7: PRODUCT 2 squares A, and A = (-32768, -32768) gives an
+# imaginary sum of 2^31, one past the 32-bit range, which the 33-bit sums
+# keep. Every fourth A sample takes that value; the shifts keep the run free
+# of saturation.
+def product_corner():
+    settings = model.RunSettings(offset=24, product=2, frequency=0x0F0F0F0F, run_length=0,
+                                 mac_shift=7, out_shift=1)
+    start_block = earliest_start_block(settings.offset)
+    count = instants_for((start_block,), settings.run_length)
+    noise = Noise(0x5EED0009)
+    a_words = downstream(noise, count, 20000)
+    for s in range(0, count, 4):
+        a_words[s] = model.pack((-32768, -32768))
+    b_words = downstream(noise, count, 20000)
+    reference = model.reference_sequence(a_words, b_words, settings)
+    lag = 45
+    delay = settings.offset + lag
+    u_words = upstream(reference, lambda s: delay, 1, 2, noise, 300)
+    return Case("product_corner", settings, (start_block,), a_words, b_words, u_words,
+                (lag,), 0)
+
+
 def offset_max():
     settings = model.RunSettings(offset=3072, run_length=0, inverse_scale=0x3FE,
                                  mac_shift=3, out_shift=0)
@@ -213,6 +235,7 @@ CASES = {
     "saturation": saturation,
     "overrun": overrun,
     "readout_corner": readout_corner,
+    "product_corner": product_corner,
 }
 
 
