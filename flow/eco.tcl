@@ -12,7 +12,16 @@ source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]
-set eco_dir $::env(ECO_RESULTS)
+set ::eco_dir $::env(ECO_RESULTS)
+set eco_dir $::eco_dir
+
+# The first round (ECO_RULES unset or "first") repairs by the rules of
+# eco-2. Later rounds (ECO_RULES "later") judge slew and load with margins
+# and split long nets as well (run eco-3). Applied in the first round, those
+# rules changed 759 cells and rerouted 1,331 nets at once, and the rerouted
+# nets made new long detours (trial c: -0.365 ns at sign-off); applied in
+# the second round they changed 251 cells and left 5 slew misses (trial d).
+set ::later_rules [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "later"}]
 file mkdir $eco_dir
 
 # -----------------------------------------------------------------------------
@@ -68,18 +77,26 @@ foreach inst [$block getInsts] {
 }
 
 # Antenna diodes count as loads, which doubles the fanout of the nets at the
-# SRAM pins, and repair split such nets with buffers it could not size (run
-# eco-2). The diodes leave their nets for the repair and rejoin them after.
-set diodes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-        continue
+# SRAM pins, and the resizer split such nets with buffers it could not size
+# (run eco-2). The diodes leave their nets for the timing repair and rejoin
+# them after. The first round takes them off before its rules, later rounds
+# after theirs, so that their rules judge the nets with the diodes, whose
+# pins sign-off's slew check counts too.
+proc set_diodes_aside {} {
+    set ::diodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            continue
+        }
+        set pin [$inst findITerm A]
+        if {[$pin getNet] ne "NULL"} {
+            lappend ::diodes $pin [[$pin getNet] getName]
+            $pin disconnect
+        }
     }
-    set pin [$inst findITerm A]
-    if {[$pin getNet] ne "NULL"} {
-        lappend diodes $pin [[$pin getNet] getName]
-        $pin disconnect
-    }
+}
+if {!$::later_rules} {
+    set_diodes_aside
 }
 
 # New nets have no parasitics until they are routed (EST-0027), while every
@@ -90,13 +107,31 @@ foreach inst [$block getInsts] {
 # repaired here by rule, and the resizer repairs timing only.
 global_route -start_incremental
 
+# Sign-off's extraction reads the slow corner's loads 12% above the final
+# report's nominal one, and the SRAM input slews that follow them too (round
+# two of route-4: 68 slew and 13 load misses at sign-off, 27 and 2 in this
+# view). In later rounds a pin counts as over its limit from 85% of the slew
+# limit and 88% of the load limit on.
+set ::slew_share 0.85
+set ::load_share 0.88
+
 proc violators {kind} {
     sta::redirect_string_begin
-    report_check_types -$kind -violators
+    if {$::later_rules} {
+        report_check_types -$kind -max_count 20000
+    } else {
+        report_check_types -$kind -violators
+    }
     set text [sta::redirect_string_end]
+    set share [expr {$kind eq "max_slew" ? $::slew_share : $::load_share}]
     set found {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+        if {$::later_rules} {
+            if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value]
+                && $value > $share * $limit && $pin ni $found} {
+                lappend found $pin
+            }
+        } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
             lappend found $pin
         }
     }
@@ -142,9 +177,21 @@ foreach inst [$block getInsts] {
 }
 foreach pin [violators max_slew] {
     set iterm [db_iterm $pin]
-    if {[[[$iterm getInst] getMaster] isBlock] && $iterm ni $far_pins} {
-        lappend far_pins $iterm
+    if {![[[$iterm getInst] getMaster] isBlock] || $iterm in $far_pins} {
+        continue
     }
+    # In later rounds a pin whose driver already stands beside it (a buffer
+    # of an earlier round) gains nothing from a second one: its driver is
+    # sized below.
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$::later_rules && $driver ne "NULL"} {
+        lassign [$iterm getAvgXY] found x y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < 20 * [$block getDbUnitsPerMicron]} {
+            continue
+        }
+    }
+    lappend far_pins $iterm
 }
 set pin_buffers 0
 foreach iterm $far_pins {
@@ -160,37 +207,289 @@ foreach iterm $far_pins {
     $buffer setPlacementStatus PLACED
 }
 
-# Cells: the driver of a net over its slew or load limit is sized up, in
-# steps of two, for up to three rounds
-set sized 0
-for {set round 0} {$round < 3} {incr round} {
-    set drivers {}
-    foreach pin [concat [violators max_slew] [violators max_capacitance]] {
-        set iterm [db_iterm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        if {![$iterm isOutputSignal]} {
-            set iterm [[$iterm getNet] getFirstOutput]
-        }
-        if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock] && [$iterm getInst] ni $drivers} {
-            lappend drivers [$iterm getInst]
+# Loads: every cell has the same load limit (300 fF in the Liberty's
+# default), so a larger driver does not mend a net over it. Such a net is
+# split by a buffer halfway along its routed wire to its farthest load,
+# which drives the loads; each part then carries about half the wire. The long nets run round the
+# macro rows, so the point halfway between driver and loads lay inside a
+# row, and legalization put the buffer beside the loads (trial eco-3a).
+set ::split_nets {}
+
+# The point of a net's routed wire halfway from its driver to the load that
+# the wire reaches last, or nothing for a net without wires. The wire is
+# read as a graph of its segments (vias join their ends), and the distances
+# along it from the driver's end give the point.
+proc wire_midpoint {net driver} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder  [odb::new_dbWireDecoder]
+    set edges    [dict create]
+    set previous {}
+    set points   [dict create]
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code == $::odb::dbWireDecoder_PATH || $code == $::odb::dbWireDecoder_VWIRE} {
+            set previous {}
+        } elseif {$code == $::odb::dbWireDecoder_JUNCTION || $code == $::odb::dbWireDecoder_SHORT} {
+            set junction [$decoder getJunctionValue]
+            set previous [expr {[dict exists $points $junction] ? [dict get $points $junction] : {}}]
+        } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            set point [list $x $y]
+            if {$previous ne {} && $previous ne $point} {
+                dict lappend edges $previous $point
+                dict lappend edges $point $previous
+            }
+            set previous $point
+            dict set points [$decoder getJunctionId] $point
+        } elseif {($code == $::odb::dbWireDecoder_TECH_VIA || $code == $::odb::dbWireDecoder_VIA) && $previous ne {}} {
+            # A branch may start from a via, which stands on the last point
+            dict set points [$decoder getJunctionId] $previous
         }
     }
-    foreach inst $drivers {
-        if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
-            continue
+    odb::delete_dbWireDecoder $decoder
+    if {[dict size $edges] == 0} {
+        return {}
+    }
+    # Paths that meet on a pin's shape share no point: ends within 5 um of
+    # each other are joined.
+    set keys [dict keys $edges]
+    set count [llength $keys]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $keys $i] x0 y0
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $keys $j] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) <= 5000} {
+                dict lappend edges [lindex $keys $i] [lindex $keys $j]
+                dict lappend edges [lindex $keys $j] [lindex $keys $i]
+            }
         }
-        set larger [[ord::get_db] findMaster ${family}_[expr {2 * $size}]]
-        if {$larger ne "NULL"} {
-            $inst swapMaster $larger
-            incr sized
+    }
+    # The wire's point nearest the driver
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set start {}
+    foreach point [dict keys $edges] {
+        lassign $point x y
+        set gap [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$start eq {} || $gap < $best} {
+            set start $point
+            set best  $gap
+        }
+    }
+    # Distances along the wire (Dijkstra)
+    set distance [dict create $start 0]
+    set parent   [dict create]
+    set open     [list $start]
+    set done     [dict create]
+    while {[llength $open] > 0} {
+        set here {}
+        foreach point $open {
+            if {$here eq {} || [dict get $distance $point] < [dict get $distance $here]} {
+                set here $point
+            }
+        }
+        set open [lsearch -all -inline -exact -not $open $here]
+        dict set done $here 1
+        lassign $here x0 y0
+        foreach next [dict get $edges $here] {
+            if {[dict exists $done $next]} {
+                continue
+            }
+            lassign $next x1 y1
+            set length [expr {[dict get $distance $here] + abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {![dict exists $distance $next] || $length < [dict get $distance $next]} {
+                if {![dict exists $distance $next]} {
+                    lappend open $next
+                }
+                dict set distance $next $length
+                dict set parent $next $here
+            }
+        }
+    }
+    # Back from the farthest point to half its distance
+    set far $start
+    dict for {point length} $distance {
+        if {$length > [dict get $distance $far]} {
+            set far $point
+        }
+    }
+    set half [expr {[dict get $distance $far] / 2.0}]
+    set point $far
+    while {[dict exists $parent $point] && [dict get $distance [dict get $parent $point]] > $half} {
+        set point [dict get $parent $point]
+    }
+    if {![dict exists $parent $point]} {
+        return [list {*}$point $half $distance]
+    }
+    set before [dict get $parent $point]
+    lassign $before x0 y0
+    lassign $point x1 y1
+    set step  [expr {[dict get $distance $point] - [dict get $distance $before]}]
+    set share [expr {$step > 0 ? ($half - [dict get $distance $before]) / $step : 0}]
+    return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}] $half $distance]
+}
+
+# The distance along the wire from the driver to a load: that of the
+# wire's point nearest the load's pin
+proc load_distance {term distance} {
+    lassign [$term getAvgXY] found term_x term_y
+    set best {}
+    dict for {point length} $distance {
+        lassign $point x y
+        set gap [expr {abs($x - $term_x) + abs($y - $term_y)}]
+        if {$best eq {} || $gap < $best} {
+            set best  $gap
+            set found $length
+        }
+    }
+    return $found
+}
+
+proc split_net {driver} {
+    set block [ord::get_db_block]
+    set net   [$driver getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in $::split_nets} {
+        return 0
+    }
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+            lassign [$term getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {[llength $loads] == 0} {
+        return 0
+    }
+    lappend ::split_nets [$net getName]
+    set point [wire_midpoint $net $driver]
+    if {$point ne {}} {
+        # Only the loads beyond the halfway point move to the buffer: a load
+        # beside the driver stays on it (trial eco-3b moved a scan input
+        # next to the driver to a buffer 900 um away).
+        lassign $point x y half distance
+        set far {}
+        foreach term $loads {
+            if {[load_distance $term $distance] > $half} {
+                lappend far $term
+            }
+        }
+        if {[llength $far] == 0} {
+            return 0
+        }
+        set loads $far
+        # Inside the core: the wire may run in the margin outside it
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    } else {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+    }
+    set name   "[file tail $::eco_dir]_split_[llength $::split_nets]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach term $loads {
+        $term disconnect
+        $term connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+
+proc driver_of {pin} {
+    set iterm [db_iterm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return NULL
+    }
+    if {![$iterm isOutputSignal]} {
+        set iterm [[$iterm getNet] getFirstOutput]
+    }
+    return $iterm
+}
+
+set sized 0
+if {$::later_rules} {
+    foreach pin [violators max_capacitance] {
+        set driver [driver_of $pin]
+        if {$driver ne "NULL"} {
+            split_net $driver
+        }
+    }
+
+    # Slews: the driver of a net over its slew limit is sized up, in steps
+    # of two, for up to three rounds; a driver with no larger size has its
+    # net split as above.
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach pin [violators max_slew] {
+            set driver [driver_of $pin]
+            if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] && $driver ni $drivers} {
+                lappend drivers $driver
+            }
+        }
+        foreach driver $drivers {
+            set inst [$driver getInst]
+            set larger NULL
+            if {[regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+                set larger [[ord::get_db] findMaster ${family}_[expr {2 * $size}]]
+            }
+            if {$larger ne "NULL"} {
+                $inst swapMaster $larger
+                incr sized
+            } else {
+                split_net $driver
+            }
+        }
+    }
+} else {
+    # The first round sizes up the driver of a net over its slew or load
+    # limit, in steps of two, for up to three rounds.
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach pin [concat [violators max_slew] [violators max_capacitance]] {
+            set iterm [db_iterm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {![$iterm isOutputSignal]} {
+                set iterm [[$iterm getNet] getFirstOutput]
+            }
+            if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock] && [$iterm getInst] ni $drivers} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        foreach inst $drivers {
+            if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+                continue
+            }
+            set larger [[ord::get_db] findMaster ${family}_[expr {2 * $size}]]
+            if {$larger ne "NULL"} {
+                $inst swapMaster $larger
+                incr sized
+            }
         }
     }
 }
-utl::info FLW 955 "$pin_buffers buffers at SRAM inputs, $sized drivers sized up"
+utl::info FLW 955 "$pin_buffers buffers at SRAM inputs, [llength $::split_nets] nets split, $sized drivers sized up"
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {$::later_rules} {
+    set_diodes_aside
+}
+
+# Later rounds repair setup to 0.15 ns: round two of route-4 read a worst
+# slack of +0.056 ns here and -0.026 ns at sign-off.
+repair_timing -setup -setup_margin [expr {$::later_rules ? 0.15 : 0.05}] -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 report_state "repaired"
 report_check_types -max_slew -max_capacitance -violators
@@ -198,7 +497,7 @@ report_check_types -max_slew -max_capacitance -violators
 # A diode whose net the repair removed is removed as well; the antenna check
 # after routing adds what is missing.
 set removed 0
-foreach {pin name} $diodes {
+foreach {pin name} $::diodes {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         odb::dbInst_destroy [$pin getInst]
@@ -207,7 +506,7 @@ foreach {pin name} $diodes {
         $pin connect $net
     }
 }
-utl::info FLW 953 "[expr {[llength $diodes] / 2}] antenna diodes set aside for the repair, $removed of them removed with their nets"
+utl::info FLW 953 "[expr {[llength $::diodes] / 2}] antenna diodes set aside for the repair, $removed of them removed with their nets"
 
 # Only new and resized cells are legalized: every other cell is locked, so
 # that no routed neighbour moves.

@@ -51,14 +51,15 @@ flow-final:
 # once the results are written, so a round is judged by the SDC it writes
 # last. Each round runs at a fixed thread count (eight for the first, four
 # for the second, as in route-4's rounds), since the router's result
-# depends on it.
+# depends on it. The second round applies the later rounds' rules of
+# flow/eco.tcl (margins and split nets).
 ECO_FINAL  = $(ECO_RESULTS)/6_final.gds
 ECO2_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco2/6_final.gds
 
 define eco_round
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_$(2) ECO_SOURCE=$(1) \
-	    ECO_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2) NUM_CORES=$(3)
+	    ECO_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2) NUM_CORES=$(3) ECO_RULES=$(4)
 	test -s $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
 endef
@@ -74,10 +75,10 @@ flow-eco2: flow-eco
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO2_FINAL)
 
 $(ECO_FINAL): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl
-	$(call eco_round,base,eco,8)
+	$(call eco_round,base,eco,8,first)
 
 $(ECO2_FINAL): $(ECO_FINAL) flow/eco.tcl
-	$(call eco_round,eco,eco2,4)
+	$(call eco_round,eco,eco2,4,later)
 
 flow-routed-picture: flow-eco2
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-routed-picture-only

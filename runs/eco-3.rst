@@ -5,13 +5,14 @@ eco-3: rules for the second repair round, on trial
 Route-4's second repair round (``flow-eco2``) left 68 slew and 13
 capacitance misses and a worst setup slack of -0.026 ns at sign-off (run
 eco-2). These trials changed the rules of the repair on the routed database
-and ran the first round again on route-4's routed database, with eight
-threads (trials a and b) and four (trial c), from a working copy of
-``flow/eco.tcl`` that was not committed. Sign-off's slack and electrical
+and ran them on route-4's routed database, with eight threads (trials a
+and b) and four (trials c and d), from a working copy of ``flow/eco.tcl``
+that was not committed at the time. Sign-off's slack and electrical
 checks judged each result alone (``--only parasitics,slack,electrical``).
-None of them beat the committed rounds, so the committed stage is unchanged
-and its second round, eco2, is the result that went to the full sign-off
-run (route-4, second run).
+Trials a to c changed the first round and none of them beat the committed
+rounds. Trial d applied trial c's rules as the second round and left 5
+slew misses, no capacitance miss and 0.002 ns of setup, and its rules are
+now those of the second round.
 
 Sign-off's corners check notes that the kit's extraction rules are nominal
 only, and that its slow and fast corners take their capacitance times 1.12
@@ -99,8 +100,50 @@ capacitance pins over           26          10          12          7
 ==============================  ==========  ==========  ==========  ==========
 
 The committed second round (eco2) reads -0.026 ns at 2 endpoints, 68 slew
-and 13 capacitance misses. A second round of trial c was started on its
-first round's result.
+and 13 capacitance misses.
+
+Trial d applied trial c's rules as the second round, on the committed first
+round (variant eco of route-4), with four threads. It added 211 SRAM input
+buffers, split 35 nets, sized up 2 drivers and rerouted 335 nets, and
+routed clean:
+
+.. code-block:: text
+
+   [INFO FLW-0955] 211 buffers at SRAM inputs, 35 nets split, 2 drivers sized up
+   [INFO FLW-0951] 251 cells added or resized, 335 changed nets and 0 skewed wires to route again
+
+Sign-off's slack and electrical checks then read:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 5 pins over; worst u_ub.u_sram/A_BM[20] 0.6889 ns (at most 0.5952), u_dl1.u_sram/A_BM[32] 0.6705 ns (at most 0.5952)
+   fail setup/func/slow_1p08V_125C: -0.00187 ns (at least 0), u_reference_gen.iteration[0]$_DFF_PN0_/Q to u_reference_gen.vector_re[0]$_DFFE_PP_/D; 1 of 9577 endpoints miss, by 0.00187 ns in all
+   fail setup/capture/slow_1p08V_125C: -0.005867 ns (at least 0), scan_en to u_tap.tdo$_DFF_NN0_/SCE; 2 of 13349 endpoints miss, by 0.01097 ns in all
+
+and every capacitance item passed, at all three corners. Hold is met, worst
++0.045 ns.
+
+==============================  ==========  ==========
+figure (sign-off)               committed   trial d
+                                round 2     round 2
+==============================  ==========  ==========
+worst setup (func, slow)        -0.026 ns   -0.002 ns
+setup endpoints missed (func)   2           1
+worst setup (capture, slow)     met         -0.006 ns
+slew pins over (slow)           68          5
+capacitance pins over (slow)    13          0
+capacitance pins over (typ)     2           0
+worst hold (fast)               +0.037 ns   +0.045 ns
+==============================  ==========  ==========
+
+Applied to the routed database, the stronger rules changed 759 cells at
+once and the rerouted nets found new detours; applied to a database that
+the first round had already mended, they changed a third as many and the
+routes stayed short. The stage now keeps the first round's rules for the
+first round and applies trial d's rules to later rounds (``ECO_RULES =
+later``, set by ``flow-eco2``). The full sign-off run of this session had
+started on the committed eco2 before trial d ended, so eco2 with the new
+rules has sign-off's slack and electrical figures only.
 
 The cause common to the worst nets is the floorplan: a driver on one side
 of a macro row and its loads on the other, joined by a wire that runs round
