@@ -157,3 +157,24 @@ where the route passes a legal site, and each half of the longest ones is
 still near the load limit at sign-off. Moving those drivers next to their
 loads, or keeping such nets out of the placement, is the fix that the rules
 cannot make.
+
+The flow was then run again from route-4's routed database with the
+committed files of 8c7a518 (``flow-eco2``, in a work folder of its own; run
+eco-3d). The first round's DEF equals, line for line, that of the first
+round signed off in route-4, once the names of its SRAM input buffers are
+mapped: the stage of 1f70046 that made route-4's first round named them
+``sram_input_N``, and since a32fa72 it names them by variant
+(``eco_sram_input_N``). The second round's DEF equals trial d's in the same
+way. Sign-off's slack and electrical checks on the rebuilt eco2 gave trial
+d's figures, and the own final checks pass on it:
+
+.. code-block:: text
+
+   PASS  utilization     56.2%, 62689 cells 831810 um2 and 14 macros 1578525 um2 in a core of 4286426 um2, target 56%, at least 54%
+   INFO  clock_core_clk  skew 1.062 ns, insertion 2.434 to 3.497 ns, mean 2.754 ns, macros 2.289 to 2.696 ns at 28 clock pins, latest -0.058 ns from the register mean
+   PASS  hold_buffers    1375 cells, 22453.2 um2 of 831809.9 um2 cell area, 2.70%, limit 10%
+   final_checks: 8 passed, 0 failed, 0 open, 155 s
+
+Scan shift through all eight chains, the BIST of all 14 macros over the
+TAP and the four-state reset also pass there. The rebuilt eco2 has had no
+DRC, LVS, power or IR check.

@@ -27,6 +27,7 @@ eco-2          1f70046   routed-design repair  +0.06      0          met     \- 
 route-4        1f70046   GDS, repair, sign-off -0.105     -0.198     +0.041  0         timeout  56.1%, 62,412 cells
 eco-3          b3bf562   routed-design repair  -0.365     -0.843     +0.028  \-        \-       trial c, first round
 route-4-eco2   b3bf562   repair 2, sign-off    -0.026     -0.028     +0.037  0         running  56.2%, 62,467 cells
+eco-3d         8c7a518   repair 2, rebuilt     -0.006     -0.011     +0.045  \-        not run  56.2%, 62,689 cells
 =============  ========  ====================  =========  =========  ======  ========  =======  ======================
 
 The records are the ``.rst`` files named after the runs. The runs up to
@@ -40,7 +41,10 @@ route-4's sign-off ran at commit 9b1e91d. The trials of eco-3 ran rules
 from a working copy of ``flow/eco.tcl`` that was not committed, on route-4's
 routed database; their slack is sign-off's. Run route-4-eco2 is the second
 full sign-off run of route-4, on its second repair round (variant eco2), and
-its record is in route-4.rst. The run cov-1 is the sign-off
+its record is in route-4.rst. Run eco-3d is trial d rebuilt from the
+committed files at 8c7a518, judged by sign-off's slack and electrical
+checks only (its worst setup is in capture mode) and by the own final
+checks; its record is in eco-3.rst. The run cov-1 is the sign-off
 coverage check alone. The DRC of route-1 was not reached: that run was
 stopped by mistake when the DRC check had run for 78 minutes.
 

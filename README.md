@@ -15,7 +15,8 @@ BIST and an IEEE 1149.1 TAP. The design is described in
 ![routed cpd_locator](runs/routed.png)
 
 The picture shows the routed layout of run route-4 after the second round
-of the repair on the routed database (variant eco2; Metal2 to Metal5): the
+of the repair on the routed database (variant eco2 as signed off in run
+route-4-eco2; Metal2 to Metal5): the
 five macro rows, the three logic bands between them and the channels
 through the rows. The placement picture in
 [runs/placement.png](runs/placement.png) is that of route-3.
@@ -25,14 +26,23 @@ through the rows. The placement picture in
 The design is **not signed off**. Run route-4 (flow files of commit
 1f70046) is routed to GDS in the 56% outline, repaired on the routed
 database in two rounds (variants eco and eco2) and routed again with no
-router violation. A complete `signoff run` in all four modes judged the
-second round at commit b3bf562 (route-4, second sign-off run): its DRC check had not given its verdict when this status was written, and every other check but two passes. Setup
-misses at two endpoints by 0.026 ns at most, and 68 slew and 13 capacitance
-pins are over their limits at the slow corner; these stand in
-[signoff/pending](signoff/pending) with their figures. [runs/](runs/runs.rst) records each run and what it decided, and
-`runs/signoff.csv` holds the figures of this run. Trials of stronger repair
-rules (runs/eco-3.rst) did not beat the committed rounds: the worst nets
-run round a macro row from a driver on its other side.
+router violation. A complete `signoff run` in all four modes judged eco2 as
+built at commit b3bf562 (run route-4-eco2): @DRC@ Setup misses at two
+endpoints by 0.026 ns at most, and 68 slew and 13 capacitance pins are over
+their limits at the slow corner; these stand in
+[signoff/pending](signoff/pending) with their figures.
+[runs/](runs/runs.rst) records each run and what it decided, and
+`runs/signoff.csv` holds the figures of this run.
+
+Since commit 8c7a518 the second repair round applies stronger rules (slew
+and load margins, long nets split halfway along their routes; trial d in
+[runs/eco-3.rst](runs/eco-3.rst)). Rebuilt from the committed files, that
+eco2 has had sign-off's slack and electrical checks only: 5 slew misses at
+SRAM inputs (worst 0.689 ns against 0.595), no capacitance miss, setup
+-0.002 ns at one endpoint in func and bist and -0.006 ns at two in capture,
+hold met (worst +0.045 ns); its own final checks all pass. The next full
+sign-off run is due on it. The long nets left cross a macro row from a
+driver on its far side, which the floorplan has to mend.
 
 The RTL is frozen. Its last change is commit 2478bf3, and the freeze is
 declared at commit cf92f7a; from here on an RTL change needs a reason from a
@@ -51,27 +61,27 @@ that produced it.
 
 | target | measured | commit, run |
 |---|---|---|
-| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | **open**: 2 of 9,577 endpoints miss, worst -0.026 ns (reference generator), in func and bist; shift and capture meet setup | b3bf562, route-4 eco2 sign-off |
-| hold in every mode at every corner | met, worst +0.037 ns at the fast corner | b3bf562, route-4 eco2 sign-off |
-| slew, capacitance and fanout limits | **open**: 68 slew and 13 capacitance misses at the slow corner (worst slew 0.755 ns against 0.595 at an SRAM address input; 67 of the 68 at SRAM inputs; worst load 385 fF against 300), 2 capacitance misses at typical and fast; fanout met | b3bf562, route-4 eco2 sign-off |
-| clocks propagated, sharp edges, ports at mean arrival | met in every mode | b3bf562, route-4 eco2 sign-off |
-| clock-domain crossings | met | b3bf562, route-4 eco2 sign-off |
-| timing exceptions all used | met | b3bf562, route-4 eco2 sign-off |
-| block processed within 11,600 cycles | 11,482 cycles | b3bf562, route-4 eco2 sign-off (bench) |
-| about 31,000 placed cells (estimate) | 62,467 standard cells routed, with antenna diodes, 1,375 hold buffers, 518 SRAM input buffers and the clock tree; 42,530 after synthesis without buffers and ties | b3bf562, route-4 eco2 final checks |
+| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | **open**: 2 of 9,577 endpoints miss, worst -0.026 ns (reference generator), in func and bist; shift and capture meet setup. Rebuilt eco2: 1 endpoint at -0.002 ns in func and bist, 2 at -0.006 ns in capture | b3bf562, route-4-eco2 sign-off; 8c7a518, slack check only |
+| hold in every mode at every corner | met, worst +0.037 ns at the fast corner | b3bf562, route-4-eco2 sign-off |
+| slew, capacitance and fanout limits | **open**: 68 slew and 13 capacitance misses at the slow corner (worst slew 0.755 ns against 0.595 at an SRAM address input; 67 of the 68 at SRAM inputs; worst load 385 fF against 300), 2 capacitance misses at typical and fast; fanout met. Rebuilt eco2: 5 slew misses at SRAM inputs, no capacitance miss | b3bf562, route-4-eco2 sign-off; 8c7a518, electrical check only |
+| clocks propagated, sharp edges, ports at mean arrival | met in every mode | b3bf562, route-4-eco2 sign-off |
+| clock-domain crossings | met | b3bf562, route-4-eco2 sign-off |
+| timing exceptions all used | met | b3bf562, route-4-eco2 sign-off |
+| block processed within 11,600 cycles | 11,482 cycles | b3bf562, route-4-eco2 sign-off (bench) |
+| about 31,000 placed cells (estimate) | 62,467 standard cells routed, with antenna diodes, 1,375 hold buffers, 518 SRAM input buffers and the clock tree; 42,530 after synthesis without buffers and ties | b3bf562, route-4-eco2 final checks |
 | 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | 1f70046, route-4 |
-| 56% utilization, near 1.6:1 | 56.2% routed (828,666 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | b3bf562, route-4 eco2 final checks |
-| macro clock pins about 0.3 ns ahead of the capture flops | **open**: the 14 SRAMs' 28 clock pins arrive 0.013 to 0.457 ns ahead of the register mean (slow corner, sign-off parasitics) | b3bf562, route-4 eco2 final checks |
-| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | b3bf562, route-4 eco2 final checks |
-| eight scan chains within 2%, lockup latches between domains | 472, 472, 472, 472, 472, 471, 471, 471 (0.21%), four lockup latches, no first synchronizer stage at a segment end | b3bf562, route-4 eco2 final checks |
-| scan shift through every chain, final netlist | all eight chains shift at their mapped lengths | b3bf562, route-4 eco2 final checks |
-| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | b3bf562, route-4 eco2 final checks |
-| no control output unknown after reset (four-state) | met | b3bf562, route-4 eco2 final checks |
-| hold buffers under 10% of cell area | 2.71% | b3bf562, route-4 eco2 final checks |
-| static IR drop within 1.6% at the heavier workload | all-macro BIST, the heavier workload: 0.42% on VDD and 0.55% on VSS | b3bf562, route-4 eco2 sign-off |
-| routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | b3bf562, route-4 eco2 sign-off |
-| DRC | **open**: no verdict yet in this run; route-4 eco's run timed out on the slowest deck, whose other decks passed | b3bf562, route-4 eco2 sign-off |
-| testbench, coverage 90%, mutants | the bench passes on the RTL and on the synthesized and final netlists; coverage and mutants meet their bars (figures in `runs/signoff.csv`; the six surviving mutants are explained in runs/mut-2.rst) | b3bf562, route-4 eco2 sign-off |
+| 56% utilization, near 1.6:1 | 56.2% routed (828,666 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | b3bf562, route-4-eco2 final checks |
+| macro clock pins about 0.3 ns ahead of the capture flops | **open**: the 14 SRAMs' 28 clock pins arrive 0.013 to 0.457 ns ahead of the register mean (slow corner, sign-off parasitics) | b3bf562, route-4-eco2 final checks |
+| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | b3bf562, route-4-eco2 final checks |
+| eight scan chains within 2%, lockup latches between domains | 472, 472, 472, 472, 472, 471, 471, 471 (0.21%), four lockup latches, no first synchronizer stage at a segment end | b3bf562, route-4-eco2 final checks |
+| scan shift through every chain, final netlist | all eight chains shift at their mapped lengths | b3bf562, route-4-eco2 final checks |
+| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | b3bf562, route-4-eco2 final checks |
+| no control output unknown after reset (four-state) | met | b3bf562, route-4-eco2 final checks |
+| hold buffers under 10% of cell area | 2.71% | b3bf562, route-4-eco2 final checks |
+| static IR drop within 1.6% at the heavier workload | all-macro BIST, the heavier workload: 0.42% on VDD and 0.55% on VSS | b3bf562, route-4-eco2 sign-off |
+| routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | b3bf562, route-4-eco2 sign-off |
+| DRC | **open**: no verdict yet in this run; route-4 eco's run timed out on the slowest deck, whose other decks passed | b3bf562, route-4-eco2 sign-off |
+| testbench, coverage 90%, mutants | the bench passes on the RTL and on the synthesized and final netlists; coverage and mutants meet their bars (figures in `runs/signoff.csv`; the six surviving mutants are explained in runs/mut-2.rst) | b3bf562, route-4-eco2 sign-off |
 
 Skew and insertion delay of the final trees (slow corner, sign-off
 parasitics, final checks of route-4 eco2) are reported, not judged against
