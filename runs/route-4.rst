@@ -92,3 +92,60 @@ Metal2-5 tables, run alone on route-4's GDS, found none outside the SRAMs,
 since the east macros' edges now fall between two TopMetal1 straps. The configuration now sets a patience
 of 5. The run wrote ``runs/signoff.csv`` (setup -0.105 ns, hold +0.041 ns,
 114.02 mW, ``die_area_um2`` 4.9121e+06).
+
+Second sign-off run: route-4-eco2
+=================================
+
+The second round of the repair (variant eco2, run eco-2's rules, four
+threads) was judged by a complete sign-off run at commit b3bf562, with
+twelve cores, started at once so that the DRC check had the time its
+slowest deck needs. The first round in this database is the one judged in
+the first run above.
+
+.. code-block:: text
+
+   PASS  crossings    16 of 16 items passed
+   OPEN  electrical   21 of 37 items passed
+         fail slew/func/slow_1p08V_125C: 68 pins over; worst u_dl1.u_sram/A_ADDR[8] 0.755 ns (at most 0.5952), u_dl0.u_sram/A_BM[31] 0.7197 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 13 pins over; worst hold28364/X 384.7 fF (at most 300), _144139_/Y 383.9 fF (at most 300)
+   OPEN  slack        76 of 78 items passed
+         fail setup/func/slow_1p08V_125C: -0.025897 ns (at least 0), u_reference_gen.vector_re[10]$_DFFE_PP_/Q to u_reference_gen.vector_re[11]$_DFFE_PP_/D; 2 of 9577 endpoints miss, by 0.02818 ns in all
+   PASS  exceptions   3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          12 of 12 items passed
+
+The exceptions check passes now that the unused ring-to-TAP bound is gone.
+Hold is met at every corner in every mode (worst +0.037 ns at the fast
+corner), and the static drop with the BIST workload is 0.42% on VDD and
+0.55% on VSS, and the power of the BIST window is 114.01 mW. The DRC
+check passed: with the patience of 5 its slowest deck finished, and the
+check took 231 minutes in all. Sign-off notes that the SRAMs are black
+boxes and that density was not checked. The verdict:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 13866 s
+   SIGNOFF OPEN cpd_locator (not signed off): 27 passed; open: slack, electrical
+
+==============================  ==========  ==========
+figure (sign-off)               route-4     route-4-eco2
+                                eco         eco2
+==============================  ==========  ==========
+setup endpoints missed (func)   4           2
+worst setup (func, slow)        -0.105 ns   -0.026 ns
+worst hold (fast)               +0.041 ns   +0.037 ns
+slew pins over (slow)           92          68
+capacitance pins over (slow)    26          13
+capacitance pins over (typ)     8           2
+capacitance pins over (fast)    3           2
+exceptions                      1 miss      met
+utilization (routed)            56.1%       56.2%
+standard cells                  62,412      62,467
+==============================  ==========  ==========
+
+The own final checks pass on eco2: scan shift through all eight chains and
+the BIST of all 14 macros over the TAP on the final netlist, the four-state
+reset, outline, utilization 56.2%, pin sides, hold buffers 2.71% and chain
+lengths. The core clock's skew is 1.028 ns over insertion delays of 2.434
+to 3.463 ns, and the SRAM clock pins arrive 0.013 to 0.457 ns ahead of the
+register mean.

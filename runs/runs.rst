@@ -26,7 +26,7 @@ route-3        cf92f7a   GDS, sign-off         -1.47      -2.61      -0.020  0  
 eco-2          1f70046   routed-design repair  +0.06      0          met     \-        0        \-
 route-4        1f70046   GDS, repair, sign-off -0.105     -0.198     +0.041  0         timeout  56.1%, 62,412 cells
 eco-3          b3bf562   routed-design repair  -0.365     -0.843     +0.028  \-        \-       trial c, first round
-route-4-eco2   b3bf562   repair 2, sign-off    -0.026     -0.028     +0.037  0         running  56.2%, 62,467 cells
+route-4-eco2   b3bf562   repair 2, sign-off    -0.026     -0.028     +0.037  0         0        56.2%, 62,467 cells
 eco-3d         8c7a518   repair 2, rebuilt     -0.006     -0.011     +0.045  \-        not run  56.2%, 62,689 cells
 =============  ========  ====================  =========  =========  ======  ========  =======  ======================
 

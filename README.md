@@ -27,7 +27,9 @@ The design is **not signed off**. Run route-4 (flow files of commit
 1f70046) is routed to GDS in the 56% outline, repaired on the routed
 database in two rounds (variants eco and eco2) and routed again with no
 router violation. A complete `signoff run` in all four modes judged eco2 as
-built at commit b3bf562 (run route-4-eco2): @DRC@ Setup misses at two
+built at commit b3bf562 (run route-4-eco2), and its verdict is SIGNOFF
+OPEN: 27 checks pass, DRC among them (every deck finished, in 231
+minutes), and two are open. Setup misses at two
 endpoints by 0.026 ns at most, and 68 slew and 13 capacitance pins are over
 their limits at the slow corner; these stand in
 [signoff/pending](signoff/pending) with their figures.
@@ -80,7 +82,7 @@ that produced it.
 | hold buffers under 10% of cell area | 2.71% | b3bf562, route-4-eco2 final checks |
 | static IR drop within 1.6% at the heavier workload | all-macro BIST, the heavier workload: 0.42% on VDD and 0.55% on VSS | b3bf562, route-4-eco2 sign-off |
 | routing, antennas, LVS | met (no router marker, open or short; antenna check clean; LVS matches) | b3bf562, route-4-eco2 sign-off |
-| DRC | **open**: no verdict yet in this run; route-4 eco's run timed out on the slowest deck, whose other decks passed | b3bf562, route-4-eco2 sign-off |
+| DRC | met: every deck passed (231 minutes); the SRAMs are black boxes, and density is not checked by sign-off | b3bf562, route-4-eco2 sign-off |
 | testbench, coverage 90%, mutants | the bench passes on the RTL and on the synthesized and final netlists; coverage and mutants meet their bars (figures in `runs/signoff.csv`; the six surviving mutants are explained in runs/mut-2.rst) | b3bf562, route-4-eco2 sign-off |
 
 Skew and insertion delay of the final trees (slow corner, sign-off
