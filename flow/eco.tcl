@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 set block   [ord::get_db_block]
 set ::eco_dir $::env(ECO_RESULTS)
 set eco_dir $::eco_dir
+file mkdir $eco_dir
 
 # The first round (ECO_RULES unset or "first") repairs by the rules of
 # eco-2. Later rounds (ECO_RULES "later") judge slew and load with margins
@@ -22,7 +23,6 @@ set eco_dir $::eco_dir
 # nets made new long detours (trial c: -0.365 ns at sign-off); applied in
 # the second round they changed 251 cells and left 5 slew misses (trial d).
 set ::later_rules [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "later"}]
-file mkdir $eco_dir
 
 # -----------------------------------------------------------------------------
 # Extracted parasitics
@@ -31,8 +31,26 @@ file mkdir $eco_dir
 # The final report's extraction of this database is read back. Extraction in
 # this session would reorder the routed wires, and the detailed router then
 # read 548 of them as skewed segments (DRT-1010, runs eco-1 and eco-2).
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/../$from/6_final.spef
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# by 0.88 at the fast one. Read at nominal, the fast corner showed a hold
+# slack of +0.012 ns at u_dl2's data inputs where sign-off read -0.017 ns
+# (route-5, first round), so each corner reads a copy with its scale.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set source [open $::env(RESULTS_DIR)/../$from/6_final.spef]
+    set copy   [open $eco_dir/$corner.spef w]
+    while {[gets $source line] >= 0} {
+        if {[string match "\*C_UNIT *" $line]} {
+            if {$line ne "*C_UNIT 1 PF"} {
+                utl::error FLW 957 "unexpected capacitance unit in the extraction: $line"
+            }
+            set line "*C_UNIT $scale PF"
+        }
+        puts $copy $line
+    }
+    close $source
+    close $copy
+    read_spef -corner $corner $eco_dir/$corner.spef
+    file delete $eco_dir/$corner.spef
 }
 
 proc report_state {stage} {
@@ -107,13 +125,13 @@ if {!$::later_rules} {
 # repaired here by rule, and the resizer repairs timing only.
 global_route -start_incremental
 
-# Sign-off's extraction reads the slow corner's loads 12% above the final
-# report's nominal one, and the SRAM input slews that follow them too (round
-# two of route-4: 68 slew and 13 load misses at sign-off, 27 and 2 in this
-# view). In later rounds a pin counts as over its limit from 85% of the slew
-# limit and 88% of the load limit on.
-set ::slew_share 0.85
-set ::load_share 0.88
+# Later rounds count a pin as over its limit from 90% of the slew limit and
+# 92% of the load limit on, since the nets that a round routes again come
+# out longer than the estimate it repaired them by (round two of route-4:
+# 27 slew misses in the round's own view, 68 at sign-off, read then at the
+# nominal capacitance).
+set ::slew_share 0.90
+set ::load_share 0.92
 
 proc violators {kind} {
     sta::redirect_string_begin
@@ -486,57 +504,59 @@ utl::info FLW 955 "$pin_buffers buffers at SRAM inputs, [llength $::split_nets] 
 # Clock fanout
 # The tree builder left buffers at the root of two subtrees driving 16
 # loads (run route-5), against the kit's fanout limit of 8. Such a buffer
-# gets twins on its input net, each taking a group of its loads by x.
+# gets twins on its input net, each taking a group of its loads by x, ahead
+# of the group balance, which measures the result.
 set cloned 0
-if {$::later_rules} {
-    set limit 8
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match sg13g2_buf_* [$master getName]]} {
-            continue
-        }
-        set output [[$inst getFirstOutput] getNet]
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-            continue
-        }
-        set loads {}
-        foreach term [$output getITerms] {
-            if {[$term isInputSignal]} {
-                lassign [$term getAvgXY] found x y
-                lappend loads [list $x $term]
-            }
-        }
-        if {[llength $loads] <= $limit} {
-            continue
-        }
-        set input  [[$inst findITerm A] getNet]
-        set loads  [lsort -integer -index 0 $loads]
-        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-        set size   [expr {([llength $loads] + $groups - 1) / $groups}]
-        for {set group 1} {$group < $groups} {incr group} {
-            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-            set twin [odb::dbInst_create $block $master [$inst getName]_twin_$group]
-            set net  [odb::dbNet_create $block [$inst getName]_twin_${group}_net]
-            $net setSigType CLOCK
-            [$twin findITerm A] connect $input
-            [$twin findITerm X] connect $net
-            set sum_x 0
-            set sum_y 0
-            foreach member $members {
-                set term [lindex $member 1]
-                lassign [$term getAvgXY] found x y
-                incr sum_x $x
-                incr sum_y $y
-                $term disconnect
-                $term connect $net
-            }
-            $twin setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-            $twin setPlacementStatus PLACED
-            incr cloned
-        }
-        utl::info FLW 956 "[$inst getName] drove [llength $loads] clock loads, now shared with [expr {$groups - 1}] twins"
+set limit 8
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        continue
     }
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [$term getAvgXY] found x y
+            lappend loads [list $x $term]
+        }
+    }
+    if {[llength $loads] <= $limit} {
+        continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set loads  [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set twin [odb::dbInst_create $block $master [$inst getName]_twin_$group]
+        set net  [odb::dbNet_create $block [$inst getName]_twin_${group}_net]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect $input
+        [$twin findITerm X] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            set term [lindex $member 1]
+            lassign [$term getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $term disconnect
+            $term connect $net
+        }
+        $twin setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $twin setPlacementStatus PLACED
+        incr cloned
+    }
+    utl::info FLW 956 "[$inst getName] drove [llength $loads] clock loads, now shared with [expr {$groups - 1}] twins"
 }
+
+# Clock groups and SRAM branches
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 if {$::later_rules} {
     set_diodes_aside

@@ -1,0 +1,444 @@
+# =============================================================================
+# clock_balance.tcl
+# Clock group balance on the routed tree
+# =============================================================================
+
+# The tree builder balances its branches on placement estimates, and
+# routing made wire-heavy branches up to 0.38 ns faster (route-5: register
+# skew 0.889 ns on core_clk). Here every group of registers below a band
+# buffer or a clock gate is brought to one mean arrival, measured on the
+# extracted routing, by moving the group's root to another net of the trunk
+# above it and padding it with buffers. The SRAM branches then get the lead
+# on the new register mean. A group or SRAM within the dead band keeps its
+# tap, so that a later round only mends what the previous one left.
+set ::balance_clocks     {core_clk}
+set ::balance_dead_band  0.04
+set ::balance_lead       0.30
+set ::balance_reach      600.0
+set ::balance_wire_delay 0.000065
+set ::balance_fanout     8
+set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc balance_pin {term} {
+    return [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
+proc balance_arrival {term} {
+    set arrival [get_property [get_pins [balance_pin $term]] arrival_max_rise]
+    if {$arrival eq ""} {
+        utl::error FLW 980 "no arrival at [balance_pin $term]"
+    }
+    return $arrival
+}
+
+proc balance_clock_input {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc balance_clock_output {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc balance_is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Group roots: band buffers of the tree and clock gates
+proc balance_is_root {inst} {
+    if {[string match clock_region_buffer_* [$inst getName]]} {
+        return 1
+    }
+    return [expr {[[$inst getMaster] isSequential] && [balance_clock_output $inst] ne ""}]
+}
+
+proc balance_is_sram_buffer {inst} {
+    return [string match *_sram_clock_buffer [$inst getName]]
+}
+
+proc balance_distance {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+
+# The group root above a register's clock pin, or the net at the top of
+# the tree for a register that has none
+proc balance_root_of {term} {
+    set net [$term getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[balance_is_root $inst]} {
+            return $inst
+        }
+        set input [balance_clock_input $inst]
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+
+# The net that starts a root's gating context: the clock port's net or the
+# output of the nearest clock gate above it
+proc balance_context {inst} {
+    set net [[balance_clock_input $inst] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set above [$driver getInst]
+        if {![balance_is_buffer $above]} {
+            return $net
+        }
+        set net [[balance_clock_input $above] getNet]
+    }
+}
+
+# Trunk nets below a context net: reached through buffers alone, stopping at
+# group roots and SRAM branches, each with its driver
+proc balance_trunk {context} {
+    set found {}
+    set queue [list $context]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend found $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {![balance_is_buffer $inst] || [balance_is_root $inst] || [balance_is_sram_buffer $inst]} {
+                continue
+            }
+            set output [balance_clock_output $inst]
+            if {$output ne ""} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Every net of the ungated tree of a clock, band buffers included
+proc balance_ungated {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend found $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {![balance_is_buffer $inst] || [balance_is_sram_buffer $inst]} {
+                continue
+            }
+            set output [balance_clock_output $inst]
+            if {$output ne ""} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Arrival at the output of a net's driver, or at the nearest load of a
+# port's net
+proc balance_net_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [balance_arrival $driver]
+    }
+    set times {}
+    foreach term [$net getITerms] {
+        lappend times [balance_arrival $term]
+    }
+    return [tcl::mathfunc::min {*}$times]
+}
+
+proc balance_loads {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# A buffer left without loads by a move is removed, and so on upwards
+proc balance_prune {net} {
+    set block [ord::get_db_block]
+    while {$net ne "NULL" && [balance_loads $net] == 0 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![balance_is_buffer $inst]} {
+            break
+        }
+        set above [[balance_clock_input $inst] getNet]
+        utl::info FLW 981 "[$inst getName] drives nothing after the moves and is removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+# Pads between a root's input and its tap: count buffers, ending on the
+# root's input, all placed at the root
+proc balance_connect {input tap count prefix} {
+    set block [ord::get_db_block]
+    set old [$input getNet]
+    if {$old ne "NULL"} {
+        $input disconnect
+    }
+    set inst [$input getInst]
+    lassign [$inst getLocation] x y
+    set net $tap
+    for {set pad 1} {$pad <= $count} {incr pad} {
+        set name "${prefix}_pad_$pad"
+        set buffer [odb::dbInst_create $block $::balance_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $input connect $net
+    if {$old ne "NULL" && $old ne $tap} {
+        balance_prune $old
+    }
+}
+
+# Pads of an earlier move are taken off before a new one
+proc balance_unpad {input} {
+    set net [$input getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *_pad_* [[$driver getInst] getName]]} {
+            return $net
+        }
+        set pad [$driver getInst]
+        set above [[balance_clock_input $pad] getNet]
+        $input disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        $input connect $above
+        set net $above
+    }
+}
+
+# The tap and pad count that bring a root's input nearest a wanted arrival,
+# with the pad delay measured on the master beside the root
+proc balance_choose {input candidates wanted pad_delay} {
+    set inst [$input getInst]
+    set best {}
+    foreach net $candidates {
+        if {[balance_loads $net] >= $::balance_fanout && $net ne [$input getNet]} {
+            continue
+        }
+        # The clock port's own net would run from the edge of the block
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set distance [balance_distance $driver $input]
+        if {$distance > $::balance_reach && $net ne [$input getNet]} {
+            continue
+        }
+        set arrival [expr {[balance_net_arrival $net] + $::balance_wire_delay * $distance}]
+        if {$arrival > $wanted + $pad_delay / 2.0} {
+            continue
+        }
+        set count [expr {max(0, round(($wanted - $arrival) / $pad_delay))}]
+        set error [expr {abs($arrival + $count * $pad_delay - $wanted)}]
+        set cost  [expr {$error + 0.01 * $count + 0.00002 * $distance}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $net $count $error]
+        }
+    }
+    return $best
+}
+
+proc balance_registers {clock} {
+    set registers {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
+            continue
+        }
+        lappend registers $term
+    }
+    return $registers
+}
+
+# Register groups by root, with their mean arrival
+proc balance_groups {clock} {
+    set groups [dict create]
+    foreach term [balance_registers $clock] {
+        set root [balance_root_of $term]
+        set key [expr {$root eq "" ? "-" : [$root getName]}]
+        dict lappend groups $key [balance_arrival $term]
+    }
+    set result [dict create]
+    dict for {key times} $groups {
+        set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+        dict set result $key [list [llength $times] $mean \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    return $result
+}
+
+proc balance_summary {clock stage} {
+    set all {}
+    foreach term [balance_registers $clock] {
+        lappend all [balance_arrival $term]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+    utl::info FLW 982 [format "%s %s: %d registers, arrival %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+        $clock $stage [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+        $mean [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    return $mean
+}
+
+# Weighted median of the group means
+proc balance_target {groups} {
+    set entries {}
+    set total 0
+    dict for {key figures} $groups {
+        lassign $figures count mean
+        lappend entries [list $mean $count]
+        incr total $count
+    }
+    set sum 0
+    foreach entry [lsort -real -index 0 $entries] {
+        incr sum [lindex $entry 1]
+        if {2 * $sum >= $total} {
+            return [lindex $entry 0]
+        }
+    }
+}
+
+proc balance_clock {clock} {
+    set block [ord::get_db_block]
+    set pad_delay 0.10
+    balance_summary $clock "before balance"
+
+    # Register groups
+    # A moved root's new wire has no parasitics until it is routed, so its
+    # estimate is added to what the next pass measures.
+    set wires [dict create]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set groups [balance_groups $clock]
+        dict for {key figures} $groups {
+            if {[dict exists $wires $key]} {
+                lset figures 1 [expr {[lindex $figures 1] + [dict get $wires $key]}]
+                dict set groups $key $figures
+            }
+        }
+        set target [balance_target $groups]
+        set moved 0
+        dict for {key figures} $groups {
+            lassign $figures count mean low high
+            set offset [expr {$target - $mean}]
+            if {$key eq "-" || abs($offset) <= $::balance_dead_band} {
+                continue
+            }
+            set root  [$block findInst $key]
+            set input [balance_clock_input $root]
+            set wanted [expr {[balance_arrival $input] + $offset}]
+            balance_unpad $input
+            set choice [balance_choose $input [balance_trunk [balance_context $root]] $wanted $pad_delay]
+            if {$choice eq {}} {
+                utl::warn FLW 983 "no tap within $::balance_reach um for $key"
+                continue
+            }
+            lassign $choice cost tap pads error
+            set driver [$tap getFirstOutput]
+            if {$driver ne "NULL" && ($pads > 0 || $tap ne [$input getNet])} {
+                dict set wires $key [expr {$::balance_wire_delay * [balance_distance $driver $input]}]
+            }
+            balance_connect $input $tap $pads [string map {. _} $key]_balance
+            incr moved
+            utl::info FLW 984 [format "%-46s %4d registers, mean %.3f ns, %+.3f ns: tap %s and %d pads" \
+                $key $count $mean $offset [$tap getName] $pads]
+        }
+        if {!$moved} {
+            break
+        }
+
+        # Pad delay as measured on the pads just placed
+        set delays {}
+        foreach inst [$block getInsts] {
+            if {[string match *_balance_pad_* [$inst getName]]} {
+                lappend delays [expr {[balance_arrival [$inst findITerm X]] - [balance_arrival [$inst findITerm A]]}]
+            }
+        }
+        if {[llength $delays]} {
+            set pad_delay [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
+            utl::info FLW 986 [format "%d pads, %.3f ns each on average" [llength $delays] $pad_delay]
+        }
+    }
+    set mean [balance_summary $clock "after balance"]
+
+    # SRAM branches
+    set wanted_sram [expr {$mean - $::balance_lead}]
+    foreach port [get_property [get_clocks $clock] sources] {
+        set ungated [balance_ungated [[$block findBTerm [get_full_name $port]] getNet]]
+    }
+    foreach inst [$block getInsts] {
+        if {![balance_is_sram_buffer $inst]} {
+            continue
+        }
+        set output [balance_clock_output $inst]
+        set sram_pin ""
+        foreach term [[$output getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                set sram_pin $term
+                break
+            }
+        }
+        set arrival [balance_arrival $sram_pin]
+        set offset [expr {$wanted_sram - $arrival}]
+        if {abs($offset) <= $::balance_dead_band} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set wanted [expr {[balance_arrival $input] + $offset}]
+        balance_unpad $input
+        set choice [balance_choose $input $ungated $wanted $pad_delay]
+        if {$choice eq {}} {
+            utl::warn FLW 983 "no tap within $::balance_reach um for [$inst getName]"
+            continue
+        }
+        lassign $choice cost tap pads error
+        balance_connect $input $tap $pads [$inst getName]_balance
+        utl::info FLW 985 [format "%-30s lead %.3f ns, %+.3f ns: tap %s and %d pads" \
+            [$inst getName] [expr {$mean - $arrival}] $offset [$tap getName] $pads]
+    }
+}
+
+foreach clock $::balance_clocks {
+    balance_clock $clock
+}
