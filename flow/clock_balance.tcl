@@ -15,6 +15,7 @@ set ::balance_clocks     {core_clk}
 set ::balance_dead_band  0.04
 set ::balance_lead       0.30
 set ::balance_reach      600.0
+set ::balance_sram_reach 1200.0
 set ::balance_wire_delay 0.000065
 set ::balance_fanout     8
 set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
@@ -251,8 +252,10 @@ proc balance_unpad {input} {
 
 # The tap and pad count that bring a root's input nearest a wanted arrival,
 # with the pad delay measured on the master beside the root
-proc balance_choose {input candidates wanted pad_delay} {
-    set inst [$input getInst]
+proc balance_choose {input candidates wanted pad_delay {reach ""}} {
+    if {$reach eq ""} {
+        set reach $::balance_reach
+    }
     set best {}
     foreach net $candidates {
         if {[balance_loads $net] >= $::balance_fanout && $net ne [$input getNet]} {
@@ -264,7 +267,7 @@ proc balance_choose {input candidates wanted pad_delay} {
             continue
         }
         set distance [balance_distance $driver $input]
-        if {$distance > $::balance_reach && $net ne [$input getNet]} {
+        if {$distance > $reach && $net ne [$input getNet]} {
             continue
         }
         set arrival [expr {[balance_net_arrival $net] + $::balance_wire_delay * $distance}]
@@ -427,15 +430,16 @@ proc balance_clock {clock} {
         set input [$inst findITerm A]
         set wanted [expr {[balance_arrival $input] + $offset}]
         balance_unpad $input
-        set choice [balance_choose $input $ungated $wanted $pad_delay]
+        set choice [balance_choose $input $ungated $wanted $pad_delay $::balance_sram_reach]
         if {$choice eq {}} {
-            utl::warn FLW 983 "no tap within $::balance_reach um for [$inst getName]"
+            utl::warn FLW 983 [format "no tap within %.0f um for %s, lead %.3f ns" \
+                $::balance_sram_reach [$inst getName] [expr {$mean - $arrival}]]
             continue
         }
         lassign $choice cost tap pads error
         balance_connect $input $tap $pads [$inst getName]_balance
-        utl::info FLW 985 [format "%-30s lead %.3f ns, %+.3f ns: tap %s and %d pads" \
-            [$inst getName] [expr {$mean - $arrival}] $offset [$tap getName] $pads]
+        utl::info FLW 985 [format "%-30s lead %.3f ns, %+.3f ns: tap %s and %d pads, %.3f ns off" \
+            [$inst getName] [expr {$mean - $arrival}] $offset [$tap getName] $pads $error]
     }
 }
 

@@ -223,6 +223,15 @@ foreach iterm $far_pins {
     lassign [$iterm getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # The SRAM abstracts carry no antenna areas, so the router's check
+    # passes the new net unprotected (route-5: five nets at TW's data
+    # inputs over the ratio at sign-off). It gets a diode at the pin, as
+    # the floorplan gives every other SRAM input.
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${name}_diode]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
 }
 
 # Loads: every cell has the same load limit (300 fF in the Liberty's
