@@ -62,6 +62,12 @@ proc balance_is_root {inst} {
     return [expr {[[$inst getMaster] isSequential] && [balance_clock_output $inst] ne ""}]
 }
 
+# Pads belong to the root they delay, and a move takes them off again, so
+# nothing else may tap their nets
+proc balance_is_pad {inst} {
+    return [string match *_balance_pad_* [$inst getName]]
+}
+
 proc balance_is_sram_buffer {inst} {
     return [string match *_sram_clock_buffer [$inst getName]]
 }
@@ -124,7 +130,8 @@ proc balance_trunk {context} {
                 continue
             }
             set inst [$term getInst]
-            if {![balance_is_buffer $inst] || [balance_is_root $inst] || [balance_is_sram_buffer $inst]} {
+            if {![balance_is_buffer $inst] || [balance_is_root $inst] || [balance_is_sram_buffer $inst]
+                || [balance_is_pad $inst]} {
                 continue
             }
             set output [balance_clock_output $inst]
@@ -148,7 +155,7 @@ proc balance_ungated {net} {
                 continue
             }
             set inst [$term getInst]
-            if {![balance_is_buffer $inst] || [balance_is_sram_buffer $inst]} {
+            if {![balance_is_buffer $inst] || [balance_is_sram_buffer $inst] || [balance_is_pad $inst]} {
                 continue
             }
             set output [balance_clock_output $inst]
@@ -215,8 +222,9 @@ proc balance_connect {input tap count prefix} {
     set inst [$input getInst]
     lassign [$inst getLocation] x y
     set net $tap
+    set number 0
     for {set pad 1} {$pad <= $count} {incr pad} {
-        set name "${prefix}_pad_$pad"
+        while {[$block findInst [set name "${prefix}_pad_[incr number]"]] ne "NULL"} {}
         set buffer [odb::dbInst_create $block $::balance_master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
@@ -232,15 +240,30 @@ proc balance_connect {input tap count prefix} {
     }
 }
 
-# Pads of an earlier move are taken off before a new one
+# Pads of an earlier move are taken off before a new one, up to a pad whose
+# net has other loads (an SRAM branch of an earlier round). The net left on
+# the input is returned with the arrival measured where it entered the
+# chain, while that connection is still the routed one.
 proc balance_unpad {input} {
     set net [$input getNet]
+    set entry $input
     while {1} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match *_pad_* [[$driver getInst] getName]]} {
-            return $net
+        if {$driver eq "NULL" || ![balance_is_pad [$driver getInst]] || [balance_loads $net] > 1} {
+            break
         }
-        set pad [$driver getInst]
+        set entry [[$driver getInst] findITerm A]
+        set net [$entry getNet]
+    }
+    set arrival ""
+    set key [balance_pin $entry]
+    if {[dict exists $::balance_routed $key] && [dict get $::balance_routed $key] eq [$net getName]} {
+        set arrival [balance_arrival $entry]
+    }
+    set top $net
+    set net [$input getNet]
+    while {$net ne $top} {
+        set pad [[$net getFirstOutput] getInst]
         set above [[balance_clock_input $pad] getNet]
         $input disconnect
         odb::dbInst_destroy $pad
@@ -248,14 +271,16 @@ proc balance_unpad {input} {
         $input connect $above
         set net $above
     }
+    return [list $net $arrival]
 }
 
 # The tap and pad count that bring a root's input nearest a wanted arrival,
 # with the pad delay measured on the master beside the root
-proc balance_choose {input candidates wanted pad_delay {reach ""}} {
+proc balance_choose {input candidates wanted pad_delay known {reach ""}} {
     if {$reach eq ""} {
         set reach $::balance_reach
     }
+    lassign $known known_net known_arrival
     set best {}
     foreach net $candidates {
         if {[balance_loads $net] >= $::balance_fanout && $net ne [$input getNet]} {
@@ -270,7 +295,16 @@ proc balance_choose {input candidates wanted pad_delay {reach ""}} {
         if {$distance > $reach && $net ne [$input getNet]} {
             continue
         }
-        set arrival [expr {[balance_net_arrival $net] + $::balance_wire_delay * $distance}]
+        if {$net eq $known_net && $known_arrival ne ""} {
+            set arrival $known_arrival
+        } else {
+            set arrival [balance_net_arrival $net]
+            # A net that no clock reaches any longer has no usable arrival
+            if {![string is double -strict $arrival] || abs($arrival) > 100.0} {
+                continue
+            }
+            set arrival [expr {$arrival + $::balance_wire_delay * $distance}]
+        }
         if {$arrival > $wanted + $pad_delay / 2.0} {
             continue
         }
@@ -346,6 +380,15 @@ proc balance_target {groups} {
 proc balance_clock {clock} {
     set block [ord::get_db_block]
     set pad_delay 0.10
+
+    # Clock inputs as routed
+    set ::balance_routed [dict create]
+    foreach inst [$block getInsts] {
+        set input [balance_clock_input $inst]
+        if {$input ne ""} {
+            dict set ::balance_routed [balance_pin $input] [[$input getNet] getName]
+        }
+    }
     balance_summary $clock "before balance"
 
     # Register groups
@@ -370,9 +413,10 @@ proc balance_clock {clock} {
             }
             set root  [$block findInst $key]
             set input [balance_clock_input $root]
-            set wanted [expr {[balance_arrival $input] + $offset}]
-            balance_unpad $input
-            set choice [balance_choose $input [balance_trunk [balance_context $root]] $wanted $pad_delay]
+            set unrouted [expr {[dict exists $wires $key] ? [dict get $wires $key] : 0.0}]
+            set wanted [expr {[balance_arrival $input] + $offset + $unrouted}]
+            set known [balance_unpad $input]
+            set choice [balance_choose $input [balance_trunk [balance_context $root]] $wanted $pad_delay $known]
             if {$choice eq {}} {
                 utl::warn FLW 983 "no tap within $::balance_reach um for $key"
                 continue
@@ -394,7 +438,7 @@ proc balance_clock {clock} {
         # Pad delay as measured on the pads just placed
         set delays {}
         foreach inst [$block getInsts] {
-            if {[string match *_balance_pad_* [$inst getName]]} {
+            if {[balance_is_pad $inst]} {
                 lappend delays [expr {[balance_arrival [$inst findITerm X]] - [balance_arrival [$inst findITerm A]]}]
             }
         }
@@ -429,8 +473,8 @@ proc balance_clock {clock} {
         }
         set input [$inst findITerm A]
         set wanted [expr {[balance_arrival $input] + $offset}]
-        balance_unpad $input
-        set choice [balance_choose $input $ungated $wanted $pad_delay $::balance_sram_reach]
+        set known [balance_unpad $input]
+        set choice [balance_choose $input $ungated $wanted $pad_delay $known $::balance_sram_reach]
         if {$choice eq {}} {
             utl::warn FLW 983 [format "no tap within %.0f um for %s, lead %.3f ns" \
                 $::balance_sram_reach [$inst getName] [expr {$mean - $arrival}]]
