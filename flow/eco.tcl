@@ -663,13 +663,61 @@ utl::info FLW 951 "$changed_cells cells added or resized, $rerouted changed nets
 global_route -end_incremental
 write_db $eco_dir/7_eco_grt.odb
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# The router can stall on a few shorts: round two of route-5 kept four on
+# Metal5 from its 30th to its 61st iteration. A route therefore ends after
+# 24 iterations, and the nets named in what it leaves lose their wires and
+# are routed again, at most twice.
+set ::route_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+set route_args [list -output_drc $::route_report -verbose 1 -droute_end_iter 24]
+
+proc violating_nets {} {
+    set block [ord::get_db_block]
+    set names {}
+    if {![file exists $::route_report]} {
+        return {}
+    }
+    set report [open $::route_report]
+    foreach line [split [read $report] "\n"] {
+        if {![string match "*srcs:*" $line]} {
+            continue
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    close $report
+    return $names
+}
+
+proc route_changed {route_args} {
+    file delete -force $::route_report
+    detailed_route {*}$route_args
+    for {set attempt 0} {$attempt < 2} {incr attempt} {
+        set names [violating_nets]
+        if {![llength $names]} {
+            return
+        }
+        utl::info FLW 958 "[llength $names] nets in the router's violations are routed again: [lrange $names 0 9]"
+        foreach name $names {
+            set wire [[[ord::get_db_block] findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        file delete -force $::route_report
+        detailed_route {*}$route_args
+    }
+}
+
+route_changed $route_args
 
 # Rerouted long nets can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_changed $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
