@@ -592,6 +592,40 @@ foreach {pin name} $::diodes {
 }
 utl::info FLW 953 "[expr {[llength $::diodes] / 2}] antenna diodes set aside for the repair, $removed of them removed with their nets"
 
+# New cells at the SRAM pins
+# The regions in front of the SRAM pins keep out every cell that is not a
+# member: route-6's first round found 507 of its 518 new SRAM input buffers
+# legalized over 40 um from their pin, most about 140 um away on the far
+# side of the macro, which made the nets that they were to shorten longer.
+# A new cell that drives an SRAM input, or a new diode on such a net, joins
+# the group of that SRAM's region.
+set joined 0
+foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    set diode [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || (!$diode && ![$term isOutputSignal])} {
+            continue
+        }
+        set group "NULL"
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                set group [$block findGroup [string map {. _} [[$load getInst] getName]]_interface]
+                break
+            }
+        }
+        if {$group ne "NULL"} {
+            $group addInst $inst
+            incr joined
+            break
+        }
+    }
+}
+utl::info FLW 961 "$joined new cells at SRAM inputs join the region in front of the pins"
+
 # Only new and resized cells are legalized: every other cell is locked, so
 # that no routed neighbour moves.
 set changed_cells 0
@@ -606,6 +640,14 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    # The second round of route-6 left five new cells overlapping (DPL-0005)
+    # after one pass, with the reason not printed; a second pass is tried
+    # before the round gives up.
+    utl::warn FLW 959 "placement check after legalization: $message"
+    detailed_placement
+    check_placement -verbose
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

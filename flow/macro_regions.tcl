@@ -8,7 +8,8 @@
 # the read-data capture flops and the address, enable, mask and data
 # registers that drive no other macro. Registers shared by several macros
 # (the delay line's address and data) stay free. The region is inclusive,
-# so other cells may use the room that the members leave.
+# but the legalizer keeps every cell that is not a member out of it, so the
+# repair rounds put the cells that they add at SRAM pins into its group.
 # This runs after global placement. Made at the floorplan, the regions made
 # the global placer diverge (GPL-0307), so here each member is moved to the
 # point of its region nearest its pins, and detailed placement keeps it in.
