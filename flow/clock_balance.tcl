@@ -5,10 +5,10 @@
 
 # The tree builder balances its branches on placement estimates, and
 # routing made wire-heavy branches up to 0.38 ns faster (route-5: register
-# skew 0.889 ns on core_clk). Here every group of registers below a band
-# buffer or a clock gate is brought to one mean arrival, measured on the
-# extracted routing, by moving the group's root to another net of the trunk
-# above it and padding it with buffers. The SRAM branches then get the lead
+# skew 0.889 ns on core_clk). Here the arrival range of every group of
+# registers below a band buffer or a clock gate is centred on one time,
+# measured on the extracted routing, by moving the group's root to another
+# net of the trunk above it and padding it with buffers. The SRAM branches then get the lead
 # on the new register mean. A group or SRAM within the dead band keeps its
 # tap, so that a later round only mends what the previous one left.
 set ::balance_clocks     {core_clk}
@@ -359,22 +359,43 @@ proc balance_summary {clock stage} {
     return $mean
 }
 
-# Weighted median of the group means
+# The common centre for the groups' arrival ranges. The skew is the spread
+# over all registers, so each group's range, not its mean, is centred. The
+# weighted median of the centres is taken, and moved where that keeps the
+# registers that hang on the trunk itself (group "-", which no move shifts)
+# inside the widest group's range.
 proc balance_target {groups} {
     set entries {}
     set total 0
+    set half 0.0
+    set fixed {}
     dict for {key figures} $groups {
-        lassign $figures count mean
-        lappend entries [list $mean $count]
+        lassign $figures count mean low high
+        if {$key eq "-"} {
+            set fixed [list $low $high]
+            continue
+        }
+        lappend entries [list [expr {($low + $high) / 2.0}] $count]
         incr total $count
+        set half [expr {max($half, ($high - $low) / 2.0)}]
     }
     set sum 0
     foreach entry [lsort -real -index 0 $entries] {
         incr sum [lindex $entry 1]
         if {2 * $sum >= $total} {
-            return [lindex $entry 0]
+            set centre [lindex $entry 0]
+            break
         }
     }
+    if {[llength $fixed]} {
+        lassign $fixed low high
+        if {$high - $low <= 2.0 * $half} {
+            set centre [expr {min(max($centre, $high - $half), $low + $half)}]
+        } else {
+            set centre [expr {($low + $high) / 2.0}]
+        }
+    }
+    return $centre
 }
 
 proc balance_clock {clock} {
@@ -399,15 +420,17 @@ proc balance_clock {clock} {
         set groups [balance_groups $clock]
         dict for {key figures} $groups {
             if {[dict exists $wires $key]} {
-                lset figures 1 [expr {[lindex $figures 1] + [dict get $wires $key]}]
-                dict set groups $key $figures
+                lassign $figures count mean low high
+                set wire [dict get $wires $key]
+                dict set groups $key [list $count [expr {$mean + $wire}] [expr {$low + $wire}] [expr {$high + $wire}]]
             }
         }
         set target [balance_target $groups]
+        utl::info FLW 987 [format "%s pass %d: group ranges centred on %.3f ns" $clock [expr {$pass + 1}] $target]
         set moved 0
         dict for {key figures} $groups {
             lassign $figures count mean low high
-            set offset [expr {$target - $mean}]
+            set offset [expr {$target - ($low + $high) / 2.0}]
             if {$key eq "-" || abs($offset) <= $::balance_dead_band} {
                 continue
             }
@@ -428,8 +451,8 @@ proc balance_clock {clock} {
             }
             balance_connect $input $tap $pads [string map {. _} $key]_balance
             incr moved
-            utl::info FLW 984 [format "%-46s %4d registers, mean %.3f ns, %+.3f ns: tap %s and %d pads" \
-                $key $count $mean $offset [$tap getName] $pads]
+            utl::info FLW 984 [format "%-46s %4d registers, %.3f to %.3f ns, %+.3f ns: tap %s and %d pads" \
+                $key $count $low $high $offset [$tap getName] $pads]
         }
         if {!$moved} {
             break

@@ -514,7 +514,10 @@ utl::info FLW 955 "$pin_buffers buffers at SRAM inputs, [llength $::split_nets] 
 # The tree builder left buffers at the root of two subtrees driving 16
 # loads (run route-5), against the kit's fanout limit of 8. Such a buffer
 # gets twins on its input net, each taking a group of its loads by x, ahead
-# of the group balance, which measures the result.
+# of the group balance, which measures the result. A twin stands beside its
+# original: placed among its loads, the twin of the register file's gated
+# root hung a long wire on the clock gate's weak output, and that group came
+# 0.31 ns later than the balance had estimated (route-6, first round).
 set cloned 0
 set limit 8
 foreach inst [$block getInsts] {
@@ -547,17 +550,13 @@ foreach inst [$block getInsts] {
         $net setSigType CLOCK
         [$twin findITerm A] connect $input
         [$twin findITerm X] connect $net
-        set sum_x 0
-        set sum_y 0
         foreach member $members {
             set term [lindex $member 1]
-            lassign [$term getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
             $term disconnect
             $term connect $net
         }
-        $twin setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        lassign [$inst getLocation] x y
+        $twin setLocation $x $y
         $twin setPlacementStatus PLACED
         incr cloned
     }
