@@ -143,19 +143,23 @@ proc balance_trunk {context} {
     return $found
 }
 
-# Every net of the ungated tree of a clock, band buffers included
+# Every net of the ungated tree of a clock, band buffers included. The
+# trees behind pads are searched too, while the pads' own nets are left out.
 proc balance_ungated {net} {
     set found {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue net]
-        lappend found $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![balance_is_pad [$driver getInst]]} {
+            lappend found $net
+        }
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} {
                 continue
             }
             set inst [$term getInst]
-            if {![balance_is_buffer $inst] || [balance_is_sram_buffer $inst] || [balance_is_pad $inst]} {
+            if {![balance_is_buffer $inst] || [balance_is_sram_buffer $inst]} {
                 continue
             }
             set output [balance_clock_output $inst]
