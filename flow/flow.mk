@@ -49,10 +49,10 @@ flow-final:
 # as usual. OpenROAD ends a round with a segmentation fault in its teardown
 # after the incremental global route (grt::GlobalRouter::endIncremental),
 # once the results are written, so a round is judged by the SDC it writes
-# last. Each round runs at a fixed thread count (eight for the first, four
-# for the second, as in route-4's rounds), since the router's result
-# depends on it. The second round applies the later rounds' rules of
-# flow/eco.tcl (margins and split nets).
+# last. Each round runs at a fixed thread count of eight, since the
+# router's result depends on it. The second round applies the later rules
+# of flow/eco.tcl (margins and split nets), and both balance the clock
+# groups (flow/clock_balance.tcl).
 ECO_FINAL  = $(ECO_RESULTS)/6_final.gds
 ECO2_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco2/6_final.gds
 
@@ -78,7 +78,7 @@ $(ECO_FINAL): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.
 	$(call eco_round,base,eco,8,first)
 
 $(ECO2_FINAL): $(ECO_FINAL) flow/eco.tcl
-	$(call eco_round,eco,eco2,4,later)
+	$(call eco_round,eco,eco2,8,later)
 
 flow-routed-picture: flow-eco2
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-routed-picture-only
