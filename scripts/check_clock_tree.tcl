@@ -182,6 +182,18 @@ if {[catch {
     }
     if {$spef ne ""} {
         read_spef $spef
+
+        # A SPEF from another layout of the design still matches most nets
+        # by name and leaves the rest partly annotated
+        sta::redirect_string_begin
+        report_parasitic_annotation
+        set annotation [sta::redirect_string_end]
+        if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+            error "no annotation count in: $annotation"
+        }
+        if {$partial > 0} {
+            error "$spef leaves $partial drivers of [file tail $database] partly unannotated: it belongs to another layout"
+        }
         set parasitics "read from $spef"
     } elseif {$routed} {
         set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
