@@ -20,6 +20,13 @@ set ::balance_wire_delay 0.000065
 set ::balance_fanout     8
 set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
 
+# Pads carry the round's name: the repair round locks every cell whose name
+# it had read before its edits, and a new pad that took a removed pad's name
+# was locked on top of its root (route-6, second round, DPL-0005).
+if {![info exists ::balance_round]} {
+    set ::balance_round [expr {[info exists ::eco_dir] ? [file tail $::eco_dir] : "balance"}]
+}
+
 proc balance_pin {term} {
     return [[$term getInst] getName]/[[$term getMTerm] getName]
 }
@@ -228,7 +235,7 @@ proc balance_connect {input tap count prefix} {
     set net $tap
     set number 0
     for {set pad 1} {$pad <= $count} {incr pad} {
-        while {[$block findInst [set name "${prefix}_pad_[incr number]"]] ne "NULL"} {}
+        while {[$block findInst [set name "${prefix}_pad_${::balance_round}_[incr number]"]] ne "NULL"} {}
         set buffer [odb::dbInst_create $block $::balance_master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK

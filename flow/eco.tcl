@@ -91,7 +91,7 @@ remove_fillers
 set before  [net_signatures]
 set masters [dict create]
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getId]]
 }
 
 # Antenna diodes count as loads, which doubles the fanout of the nets at the
@@ -600,7 +600,8 @@ utl::info FLW 953 "[expr {[llength $::diodes] / 2}] antenna diodes set aside for
 # the group of that SRAM's region.
 set joined 0
 foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    if {[dict exists $masters [$inst getName]] && [lindex [dict get $masters [$inst getName]] 1] == [$inst getId]
+        || [$inst getGroup] ne "NULL"} {
         continue
     }
     set diode [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}]
@@ -631,7 +632,7 @@ set changed_cells 0
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getId]]} {
         incr changed_cells
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
