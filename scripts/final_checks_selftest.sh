@@ -219,17 +219,16 @@ switch $kind {
         }
         puts "edit: $tied gate inputs from scan_en tied to their functional level at the enables of $macros macros"
     }
-    macro_early {
-        # Clock pins of DL0 moved onto the core_clk port net, ahead of the
-        # whole tree
-        set macro [$block findInst u_dl0.u_sram]
-        set net   [[$block findBTerm core_clk] getNet]
-        foreach pin {A_CLK A_BIST_CLK} {
-            set iterm [$macro findITerm $pin]
-            $iterm disconnect
-            $iterm connect $net
+    macro_late {
+        # DL0's clock branch buffer swapped for a delay cell, so that its
+        # clock pins arrive after the registers; a new connection would
+        # leave the SPEF partly unannotated, which the check refuses first
+        set buffer [$block findInst u_dl0_u_sram_clock_buffer]
+        if {$buffer eq "NULL"} {
+            error "no clock branch buffer for DL0"
         }
-        puts "edit: clock pins of DL0 moved onto the core_clk port net"
+        $buffer swapMaster [$db findMaster sg13g2_dlygate4sd3_1]
+        puts "edit: DL0's clock branch buffer swapped for sg13g2_dlygate4sd3_1"
     }
     no_macros {
         # The two accumulator macros removed
@@ -327,7 +326,7 @@ edit() {
     grep '^edit: ' "$work/$kind.log"
 }
 
-for kind in scan_stuck no_hold read_stuck output_undriven narrow_die no_macros pin_east hold_over macro_early; do
+for kind in scan_stuck no_hold read_stuck output_undriven narrow_die no_macros pin_east hold_over macro_late; do
     edit $kind
 done
 edit chain_short EDIT_MAP_OUT="$work/chain_short.txt"
@@ -340,6 +339,17 @@ edit chain_short EDIT_MAP_OUT="$work/chain_short.txt"
 awk '$1 == 2 { kept[++count] = $0; next } { print } END { for (i = 1; i <= count - 10; i++) print kept[i] }' \
     "$chains" >"$work/chain_cut.txt"
 echo "edit: chain map without the last 10 flops of chain 2"
+
+# Parasitics with the resistor networks of the first 200 nets left out, as a
+# SPEF of another layout of the design leaves them unconnected
+parasitics=${FINAL_PARASITICS:-$root/build/signoff/cpd_locator/parasitics}
+mkdir -p "$work/parasitics_cut"
+for spef in "$parasitics"/*.spef; do
+    [ -f "$spef" ] || fail "no SPEF in $parasitics"
+    awk '/^\*D_NET/ { count++ } /^\*RES/ { cut = count <= 200; print; next } /^\*END/ { cut = 0 } !cut' \
+        "$spef" >"$work/parasitics_cut/$(basename "$spef")"
+done
+echo "edit: parasitics without the resistor networks of 200 nets"
 
 # Constraints whose functional mode limits clock-path slew to 0.2 ns
 cp -r "$root/constraints" "$work/constraints_limited"
@@ -407,12 +417,14 @@ demonstrate "database with us_tvalid on the east edge" layout pin_sides \
     FINAL_DB="$work/pin_east.odb"
 demonstrate "database with hold cells over 10% of cell area" clock_tree hold_buffers \
     FINAL_DB="$work/hold_over.odb"
-demonstrate "database with the DL0 clock pins ahead of the tree" clock_tree clock_core_clk \
-    FINAL_DB="$work/macro_early.odb"
+demonstrate "database with DL0's clock pins behind a delay cell" clock_tree clock_core_clk \
+    FINAL_DB="$work/macro_late.odb"
 demonstrate "chain map with chain 2 cut, against the database" clock_tree chains \
     FINAL_CHAINS="$work/chain_cut.txt"
 demonstrate "database with one chain 4% short, and its map" clock_tree chains \
     FINAL_DB="$work/chain_short.odb" FINAL_CHAINS="$work/chain_short.txt"
+demonstrate "parasitics with 200 nets cut apart" clock_tree clocks \
+    FINAL_PARASITICS="$work/parasitics_cut"
 demonstrate "constraints with a 0.2 ns clock-path slew limit" clock_slew clock_slew \
     FINAL_CONSTRAINTS="$work/constraints_limited"
 demonstrate "missing database" layout database \
