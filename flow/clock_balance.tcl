@@ -16,7 +16,7 @@ set ::balance_dead_band  0.04
 set ::balance_lead       0.30
 set ::balance_reach      600.0
 set ::balance_sram_reach 1200.0
-set ::balance_wire_delay 0.000065
+set ::balance_pad_delay  0.100
 set ::balance_fanout     8
 set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
 
@@ -84,6 +84,19 @@ proc balance_distance {a b} {
     lassign [$b getAvgXY] found bx by
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+
+# Delay that a new connection of a given length adds at the pin it drives.
+# On route-6's second round the routed wires of moved roots and first pads
+# took 0.05 ns per mm, and the slow edge at their end made the cell behind
+# them 0.04 to 0.09 ns slower than a pad within a chain (0.100 ns); over
+# seven moves of 150 to 920 um the sum came to about 0.04 ns plus 0.08 ns
+# per mm.
+proc balance_connection_delay {distance} {
+    if {$distance < 50.0} {
+        return [expr {0.00008 * $distance}]
+    }
+    return [expr {0.04 + 0.00008 * $distance}]
 }
 
 # The group root above a register's clock pin, or the net at the top of
@@ -314,7 +327,7 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""}} {
             if {![string is double -strict $arrival] || abs($arrival) > 100.0} {
                 continue
             }
-            set arrival [expr {$arrival + $::balance_wire_delay * $distance}]
+            set arrival [expr {$arrival + [balance_connection_delay $distance]}]
         }
         if {$arrival > $wanted + $pad_delay / 2.0} {
             continue
@@ -411,7 +424,7 @@ proc balance_target {groups} {
 
 proc balance_clock {clock} {
     set block [ord::get_db_block]
-    set pad_delay 0.10
+    set pad_delay $::balance_pad_delay
 
     # Clock inputs as routed
     set ::balance_routed [dict create]
@@ -424,10 +437,12 @@ proc balance_clock {clock} {
     balance_summary $clock "before balance"
 
     # Register groups
-    # A moved root's new wire has no parasitics until it is routed, so its
-    # estimate is added to what the next pass measures.
+    # One pass: in this session a new wire has no parasitics and a pad
+    # reads 0.12 ns against 0.100 once routed, so a second pass measured on
+    # the edits overshot (route-6, second round). The next round measures
+    # the routed result instead.
     set wires [dict create]
-    for {set pass 0} {$pass < 2} {incr pass} {
+    for {set pass 0} {$pass < 1} {incr pass} {
         set groups [balance_groups $clock]
         dict for {key figures} $groups {
             if {[dict exists $wires $key]} {
@@ -458,7 +473,7 @@ proc balance_clock {clock} {
             lassign $choice cost tap pads error
             set driver [$tap getFirstOutput]
             if {$driver ne "NULL" && ($pads > 0 || $tap ne [$input getNet])} {
-                dict set wires $key [expr {$::balance_wire_delay * [balance_distance $driver $input]}]
+                dict set wires $key [balance_connection_delay [balance_distance $driver $input]]
             }
             balance_connect $input $tap $pads [string map {. _} $key]_balance
             incr moved
@@ -467,18 +482,6 @@ proc balance_clock {clock} {
         }
         if {!$moved} {
             break
-        }
-
-        # Pad delay as measured on the pads just placed
-        set delays {}
-        foreach inst [$block getInsts] {
-            if {[balance_is_pad $inst]} {
-                lappend delays [expr {[balance_arrival [$inst findITerm X]] - [balance_arrival [$inst findITerm A]]}]
-            }
-        }
-        if {[llength $delays]} {
-            set pad_delay [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
-            utl::info FLW 986 [format "%d pads, %.3f ns each on average" [llength $delays] $pad_delay]
         }
     }
     set mean [balance_summary $clock "after balance"]
