@@ -59,7 +59,7 @@ early: flow-place
 final-checks:
 	bash scripts/final_checks.sh
 
-signoff: flow-eco3
+signoff: flow-eco4
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
@@ -72,7 +72,7 @@ signoff: flow-eco3
 
 # The views are built from the routed database of VIEWS_VARIANT, with the
 # parasitics of the sign-off run VIEWS_SIGNOFF_RUN (build/signoff/NAME).
-VIEWS_VARIANT     = eco3
+VIEWS_VARIANT     = eco4
 VIEWS_SIGNOFF_RUN = cpd_locator
 
 .PHONY: views

@@ -17,12 +17,13 @@ set eco_dir $::eco_dir
 file mkdir $eco_dir
 
 # The first round (ECO_RULES unset or "first") repairs by the rules of
-# eco-2. Later rounds (ECO_RULES "later") judge slew and load with margins
-# and split long nets as well (run eco-3). Applied in the first round, those
+# eco-2. Later rounds (ECO_RULES "later", or "last" for a round that moves
+# no clock) judge slew and load with margins and split long nets as well
+# (run eco-3). Applied in the first round, those
 # rules changed 759 cells and rerouted 1,331 nets at once, and the rerouted
 # nets made new long detours (trial c: -0.365 ns at sign-off); applied in
 # the second round they changed 251 cells and left 5 slew misses (trial d).
-set ::later_rules [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "later"}]
+set ::later_rules [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) in {later last}}]
 
 # -----------------------------------------------------------------------------
 # Extracted parasitics
@@ -564,7 +565,11 @@ foreach inst [$block getInsts] {
 }
 
 # Clock groups and SRAM branches
-source [file join [file dirname [info script]] clock_balance.tcl]
+# The last round moves no clock, so that its hold repair reads routed
+# clock arrivals.
+if {!([info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "last")} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+}
 
 if {$::later_rules} {
     set_diodes_aside

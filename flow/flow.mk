@@ -10,7 +10,7 @@ ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
 .PHONY: flow-synth flow-floorplan flow-placed flow-report flow-picture flow-place \
-        flow-cts flow-grt flow-route flow-final flow-eco flow-eco-only flow-eco2 flow-eco3 \
+        flow-cts flow-grt flow-route flow-final flow-eco flow-eco-only flow-eco2 flow-eco3 flow-eco4 \
         flow-routed-picture flow-routed-picture-only flow-clean
 
 flow-synth:
@@ -45,20 +45,21 @@ flow-final:
 	$(ORFS) finish
 
 # Repair on the routed database, in rounds written as variants of the final
-# stage (eco, eco2 from eco, eco3 from eco2), whose report and GDS the flow
-# then makes as usual. OpenROAD ends a round with a segmentation fault in
+# stage (eco, then eco2 to eco4, each from the one before), whose report and
+# GDS the flow then makes as usual. OpenROAD ends a round with a segmentation fault in
 # its teardown after the incremental global route
 # (grt::GlobalRouter::endIncremental), once the results are written, so a
 # round is judged by the SDC it writes last. Each round runs at a fixed thread count of eight, since the
 # router's result depends on it. The later rounds apply the later rules of
 # flow/eco.tcl (margins and split nets), and every round balances the clock
-# groups (flow/clock_balance.tcl). A round repairs hold on clock arrivals
-# that it has just moved and not yet routed (route-6's second round then
-# missed hold by 0.057 ns at sign-off), so a third round repairs on the
-# routed clocks of the second, with few clock moves left to make.
+# groups (flow/clock_balance.tcl) except the last. A round repairs hold on
+# clock arrivals that it has just moved and not yet routed (route-6's
+# second round then missed hold by 0.057 ns at sign-off), so the last round
+# moves no clock and repairs on the routed clocks of the third.
 ECO_FINAL  = $(ECO_RESULTS)/6_final.gds
 ECO2_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco2/6_final.gds
 ECO3_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco3/6_final.gds
+ECO4_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco4/6_final.gds
 
 define eco_round
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)
@@ -87,15 +88,21 @@ flow-eco3: flow-eco2
 $(ECO2_FINAL): $(ECO_FINAL) flow/eco.tcl
 	$(call eco_round,eco,eco2,8,later)
 
+flow-eco4: flow-eco3
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO4_FINAL)
+
 $(ECO3_FINAL): $(ECO2_FINAL) flow/eco.tcl
 	$(call eco_round,eco2,eco3,8,later)
 
-flow-routed-picture: flow-eco3
+$(ECO4_FINAL): $(ECO3_FINAL) flow/eco.tcl
+	$(call eco_round,eco3,eco4,8,last)
+
+flow-routed-picture: flow-eco4
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-routed-picture-only
 
 flow-routed-picture-only:
 	mkdir -p runs
-	klayout -zz -r flow/routed_picture.py -rd gds_file=$(ECO3_FINAL) \
+	klayout -zz -r flow/routed_picture.py -rd gds_file=$(ECO4_FINAL) \
 	    -rd png_file=runs/routed.png
 
 flow-clean:

@@ -152,7 +152,7 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 # -D power_run=test=workload -D power_from=run_start_ns -D power_to=run_end_ns.
 [vars]
 flow_dir     = "build/flow"
-flow_variant = "eco3"
+flow_variant = "eco4"
 power_run    = "test=bist"
 power_from   = "bist_start_ns"
 power_to     = "bist_end_ns"

@@ -14,7 +14,7 @@ source views/sessions.sh
 # Inputs
 # ============================================================================
 
-variant=${VIEWS_VARIANT:-eco3}
+variant=${VIEWS_VARIANT:-eco4}
 run=${VIEWS_SIGNOFF_RUN:-cpd_locator}
 out=${VIEWS_DIR:-$root/build/views}
 jobs=${VIEWS_JOBS:-2}
