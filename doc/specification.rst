@@ -519,6 +519,19 @@ that no leaf net of a band is driven from the far side of a macro row. After
 the tree is built, registers and leaf buffers that arrive far from the median
 are moved onto nearby nets of the same tree.
 
+The tree builder balances its branches on placement estimates, which routing
+changes by up to 0.38 ns on wire-heavy branches, so the tree is balanced
+again on the routed database. In each of the first three repair rounds the
+registers of ``core_clk`` are grouped by the band buffer or clock gate above
+them, each group's arrival range is measured on the extracted routing, and
+each root is moved to another net of the trunk above it, within its own
+gating, and padded with ``sg13g2_buf_16`` cells, so that the ranges share
+one centre. A move is estimated at 0.100 ns a pad and 0.04 ns plus
+0.08 ns per mm for a new connection, and a group within 0.04 ns of the
+centre keeps its tap. The SRAM branches are then moved for a lead of 0.30 ns
+on the new register mean. The fourth round moves no clock, so that its hold
+repair reads routed clock arrivals.
+
 8.4 Clock tree targets
 ----------------------
 
@@ -564,24 +577,21 @@ sinks, against 2.92 to 3.70 ns (0.78 ns, mean 3.26 ns) with the former
 settings. It left the SRAM clock pins 0.09 to 0.46 ns ahead of the register
 mean, so the trial met none of the three targets.
 
-The routed trees of run route-5-eco, measured in the final checks with
-sign-off's parasitics, are listed below. Insertion meets its target, and
-skew and lead do not.
+The routed trees of run route-6-eco4, measured in the final checks with
+sign-off's parasitics, are listed below. Skew and insertion meet their
+targets on every clock, and the SRAM lead of ``core_clk`` does not: the
+branches of UB and WB3 lead by less than 0.20 ns.
 
 ============  ===================  ==============  ====================
 clock         register insertion   register skew   SRAM clock lead
 ============  ===================  ==============  ====================
-``core_clk``  1.749 to 2.638 ns    0.889 ns        0.180 to 0.551 ns
-``ring_clk``  1.104 to 1.190 ns    0.087 ns        \-
-``tck``       0.852 to 0.987 ns    0.134 ns        \-
+``core_clk``  2.074 to 2.457 ns    0.383 ns        0.154 to 0.369 ns
+``ring_clk``  1.020 to 1.111 ns    0.091 ns        \-
+``tck``       0.852 to 0.986 ns    0.134 ns        \-
 ============  ===================  ==============  ====================
 
-The band roots of ``core_clk`` arrive 0.37 ns apart, and the gated BIST and
-register-file trees sit behind delay buffers that the tree builder added to
-balance them on placement estimates, which routing made 0.15 to 0.38 ns
-faster on wire-heavy paths. The SRAM taps are chosen before repair, so the
-SRAMs on the band N tree lead by 0.43 to 0.55 ns and those on band C by
-0.18 to 0.23 ns.
+On route-5-eco, before the balance on the routed tree, ``core_clk`` had
+0.889 ns of skew and SRAM leads of 0.180 to 0.551 ns.
 
 9. Power grid
 =============

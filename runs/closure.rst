@@ -1,16 +1,80 @@
-==========================================
-closure: misses of route-4 against route-5
-==========================================
+=======================================
+closure: misses from route-4 to route-6
+=======================================
 
-The table below follows each class of miss from route-4's second repair
-round to route-5's first. "Before" is the full sign-off run route-4-eco2
-(commit b3bf562), with the partial run eco-3d (8c7a518) where it differs.
-"After" is the full sign-off run route-5-eco (commit 21a9d89, database of
-the flow files of c675257), which judged route-5's first repair round,
-because its second round had not finished its detailed route in the
-session. Timing, slew and drop are at sign-off's corners with its own
-extraction; the clock figures come from the project's final checks on the
-same parasitics.
+The first table follows each class of miss from route-5's first repair
+round to route-6's last. "Before" is the full sign-off run route-5-eco
+(commit 21a9d89). "After" is the full sign-off run route-6-eco4, which
+judged the fourth repair round of route-6 on route-5's routed base (rounds
+at commits dc1acd3, f82a363, d33c53c and 4968c19; runs/route-6.rst).
+Timing, slew and drop are at sign-off's corners with its own extraction;
+the clock figures come from the project's final checks on the same
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 26 26 16
+
+   * - class
+     - before (route-5-eco)
+     - cause
+     - fix
+     - after (route-6-eco4)
+   * - setup
+     - met, worst +0.028 ns
+     - \-
+     - \-
+     - met, worst +0.239 ns
+   * - hold
+     - 2 endpoints at -0.017 ns (fast, DL2 data inputs), 1 at -0.003 ns (shift)
+     - the repair rounds read the extraction at nominal capacitance, where sign-off's fast corner takes 0.88 times it; later, hold repaired on clock moves not yet routed
+     - the rounds read sign-off's corner scales (2b29ea7); a last round that moves no clock (4968c19)
+     - met, worst +0.010 ns (fast)
+   * - slew
+     - 14 pins at slow, worst 0.917 ns at DL3's address
+     - SRAM input buffers legalized up to 140 um from their pins, out of the pin regions that keep non-members out
+     - new cells at SRAM inputs join the pin region's group (fa9318f)
+     - met
+   * - capacitance
+     - 21 pins at slow, worst 331 fF (DL1 read data)
+     - read-data flops whose loads lie across band C, judged at nominal capacitance
+     - sign-off's scales in the rounds; later rounds split such nets
+     - met
+   * - fanout
+     - 2 clock buffers driving 16 loads
+     - the tree builder's subtree roots
+     - twins beside the original in every round (21a9d89, dc1acd3)
+     - met
+   * - antenna
+     - 5 nets at TW's data inputs, ratio up to 257
+     - the same far SRAM input buffers, and no diode on their new nets
+     - a diode at the pin of each new SRAM input net (280ec78); the pin-region groups
+     - met
+   * - clock tree, ``core_clk``
+     - skew 0.889 ns, insertion 1.749 to 2.638 ns, SRAM lead 0.180 to 0.551 ns
+     - branches balanced by the tree builder on placement estimates, which routing changed by up to 0.38 ns
+     - group arrival ranges centred on the routed tree by moving and padding their roots, SRAM branches retapped (``flow/clock_balance.tcl``, 2b29ea7 to d33c53c)
+     - skew 0.383 ns and insertion 2.074 to 2.457 ns meet; **open**: SRAM lead 0.154 to 0.369 ns
+   * - IR drop
+     - 0.37% VDD, 0.50% VSS at 111.45 mW
+     - \-
+     - \-
+     - 0.36% VDD, 0.50% VSS at 111.66 mW
+   * - DRC, LVS
+     - pass
+     - \-
+     - \-
+     - pass (DRC 17 minutes, LVS 14)
+   * - own final checks
+     - 10 pass, ``clock_core_clk`` misses
+     - \-
+     - the clock-tree check refuses a SPEF of another layout (904a46e)
+     - 10 pass, ``clock_core_clk`` open on the SRAM lead alone
+
+The second table follows each class from route-4's second repair round to
+route-5's first. "Before" is the full sign-off run route-4-eco2 (commit
+b3bf562), with the partial run eco-3d (8c7a518) where it differs. "After"
+is the full sign-off run route-5-eco (commit 21a9d89).
 
 .. list-table::
    :header-rows: 1
@@ -80,35 +144,24 @@ same parasitics.
 1. Open items
 =============
 
-Hold at the DL2 data inputs misses because DL2's clock pin arrives after
-the launching ``dl_data`` flop while the macro's input hold time is 0.98 ns
-at the slow corner. The repair reads the flow's nominal extraction at both
-corners, while sign-off's fast corner takes 0.88 times the capacitance, so
-the first round's 0.05 ns of hold margin was not enough on two pins.
+The SRAM clock lead is the one miss left. On route-6-eco4 the branches of
+UB and WB3 lead the register mean by 0.146 and 0.176 ns in the flow's
+reading, against at least 0.20 ns. Both hang on band trees whose roots the
+third round moved, and that round judged the SRAM leads on its unrouted
+estimate of those moves. The last round moves no clock, so that its hold
+repair reads routed clock arrivals. A round that moves only the branches
+outside the window, with the estimated delay of each new connection given
+to its hold repair, is the next step.
 
-The slew and load misses left are the delay-line address and data, which
-one set of registers drives into all four delay-line macros in two rows,
-the TW write data, and DL1's read data, whose loads lie across band C. The
-second repair round's margins and split nets were written for these, and
-it also gives the two overloaded clock buffers twins.
-
-The antenna misses are SRAM input buffers that the first round put at TW's
-data inputs; its three antenna repairs left five of them.
-
-The ``core_clk`` tree was read stage by stage on route-5-eco. The band roots
-arrive 0.37 ns apart (band N 0.879 ns, band C 1.249 ns), the gated BIST and
-register-file trees sit behind nine delay buffers that the tree builder
-added for balance on placement estimates, and routing made the wire-heavy
-paths 0.15 to 0.38 ns faster than those estimates while the delay buffers
-kept their 0.11 ns a stage. The sink moves of ``clock_sinks.tcl`` also put
-50 band C registers on the BIST chain. The SRAM taps were chosen before the
-repair, so the SRAMs on the band N tree lead by 0.43 to 0.55 ns and those
-on band C by 0.18 to 0.23 ns. The expected order of fixes, estimated from
-the routed stage delays, is: feed the gated trees earlier (skew to about
-0.65 ns), keep the sink moves inside their band (0.57), balance the band
-roots by measured delay (0.45), move the reference generator and
-accumulator gate taps (0.34), and choose the SRAM taps from routed arrivals
-on each SRAM's own band tree.
+Route-5's reading of the ``core_clk`` tree, which led to the balance, is
+kept here. The band roots arrived 0.37 ns apart (band N 0.879 ns, band C
+1.249 ns), the gated BIST and register-file trees sat behind nine delay
+buffers that the tree builder added for balance on placement estimates, and
+routing made the wire-heavy paths 0.15 to 0.38 ns faster than those
+estimates while the delay buffers kept their 0.11 ns a stage. The sink
+moves of ``clock_sinks.tcl`` also put 50 band C registers on the BIST chain.
+The SRAM taps were chosen before the repair, so the SRAMs on the band N
+tree led by 0.43 to 0.55 ns and those on band C by 0.18 to 0.23 ns.
 
 2. Run time
 ===========

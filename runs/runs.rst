@@ -35,7 +35,19 @@ route-5d       47f347e   global route           -0.53      -8.74      \-      0 
 route-5-base   c675257   routed, partial        +0.242     0          -0.221  0         \-       53.2% placed
 route-5-eco-t  c675257   repair 1, partial      +0.028     0          -0.017  \-        \-       \-
 route-5-eco    21a9d89   repair 1, sign-off     +0.028     0          -0.017  0         0        55.4%, 60,669 cells
+route-6a-eco   280ec78   repair 1, partial      +0.000     0          -0.028  \-        \-       skew 0.590 ns
+route-6-eco    dc1acd3   repair 1, partial      -0.079     -0.079     -0.121  \-        \-       skew 0.452 ns
+route-6-eco2   f82a363   repair 2, partial      +0.216     0          -0.057  \-        \-       skew 0.452 ns
+route-6-eco3   d33c53c   repair 3, partial      +0.233     0          -0.006  \-        \-       skew 0.382 ns
+route-6-eco4   4968c19   repair 4, sign-off     +0.239     0          +0.010  0         0        55.5%, 61,251 cells
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
+
+Runs route-6a-eco to route-6-eco3 were sign-off's slack, electrical and
+antenna checks alone on repair rounds of route-6, which kept route-5's
+routed base; route-6-eco4 is the full sign-off run of its last round. Their
+record is route-6.rst, and closure.rst follows each class of miss from
+route-5 to route-6. Their area column gives the ``core_clk`` skew of the
+own clock check.
 
 Runs route-5b, route-5c and route-5d were trials judged at global route,
 with the flow's own slack after the tree (estimates); route-5-base and

@@ -14,31 +14,44 @@ BIST and an IEEE 1149.1 TAP. The design is described in
 
 ![routed cpd_locator](runs/routed.png)
 
-The picture shows the routed layout of run route-5 after its first repair
-round (variant eco, judged in run route-5-eco; Metal2 to Metal5): five macro
-rows, three logic bands, the channels through R2 and R3 and through R4, and
-the logic area west of DL2 in R5. The placement picture of route-5 is in
+The picture shows the routed layout of run route-6 after its last repair
+round (variant eco4, signed off in run route-6-eco4; Metal2 to Metal5): five
+macro rows, three logic bands, the channels through R2 and R3 and through
+R4, and the logic area west of DL2 in R5. Route-6 keeps route-5's placement
+and routing; the placement picture of route-5 is in
 [runs/placement.png](runs/placement.png).
 
 ## Status
 
-The design is **not signed off**. Run route-5 (flow files of commit
-c675257, the repair rule for clock fanout of 21a9d89 applying only to the
-second round) is routed to GDS in the 56% outline and repaired on the
-routed database in one round. The full `signoff run` in all four modes
-judged that round (run route-5-eco, commit 21a9d89, 21 minutes): SIGNOFF
-FAIL, with 26 checks passing, DRC and LVS among them. Setup is met in every
-mode. Open are hold at three endpoints of the fast corner and shift, 14
-slew, 21 capacitance and 2 fanout pins, five antenna nets at TW's data
-inputs (the FAIL, since they were new), and the `core_clk` tree's skew and
-SRAM lead in the own final checks. Each stands in
-[signoff/pending](signoff/pending) with its figure and cause. The second
-repair round, written for the slew, load, fanout and hold misses, was
-stopped with four router violations left after an hour of detailed route,
-and has no sign-off figures.
-[runs/closure.rst](runs/closure.rst) follows each class of miss from
-route-4 to route-5, [runs/route-5.rst](runs/route-5.rst) records the run and
-its trials, and `runs/signoff.csv` holds the figures of route-5-eco.
+`signoff` gives **SIGNOFF PASS** on run route-6-eco4: the full run in all
+four modes (func, shift, capture, bist) at the slow, typical and fast
+corners, DRC and LVS included, on the fourth repair round of route-6
+(commit 4968c19, 23 minutes). One target of the own final checks is still
+missed, so the design is **not yet released**: the `core_clk` SRAM clock
+lead is 0.154 to 0.369 ns against 0.20 to 0.40 ns (the branches of UB and
+WB3 lead by less than 0.20 ns), while skew (0.383 ns) and insertion meet.
+It stands in [signoff/pending](signoff/pending) with its cause. The other
+own checks pass on the same database.
+
+Route-6 replaced the repair rounds on route-5's routed database. The
+rounds read the extraction at sign-off's corner scales, put the cells they
+add at SRAM inputs into the pin regions in front of the macros, give each
+new SRAM input net a diode, and end a stalled detailed route by routing the
+nets of its violations again. The first three rounds balance the clock
+groups on the routed tree (`flow/clock_balance.tcl`), which took the
+`core_clk` skew from 0.889 to 0.383 ns; the fourth moves no clock and
+repairs hold on the routed clocks. [runs/route-6.rst](runs/route-6.rst)
+records the run and its trial, [runs/closure.rst](runs/closure.rst) follows
+each class of miss from route-4 to route-6, and `runs/signoff.csv` holds
+the figures of route-6-eco4.
+
+The rounds of route-6 ran at four commits (dc1acd3 to 4968c19) as the
+balance was corrected between them, so `make signoff` at the head, which
+runs all four rounds with the corrected balance, would not repeat
+route-6's rounds exactly; route-5's routed base does repeat exactly. A
+clean `make signoff` of commit f82a363 (two rounds then) was started in
+this state to time the command; its result is in
+[runs/route-6.rst](runs/route-6.rst) where it finished.
 
 Route-5 changed the floorplan along the data flow: R5 stands on the south
 edge facing north with band S between R4 and R5, so that every delay-line
@@ -48,9 +61,7 @@ logic band has a clock tree of its own. The falling-edge TAP flops are out
 of scan (design review F9), and the SRAM wrappers hold every macro enable
 off in scan shift (F10), which the final-netlist shift checks. The layout
 decks run as at a release, without the kit's extra rules, so a sign-off run
-takes about 20 minutes. No release has been made; a trial `--release` run
-on route-5-eco failed only on the antenna, slack and electrical checks that
-stand open.
+takes about 20 minutes.
 
 The RTL was frozen at commit cf92f7a. Since then it changed once, for F10
 (commit 51b8cfa). The outline comes from the cell area measured at RTL
@@ -64,28 +75,28 @@ that produced it.
 
 | target | measured | commit, run |
 |---|---|---|
-| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | met in every mode, worst +0.028 ns | 21a9d89, route-5-eco |
-| hold in every mode at every corner | **open**: 2 endpoints at -0.017 ns (fast corner, DL2 data inputs) in func, capture and bist, 1 at -0.003 ns in shift | 21a9d89, route-5-eco |
-| slew, capacitance and fanout limits | **open**: 14 slew pins at slow (worst 0.917 ns against 0.595 at DL3's address), 2 at typical and fast; 21 capacitance pins at slow (worst 331 fF against 300); 2 clock buffers with 16 loads against 8 | 21a9d89, route-5-eco |
-| antenna rule | **open**: 5 nets at TW's data inputs, ratio up to 257 against 200 | 21a9d89, route-5-eco |
-| clocks propagated, sharp edges, ports at mean arrival | met in every mode | 21a9d89, route-5-eco |
-| clock-domain crossings, timing exceptions | met | 21a9d89, route-5-eco |
-| block processed within 11,600 cycles | 11,482 cycles | 21a9d89, route-5-eco (bench) |
-| about 31,000 placed cells (estimate) | 60,669 standard cells routed, with antenna diodes, 997 hold buffers, 513 SRAM input buffers and the clock trees; 42,523 after synthesis without buffers and ties; 33,541 in a generic mapping by unit (doc/specification.rst, section 10.7) | 21a9d89, route-5-eco |
-| 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | 21a9d89, route-5-eco |
-| 56% utilization, near 1.6:1 | 55.4% routed (796,104 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | 21a9d89, route-5-eco final checks |
-| `core_clk` register skew at most 0.40 ns, insertion at most 2.70 ns, SRAM clock lead 0.30 +- 0.10 ns | **open**: skew 0.889 ns, insertion 1.749 to 2.638 ns, lead 0.180 to 0.551 ns; `ring_clk` 0.087 ns and `tck` 0.134 ns of skew meet | 21a9d89, route-5-eco final checks |
-| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | 21a9d89, route-5-eco final checks |
-| eight scan chains within 2%, lockup latches between domains | 472, 472, 471, 471, 471, 471, 471, 471 (0.21%), four lockup latches | 21a9d89, route-5-eco final checks |
-| scan shift through every chain, final netlist, macro enables off | all eight chains shift at their mapped lengths; all 98 enable pins of the 14 macros stay low | 21a9d89, route-5-eco final checks |
-| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | 21a9d89, route-5-eco final checks |
-| no control output unknown after reset (four-state) | met | 21a9d89, route-5-eco final checks |
-| hold buffers under 10% of cell area | 2.05% | 21a9d89, route-5-eco final checks |
-| static IR drop within 1.6% at the heavier workload | fault-free all-macro BIST, 111.45 mW (the correlation run drew 55.8 mW on eco-3d): 0.37% on VDD and 0.50% on VSS | 21a9d89, route-5-eco |
-| routing, LVS | met (no router marker; LVS matches) | 21a9d89, route-5-eco |
-| DRC | met, as at a release without the kit's extra rules (18 minutes); the SRAMs are black boxes, and density is not checked by sign-off | 21a9d89, route-5-eco |
-| testbench, coverage, mutants | the bench passes on the RTL and on the synthesized and final netlists; line coverage 99.05%, mutants 93.3% caught (control 85%) | 21a9d89, route-5-eco |
-| hand-off views | `make views` builds and reads back GDS, abstract LEF, Liberty, netlists, SPEF and SDC from route-5-eco | 21a9d89, route-5-eco |
+| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | met in every mode, worst +0.239 ns | 4968c19, route-6-eco4 |
+| hold in every mode at every corner | met, worst +0.010 ns (fast corner) | 4968c19, route-6-eco4 |
+| slew, capacitance and fanout limits | met at every corner | 4968c19, route-6-eco4 |
+| antenna rule | met | 4968c19, route-6-eco4 |
+| clocks propagated, sharp edges, ports at mean arrival | met in every mode | 4968c19, route-6-eco4 |
+| clock-domain crossings, timing exceptions | met | 4968c19, route-6-eco4 |
+| block processed within 11,600 cycles | 11,482 cycles | 4968c19, route-6-eco4 (bench) |
+| about 31,000 placed cells (estimate) | 61,251 standard cells routed, with antenna diodes, 1,002 hold buffers, SRAM input buffers and the clock trees; 42,511 after synthesis without buffers and ties; 33,541 in a generic mapping by unit (doc/specification.rst, section 10.7) | 4968c19, route-6-eco4 |
+| 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | 4968c19, route-6-eco4 |
+| 56% utilization, near 1.6:1 | 55.5% routed (800,606 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | 4968c19, route-6-eco4 final checks |
+| `core_clk` register skew at most 0.40 ns, insertion at most 2.70 ns, SRAM clock lead 0.30 +- 0.10 ns | skew 0.383 ns and insertion 2.074 to 2.457 ns meet; **open**: lead 0.154 to 0.369 ns; `ring_clk` 0.091 ns and `tck` 0.134 ns of skew meet | 4968c19, route-6-eco4 final checks |
+| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | 4968c19, route-6-eco4 final checks |
+| eight scan chains within 2%, lockup latches between domains | 472, 472, 471, 471, 471, 471, 471, 471 (0.21%), four lockup latches | 4968c19, route-6-eco4 final checks |
+| scan shift through every chain, final netlist, macro enables off | all eight chains shift at their mapped lengths; all 98 enable pins of the 14 macros stay low | 4968c19, route-6-eco4 final checks |
+| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | 4968c19, route-6-eco4 final checks |
+| no control output unknown after reset (four-state) | met | 4968c19, route-6-eco4 final checks |
+| hold buffers under 10% of cell area | 2.04% | 4968c19, route-6-eco4 final checks |
+| static IR drop within 1.6% at the heavier workload | fault-free all-macro BIST, 111.66 mW (the correlation run drew 55.8 mW on eco-3d): 0.36% on VDD and 0.50% on VSS | 4968c19, route-6-eco4 |
+| routing, LVS | met (no router marker; LVS matches) | 4968c19, route-6-eco4 |
+| DRC | met, as at a release without the kit's extra rules (17 minutes); the SRAMs are black boxes, and density is not checked by sign-off | 4968c19, route-6-eco4 |
+| testbench, coverage, mutants | the bench passes on the RTL and on the synthesized and final netlists; line coverage 99.05%, mutants 93.3% caught (control 85%) | 4968c19, route-6-eco4 |
+| hand-off views | `make views` builds and reads back GDS, abstract LEF, Liberty, netlists, SPEF and SDC from route-6-eco4 | 4968c19, route-6-eco4 (`make views`, 182 s) |
 
 ## Building and testing
 
@@ -107,10 +118,10 @@ on the placed database. Other targets:
 | `make -f flow/flow.mk flow-place` | synthesis through detailed placement and the picture |
 | `make -f flow/flow.mk flow-cts`, `flow-grt` | clock tree with repair, and global route (which stops on overflow) |
 | `make flow-final` | the whole flow to the routed database, netlist and GDS |
-| `make -f flow/flow.mk flow-eco`, `flow-eco2` | the first and second rounds of the repair on the routed database (variants eco and eco2; sign-off reads eco2 unless `-D flow_variant=eco`), each with its final report and GDS |
+| `make -f flow/flow.mk flow-eco` to `flow-eco4` | the four rounds of the repair on the routed database (variants eco to eco4; sign-off reads eco4 unless `-D flow_variant=` names another), each with its final report and GDS |
 | `make flow-routed-picture` | the routed layout picture, runs/routed.png |
 | `make early` | early sign-off on the placed database |
-| `make signoff` | the flow to GDS and both repair rounds, the full `signoff run`, the project's own final checks, then the views |
+| `make signoff` | the flow to GDS and all four repair rounds, the full `signoff run`, the project's own final checks, then the views |
 | `make views` | the hand-off views in build/views (`VIEWS_VARIANT`, `VIEWS_SIGNOFF_RUN` name the database and the sign-off run whose parasitics they take); `views/selftest.sh` shows each read-back refusing a damaged view |
 | `make final-checks` | the own checks alone, on the final results |
 
