@@ -20,14 +20,6 @@ set ::balance_pad_delay  0.100
 set ::balance_fanout     8
 set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
 
-# The last round moves only SRAM branches that lead by too little, and only
-# earlier. An earlier SRAM clock widens the hold margin at the SRAM inputs,
-# and the macro's access time covers its outputs, so that round's hold
-# repair stays valid on clock arrivals it has not routed.
-if {![info exists ::balance_sram_only]} {
-    set ::balance_sram_only 0
-}
-
 # Pads carry the round's name: the repair round locks every cell whose name
 # it had read before its edits, and a new pad that took a removed pad's name
 # was locked on top of its root (route-6, second round, DPL-0005).
@@ -444,13 +436,13 @@ proc balance_clock {clock} {
     }
     balance_summary $clock "before balance"
 
-    # Register groups, unless only SRAM branches may move
+    # Register groups
     # One pass: in this session a new wire has no parasitics and a pad
     # reads 0.12 ns against 0.100 once routed, so a second pass measured on
     # the edits overshot (route-6, second round). The next round measures
     # the routed result instead.
     set wires [dict create]
-    for {set pass 0} {$pass < 1 && !$::balance_sram_only} {incr pass} {
+    for {set pass 0} {$pass < 1} {incr pass} {
         set groups [balance_groups $clock]
         dict for {key figures} $groups {
             if {[dict exists $wires $key]} {
@@ -514,9 +506,6 @@ proc balance_clock {clock} {
         set arrival [balance_arrival $sram_pin]
         set offset [expr {$wanted_sram - $arrival}]
         if {abs($offset) <= $::balance_dead_band} {
-            continue
-        }
-        if {$::balance_sram_only && $mean - $arrival >= $::balance_lead - 2 * $::balance_dead_band} {
             continue
         }
         set input [$inst findITerm A]

@@ -565,10 +565,11 @@ foreach inst [$block getInsts] {
 }
 
 # Clock groups and SRAM branches
-# The last round moves no register group, so that its hold repair reads
-# routed clock arrivals; it may still move an SRAM branch earlier.
-set ::balance_sram_only [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "last"}]
-source [file join [file dirname [info script]] clock_balance.tcl]
+# The last round moves no clock, so that its hold repair reads routed
+# clock arrivals.
+if {!([info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "last")} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+}
 
 if {$::later_rules} {
     set_diodes_aside

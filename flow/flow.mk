@@ -49,15 +49,13 @@ flow-final:
 # GDS the flow then makes as usual. OpenROAD ends a round with a segmentation fault in
 # its teardown after the incremental global route
 # (grt::GlobalRouter::endIncremental), once the results are written, so a
-# round is judged by the SDC it writes last. Each round runs at a fixed
-# thread count of eight, since the router's result depends on it. The later
-# rounds apply the later rules of flow/eco.tcl (margins and split nets), and
-# every round balances the clock groups (flow/clock_balance.tcl) except the
-# last. A round repairs hold on clock arrivals that it has just moved and
-# not yet routed (route-6's second round then missed hold by 0.057 ns at
-# sign-off), so the last round moves no register group and repairs on the
-# routed clocks of the third; it only moves SRAM branches that lead by too
-# little, and only earlier.
+# round is judged by the SDC it writes last. Each round runs at a fixed thread count of eight, since the
+# router's result depends on it. The later rounds apply the later rules of
+# flow/eco.tcl (margins and split nets), and every round balances the clock
+# groups (flow/clock_balance.tcl) except the last. A round repairs hold on
+# clock arrivals that it has just moved and not yet routed (route-6's
+# second round then missed hold by 0.057 ns at sign-off), so the last round
+# moves no clock and repairs on the routed clocks of the third.
 ECO_FINAL  = $(ECO_RESULTS)/6_final.gds
 ECO2_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco2/6_final.gds
 ECO3_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco3/6_final.gds
