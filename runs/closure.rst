@@ -149,9 +149,12 @@ UB and WB3 lead the register mean by 0.146 and 0.176 ns in the flow's
 reading, against at least 0.20 ns. Both hang on band trees whose roots the
 third round moved, and that round judged the SRAM leads on its unrouted
 estimate of those moves. The last round moves no clock, so that its hold
-repair reads routed clock arrivals. A round that moves only the branches
-outside the window, with the estimated delay of each new connection given
-to its hold repair, is the next step.
+repair reads routed clock arrivals. A trial that let the last round move
+the two branches earlier (route-6-eco4b, reverted) made WB2's clock late,
+since WB2 hangs on the net that WB3 was moved to: 32 hold misses at the
+fast corner (-0.152 ns) and a lead of -0.023 ns. A move must be judged on
+every load of its tap net after the move, and the round's hold repair given
+the estimated delay of each changed net.
 
 Route-5's reading of the ``core_clk`` tree, which led to the balance, is
 kept here. The band roots arrived 0.37 ns apart (band N 0.879 ns, band C

@@ -168,9 +168,28 @@ parasitics at the slow corner.
 The SRAM lead stays open. The branches of UB and WB3 lead by 0.146 and
 0.176 ns in the flow's reading. Both hang on band trees whose roots the
 third round moved, and that round judged the leads on its unrouted estimate
-of those moves; the last round moves no clock. A round that moves only the
-SRAM branches outside the window, with its hold repair told the estimated
-delay of each new connection, was not tried.
+of those moves; the last round moves no clock.
+
+Trial route-6-eco4b (commit ea53009, reverted) ran the last round again
+from the third, letting it move the SRAM branches that led by less than
+0.22 ns, and only earlier, on the reasoning that an earlier SRAM clock can
+only widen the hold margin at the SRAM inputs. It moved WB3, UB and DL2:
+
+.. code-block:: text
+
+   [INFO FLW-0985] u_wb3_u_sram_clock_buffer      lead 0.179 ns, -0.121 ns: tap clknet_1_1_1_clock_region_net_2 and 0 pads, 0.002 ns off
+   [INFO FLW-0985] u_ub_u_sram_clock_buffer       lead 0.151 ns, -0.149 ns: tap clknet_1_0_1_clock_region_net_2 and 0 pads, 0.012 ns off
+   [INFO FLW-0985] u_dl2_u_sram_clock_buffer      lead 0.209 ns, -0.091 ns: tap clock_region_net_3 and 3 pads, 0.001 ns off
+
+Sign-off's slack check then found 32 hold misses at the fast corner (worst
+-0.152 ns at ``u_wb2.u_sram/A_ADDR[7]``), and the own check a lead down to
+-0.023 ns and a skew of 0.405 ns. WB2's branch hangs on the net that WB3
+was moved to, and the new load and the rerouted wire of that net made WB2's
+clock late. The reasoning held for the moved branch and not for the others
+on its tap net. A move of an SRAM branch must take a tap net whose other
+loads can bear it, judged on their arrivals after the move, with the round's
+hold repair given the estimated delay of each changed net; that was not
+tried in this session.
 
 Each round took 25 to 30 minutes at eight threads, the first 28, with
 another flow sharing the cores.
