@@ -40,7 +40,7 @@ route-6-eco    dc1acd3   repair 1, partial      -0.079     -0.079     -0.121  \-
 route-6-eco2   f82a363   repair 2, partial      +0.216     0          -0.057  \-        \-       skew 0.452 ns
 route-6-eco3   d33c53c   repair 3, partial      +0.233     0          -0.006  \-        \-       skew 0.382 ns
 route-6-eco4   4968c19   repair 4, sign-off     +0.239     0          +0.010  0         0        55.5%, 61,251 cells
-route-6-eco4b  ea53009   repair 4, partial      +0.233     0          -0.152  \-        \-       skew 0.405 ns
+route-6-eco4b  ea53009   repair 4, partial      +0.244     0          -0.152  \-        \-       skew 0.405 ns
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs route-6a-eco to route-6-eco3 and route-6-eco4b were sign-off's slack,
