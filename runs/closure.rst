@@ -169,6 +169,12 @@ tree led by 0.43 to 0.55 ns and those on band C by 0.18 to 0.23 ns.
 2. Run time
 ===========
 
+A clean ``make signoff`` of commit f82a363 (two repair rounds then) ran as
+one command in 2 hours 22 minutes with other runs sharing the cores
+(runs/route-6.rst gives each stage); with the four rounds of the head it
+should take about three hours.
+
+
 The decks without the kit's extra rules made the whole sign-off run take 21
 minutes (DRC 18, LVS 15, mutants 10, in parallel at ten threads), against
 over four hours for route-4-eco2. The flow of route-5 took 44 minutes from

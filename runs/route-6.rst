@@ -199,3 +199,41 @@ unannotated: read against route-6a's first round, the last full run's SPEF
 left 608 of them and still gave figures (a skew of 0.377 ns where the
 matching SPEF gives 0.590 ns). ``scripts/final_checks_selftest.sh`` shows
 it failing on parasitics with 200 nets cut apart.
+
+``make signoff`` from a clean checkout
+======================================
+
+A clean clone of commit f82a363, whose flow then had two repair rounds, ran
+``make signoff`` as one command into an empty build folder (run
+route-6-clean). It took 8,542 s (2 hours 22 minutes) from start to the
+views, with route-6's later rounds and trials sharing the cores. Its routed
+base equalled route-5's (same final report), and its verdict was SIGNOFF
+FAIL: hold missed at 7 endpoints of the fast corner (-0.060 ns at
+``u_dl2.u_sram/A_BIST_ADDR[0]``, as in route-6-eco2), two nets broke the
+antenna rule, the electrical row of the pending list had nothing left to
+cover, and the record check failed because runs/signoff.csv then held
+route-5-eco's figures. Its own checks gave a ``core_clk`` skew of 0.320 ns
+and a lead of 0.146 to 0.392 ns; its views built and read back. ``make
+signoff`` at the head, with four rounds, has not been run from a clean
+checkout.
+
+=====================================  ==========  =============
+stage                                  wall time   ended at
+=====================================  ==========  =============
+synthesis                              1 min       22:51
+floorplan, macros, taps, grid          1 min       22:52
+global placement                       6 min       22:58
+resizing and detailed placement        3 min       23:01
+clock tree and its repair              5 min       23:06
+global route with its repair           5 min       23:12
+detailed route                         22 min      23:33
+final report and GDS                   2 min       23:35
+first repair round, report and GDS     32 min      00:07
+second repair round, report and GDS    41 min      00:49
+sign-off, every check                  19 min      01:08
+own final checks                       2 min       01:10
+hand-off views                         3 min       01:13
+=====================================  ==========  =============
+
+Route-6's third and fourth rounds took 24 and 21 minutes with their reports
+and GDS, so the head's ``make signoff`` should take about three hours.

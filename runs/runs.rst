@@ -41,12 +41,15 @@ route-6-eco2   f82a363   repair 2, partial      +0.216     0          -0.057  \-
 route-6-eco3   d33c53c   repair 3, partial      +0.233     0          -0.006  \-        \-       skew 0.382 ns
 route-6-eco4   4968c19   repair 4, sign-off     +0.239     0          +0.010  0         0        55.5%, 61,251 cells
 route-6-eco4b  ea53009   repair 4, partial      +0.244     0          -0.152  \-        \-       skew 0.405 ns
+route-6-clean  f82a363   make signoff, clean    +0.244     0          -0.060  0         0        skew 0.320 ns
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs route-6a-eco to route-6-eco3 and route-6-eco4b were sign-off's slack,
 electrical and antenna checks alone on repair rounds of route-6, which kept
 route-5's routed base; route-6-eco4 is the full sign-off run of its last
-round, and route-6-eco4b a trial of that round that was reverted. Their
+round, and route-6-eco4b a trial of that round that was reverted.
+Route-6-clean is ``make signoff`` from a clean clone of f82a363, which then
+ran two repair rounds. Their
 record is route-6.rst, and closure.rst follows each class of miss from
 route-5 to route-6. Their area column gives the ``core_clk`` skew of the
 own clock check.

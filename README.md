@@ -49,9 +49,11 @@ The rounds of route-6 ran at four commits (dc1acd3 to 4968c19) as the
 balance was corrected between them, so `make signoff` at the head, which
 runs all four rounds with the corrected balance, would not repeat
 route-6's rounds exactly; route-5's routed base does repeat exactly. A
-clean `make signoff` of commit f82a363 (two rounds then) was started in
-this state to time the command; its result is in
-[runs/route-6.rst](runs/route-6.rst) where it finished.
+clean `make signoff` of commit f82a363 (two rounds then) ran as one command
+in 2 hours 22 minutes (run route-6-clean, SIGNOFF FAIL on hold at the fast
+corner and two antenna nets, as route-6's second round); `make signoff` of
+the head from a clean checkout has not been run, and no release has been
+made.
 
 Route-5 changed the floorplan along the data flow: R5 stands on the south
 edge facing north with band S between R4 and R5, so that every delay-line
