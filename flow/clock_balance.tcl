@@ -137,37 +137,13 @@ proc balance_context {inst} {
     }
 }
 
-# Trunk nets below a context net: reached through buffers alone, stopping at
-# group roots and SRAM branches, each with its driver
-proc balance_trunk {context} {
+# Clock nets below a net, reached through buffers, with SRAM branches left
+# out. The trunk of a gating context (whole 0) stops at group roots and
+# pads. The whole ungated tree (whole 1) takes in the band trees, and the
+# trees behind pads, while the pads' own nets are left out.
+proc balance_nets {start whole} {
     set found {}
-    set queue [list $context]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        lappend found $net
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} {
-                continue
-            }
-            set inst [$term getInst]
-            if {![balance_is_buffer $inst] || [balance_is_root $inst] || [balance_is_sram_buffer $inst]
-                || [balance_is_pad $inst]} {
-                continue
-            }
-            set output [balance_clock_output $inst]
-            if {$output ne ""} {
-                lappend queue [$output getNet]
-            }
-        }
-    }
-    return $found
-}
-
-# Every net of the ungated tree of a clock, band buffers included. The
-# trees behind pads are searched too, while the pads' own nets are left out.
-proc balance_ungated {net} {
-    set found {}
-    set queue [list $net]
+    set queue [list $start]
     while {[llength $queue]} {
         set queue [lassign $queue net]
         set driver [$net getFirstOutput]
@@ -180,6 +156,9 @@ proc balance_ungated {net} {
             }
             set inst [$term getInst]
             if {![balance_is_buffer $inst] || [balance_is_sram_buffer $inst]} {
+                continue
+            }
+            if {!$whole && ([balance_is_root $inst] || [balance_is_pad $inst])} {
                 continue
             }
             set output [balance_clock_output $inst]
@@ -465,7 +444,7 @@ proc balance_clock {clock} {
             set unrouted [expr {[dict exists $wires $key] ? [dict get $wires $key] : 0.0}]
             set wanted [expr {[balance_arrival $input] + $offset + $unrouted}]
             set known [balance_unpad $input]
-            set choice [balance_choose $input [balance_trunk [balance_context $root]] $wanted $pad_delay $known]
+            set choice [balance_choose $input [balance_nets [balance_context $root] 0] $wanted $pad_delay $known]
             if {$choice eq {}} {
                 utl::warn FLW 983 "no tap within $::balance_reach um for $key"
                 continue
@@ -489,7 +468,7 @@ proc balance_clock {clock} {
     # SRAM branches
     set wanted_sram [expr {$mean - $::balance_lead}]
     foreach port [get_property [get_clocks $clock] sources] {
-        set ungated [balance_ungated [[$block findBTerm [get_full_name $port]] getNet]]
+        set ungated [balance_nets [[$block findBTerm [get_full_name $port]] getNet] 1]
     }
     foreach inst [$block getInsts] {
         if {![balance_is_sram_buffer $inst]} {
