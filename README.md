@@ -41,7 +41,7 @@ nets of its violations again. The first three rounds balance the clock
 groups on the routed tree (`flow/clock_balance.tcl`), which took the
 `core_clk` skew from 0.889 to 0.383 ns; the fourth moves no clock and
 repairs hold on the routed clocks. [runs/route-6.rst](runs/route-6.rst)
-records the run and its trial, [runs/closure.rst](runs/closure.rst) follows
+records the run and its trials, [runs/closure.rst](runs/closure.rst) follows
 each class of miss from route-4 to route-6, and `runs/signoff.csv` holds
 the figures of route-6-eco4.
 
