@@ -20,6 +20,15 @@ set ::balance_pad_delay  0.100
 set ::balance_fanout     8
 set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
 
+# The last round of repair (::balance_sram_only set by flow/eco.tcl) moves
+# no register group, so that its hold repair reads routed register clocks.
+# It moves only an SRAM branch whose lead is outside 0.22 to 0.38 ns, and
+# only earlier, which widens the hold margin at that SRAM's inputs.
+if {![info exists ::balance_sram_only]} {
+    set ::balance_sram_only 0
+}
+set ::balance_sram_dead_band [expr {$::balance_sram_only ? 0.08 : $::balance_dead_band}]
+
 # Pads carry the round's name: the repair round locks every cell whose name
 # it had read before its edits, and a new pad that took a removed pad's name
 # was locked on top of its root (route-6, second round, DPL-0005).
@@ -215,10 +224,16 @@ proc balance_prune {net} {
 }
 
 # Pads between a root's input and its tap: count buffers, ending on the
-# root's input, all placed at the root
-proc balance_connect {input tap count prefix} {
+# root's input, all placed at the root. With isolate set, the first pad
+# stands beside the tap net's driver instead and drives the long wire to
+# the root, so that the tap net gains only a short connection. A branch
+# that hung its wire on a shared tap net made the other loads of that net
+# late: WB3's branch moved onto WB2's tap net made WB2's clock 0.29 ns
+# later (trial route-6-eco4b).
+proc balance_connect {input tap count prefix {isolate 0}} {
     set block [ord::get_db_block]
     set old [$input getNet]
+    set isolate [expr {$isolate && $tap ne $old}]
     if {$old ne "NULL"} {
         $input disconnect
     }
@@ -233,7 +248,12 @@ proc balance_connect {input tap count prefix} {
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
-        $buffer setLocation $x $y
+        if {$isolate && $pad == 1} {
+            lassign [[[$tap getFirstOutput] getInst] getLocation] px py
+            $buffer setLocation $px $py
+        } else {
+            $buffer setLocation $x $y
+        }
         $buffer setPlacementStatus PLACED
         set net $output
     }
@@ -246,8 +266,9 @@ proc balance_connect {input tap count prefix} {
 # Pads of an earlier move are taken off before a new one, up to a pad whose
 # net has other loads (an SRAM branch of an earlier round). The net left on
 # the input is returned with the arrival measured where it entered the
-# chain, while that connection is still the routed one.
-proc balance_unpad {input} {
+# chain, while that connection is still the routed one. With dry set,
+# nothing is taken off.
+proc balance_unpad {input {dry 0}} {
     set net [$input getNet]
     set entry $input
     while {1} {
@@ -264,6 +285,9 @@ proc balance_unpad {input} {
         set arrival [balance_arrival $entry]
     }
     set top $net
+    if {$dry} {
+        return [list $net $arrival]
+    }
     set net [$input getNet]
     while {$net ne $top} {
         set pad [[$net getFirstOutput] getInst]
@@ -278,8 +302,10 @@ proc balance_unpad {input} {
 }
 
 # The tap and pad count that bring a root's input nearest a wanted arrival,
-# with the pad delay measured on the master beside the root
-proc balance_choose {input candidates wanted pad_delay known {reach ""}} {
+# with the pad delay measured on the master beside the root. With isolate
+# set, a net other than the known one is taken through one pad at least
+# (see balance_connect).
+proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate 0}} {
     if {$reach eq ""} {
         set reach $::balance_reach
     }
@@ -308,10 +334,11 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""}} {
             }
             set arrival [expr {$arrival + [balance_connection_delay $distance]}]
         }
-        if {$arrival > $wanted + $pad_delay / 2.0} {
+        set least [expr {($isolate && $net ne $known_net) ? 1 : 0}]
+        if {$arrival + $least * $pad_delay > $wanted + $pad_delay / 2.0} {
             continue
         }
-        set count [expr {max(0, round(($wanted - $arrival) / $pad_delay))}]
+        set count [expr {max($least, round(($wanted - $arrival) / $pad_delay))}]
         set error [expr {abs($arrival + $count * $pad_delay - $wanted)}]
         set cost  [expr {$error + 0.01 * $count + 0.00002 * $distance}]
         if {$best eq {} || $cost < [lindex $best 0]} {
@@ -421,7 +448,7 @@ proc balance_clock {clock} {
     # the edits overshot (route-6, second round). The next round measures
     # the routed result instead.
     set wires [dict create]
-    for {set pass 0} {$pass < 1} {incr pass} {
+    for {set pass 0} {$pass < ($::balance_sram_only ? 0 : 1)} {incr pass} {
         set groups [balance_groups $clock]
         dict for {key figures} $groups {
             if {[dict exists $wires $key]} {
@@ -484,20 +511,27 @@ proc balance_clock {clock} {
         }
         set arrival [balance_arrival $sram_pin]
         set offset [expr {$wanted_sram - $arrival}]
-        if {abs($offset) <= $::balance_dead_band} {
+        if {abs($offset) <= $::balance_sram_dead_band || ($::balance_sram_only && $offset > 0.0)} {
             continue
         }
         set input [$inst findITerm A]
         set wanted [expr {[balance_arrival $input] + $offset}]
-        set known [balance_unpad $input]
-        set choice [balance_choose $input $ungated $wanted $pad_delay $known $::balance_sram_reach]
+        set known [balance_unpad $input 1]
+        set choice [balance_choose $input $ungated $wanted $pad_delay $known $::balance_sram_reach 1]
         if {$choice eq {}} {
             utl::warn FLW 983 [format "no tap within %.0f um for %s, lead %.3f ns" \
                 $::balance_sram_reach [$inst getName] [expr {$mean - $arrival}]]
             continue
         }
         lassign $choice cost tap pads error
-        balance_connect $input $tap $pads [$inst getName]_balance
+        # A move that would not bring the lead nearer is not made
+        if {$error >= abs($offset)} {
+            utl::info FLW 986 [format "%-30s lead %.3f ns kept: the nearest tap is %.3f ns off" \
+                [$inst getName] [expr {$mean - $arrival}] $error]
+            continue
+        }
+        set known [balance_unpad $input]
+        balance_connect $input $tap $pads [$inst getName]_balance 1
         utl::info FLW 985 [format "%-30s lead %.3f ns, %+.3f ns: tap %s and %d pads, %.3f ns off" \
             [$inst getName] [expr {$mean - $arrival}] $offset [$tap getName] $pads $error]
     }

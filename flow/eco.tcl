@@ -565,11 +565,12 @@ foreach inst [$block getInsts] {
 }
 
 # Clock groups and SRAM branches
-# The last round moves no clock, so that its hold repair reads routed
-# clock arrivals.
-if {!([info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "last")} {
-    source [file join [file dirname [info script]] clock_balance.tcl]
-}
+# The last round moves no register group, so that its hold repair reads
+# routed register clock arrivals; it moves only SRAM branches that lead by
+# too little, each through a pad of its own at its tap (see
+# flow/clock_balance.tcl).
+set ::balance_sram_only [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "last"}]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 if {$::later_rules} {
     set_diodes_aside
