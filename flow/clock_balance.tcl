@@ -22,8 +22,9 @@ set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
 
 # The last round of repair (::balance_sram_only set by flow/eco.tcl) moves
 # no register group, so that its hold repair reads routed register clocks.
-# It moves only an SRAM branch whose lead is outside 0.22 to 0.38 ns, and
-# only earlier, which widens the hold margin at that SRAM's inputs.
+# It moves only an SRAM branch that leads by less than 0.22 ns (0.08 ns
+# short of the wanted lead, 0.02 ns inside the target of 0.20 to 0.40 ns),
+# and only earlier, which widens the hold margin at that SRAM's inputs.
 if {![info exists ::balance_sram_only]} {
     set ::balance_sram_only 0
 }

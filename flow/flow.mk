@@ -55,7 +55,9 @@ flow-final:
 # groups (flow/clock_balance.tcl) except the last. A round repairs hold on
 # clock arrivals that it has just moved and not yet routed (route-6's
 # second round then missed hold by 0.057 ns at sign-off), so the last round
-# moves no clock and repairs on the routed clocks of the third.
+# moves no register group and repairs on the routed register clocks of the
+# third; it only moves an SRAM branch that leads by too little earlier,
+# through a pad of its own at its tap.
 ECO_FINAL  = $(ECO_RESULTS)/6_final.gds
 ECO2_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco2/6_final.gds
 ECO3_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/eco3/6_final.gds
