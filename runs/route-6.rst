@@ -191,6 +191,57 @@ loads can bear it, judged on their arrivals after the move, with the round's
 hold repair given the estimated delay of each changed net; that was not
 tried in this session.
 
+SRAM branches through a pad at the tap
+======================================
+
+Read on route-6-eco4, the branch of UB hung 834 um away from the driver of
+``clknet_1_0_1_clock_region_net_1``, a tree net shared with DL0, WB0 and
+four band buffers. The slow edge at the end of that wire made UB's SRAM
+clock buffer take 0.245 ns where the others take about 0.11 ns, and UB led
+by 0.146 ns. WB3's branch hung behind a pad that the third round had set
+on its unrouted estimate.
+
+Commit 6fae13e changed the SRAM part of the balance in two ways. A branch
+that moves to another tap net now goes through a pad of its own, placed
+beside the tap net's driver, which drives the long wire, so that the tap
+net gains only a short connection and its other loads keep their arrival.
+The last round, which still moves no register group, moves an SRAM branch
+that leads by less than 0.22 ns, and only earlier. A move that would not
+bring the lead nearer is not made. Trial route-6-eco4c ran the last round
+again from route-6's third with this code:
+
+.. code-block:: text
+
+   [INFO FLW-0985] u_wb3_u_sram_clock_buffer      lead 0.179 ns, -0.121 ns: tap clknet_1_1_1_clock_region_net_1 and 1 pads, 0.021 ns off
+   [INFO FLW-0985] u_ub_u_sram_clock_buffer       lead 0.151 ns, -0.149 ns: tap delaynet_3_core_clk and 2 pads, 0.005 ns off
+   [INFO FLW-0985] u_dl2_u_sram_clock_buffer      lead 0.209 ns, -0.091 ns: tap clock_region_net_3 and 3 pads, 0.001 ns off
+   [INFO FLW-0950] repaired: setup WNS 0.233 ns, TNS 0.000 ns, hold WNS 0.052 ns, 0 slew, 1 capacitance
+   [INFO FLW-0951] 11 cells added or resized, 22 changed nets and 0 skewed wires to route again
+
+The full sign-off run of it (route-6-eco4c, at four threads beside the
+clean run of the next section) gave SIGNOFF PASS with 30 checks passed, IR
+drop 0.36% on VDD and 0.50% on VSS at 111.69 mW, DRC in 22 minutes and LVS
+in 15. The own final checks passed, 11 of 11, and met every ``core_clk``
+target for the first time:
+
+==============================  ===============  ===============
+figure                          route-6-eco4     route-6-eco4c
+==============================  ===============  ===============
+worst setup (ns)                +0.239           +0.256
+worst hold (ns)                 +0.010           +0.023
+``core_clk`` skew (ns)          0.383            0.362
+insertion (ns)                  2.074 to 2.457   2.075 to 2.437
+SRAM clock lead (ns)            0.154 to 0.369   0.221 to 0.396
+==============================  ===============  ===============
+
+UB now leads by 0.330 ns and WB3 by 0.214 ns in the flow's reading, 0.086 ns
+short of its estimate. Taking UB's 834 um branch off its old tap net made
+the other loads of that net earlier, which the balance does not estimate:
+WB0's lead rose from 0.259 to 0.387 ns and DL0's from 0.309 to 0.385 ns,
+close to the upper end of the target. A branch that leaves a shared net
+should be judged for what its removal does to the net's other loads; that
+was not done.
+
 Each round took 25 to 30 minutes at eight threads, the first 28, with
 another flow sharing the cores.
 
