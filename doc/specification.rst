@@ -529,8 +529,13 @@ gating, and padded with ``sg13g2_buf_16`` cells, so that the ranges share
 one centre. A move is estimated at 0.100 ns a pad and 0.04 ns plus
 0.08 ns per mm for a new connection, and a group within 0.04 ns of the
 centre keeps its tap. The SRAM branches are then moved for a lead of 0.30 ns
-on the new register mean. The fourth round moves no clock, so that its hold
-repair reads routed clock arrivals.
+on the new register mean. A branch that moves to another tap net goes
+through a pad placed beside that net's driver, so that the net gains only a
+short connection and its other loads keep their arrival. The fourth round
+moves no register group, so that its hold repair reads routed register
+clock arrivals. It only moves an SRAM branch that leads by less than
+0.22 ns, and only earlier, which widens the hold margin at that macro's
+inputs.
 
 8.4 Clock tree targets
 ----------------------
