@@ -321,6 +321,14 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
         if {$driver eq "NULL"} {
             continue
         }
+
+        # A clock gate (sg13g2_slgcp_1) drives its own tree and little
+        # more: a group root moved onto the engine's gate output made the
+        # gate 0.16 ns slower and the 481 registers below it 0.22 ns later
+        # (run route-7a, third round).
+        if {[[[$driver getInst] getMaster] isSequential] && $net ne $known_net} {
+            continue
+        }
         set distance [balance_distance $driver $input]
         if {$distance > $reach && $net ne [$input getNet]} {
             continue
