@@ -30,8 +30,8 @@ macros            14 single-port SRAMs, 1.58 mm2
 ================  ==========================================================================
 
 Figures marked as measured come from the latest complete sign-off run,
-named in each table. That is run route-6-eco4, the fourth repair round of
-route-6 on route-5's routed layout, which is signed off. Power figures of other workloads come from
+named in each table. That is run route-7, ``make signoff`` of release 1.0
+from a clean checkout, which is signed off. Power figures of other workloads come from
 runs on the former floorplan and are named as such.
 
 1.1 Hand-off views
@@ -68,7 +68,7 @@ commit 8c7a518.
 =============================================  ==============  ===============  ============
 workload                                       measured power  drop, VDD / VSS  run
 =============================================  ==============  ===============  ============
-all-macro BIST, fault-free                     111.66 mW       0.36% / 0.50%    route-6-eco4
+all-macro BIST, fault-free                     111.89 mW       0.37% / 0.50%    route-7
 all-macro BIST, fault-free                     114.24 mW       0.42% / 0.55%    eco-3d
 all-macro BIST, two faults injected            114.01 mW       0.42% / 0.55%    route-4-eco2
 full correlation run (bench workload)          55.83 mW        0.37% / 0.46%    eco-3d
@@ -134,23 +134,23 @@ and two on the other. A tap continues a 16 um TopMetal1 strap of the block to
 the die edge, and the chip joins it there on TopMetal1 or through TopVia2
 from its own TopMetal2. The taps and their currents at the BIST workload are
 listed below. The currents come from sign-off's static IR analysis of run
-route-6-eco4, read by ``scripts/tap_currents.py``, and add up to 93.1 mA per
-rail (111.66 mW at 1.20 V). The chip should scale them by 1.25 for its own
+route-7, read by ``scripts/tap_currents.py``, and add up to 93.2 mA per
+rail (111.89 mW at 1.20 V). The chip should scale them by 1.25 for its own
 analysis.
 
 ===  =====  =============  ==========  =====================  ============
 net  edge   x centre (um)  size (um)   measured current (mA)  run
 ===  =====  =============  ==========  =====================  ============
-VDD  north  480.08         16 x 5.82   24.91                  route-6-eco4
-VDD  north  1,380.08       16 x 5.82   12.38                  route-6-eco4
-VDD  north  2,280.08       16 x 5.82   24.87                  route-6-eco4
-VDD  south  900.08         16 x 5.82   10.88                  route-6-eco4
-VDD  south  1,860.08       16 x 5.82   20.02                  route-6-eco4
-VSS  north  930.08         16 x 38.82  16.23                  route-6-eco4
-VSS  north  1,830.08       16 x 38.82  14.44                  route-6-eco4
-VSS  south  450.08         16 x 38.82  20.15                  route-6-eco4
-VSS  south  1,350.08       16 x 38.82  17.43                  route-6-eco4
-VSS  south  2,310.08       16 x 38.82  24.80                  route-6-eco4
+VDD  north  480.08         16 x 5.82   24.94                  route-7
+VDD  north  1,380.08       16 x 5.82   12.44                  route-7
+VDD  north  2,280.08       16 x 5.82   24.91                  route-7
+VDD  south  900.08         16 x 5.82   10.90                  route-7
+VDD  south  1,860.08       16 x 5.82   20.05                  route-7
+VSS  north  930.08         16 x 38.82  16.27                  route-7
+VSS  north  1,830.08       16 x 38.82  14.49                  route-7
+VSS  south  450.08         16 x 38.82  20.17                  route-7
+VSS  south  1,350.08       16 x 38.82  17.48                  route-7
+VSS  south  2,310.08       16 x 38.82  24.83                  route-7
 ===  =====  =============  ==========  =====================  ============
 
 The VSS taps are deeper because VSS has the inner ring, so they cross the
@@ -172,15 +172,15 @@ check measures its part with ideal supplies at the ten taps.
 ====  =============  =====================  ============
 rail  block share    measured, at workload  run
 ====  =============  =====================  ============
-VDD   0.8% (9.6 mV)  0.36% (4.38 mV)        route-6-eco4
-VSS   0.8% (9.6 mV)  0.50% (5.95 mV)        route-6-eco4
+VDD   0.8% (9.6 mV)  0.37% (4.39 mV)        route-7
+VSS   0.8% (9.6 mV)  0.50% (5.96 mV)        route-7
 ====  =============  =====================  ============
 
 4.3 TopMetal2
 -------------
 
 TopMetal2 and TopVia2 are free over the whole die. The GDS of run
-route-6-eco4 holds no shape on either layer (read with KLayout), and the
+route-7 holds no shape on either layer (read with KLayout), and the
 abstract of ``make views`` leaves both free. The chip can run its own
 straps there. Over the block they must keep the kit's rule TM2.bR as
 anywhere else, which requires 5 um between two TopMetal2 lines where one of
@@ -201,9 +201,9 @@ capture the tester drives all three pins from one 25 MHz edge (section 7).
 ============  ==================  =========================  ===================================  ============
 clock         period              domain                     measured insertion delay (slow)      run
 ============  ==================  =========================  ===================================  ============
-``core_clk``  8.333 ns (120 MHz)  datapath, 14 macros, BIST  2.074 to 2.457 ns, 0.383 ns of skew  route-6-eco4
-``ring_clk``  32 ns (31.25 MHz)   ring node                  1.020 to 1.111 ns, 0.091 ns of skew  route-6-eco4
-``tck``       50 ns (20 MHz)      TAP                        0.852 to 0.986 ns, 0.134 ns of skew  route-6-eco4
+``core_clk``  8.333 ns (120 MHz)  datapath, 14 macros, BIST  1.945 to 2.270 ns, 0.325 ns of skew  route-7
+``ring_clk``  32 ns (31.25 MHz)   ring node                  1.023 to 1.111 ns, 0.087 ns of skew  route-7
+``tck``       50 ns (20 MHz)      TAP                        0.852 to 0.988 ns, 0.136 ns of skew  route-7
 ============  ==================  =========================  ===================================  ============
 
 The port budgets of every interface are given against the mean arrival of
@@ -318,14 +318,14 @@ below.
 =====  ===============  ========================  ============
 chain  measured length  lockup latches            run
 =====  ===============  ========================  ============
-0      472              0                         route-6-eco4
-1      472              0                         route-6-eco4
-2      471              2 (``tck`` segment)       route-6-eco4
-3      471              0                         route-6-eco4
-4      471              0                         route-6-eco4
-5      471              2 (``ring_clk`` segment)  route-6-eco4
-6      471              0                         route-6-eco4
-7      471              0                         route-6-eco4
+0      472              0                         route-7
+1      472              0                         route-7
+2      471              2 (``tck`` segment)       route-7
+3      471              0                         route-7
+4      471              0                         route-7
+5      471              2 (``ring_clk`` segment)  route-7
+6      471              0                         route-7
+7      471              0                         route-7
 =====  ===============  ========================  ============
 
 A pattern shifts in for as many cycles as the longest chain has flip-flops.
@@ -363,7 +363,7 @@ below.
 ==========================  =================  ============
 figure                      measured           run
 ==========================  =================  ============
-BIST length, final netlist  5,411 core cycles  route-6-eco4
+BIST length, final netlist  5,411 core cycles  route-7
 status reads until done     22                 route-4-eco2
 status with no fault        0x4000             route-4-eco2
 ==========================  =================  ============

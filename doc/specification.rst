@@ -528,7 +528,9 @@ each root is moved to another net of the trunk above it, within its own
 gating, and padded with ``sg13g2_buf_16`` cells, so that the ranges share
 one centre. A move is estimated at 0.100 ns a pad and 0.04 ns plus
 0.08 ns per mm for a new connection, and a group within 0.04 ns of the
-centre keeps its tap. The SRAM branches are then moved for a lead of 0.30 ns
+centre keeps its tap. No root is moved onto the output of a clock gate,
+whose small drive would slow the gate's whole tree. The SRAM branches are
+then moved for a lead of 0.30 ns
 on the new register mean. A branch that moves to another tap net goes
 through a pad placed beside that net's driver, so that the net gains only a
 short connection and its other loads keep their arrival. The fourth round
@@ -582,17 +584,15 @@ sinks, against 2.92 to 3.70 ns (0.78 ns, mean 3.26 ns) with the former
 settings. It left the SRAM clock pins 0.09 to 0.46 ns ahead of the register
 mean, so the trial met none of the three targets.
 
-The routed trees of run route-6-eco4, measured in the final checks with
-sign-off's parasitics, are listed below. Skew and insertion meet their
-targets on every clock, and the SRAM lead of ``core_clk`` does not: the
-branches of UB and WB3 lead by less than 0.20 ns.
+The routed trees of run route-7 (release 1.0), measured in the final checks
+with sign-off's parasitics, are listed below. Every clock meets its targets.
 
 ============  ===================  ==============  ====================
 clock         register insertion   register skew   SRAM clock lead
 ============  ===================  ==============  ====================
-``core_clk``  2.074 to 2.457 ns    0.383 ns        0.154 to 0.369 ns
-``ring_clk``  1.020 to 1.111 ns    0.091 ns        \-
-``tck``       0.852 to 0.986 ns    0.134 ns        \-
+``core_clk``  1.945 to 2.270 ns    0.325 ns        0.219 to 0.366 ns
+``ring_clk``  1.023 to 1.111 ns    0.087 ns        \-
+``tck``       0.852 to 0.988 ns    0.136 ns        \-
 ============  ===================  ==============  ====================
 
 On route-5-eco, before the balance on the routed tree, ``core_clk`` had

@@ -1,12 +1,13 @@
 =======================================
-closure: misses from route-4 to route-6
+closure: misses from route-4 to route-7
 =======================================
 
 The first table follows each class of miss from route-5's first repair
-round to route-6's last. "Before" is the full sign-off run route-5-eco
-(commit 21a9d89). "After" is the full sign-off run route-6-eco4, which
-judged the fourth repair round of route-6 on route-5's routed base (rounds
-at commits dc1acd3, f82a363, d33c53c and 4968c19; runs/route-6.rst).
+round to release 1.0. "Before" is the full sign-off run route-5-eco
+(commit 21a9d89). "After" is run route-7, ``make signoff`` of commit
+35f0f41 from a clean checkout, which rebuilt route-5's routed base and ran
+the four repair rounds of route-6 with the corrected balance
+(runs/route-6.rst and runs/route-7.rst).
 Timing, slew and drop are at sign-off's corners with its own extraction;
 the clock figures come from the project's final checks on the same
 parasitics.
@@ -19,17 +20,17 @@ parasitics.
      - before (route-5-eco)
      - cause
      - fix
-     - after (route-6-eco4)
+     - after (route-7)
    * - setup
      - met, worst +0.028 ns
      - \-
      - \-
-     - met, worst +0.239 ns
+     - met, worst +0.243 ns
    * - hold
      - 2 endpoints at -0.017 ns (fast, DL2 data inputs), 1 at -0.003 ns (shift)
      - the repair rounds read the extraction at nominal capacitance, where sign-off's fast corner takes 0.88 times it; later, hold repaired on clock moves not yet routed
-     - the rounds read sign-off's corner scales (2b29ea7); a last round that moves no clock (4968c19)
-     - met, worst +0.010 ns (fast)
+     - the rounds read sign-off's corner scales (2b29ea7); a last round that moves no register group (4968c19)
+     - met, worst +0.030 ns (fast)
    * - slew
      - 14 pins at slow, worst 0.917 ns at DL3's address
      - SRAM input buffers legalized up to 140 um from their pins, out of the pin regions that keep non-members out
@@ -53,23 +54,23 @@ parasitics.
    * - clock tree, ``core_clk``
      - skew 0.889 ns, insertion 1.749 to 2.638 ns, SRAM lead 0.180 to 0.551 ns
      - branches balanced by the tree builder on placement estimates, which routing changed by up to 0.38 ns
-     - group arrival ranges centred on the routed tree by moving and padding their roots, SRAM branches retapped (``flow/clock_balance.tcl``, 2b29ea7 to d33c53c)
-     - skew 0.383 ns and insertion 2.074 to 2.457 ns meet; **open**: SRAM lead 0.154 to 0.369 ns
+     - group arrival ranges centred on the routed tree by moving and padding their roots, SRAM branches retapped (``flow/clock_balance.tcl``, 2b29ea7 to d33c53c); a moved SRAM branch takes a pad of its own at its tap, and the last round mends short SRAM leads (6fae13e); no root moved onto a clock gate's output (35f0f41)
+     - met: skew 0.325 ns, insertion 1.945 to 2.270 ns, SRAM lead 0.219 to 0.366 ns
    * - IR drop
      - 0.37% VDD, 0.50% VSS at 111.45 mW
      - \-
      - \-
-     - 0.36% VDD, 0.50% VSS at 111.66 mW
+     - 0.37% VDD, 0.50% VSS at 111.89 mW
    * - DRC, LVS
      - pass
      - \-
      - \-
-     - pass (DRC 17 minutes, LVS 14)
+     - pass (DRC 17 minutes, LVS 15)
    * - own final checks
      - 10 pass, ``clock_core_clk`` misses
      - \-
      - the clock-tree check refuses a SPEF of another layout (904a46e)
-     - 10 pass, ``clock_core_clk`` open on the SRAM lead alone
+     - 11 pass
 
 The second table follows each class from route-4's second repair round to
 route-5's first. "Before" is the full sign-off run route-4-eco2 (commit
@@ -144,17 +145,22 @@ is the full sign-off run route-5-eco (commit 21a9d89).
 1. Open items
 =============
 
-The SRAM clock lead is the one miss left. On route-6-eco4 the branches of
-UB and WB3 lead the register mean by 0.146 and 0.176 ns in the flow's
-reading, against at least 0.20 ns. Both hang on band trees whose roots the
-third round moved, and that round judged the SRAM leads on its unrouted
-estimate of those moves. The last round moves no clock, so that its hold
-repair reads routed clock arrivals. A trial that let the last round move
-the two branches earlier (route-6-eco4b, reverted) made WB2's clock late,
-since WB2 hangs on the net that WB3 was moved to: 32 hold misses at the
-fast corner (-0.152 ns) and a lead of -0.023 ns. A move must be judged on
-every load of its tap net after the move, and the round's hold repair given
-the estimated delay of each changed net.
+Nothing is open at release 1.0. The SRAM clock lead was the last miss,
+taken in three attempts that did not meet it (the tree builder's macro taps,
+the balance's retaps, and trial route-6-eco4b) and a fourth that did. On
+route-6-eco4 the branches of UB and WB3 led the register mean by 0.146 and
+0.176 ns in the flow's reading, against at least 0.20 ns. UB's branch hung
+834 um away from the driver of a tree net shared with DL0, WB0 and four
+band buffers, and the slow edge at the end of that wire made UB's clock
+buffer take 0.245 ns. Trial route-6-eco4b moved such branches earlier onto
+other tree nets and made WB2 late through the long wire it added to WB2's
+tap net (32 hold misses at the fast corner). The fourth attempt
+(6fae13e, trial route-6-eco4c) moves a branch through a pad placed beside
+its new tap net's driver, so that the net gains only a short connection,
+and lets the last round move a branch that leads by less than 0.22 ns.
+``make signoff`` of that commit from a clean checkout (route-7a) then
+showed that a group root moved onto a clock gate's output makes the gate's
+whole tree late, which 35f0f41 forbids.
 
 Route-5's reading of the ``core_clk`` tree, which led to the balance, is
 kept here. The band roots arrived 0.37 ns apart (band N 0.879 ns, band C
@@ -169,11 +175,9 @@ tree led by 0.43 to 0.55 ns and those on band C by 0.18 to 0.23 ns.
 2. Run time
 ===========
 
-A clean ``make signoff`` of commit f82a363 (two repair rounds then) ran as
-one command in 2 hours 22 minutes with other runs sharing the cores
-(runs/route-6.rst gives each stage); with the four rounds of the head it
-should take about three hours.
-
+``make signoff`` of release 1.0 from a clean checkout (run route-7) took
+8,080 s (2 hours 15 minutes) at eight threads, with a trial sharing the
+cores for its first hour (runs/route-7.rst gives each stage).
 
 The decks without the kit's extra rules made the whole sign-off run take 21
 minutes (DRC 18, LVS 15, mutants 10, in parallel at ten threads), against

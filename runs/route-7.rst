@@ -62,11 +62,58 @@ WB3's clock buffer took 0.128 ns, as estimated, but the slow edge at its
 end made that buffer take 0.216 ns against about 0.11 ns, so WB3 led by
 0.084 ns where 0.30 ns was wanted. The fourth round moved WB3 again with two
 pads, the second at its buffer, and moved DL0 and DL1, which led by 0.215
-and 0.211 ns. Sign-off's slack, electrical and antenna checks passed on the
-fourth round (setup +0.243 ns, hold +0.030 ns at the fast corner), and the
-own clock check met every target: ``core_clk`` skew 0.325 ns, insertion
-1.945 to 2.270 ns and SRAM lead 0.219 to 0.366 ns.
+and 0.211 ns. The full sign-off run of the fourth round gave SIGNOFF PASS
+(setup +0.243 ns, hold +0.030 ns at the fast corner), and the own final
+checks passed, 11 of 11, with ``core_clk`` skew 0.325 ns, insertion 1.945 to
+2.270 ns and SRAM lead 0.219 to 0.366 ns.
 
 The estimate of a move still leaves out the slew at the end of a long
 connection. A pad at each end of a connection over about 500 um would keep
 the cell behind it at its usual delay; that has not been tried.
+
+Run route-7
+===========
+
+Route-7 is ``make signoff`` of commit 35f0f41 from a clean clone into an
+empty build folder, started while trial route-7t ran. Its databases equal
+route-7a's up to the second round and route-7t's after the third and fourth
+(the same DEF at each), so its figures are route-7t's. Sign-off gave
+SIGNOFF PASS with 29 checks passed (the lock check, which compares the
+limits with the locked copy beside the working checkout, had nothing to
+compare in the clone and read N/A), the own final checks passed, 11 of 11, and the views built and
+read back. It took 8,080 s, with route-7t's rounds and sign-off sharing the
+cores for its first hour.
+
+=====================================  ==========  =============
+stage                                  wall time   ended at
+=====================================  ==========  =============
+synthesis                              1 min       04:12
+floorplan, macros, taps, grid          1 min       04:13
+global placement                       4 min       04:17
+resizing and detailed placement        2 min       04:19
+clock tree and its repair              5 min       04:24
+global route with its repair           5 min       04:29
+detailed route                         22 min      04:51
+final report and GDS                   2 min       04:53
+first repair round, report and GDS     19 min      05:12
+second repair round, report and GDS    20 min      05:32
+third repair round, report and GDS     18 min      05:50
+fourth repair round, report and GDS    13 min      06:03
+sign-off, every check                  17 min      06:21
+own final checks                       2 min       06:23
+hand-off views                         3 min       06:26
+=====================================  ==========  =============
+
+==============================  ===============  ===============
+figure                          route-6-eco4     route-7
+==============================  ===============  ===============
+worst setup (ns)                +0.239           +0.243
+worst hold (ns)                 +0.010           +0.030
+``core_clk`` skew (ns)          0.383            0.325
+insertion (ns)                  2.074 to 2.457   1.945 to 2.270
+SRAM clock lead (ns)            0.154 to 0.369   0.219 to 0.366
+power, fault-free BIST (mW)     111.66           111.89
+IR drop, VDD / VSS              0.36% / 0.50%    0.37% / 0.50%
+cells, hold buffers             61,251, 1,002    61,206, 983
+DRC, LVS (minutes)              17, 14           17, 15
+==============================  ===============  ===============

@@ -14,24 +14,26 @@ BIST and an IEEE 1149.1 TAP. The design is described in
 
 ![routed cpd_locator](runs/routed.png)
 
-The picture shows the routed layout of run route-6 after its last repair
-round (variant eco4, signed off in run route-6-eco4; Metal2 to Metal5): five
-macro rows, three logic bands, the channels through R2 and R3 and through
-R4, and the logic area west of DL2 in R5. Route-6 keeps route-5's placement
-and routing; the placement picture of route-5 is in
-[runs/placement.png](runs/placement.png).
+The picture shows the routed layout of release 1.0 (run route-7, last
+repair round; Metal2 to Metal5): five macro rows, three logic bands, the
+channels through R2 and R3 and through R4, and the logic area west of DL2
+in R5. The placement picture of route-5, whose placement and routing
+route-7 rebuilds, is in [runs/placement.png](runs/placement.png).
 
 ## Status
 
-`signoff` gives **SIGNOFF PASS** on run route-6-eco4: the full run in all
-four modes (func, shift, capture, bist) at the slow, typical and fast
-corners, DRC and LVS included, on the fourth repair round of route-6
-(commit 4968c19, 23 minutes). One target of the own final checks is still
-missed, so the design is **not yet released**: the `core_clk` SRAM clock
-lead is 0.154 to 0.369 ns against 0.20 to 0.40 ns (the branches of UB and
-WB3 lead by less than 0.20 ns), while skew (0.383 ns) and insertion meet.
-It stands in [signoff/pending](signoff/pending) with its cause. The other
-own checks pass on the same database.
+**Release 1.0** is commit 35f0f41. `make signoff` from a clean clone of it
+into an empty build folder (run route-7, 2 hours 15 minutes) gives **SIGNOFF
+PASS**: every check in all four modes (func, shift, capture, bist) at the
+slow, typical and fast corners, DRC and LVS included (29 checks; the lock
+check has no locked copy to compare in a fresh clone and reads N/A, and
+passes in the working checkout). The project's own final checks pass, 11
+of 11 (the clock-path slew line is N/A, since no SDC limits it), the
+hand-off views build and read back, and `signoff run
+signoff/cpd_locator.toml --release` passes on the same build (run
+route-7-release). Nothing is open, and the pending list is empty. The
+commits after 35f0f41 change only documents, run records, the chain map's
+source line and the layout picture.
 
 Route-6 replaced the repair rounds on route-5's routed database. The
 rounds read the extraction at sign-off's corner scales, put the cells they
@@ -39,21 +41,16 @@ add at SRAM inputs into the pin regions in front of the macros, give each
 new SRAM input net a diode, and end a stalled detailed route by routing the
 nets of its violations again. The first three rounds balance the clock
 groups on the routed tree (`flow/clock_balance.tcl`), which took the
-`core_clk` skew from 0.889 to 0.383 ns; the fourth moves no clock and
-repairs hold on the routed clocks. [runs/route-6.rst](runs/route-6.rst)
-records the run and its trials, [runs/closure.rst](runs/closure.rst) follows
-each class of miss from route-4 to route-6, and `runs/signoff.csv` holds
-the figures of route-6-eco4.
-
-The rounds of route-6 ran at four commits (dc1acd3 to 4968c19) as the
-balance was corrected between them, so `make signoff` at the head, which
-runs all four rounds with the corrected balance, would not repeat
-route-6's rounds exactly; route-5's routed base does repeat exactly. A
-clean `make signoff` of commit f82a363 (two rounds then) ran as one command
-in 2 hours 22 minutes (run route-6-clean, SIGNOFF FAIL on hold at the fast
-corner and two antenna nets, as route-6's second round); `make signoff` of
-the head from a clean checkout has not been run, and no release has been
-made.
+`core_clk` skew from 0.889 ns to about 0.33 ns; the fourth moves no
+register group and repairs hold on the routed register clocks, and moves
+only an SRAM branch that leads by too little. A moved SRAM branch takes a
+pad of its own beside its tap's driver, and no root is moved onto a clock
+gate's output (route-7a). [runs/route-6.rst](runs/route-6.rst) and
+[runs/route-7.rst](runs/route-7.rst) record the runs and trials, and
+[runs/closure.rst](runs/closure.rst) follows each class of miss from
+route-4 to route-7. `runs/signoff.csv` still holds the figures of
+route-6-eco4, and the record checks of route-7 and route-7-release found
+route-7's within 2% of them.
 
 Route-5 changed the floorplan along the data flow: R5 stands on the south
 edge facing north with band S between R4 and R5, so that every delay-line
@@ -77,28 +74,28 @@ that produced it.
 
 | target | measured | commit, run |
 |---|---|---|
-| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | met in every mode, worst +0.239 ns | 4968c19, route-6-eco4 |
-| hold in every mode at every corner | met, worst +0.010 ns (fast corner) | 4968c19, route-6-eco4 |
-| slew, capacitance and fanout limits | met at every corner | 4968c19, route-6-eco4 |
-| antenna rule | met | 4968c19, route-6-eco4 |
-| clocks propagated, sharp edges, ports at mean arrival | met in every mode | 4968c19, route-6-eco4 |
-| clock-domain crossings, timing exceptions | met | 4968c19, route-6-eco4 |
-| block processed within 11,600 cycles | 11,482 cycles | 4968c19, route-6-eco4 (bench) |
-| about 31,000 placed cells (estimate) | 61,251 standard cells routed, with antenna diodes, 1,002 hold buffers, SRAM input buffers and the clock trees; 42,511 after synthesis without buffers and ties; 33,541 in a generic mapping by unit (doc/specification.rst, section 10.7) | 4968c19, route-6-eco4 |
-| 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | 4968c19, route-6-eco4 |
-| 56% utilization, near 1.6:1 | 55.5% routed (800,606 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | 4968c19, route-6-eco4 final checks |
-| `core_clk` register skew at most 0.40 ns, insertion at most 2.70 ns, SRAM clock lead 0.30 +- 0.10 ns | skew 0.383 ns and insertion 2.074 to 2.457 ns meet; **open**: lead 0.154 to 0.369 ns; `ring_clk` 0.091 ns and `tck` 0.134 ns of skew meet | 4968c19, route-6-eco4 final checks |
-| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | 4968c19, route-6-eco4 final checks |
-| eight scan chains within 2%, lockup latches between domains | 472, 472, 471, 471, 471, 471, 471, 471 (0.21%), four lockup latches | 4968c19, route-6-eco4 final checks |
-| scan shift through every chain, final netlist, macro enables off | all eight chains shift at their mapped lengths; all 98 enable pins of the 14 macros stay low | 4968c19, route-6-eco4 final checks |
-| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | 4968c19, route-6-eco4 final checks |
-| no control output unknown after reset (four-state) | met | 4968c19, route-6-eco4 final checks |
-| hold buffers under 10% of cell area | 2.04% | 4968c19, route-6-eco4 final checks |
-| static IR drop within 1.6% at the heavier workload | fault-free all-macro BIST, 111.66 mW (the correlation run drew 55.8 mW on eco-3d): 0.36% on VDD and 0.50% on VSS | 4968c19, route-6-eco4 |
-| routing, LVS | met (no router marker; LVS matches) | 4968c19, route-6-eco4 |
-| DRC | met, as at a release without the kit's extra rules (17 minutes); the SRAMs are black boxes, and density is not checked by sign-off | 4968c19, route-6-eco4 |
-| testbench, coverage, mutants | the bench passes on the RTL and on the synthesized and final netlists; line coverage 99.05%, mutants 93.3% caught (control 85%) | 4968c19, route-6-eco4 |
-| hand-off views | `make views` builds and reads back GDS, abstract LEF, Liberty, netlists, SPEF and SDC from route-6-eco4 | 4968c19, route-6-eco4 (`make views`, 182 s) |
+| core clock 120 MHz, setup at slow, OCV 5%, 250 ps uncertainty | met in every mode, worst +0.243 ns | 35f0f41, route-7 |
+| hold in every mode at every corner | met, worst +0.030 ns (fast corner) | 35f0f41, route-7 |
+| slew, capacitance and fanout limits | met at every corner | 35f0f41, route-7 |
+| antenna rule | met | 35f0f41, route-7 |
+| clocks propagated, sharp edges, ports at mean arrival | met in every mode | 35f0f41, route-7 |
+| clock-domain crossings, timing exceptions | met | 35f0f41, route-7 |
+| block processed within 11,600 cycles | 11,482 cycles | 35f0f41, route-7 (bench) |
+| about 31,000 placed cells (estimate) | 61,206 standard cells routed, with antenna diodes, 983 hold buffers, SRAM input buffers and the clock trees; 42,511 after synthesis without buffers and ties; 33,541 in a generic mapping by unit (doc/specification.rst, section 10.7) | 35f0f41, route-7 |
+| 14 SRAM macros | 14 (7 of 512x64, 6 of 512x32, 1 of 256x32) | 35f0f41, route-7 |
+| 56% utilization, near 1.6:1 | 55.5% routed (800,352 um2 of cells) in a core of 2,618.88 by 1,636.74 um (1.60:1); die aspect 1.550 | 35f0f41, route-7 final checks |
+| `core_clk` register skew at most 0.40 ns, insertion at most 2.70 ns, SRAM clock lead 0.30 +- 0.10 ns | met: skew 0.325 ns, insertion 1.945 to 2.270 ns, lead 0.219 to 0.366 ns; `ring_clk` 0.087 ns and `tck` 0.136 ns of skew meet | 35f0f41, route-7 final checks |
+| pins: samples west, profile and ring north, TAP and scan south | 181 signal pins on their sides | 35f0f41, route-7 final checks |
+| eight scan chains within 2%, lockup latches between domains | 472, 472, 471, 471, 471, 471, 471, 471 (0.21%), four lockup latches | 35f0f41, route-7 final checks |
+| scan shift through every chain, final netlist, macro enables off | all eight chains shift at their mapped lengths; all 98 enable pins of the 14 macros stay low | 35f0f41, route-7 final checks |
+| BIST on all 14 macros, final netlist, over the TAP | passes, done after 5,411 core cycles | 35f0f41, route-7 final checks |
+| no control output unknown after reset (four-state) | met | 35f0f41, route-7 final checks |
+| hold buffers under 10% of cell area | 2.01% | 35f0f41, route-7 final checks |
+| static IR drop within 1.6% at the heavier workload | fault-free all-macro BIST, 111.89 mW (the correlation run drew 55.8 mW on eco-3d): 0.37% on VDD and 0.50% on VSS | 35f0f41, route-7 |
+| routing, LVS | met (no router marker; LVS matches) | 35f0f41, route-7 |
+| DRC | met, as at a release without the kit's extra rules (17 minutes); the SRAMs are black boxes, and density is not checked by sign-off | 35f0f41, route-7 |
+| testbench, coverage, mutants | the bench passes on the RTL and on the synthesized and final netlists; line coverage 99.05%, mutants 93.3% caught (control 85%) | 35f0f41, route-7 |
+| hand-off views | `make views` builds and reads back GDS, abstract LEF, Liberty, netlists, SPEF and SDC from route-7 | 35f0f41, route-7 (`make views`, 191 s) |
 
 ## Building and testing
 
