@@ -117,3 +117,18 @@ IR drop, VDD / VSS              0.36% / 0.50%    0.37% / 0.50%
 cells, hold buffers             61,251, 1,002    61,206, 983
 DRC, LVS (minutes)              17, 14           17, 15
 ==============================  ===============  ===============
+
+Release run
+===========
+
+``signoff run signoff/cpd_locator.toml --release`` then ran on route-7's
+build (run route-7-rel, 1,120 s) and gave SIGNOFF PASS with 29 checks
+passed and the same figures. As at every sign-off run of this design, it
+left out the kit's extra DRC rules:
+
+.. code-block:: text
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS cpd_locator: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Commit 35f0f41 is release 1.0.

@@ -45,6 +45,8 @@ route-6-clean  f82a363   make signoff, clean    +0.244     0          -0.060  0 
 route-6-eco4c  6fae13e   repair 4, sign-off     +0.256     0          +0.023  0         0        55.5%, 61,237 cells
 route-7a       842dda6   make signoff, stopped  \-         \-         \-      0         \-       spread 0.482 ns (flow)
 route-7t       35f0f41   repair 4, sign-off     +0.243     0          +0.030  0         0        55.5%, 61,206 cells
+route-7        35f0f41   make signoff, clean    +0.243     0          +0.030  0         0        55.5%, 61,206 cells
+route-7-rel    35f0f41   signoff --release      +0.243     0          +0.030  0         0        55.5%, 61,206 cells
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs route-6a-eco to route-6-eco3 and route-6-eco4b were sign-off's slack,
@@ -56,7 +58,9 @@ with SRAM branches moved through a pad at their tap. Route-7a was ``make
 signoff`` from a clean clone of 842dda6, stopped in its last round when the
 third had spread the ``core_clk`` registers over 0.482 ns (the flow's own
 reading), and route-7t the third and fourth rounds of 35f0f41 on a copy of
-route-7a's second; their record is route-7.rst. Route-6-clean is
+route-7a's second. Route-7 is ``make signoff`` of release 1.0 from a clean
+clone, and route-7-rel the ``--release`` run on its build; their record
+is route-7.rst. Route-6-clean is
 ``make signoff`` from a clean clone of f82a363, which then ran two repair
 rounds. Their record is route-6.rst, and closure.rst follows each class of
 miss from route-5 to route-6. Where a run's area column gives a skew, it

@@ -31,7 +31,7 @@ passes in the working checkout). The project's own final checks pass, 11
 of 11 (the clock-path slew line is N/A, since no SDC limits it), the
 hand-off views build and read back, and `signoff run
 signoff/cpd_locator.toml --release` passes on the same build (run
-route-7-release). Nothing is open, and the pending list is empty. The
+route-7-rel). Nothing is open, and the pending list is empty. The
 commits after 35f0f41 change only documents, run records, the chain map's
 source line and the layout picture.
 
@@ -49,7 +49,7 @@ gate's output (route-7a). [runs/route-6.rst](runs/route-6.rst) and
 [runs/route-7.rst](runs/route-7.rst) record the runs and trials, and
 [runs/closure.rst](runs/closure.rst) follows each class of miss from
 route-4 to route-7. `runs/signoff.csv` still holds the figures of
-route-6-eco4, and the record checks of route-7 and route-7-release found
+route-6-eco4, and the record checks of route-7 and route-7-rel found
 route-7's within 2% of them.
 
 Route-5 changed the floorplan along the data flow: R5 stands on the south
