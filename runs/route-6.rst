@@ -219,7 +219,7 @@ again from route-6's third with this code:
    [INFO FLW-0951] 11 cells added or resized, 22 changed nets and 0 skewed wires to route again
 
 The full sign-off run of it (route-6-eco4c, at four threads beside the
-clean run of the next section) gave SIGNOFF PASS with 30 checks passed, IR
+clean run route-7a) gave SIGNOFF PASS with 30 checks passed, IR
 drop 0.36% on VDD and 0.50% on VSS at 111.69 mW, DRC in 22 minutes and LVS
 in 15. The own final checks passed, 11 of 11, and met every ``core_clk``
 target for the first time:
@@ -265,8 +265,8 @@ antenna rule, the electrical row of the pending list had nothing left to
 cover, and the record check failed because runs/signoff.csv then held
 route-5-eco's figures. Its own checks gave a ``core_clk`` skew of 0.320 ns
 and a lead of 0.146 to 0.392 ns; its views built and read back. ``make
-signoff`` at the head, with four rounds, has not been run from a clean
-checkout.
+signoff`` with all four rounds from a clean checkout is recorded in
+runs/route-7.rst.
 
 =====================================  ==========  =============
 stage                                  wall time   ended at
@@ -287,4 +287,5 @@ hand-off views                         3 min       01:13
 =====================================  ==========  =============
 
 Route-6's third and fourth rounds took 24 and 21 minutes with their reports
-and GDS, so the head's ``make signoff`` should take about three hours.
+and GDS. With four rounds, ``make signoff`` took 2 hours 15 minutes in run
+route-7.
