@@ -364,8 +364,8 @@ below.
 figure                      measured           run
 ==========================  =================  ============
 BIST length, final netlist  5,411 core cycles  route-7
-status reads until done     22                 route-4-eco2
-status with no fault        0x4000             route-4-eco2
+status reads until done     22                 route-7
+status with no fault        0x4000             route-7
 ==========================  =================  ============
 
 9. Timing models
