@@ -888,7 +888,11 @@ with the decaps deleted after its route stopped the same way, while
 route-10, built without decaps, routed its first rounds. The decaps, or the
 routes laid around them, are therefore tied to the stop, though the cause
 was not found, and the 0.65 nF is left to the chip until a placement that
-the repair rounds can route beside is found.
+the repair rounds can route beside is found. The release 1.1 candidate
+places them after the last repair round instead, on fill sites with no
+routed signal Metal1 or Via1 within 0.30 um of the cell's inside. Its run
+route-13r so placed 656.7 pF in 237,859 um2, and sign-off's placement,
+routing, DRC and LVS passed (record route-11).
 
 11. Power
 =========

@@ -62,7 +62,25 @@ h5             5516045   repair 1 trial         \-         \-         \-      \-
 route-10       bc4a83b   repair 2, stopped      +0.496     0          +0.052  0         \-       spread 0.832 ns (routed)
 route-10-pw    bc4a83b   power, first round     \-         \-         \-      \-        \-       35.33 mW, clock 9.87
 route-10-t     7855270   repair 1 trial         \-         \-         \-      \-        \-       spread 0.751 ns (routed)
+d1             04fb93a   clock tree trial       \-         \-         \-      \-        \-       spread 0.34 ns (est.)
+route-11       04fb93a   base route, stopped    \-         \-         \-      \-        \-       spread 0.584 ns (routed)
+dtest          cc54d43   decaps, partial        \-         \-         \-      \-        0        657.6 pF, LVS passed
+route-12       cc54d43   placement, stopped     \-         \-         \-      \-        \-       \-
+d3             d4fe2fc   clock tree trial       \-         \-         \-      \-        \-       insertion 3.53 ns (est.)
+d4             d4fe2fc   base route trial       \-         \-         \-      \-        \-       spread 0.479 ns (routed)
+route-13       d4fe2fc   repair 1, stopped      \-         \-         \-      \-        \-       same base as d4
+route-13r      41d5a9c   repair 4, sign-off     +0.521     0          +0.034  0         0        skew 0.373, lead 0.067
+route-13r-pw   a8eac8a   power, first round     \-         \-         \-      \-        \-       35.90 mW, clock 10.45
+s1             82f05c8   repair 4 trial         \-         \-         \-      \-        \-       lead 0.140 to 0.442 ns
+route-14       41d5a9c   make signoff, running  \-         \-         \-      \-        \-       \-
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
+
+Runs d1 to route-14 are of the release 1.1 candidate, recorded in
+route-11.rst. Trials d1, d3 and d4 ran the candidate's flow from route-10's
+placement, dtest the decap step and sign-off's layout checks on route-10's
+first round, and s1 the last round again from route-13r's third. Route-13r
+is route-13's base taken through the rounds of a8eac8a and 41d5a9c; its
+sign-off failed the clock slew, and its final checks the SRAM clock lead.
 
 Runs route-6a-eco to route-6-eco3 and route-6-eco4b were sign-off's slack,
 electrical and antenna checks alone on repair rounds of route-6, which kept

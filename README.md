@@ -48,19 +48,31 @@ correlation run, 18.39 mW of it in the clock network, and 111.89 mW in the
 all-macro BIST (run route-7-power, [runs/power-2.rst](runs/power-2.rst)).
 The specification's power section gives release 1.1's targets (at most
 41.11 mW, 9.20 mW and 111.89 mW), the budget and the plan of 54 register
-clock gates. A candidate with those gates and a clock tree of smaller
-buffers on calibrated clock wires drew 35.33 mW, 9.87 mW of it in the clock
-network, after the first repair round of run route-10, which meets the
-first target and misses the second by 0.67 mW
-([runs/cts-3.rst](runs/cts-3.rst)). No `make signoff` of the candidate has
-come through its repair rounds yet, so none of its figures is signed off:
-with decaps placed before the route the first repair round stopped on
-antenna diode pins that the router could not reach, and without them the
-group balance, written for release 1.0's eleven clock groups, widened the
-routed `core_clk` spread from 0.68 to 0.83 ns among 54 gated groups
-([runs/route-8.rst](runs/route-8.rst)). The candidate's spare cells and
-decaps have therefore not landed either, and the block has no decap cells;
-the decoupling it needs is left to the chip (integration notes, 4.4).
+clock gates. The candidate's nearest run, route-13r (the base of a clean
+`make signoff` of d4fe2fc taken through the repair rounds of a8eac8a and
+41d5a9c, and not itself a clean run), passed 27 of sign-off's checks, DRC and LVS
+included, with +0.521 ns of setup and +0.034 ns of hold slack; its final
+checks met the `core_clk` skew (0.373 ns) and insertion (2.666 ns) targets,
+and every other own check. Three items keep it from release
+([runs/route-11.rst](runs/route-11.rst)):
+
+| item | candidate's figure | target | cause |
+|---|---|---|---|
+| clock slew at register clock pins (sign-off `clocks`) | 260 ps at 80 of 3,870 pins | at most 150 ps | gated trees of widely spread registers built as H-trees with no leaf buffers |
+| SRAM clock lead (final checks) | 0.067 to 0.438 ns (0.140 to 0.442 ns in trial s1) | 0.20 to 0.40 ns | moved SRAM branches misread by 0.1 to 0.3 ns in the repair rounds |
+| clock network power, correlation run | 10.45 mW after the first round (route-13r-pw) | at most 9.20 mW | 52 balance pads and the band and gated trees; two attempts aimed at it so far (trial c7, 11.09 mW; route-10, 9.87 mW) |
+
+The correlation run drew 35.90 mW on route-13r's first round and the
+all-macro BIST 99.56 mW in its sign-off, both within their targets. The
+views' timing read back equal to sign-off's in all twelve files, but the
+read-back failed on a clock buffer left with no load by the clock-tree
+stage. The candidate now places 656.7 pF of decap cells in place of fill
+after the last repair round, clear of routed Metal1, which passed
+placement, routing, DRC and LVS (trial dtest and route-13r); decaps placed
+before the route had stopped route-8's first round. Its clock tree feeds
+each SRAM branch through a buffer at its tap, keeps group moves in their
+logic band, and puts the spare flops on their band trees. Run route-14, the
+clean `make signoff` of 41d5a9c, was still running when this was written.
 
 Route-6 replaced the repair rounds on route-5's routed database. The
 rounds read the extraction at sign-off's corner scales, put the cells they
@@ -75,9 +87,8 @@ pad of its own beside its tap's driver, and no root is moved onto a clock
 gate's output (route-7a). [runs/route-6.rst](runs/route-6.rst) and
 [runs/route-7.rst](runs/route-7.rst) record the runs and trials, and
 [runs/closure.rst](runs/closure.rst) follows each class of miss from
-route-4 to route-7. `runs/signoff.csv` still holds the figures of
-route-6-eco4, and the record checks of route-7 and route-7-rel found
-route-7's within 2% of them.
+route-4 to route-7. `runs/signoff.csv` holds route-7's figures, recorded
+by a sign-off run on its build (route-7-rec).
 
 Route-5 changed the floorplan along the data flow: R5 stands on the south
 edge facing north with band S between R4 and R5, so that every delay-line
@@ -122,6 +133,9 @@ that produced it.
 | release 1.1: correlation-run power at most 41.11 mW (20% below release 1.0) | release 1.0: 51.39 mW; candidate: 35.33 mW after route-10's first repair round, not signed off (estimates, typical corner) | 35f0f41, route-7-power; candidate bc4a83b, route-10-pw |
 | release 1.1: clock network at most 9.20 mW in the correlation run (half of release 1.0) | release 1.0: 18.39 mW; candidate: 9.87 mW after route-10's first repair round, missed | 35f0f41, route-7-power; candidate bc4a83b, route-10-pw |
 | release 1.1: all-macro BIST power not above release 1.0's | release 1.0: 111.89 mW; candidate not measured | 35f0f41, route-7 |
+| power, correlation run (release 1.1: at most 41.11 mW) | 51.39 mW; candidate 35.90 mW after its first repair round (estimate, typical corner) | 35f0f41, route-7-power; a8eac8a, route-13r-pw |
+| clock network power, correlation run (release 1.1: at most 9.20 mW) | 18.39 mW; candidate 10.45 mW, missed | 35f0f41, route-7-power; a8eac8a, route-13r-pw |
+| power, all-macro BIST (release 1.1: at most 111.89 mW) | 111.89 mW; candidate 99.56 mW | 35f0f41, route-7; 41d5a9c, route-13r |
 | routing, LVS | met (no router marker; LVS matches) | 35f0f41, route-7 |
 | DRC | met, as at a release without the kit's extra rules (17 minutes); the SRAMs are black boxes, and density is not checked by sign-off | 35f0f41, route-7 |
 | testbench, coverage, mutants | the bench passes on the RTL and on the synthesized and final netlists; line coverage 99.05%, mutants 93.3% caught (control 85%) | 35f0f41, route-7 |
