@@ -72,13 +72,17 @@ route-13       d4fe2fc   repair 1, stopped      \-         \-         \-      \-
 route-13r      41d5a9c   repair 4, sign-off     +0.521     0          +0.034  0         0        skew 0.373, lead 0.067
 route-13r-pw   a8eac8a   power, first round     \-         \-         \-      \-        \-       35.90 mW, clock 10.45
 s1             82f05c8   repair 4 trial         \-         \-         \-      \-        \-       lead 0.140 to 0.442 ns
-route-14       41d5a9c   make signoff, running  \-         \-         \-      \-        \-       \-
+route-14       41d5a9c   make signoff, clean    +0.525     0          +0.048  0         0        skew 0.465, lead 0.194
+s2             151e60a   repair 3 and 4 trial   \-         \-         \-      \-        \-       skew 0.392, lead 0.157
+d5             82f05c8   clock tree trial       \-         \-         \-      \-        \-       171 pins over 0.15 ns
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs d1 to route-14 are of the release 1.1 candidate, recorded in
 route-11.rst. Trials d1, d3 and d4 ran the candidate's flow from route-10's
 placement, dtest the decap step and sign-off's layout checks on route-10's
-first round, and s1 the last round again from route-13r's third. Route-13r
+first round, s1 the last round again from route-13r's third, s2 the third
+and fourth rounds again from route-14's second, and d5 the tree with a
+wider sink cluster (its flow was a working copy of 82f05c8). Route-13r
 is route-13's base taken through the rounds of a8eac8a and 41d5a9c; its
 sign-off failed the clock slew, and its final checks the SRAM clock lead.
 

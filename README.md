@@ -53,26 +53,30 @@ clock gates. The candidate's nearest run, route-13r (the base of a clean
 41d5a9c, and not itself a clean run), passed 27 of sign-off's checks, DRC and LVS
 included, with +0.521 ns of setup and +0.034 ns of hold slack; its final
 checks met the `core_clk` skew (0.373 ns) and insertion (2.666 ns) targets,
-and every other own check. Three items keep it from release
+and every other own check. Four items keep it from release
 ([runs/route-11.rst](runs/route-11.rst)):
 
 | item | candidate's figure | target | cause |
 |---|---|---|---|
 | clock slew at register clock pins (sign-off `clocks`) | 260 ps at 80 of 3,870 pins | at most 150 ps | gated trees of widely spread registers built as H-trees with no leaf buffers |
-| SRAM clock lead (final checks) | 0.067 to 0.438 ns (0.140 to 0.442 ns in trial s1) | 0.20 to 0.40 ns | moved SRAM branches misread by 0.1 to 0.3 ns in the repair rounds |
+| SRAM clock lead (final checks) | 0.067 to 0.438 ns (0.157 to 0.380 ns in trial s2) | 0.20 to 0.40 ns | moved SRAM branches misread by 0.1 to 0.3 ns in the repair rounds |
+| hand-off views (`make views`) | read-back fails | read back clean | a clock buffer left without load by the sink moves at the clock-tree stage |
 | clock network power, correlation run | 10.45 mW after the first round (route-13r-pw) | at most 9.20 mW | 52 balance pads and the band and gated trees; two attempts aimed at it so far (trial c7, 11.09 mW; route-10, 9.87 mW) |
 
 The correlation run drew 35.90 mW on route-13r's first round and the
 all-macro BIST 99.56 mW in its sign-off, both within their targets. The
-views' timing read back equal to sign-off's in all twelve files, but the
-read-back failed on a clock buffer left with no load by the clock-tree
-stage. The candidate now places 656.7 pF of decap cells in place of fill
+views' timing read back equal to sign-off's in all twelve files. The
+candidate now places 656.7 pF of decap cells in place of fill
 after the last repair round, clear of routed Metal1, which passed
 placement, routing, DRC and LVS (trial dtest and route-13r); decaps placed
 before the route had stopped route-8's first round. Its clock tree feeds
 each SRAM branch through a buffer at its tap, keeps group moves in their
-logic band, and puts the spare flops on their band trees. Run route-14, the
-clean `make signoff` of 41d5a9c, was still running when this was written.
+logic band, and puts the spare flops on their band trees. Route-14, the
+clean `make signoff` of 41d5a9c, failed the same sign-off check and its
+third repair round widened the spread to 0.465 ns (insertion 2.748 ns).
+With groups inside a 0.34 ns window left alone on the routed tree (commit
+151e60a), its third and fourth rounds run again (trial s2) gave 0.392 ns
+and 2.654 ns, and SRAM leads of 0.157 to 0.380 ns.
 
 Route-6 replaced the repair rounds on route-5's routed database. The
 rounds read the extraction at sign-off's corner scales, put the cells they
