@@ -54,10 +54,17 @@ early: flow-place
 # Sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: final-checks signoff
+.PHONY: final-checks spare-map signoff
 
 final-checks:
 	bash scripts/final_checks.sh
+
+# The spare cell list of the last repair round, for metal-only changes
+SPARE_RUN =
+
+spare-map:
+	SPARE_DB=$(CURDIR)/build/flow/results/ihp-sg13g2/cpd_locator/eco4/6_final.odb SPARE_SOURCE=$(SPARE_RUN) \
+	    openroad -exit -no_init -no_splash scripts/spare_map.tcl
 
 signoff: flow-eco4
 	@status=0; \

@@ -104,8 +104,13 @@ export PLACE_DENSITY         = 0.60
 # moved toward the median arrival (clock_sinks.tcl) and the SRAMs join an
 # early branch (macro_clock.tcl).
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 300
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers 300 \
+                                -sink_clustering_size 8 \
+                                -sink_clustering_max_diameter 50 \
+                                -root_buf sg13g2_buf_16 \
+                                -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                                -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export CPD_FLOW_SDC           = $(FLOW_DIR)/cpd_locator.sdc
@@ -116,6 +121,7 @@ export HOLD_SLACK_MARGIN      = 0.15
 # -----------------------------------------------------------------------------
 
 # Fill without decap cells, whose Metal1 breaks spacing to routed wires.
+# The decaps are placed before the route instead (grt_pre.tcl).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # The final report's own drop analysis is left out. It read 5.31% on route-4

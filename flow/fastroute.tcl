@@ -3,7 +3,7 @@
 # Global-route layers and capacity adjustments
 # =============================================================================
 
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 # Metal2 carries most cell pin access, so it is derated hardest, which keeps
 # the detailed router out of crowded Metal2. The placer reads the same

@@ -26,12 +26,34 @@ foreach line $lines {
         dict for {corner scale} $scales {
             set_layer_rc -corner $corner -via $via -resistance $resistance
         }
-    } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind resistance capacitance]} {
+    } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> resistance capacitance]} {
         dict for {corner scale} $scales {
-            set_wire_rc -corner $corner $kind -resistance $resistance \
+            set_wire_rc -corner $corner -signal -resistance $resistance \
                 -capacitance [expr {$capacitance * $scale}]
         }
+    } elseif {[regexp {^\s*set_wire_rc\s+-clock\s} $line]} {
+        continue
     } elseif {[regexp {^\s*set_} $line]} {
         utl::error FLW 960 "unread line in the platform's setRC.tcl: $line"
     }
+}
+
+# Clock wires
+# The platform's clock wire (2.49 ohm/um) is a Metal2 figure, but the clock
+# nets of route-7 were extracted at 0.52 ohm/um on Metal3, 0.63 on Metal4 and
+# 0.70 on Metal5, plus about 270 ohm of vias at each net. The tree builder
+# therefore made long branches about four times too slow and padded the short
+# ones to match, and routing made the long ones up to 0.38 ns early. Clock
+# nets are routed on Metal3 to Metal5 (fastroute.tcl), and are estimated with
+# those layers' extracted values (per um, slow corner; fast at 0.88/1.12 of
+# the capacitance, as sign-off scales it).
+set clock_wires {
+    slow {0.57e-3 0.186e-3 0.63e-3 0.147e-3}
+    fast {0.57e-3 0.146e-3 0.63e-3 0.116e-3}
+}
+dict for {corner values} $clock_wires {
+    lassign $values h_resistance h_capacitance v_resistance v_capacitance
+    set_wire_rc -corner $corner -clock \
+        -h_resistance $h_resistance -h_capacitance $h_capacitance \
+        -v_resistance $v_resistance -v_capacitance $v_capacitance
 }

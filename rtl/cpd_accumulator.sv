@@ -44,6 +44,8 @@ module cpd_accumulator (
     // at stage 8, an odd distance, so the bank written is never the one read.
     localparam int ACC_READ_STAGE = 5;
 
+    logic datapath_clk;
+
     // ------------------------------------------------------------------------
     // Visit counter
     // ------------------------------------------------------------------------
@@ -73,7 +75,6 @@ module cpd_accumulator (
         if (!rst_n) begin
             active     <= 1'b0;
             done       <= 1'b0;
-            visit      <= 10'd0;
             issued_all <= 1'b0;
             overwrite  <= 1'b0;
         end else begin
@@ -84,15 +85,11 @@ module cpd_accumulator (
                 issued_all <= 1'b0;
             end else if (start) begin
                 active     <= 1'b1;
-                visit      <= 10'd0;
                 issued_all <= 1'b0;
                 overwrite  <= first_block;
             end else if (active) begin
-                if (issue) begin
-                    visit <= visit + 10'd1;
-                    if (visit == 10'd1023) begin
-                        issued_all <= 1'b1;
-                    end
+                if (issue && visit == 10'd1023) begin
+                    issued_all <= 1'b1;
                 end
                 if (issued_all && !(|tag_valid[STAGES-1:1])) begin
                     active     <= 1'b0;
@@ -100,6 +97,28 @@ module cpd_accumulator (
                     issued_all <= 1'b0;
                 end
             end
+        end
+    end
+
+    // The gate is also open while the reset is asserted, because a two-state
+    // simulator that starts with the reset already low applies it only at a
+    // clock edge.
+    logic visit_clk;
+
+    cpd_clock_gate u_visit_gate (
+        .clk         (clk),
+        .enable      ((~cancel & (start | issue)) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (visit_clk)
+    );
+
+    always_ff @(posedge visit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            visit <= 10'd0;
+        end else if (start) begin
+            visit <= 10'd0;
+        end else begin
+            visit <= visit + 10'd1;
         end
     end
 
@@ -113,7 +132,9 @@ module cpd_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The tags run on the datapath clock, which is open while the unit is
+    // active, and the last write leaves before it falls.
+    always_ff @(posedge datapath_clk) begin
         tag_bin[1]    <= issue_bin;
         tag_parity[1] <= ^issue_bin;
         for (int stage = 2; stage <= STAGES; stage++) begin
@@ -136,8 +157,6 @@ module cpd_accumulator (
     // ------------------------------------------------------------------------
     // Datapath clock
     // ------------------------------------------------------------------------
-
-    logic datapath_clk;
 
     cpd_clock_gate u_datapath_gate (
         .clk         (clk),
@@ -337,9 +356,19 @@ module cpd_accumulator (
         for (int bank = 0; bank < 2; bank++) begin
             acc_addr[bank*9 +: 9] <= mac_write[bank] ? tag_bin[STAGES][8:0] : bank_read_addr;
         end
-        if (|mac_write) begin
-            acc_wdata <= {next_imag, next_real};
-        end
+    end
+
+    logic write_clk;
+
+    cpd_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (|mac_write),
+        .test_enable (scan_mode),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        acc_wdata <= {next_imag, next_real};
     end
 
 endmodule

@@ -97,7 +97,6 @@ module cpd_bist (
             bist_en     <= 1'b0;
             bist_active <= 1'b0;
             bist_done   <= 1'b0;
-            bist_fail   <= '0;
             bist_start  <= 1'b0;
         end else begin
             bist_start <= start;
@@ -117,7 +116,6 @@ module cpd_bist (
                         bist_en     <= 1'b1;
                         bist_active <= 1'b1;
                         bist_done   <= 1'b0;
-                        bist_fail   <= '0;
                     end
                 end
 
@@ -133,7 +131,6 @@ module cpd_bist (
                 end
 
                 MARCH: begin
-                    bist_fail <= bist_mismatch_fail;
                     if (!mode_sync) begin
                         state   <= DRAIN;
                         aborted <= 1'b1;
@@ -144,7 +141,6 @@ module cpd_bist (
 
                 // One idle cycle after the last access before A_BIST_EN falls
                 DRAIN: begin
-                    bist_fail   <= bist_mismatch_fail;
                     state       <= EXIT;
                     guard_count <= '0;
                     bist_en     <= 1'b0;
@@ -152,7 +148,6 @@ module cpd_bist (
 
                 // Wrapper guard after A_BIST_EN falls
                 EXIT: begin
-                    bist_fail   <= bist_mismatch_fail;
                     guard_count <= guard_count + 2'd1;
                     if (guard_count == 2'd2) begin
                         state       <= IDLE;
@@ -223,14 +218,27 @@ module cpd_bist (
     // Command and compare registers
     // ------------------------------------------------------------------------
 
-    // These only toggle during BIST, so they run on a gated clock that scan
-    // mode opens.
+    // These and the fail bits only toggle during BIST, so they run on a
+    // gated clock that scan mode opens. The gate is also open while the
+    // reset is asserted, because a two-state simulator that starts with the
+    // reset already low applies it only at a clock edge.
     cpd_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (busy),
+        .enable      (busy | ~rst_n),
         .test_enable (scan_mode),
         .gated_clk   (gated_clk)
     );
+
+    // Fail bits, cleared at the start and held from done on
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_fail <= '0;
+        end else if (start) begin
+            bist_fail <= '0;
+        end else if (state == MARCH || state == DRAIN || state == EXIT) begin
+            bist_fail <= bist_mismatch_fail;
+        end
+    end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -183,10 +183,13 @@ module cpd_engine #(
     logic [8:0] seq_write_addr_odd;
     logic       seq_write_swap;
     logic       result_valid;
+    logic       datapath_clk;
 
     cpd_engine_sequencer u_sequencer (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .scan_mode             (scan_mode),
+        .datapath_clk          (datapath_clk),
         .start                 (transform_start),
         .kind                  (transform_kind_next),
         .cancel                (cancel),
@@ -228,13 +231,21 @@ module cpd_engine #(
     // Butterfly datapath clock
     // ------------------------------------------------------------------------
 
-    logic datapath_clk;
+    logic average_clk;
 
     cpd_clock_gate u_datapath_gate (
         .clk         (clk),
         .enable      (transform_active),
         .test_enable (scan_mode),
         .gated_clk   (datapath_clk)
+    );
+
+    // The scaled average feeds only the first pass of the inverse transform
+    cpd_clock_gate u_average_gate (
+        .clk         (clk),
+        .enable      (transform_active & pass_first & pass_inverse),
+        .test_enable (scan_mode),
+        .gated_clk   (average_clk)
     );
 
     // ------------------------------------------------------------------------
@@ -367,7 +378,8 @@ module cpd_engine #(
     cpd_readout u_readout (
         .clk              (clk),
         .rst_n            (rst_n),
-        .datapath_clk     (datapath_clk),
+        .scan_mode        (scan_mode),
+        .average_clk      (average_clk),
         .out_shift        (out_shift),
         .acc0_rdata       (acc0_rdata),
         .acc1_rdata       (acc1_rdata),
@@ -395,6 +407,7 @@ module cpd_engine #(
     cpd_engine_ports u_ports (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_mode           (scan_mode),
         .store_write         (store_write),
         .store_instant       (store_instant),
         .store_reference     (store_reference),

@@ -6,6 +6,7 @@
 module cpd_engine_ports (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_mode,
 
     // sample store writes
     input  logic         store_write,
@@ -85,6 +86,7 @@ module cpd_engine_ports (
     logic [31:0] dl_data;
     logic        dl_mask_high;
     logic [3:0]  dl_write;
+    logic        store_clk;
 
     always_comb begin
         dl_write                       = 4'b0000;
@@ -108,12 +110,20 @@ module cpd_engine_ports (
     always_ff @(posedge clk) begin
         ub_addr <= store_write ? store_instant[8:0] : seq_first_pass_addr;
         dl_addr <= store_write ? store_instant[9:1] : seq_dl_read_addr;
-        if (store_write) begin
-            ub_data      <= store_upstream;
-            ub_mask_high <= store_instant[9];
-            dl_data      <= store_reference;
-            dl_mask_high <= store_instant[0];
-        end
+    end
+
+    cpd_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (store_write),
+        .test_enable (scan_mode),
+        .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+        ub_data      <= store_upstream;
+        ub_mask_high <= store_instant[9];
+        dl_data      <= store_reference;
+        dl_mask_high <= store_instant[0];
     end
 
     assign ub_wdata = {ub_data, ub_data};
@@ -135,6 +145,7 @@ module cpd_engine_ports (
     logic [8:0] wb3_next_addr;
     logic [8:0] cr0_next_addr;
     logic [8:0] cr1_next_addr;
+    logic       result_clk;
 
     assign wb_read = seq_wb_read | {mac_p1_read, 2'b00} | {readout_p1_read, 2'b00};
     assign cr_read = mac_cr_read;
@@ -173,10 +184,18 @@ module cpd_engine_ports (
     always_ff @(posedge clk) begin
         wb_addr <= {wb3_next_addr, wb2_next_addr, wb1_next_addr, wb0_next_addr};
         cr_addr <= {cr1_next_addr, cr0_next_addr};
-        if ((|seq_wb_write) || (|seq_cr_write)) begin
-            wdata_even <= seq_write_swap ? result_1 : result_0;
-            wdata_odd  <= seq_write_swap ? result_0 : result_1;
-        end
+    end
+
+    cpd_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      ((|seq_wb_write) | (|seq_cr_write)),
+        .test_enable (scan_mode),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        wdata_even <= seq_write_swap ? result_1 : result_0;
+        wdata_odd  <= seq_write_swap ? result_0 : result_1;
     end
 
     // ------------------------------------------------------------------------
@@ -184,6 +203,7 @@ module cpd_engine_ports (
     // ------------------------------------------------------------------------
 
     logic [2:1] tw_pending;
+    logic       twiddle_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -201,9 +221,17 @@ module cpd_engine_ports (
 
     always_ff @(posedge clk) begin
         tw_macro_addr <= tw_req ? tw_addr : seq_tw_read_addr;
-        if (tw_req) begin
-            tw_macro_wdata <= tw_wdata;
-        end
+    end
+
+    cpd_clock_gate u_twiddle_gate (
+        .clk         (clk),
+        .enable      (tw_req),
+        .test_enable (scan_mode),
+        .gated_clk   (twiddle_clk)
+    );
+
+    always_ff @(posedge twiddle_clk) begin
+        tw_macro_wdata <= tw_wdata;
     end
 
 endmodule

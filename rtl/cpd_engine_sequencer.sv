@@ -6,6 +6,8 @@
 module cpd_engine_sequencer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
+    input  logic        datapath_clk,
 
     // transform control
     input  logic        start,
@@ -110,8 +112,6 @@ module cpd_engine_sequencer (
             done           <= 1'b0;
             transform_kind <= KIND_UPSTREAM;
             pass           <= 4'd0;
-            index          <= 9'd0;
-            position       <= 12'd0;
             issued_all     <= 1'b0;
         end else begin
             done <= 1'b0;
@@ -123,16 +123,10 @@ module cpd_engine_sequencer (
                 active         <= 1'b1;
                 transform_kind <= kind;
                 pass           <= 4'd0;
-                index          <= 9'd0;
-                position       <= window_start;
                 issued_all     <= 1'b0;
             end else if (active) begin
-                if (issue) begin
-                    index    <= index + 9'd1;
-                    position <= position + 12'd1;
-                    if (index == 9'd511) begin
-                        issued_all <= 1'b1;
-                    end
+                if (issue && index == 9'd511) begin
+                    issued_all <= 1'b1;
                 end
 
                 // The next pass starts when only the last result is left in the
@@ -145,10 +139,53 @@ module cpd_engine_sequencer (
                     end else begin
                         pass <= pass + 4'd1;
                     end
-                    index      <= 9'd0;
                     issued_all <= 1'b0;
                 end
             end
+        end
+    end
+
+    // Index and window position
+    // The gates are also open while the reset is asserted, because a
+    // two-state simulator that starts with the reset already low applies it
+    // only at a clock edge.
+    logic pass_end;
+    logic index_clk;
+    logic position_clk;
+
+    assign pass_end = active & issued_all & ~pipeline_draining;
+
+    cpd_clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      ((~cancel & (start | issue | pass_end)) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (index_clk)
+    );
+
+    cpd_clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      ((~cancel & (start | issue)) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            index <= 9'd0;
+        end else if (issue && !start) begin
+            index <= index + 9'd1;
+        end else begin
+            index <= 9'd0;
+        end
+    end
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position <= 12'd0;
+        end else if (start) begin
+            position <= window_start;
+        end else begin
+            position <= position + 12'd1;
         end
     end
 
@@ -176,7 +213,9 @@ module cpd_engine_sequencer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The tags run on the butterfly's gated clock, which is open while the
+    // sequencer is active, and the last result leaves before it falls.
+    always_ff @(posedge datapath_clk) begin
         tag_index[1]     <= index;
         tag_dl_select[1] <= {position[11:10], position[0]};
         tag_upper[1]     <= issue_twiddle[8];

@@ -301,6 +301,7 @@ module cpd_locator #(
     cpd_sample_align u_sample_align (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .scan_mode     (scan_mode),
         .dsa_tdata     (dsa_tdata),
         .dsa_tvalid    (dsa_tvalid),
         .dsb_tdata     (dsb_tdata),
@@ -354,6 +355,7 @@ module cpd_locator #(
     cpd_sample_store u_sample_store (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .scan_mode          (scan_mode),
         .ref_valid          (ref_valid),
         .ref_sample         (ref_sample),
         .ref_us_sample      (ref_us_sample),
@@ -384,6 +386,7 @@ module cpd_locator #(
     cpd_scheduler u_scheduler (
         .clk                   (core_clk),
         .rst_n                 (core_reset_n),
+        .scan_mode             (scan_mode),
         .cmd_start             (cmd_start),
         .cmd_stop              (cmd_stop),
         .cmd_twiddles_loaded   (cmd_twiddles_loaded),
@@ -564,6 +567,7 @@ module cpd_locator #(
 
     cpd_sram_512x64 u_dl0 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (dl_en[0]),
         .func_we         (dl_we),
@@ -586,6 +590,7 @@ module cpd_locator #(
 
     cpd_sram_512x64 u_dl1 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (dl_en[1]),
         .func_we         (dl_we),
@@ -608,6 +613,7 @@ module cpd_locator #(
 
     cpd_sram_512x64 u_dl2 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (dl_en[2]),
         .func_we         (dl_we),
@@ -630,6 +636,7 @@ module cpd_locator #(
 
     cpd_sram_512x64 u_dl3 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (dl_en[3]),
         .func_we         (dl_we),
@@ -652,6 +659,7 @@ module cpd_locator #(
 
     cpd_sram_512x64 u_ub (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (ub_en),
         .func_we         (ub_we),
@@ -674,6 +682,7 @@ module cpd_locator #(
 
     cpd_sram_512x32 u_wb0 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (wb_en[0]),
         .func_we         (wb_we[0]),
@@ -696,6 +705,7 @@ module cpd_locator #(
 
     cpd_sram_512x32 u_wb1 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (wb_en[1]),
         .func_we         (wb_we[1]),
@@ -718,6 +728,7 @@ module cpd_locator #(
 
     cpd_sram_512x32 u_wb2 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (wb_en[2]),
         .func_we         (wb_we[2]),
@@ -740,6 +751,7 @@ module cpd_locator #(
 
     cpd_sram_512x32 u_wb3 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (wb_en[3]),
         .func_we         (wb_we[3]),
@@ -762,6 +774,7 @@ module cpd_locator #(
 
     cpd_sram_256x32 u_tw (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (tw_en),
         .func_we         (tw_macro_we),
@@ -784,6 +797,7 @@ module cpd_locator #(
 
     cpd_sram_512x32 u_cr0 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (cr_en[0]),
         .func_we         (cr_we[0]),
@@ -806,6 +820,7 @@ module cpd_locator #(
 
     cpd_sram_512x32 u_cr1 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (cr_en[1]),
         .func_we         (cr_we[1]),
@@ -828,6 +843,7 @@ module cpd_locator #(
 
     cpd_sram_512x64 u_acc0 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (acc_en[0]),
         .func_we         (acc_we[0]),
@@ -850,6 +866,7 @@ module cpd_locator #(
 
     cpd_sram_512x64 u_acc1 (
         .clk             (core_clk),
+        .scan_mode       (scan_mode),
         .scan_shift      (scan_en),
         .func_en         (acc_en[1]),
         .func_we         (acc_we[1]),

@@ -6,7 +6,8 @@
 module cpd_readout (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        datapath_clk,
+    input  logic        scan_mode,
+    input  logic        average_clk,
 
     // ACC scaling into the first inverse pass
     input  logic [4:0]  out_shift,
@@ -73,7 +74,7 @@ module cpd_readout (
     assign scaled_b_real = scale_out(acc1_rdata[31:0],  out_shift);
     assign scaled_b_imag = scale_out(acc1_rdata[63:32], out_shift);
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge average_clk) begin
         scaled_a         <= {scaled_a_imag[15:0], scaled_a_real[15:0]};
         scaled_b         <= {scaled_b_imag[15:0], scaled_b_real[15:0]};
         scaled_saturated <= scaled_a_real[16] | scaled_a_imag[16] | scaled_b_real[16] | scaled_b_imag[16];
@@ -148,11 +149,26 @@ module cpd_readout (
     assign bypass      = load_output & (queue_count == 3'd0) & push;
     assign enqueue     = push & ~bypass;
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            queue_data[write_pointer] <= push_data;
-            queue_last[write_pointer] <= tag_last[3];
+    // One gate for each entry
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+        logic        entry_clk;
+        logic [31:0] entry_data;
+        logic        entry_last;
+
+        cpd_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (push & (write_pointer == 2'(entry))),
+            .test_enable (scan_mode),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_data <= push_data;
+            entry_last <= tag_last[3];
         end
+
+        assign queue_data[entry] = entry_data;
+        assign queue_last[entry] = entry_last;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -211,23 +227,64 @@ module cpd_readout (
 
     assign finished = pop & prof_tlast;
 
+    // Lag counters
+    // The gates are also open while the reset is asserted, because a
+    // two-state simulator that starts with the reset already low applies it
+    // only at a clock edge.
+    logic counting;
+    logic issue_clk;
+    logic popped_clk;
+
+    assign counting = ~flush & ~finished;
+
+    cpd_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (stream_start | (counting & issue) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (issue_clk)
+    );
+
+    cpd_clock_gate u_popped_gate (
+        .clk         (clk),
+        .enable      (stream_start | (counting & pop) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (popped_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_lag <= 10'd0;
+        end else if (stream_start) begin
+            issue_lag <= 10'd0;
+        end else begin
+            issue_lag <= issue_lag + 10'd1;
+        end
+    end
+
+    always_ff @(posedge popped_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            popped <= 10'd0;
+        end else if (stream_start) begin
+            popped <= 10'd0;
+        end else begin
+            popped <= popped + 10'd1;
+        end
+    end
+
+    // Stream control
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reading        <= 1'b0;
             completing     <= 1'b0;
             stream_started <= 1'b0;
             stream_done    <= 1'b0;
-            issue_lag      <= 10'd0;
-            popped         <= 10'd0;
             tag_valid      <= 3'b000;
         end else begin
             stream_done <= 1'b0;
             tag_valid   <= {tag_valid[2:1], issue};
 
             if (stream_start) begin
-                reading   <= 1'b1;
-                issue_lag <= 10'd0;
-                popped    <= 10'd0;
+                reading <= 1'b1;
             end else if (flush || finished) begin
                 reading        <= 1'b0;
                 completing     <= 1'b0;
@@ -235,15 +292,11 @@ module cpd_readout (
                 stream_done    <= finished;
                 tag_valid      <= 3'b000;
             end else begin
-                if (issue) begin
-                    issue_lag <= issue_lag + 10'd1;
-                end
                 if (completion) begin
                     reading    <= 1'b0;
                     completing <= 1'b1;
                     tag_valid  <= 3'b000;
                 end
-                popped         <= next_lag;
                 stream_started <= stream_started | (load_output & (from_queue | bypass));
             end
         end

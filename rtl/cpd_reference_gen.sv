@@ -58,6 +58,11 @@ module cpd_reference_gen (
     logic        busy;
     logic [31:0] phase;
     logic        datapath_clk;
+    logic        instant_clk;
+    logic        angle_clk;
+    logic        vector_real_clk;
+    logic        vector_imag_clk;
+    logic        operand_clk;
 
     // Registered step decodes
     logic        angle_step;
@@ -93,7 +98,6 @@ module cpd_reference_gen (
             iteration       <= 3'd0;
             gain_round      <= 1'b0;
             ref_valid       <= 1'b0;
-            phase           <= 32'd0;
         end else begin
             step            <= step_next;
             angle_step      <= (step_next >= STEP_ANGLE_FIRST) && (step_next <= STEP_ANGLE_LAST);
@@ -102,10 +106,6 @@ module cpd_reference_gen (
             iteration       <= 3'(step_next - STEP_CORDIC_FIRST);
             gain_round      <= (step_next == STEP_GAIN_ROUND);
             ref_valid       <= gain_round;
-
-            if (instant_valid) begin
-                phase <= phase + frequency;
-            end
         end
     end
 
@@ -115,13 +115,32 @@ module cpd_reference_gen (
         end
     end
 
-    // Datapath clock gate
+    // Multiplier clock gate
     cpd_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (instant_valid | busy),
         .test_enable (scan_mode),
         .gated_clk   (datapath_clk)
     );
+
+    // Instant clock gate
+    // It is also open while the reset is asserted, because a two-state
+    // simulator that starts with the reset already low applies the phase
+    // reset only at a clock edge.
+    cpd_clock_gate u_instant_gate (
+        .clk         (clk),
+        .enable      (instant_valid | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (instant_clk)
+    );
+
+    always_ff @(posedge instant_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 32'd0;
+        end else begin
+            phase <= phase + frequency;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Operand selection
@@ -169,15 +188,13 @@ module cpd_reference_gen (
     logic [31:0] us_held;
     logic        epoch_held;
 
-    always_ff @(posedge datapath_clk) begin
-        if (instant_valid) begin
-            second_held <= second_operand;
-            gain_held   <= gain;
-            third_order <= product[2];
-            quadrant    <= phase[31:30];
-            us_held     <= us_sample;
-            epoch_held  <= epoch;
-        end
+    always_ff @(posedge instant_clk) begin
+        second_held <= second_operand;
+        gain_held   <= gain;
+        third_order <= product[2];
+        quadrant    <= phase[31:30];
+        us_held     <= us_sample;
+        epoch_held  <= epoch;
     end
 
     assign ref_us_sample = us_held;
@@ -340,10 +357,17 @@ module cpd_reference_gen (
     assign angle_turn_odd  = ~middle_angle[ANGLE_BITS-1];
     assign next_angle      = middle_angle + (atan_odd ^ {ANGLE_BITS{angle_turn_odd}}) + {17'd0, angle_turn_odd};
 
-    always_ff @(posedge datapath_clk) begin
+    cpd_clock_gate u_angle_gate (
+        .clk         (clk),
+        .enable      (instant_valid | angle_step),
+        .test_enable (scan_mode),
+        .gated_clk   (angle_clk)
+    );
+
+    always_ff @(posedge angle_clk) begin
         if (instant_valid) begin
             angle <= ANGLE_BITS'({phase[29:16], 2'b00});
-        end else if (angle_step) begin
+        end else begin
             angle     <= next_angle;
             turn_even <= angle_turn_even;
             turn_odd  <= angle_turn_odd;
@@ -393,26 +417,53 @@ module cpd_reference_gen (
     // ------------------------------------------------------------------------
 
     logic signed [20:0] write_value;
+    logic               vector_write;
+    logic               vector_real_load;
+    logic               vector_imag_load;
 
     // Final product scaled by 4
     assign write_value = final_write ? (21'(rounded) <<< 2) : 21'(rounded);
 
+    // A product write takes one half, and the gain rounding both
+    assign vector_write     = final_write | plain_write;
+    assign vector_real_load = cordic_step | instant_valid | (vector_write ? ~write_to_imag : gain_round);
+    assign vector_imag_load = cordic_step | instant_valid | (vector_write ? write_to_imag : gain_round);
+
+    cpd_clock_gate u_vector_real_gate (
+        .clk         (clk),
+        .enable      (vector_real_load),
+        .test_enable (scan_mode),
+        .gated_clk   (vector_real_clk)
+    );
+
+    cpd_clock_gate u_vector_imag_gate (
+        .clk         (clk),
+        .enable      (vector_imag_load),
+        .test_enable (scan_mode),
+        .gated_clk   (vector_imag_clk)
+    );
+
     // The CORDIC update is tested first so it passes through one select only
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge vector_real_clk) begin
         if (cordic_step) begin
             vector_re <= next_re;
-            vector_im <= next_im;
         end else if (instant_valid) begin
             vector_re <= 21'(signed'(first_operand[15:0]));
-            vector_im <= 21'(signed'(first_operand[31:16]));
-        end else if (final_write || plain_write) begin
-            if (write_to_imag) begin
-                vector_im <= write_value;
-            end else begin
-                vector_re <= write_value;
-            end
-        end else if (gain_round) begin
+        end else if (vector_write) begin
+            vector_re <= write_value;
+        end else begin
             vector_re <= 21'(rounded);
+        end
+    end
+
+    always_ff @(posedge vector_imag_clk) begin
+        if (cordic_step) begin
+            vector_im <= next_im;
+        end else if (instant_valid) begin
+            vector_im <= 21'(signed'(first_operand[31:16]));
+        end else if (vector_write) begin
+            vector_im <= write_value;
+        end else begin
             vector_im <= 21'(rounded_gain_im);
         end
     end
@@ -423,17 +474,31 @@ module cpd_reference_gen (
     // Lane B operands
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge datapath_clk) begin
+    logic swap_step;
+    logic operand_load;
+
+    assign swap_step    = (step == STEP_FIRST_MULTIPLY) || (step == STEP_SECOND_MULTIPLY);
+    assign operand_load = instant_valid | swap_step | (step == STEP_FIRST_IMAG) | (step == STEP_SECOND_REAL);
+
+    cpd_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_load),
+        .test_enable (scan_mode),
+        .gated_clk   (operand_clk)
+    );
+
+    // The gain is loaded in STEP_SECOND_REAL, the last step that loads
+    always_ff @(posedge operand_clk) begin
         if (instant_valid) begin
             lane0_b <= 17'(signed'(multiplier_operand[15:0]));
             lane1_b <= 17'(signed'(multiplier_operand[31:16]));
-        end else if ((step == STEP_FIRST_MULTIPLY) || (step == STEP_SECOND_MULTIPLY)) begin
+        end else if (swap_step) begin
             lane0_b <= lane1_b;
             lane1_b <= lane0_b;
         end else if (step == STEP_FIRST_IMAG) begin
             lane0_b <= 17'(signed'(second_held[15:0]));
             lane1_b <= 17'(signed'(second_held[31:16]));
-        end else if (step == STEP_SECOND_REAL) begin
+        end else begin
             lane0_b <= 17'({1'b0, gain_held});
             lane1_b <= 17'({1'b0, gain_held});
         end

@@ -192,9 +192,7 @@ module cpd_register_file (
     end
 
     // Reply and twiddle payload registers clock only when a request is served
-    // or a twiddle access returns. Flops with a reset value stay on the free
-    // clock, because a two-state simulator that starts with the reset already
-    // low applies it only at a clock edge.
+    // or a twiddle access returns
     cpd_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (serve | ((state == STATE_TWIDDLE) & tw_done)),
@@ -265,35 +263,129 @@ module cpd_register_file (
     // Holding registers
     // ------------------------------------------------------------------------
 
+    // Each register written by address has a gate of its own, except the
+    // 3-bit product. Gates of flops with a reset value are also open while
+    // the reset is asserted, because a two-state simulator that starts with
+    // the reset already low applies it only at a clock edge.
+    logic offset_write;
+    logic frequency_write;
+    logic gain_write;
+    logic run_length_write;
+    logic scale_write;
+    logic shift_write;
+    logic offset_clk;
+    logic frequency_clk;
+    logic gain_clk;
+    logic run_length_clk;
+    logic scale_clk;
+    logic shift_clk;
+
+    assign offset_write     = register_write & (req_addr == ADDR_OFFSET);
+    assign frequency_write  = register_write & (req_addr == ADDR_FREQUENCY);
+    assign gain_write       = register_write & (req_addr == ADDR_REF_GAIN);
+    assign run_length_write = register_write & (req_addr == ADDR_RUN_LENGTH);
+    assign scale_write      = register_write & (req_addr == ADDR_FFT_SCALE);
+    assign shift_write      = register_write & (req_addr == ADDR_SHIFTS);
+
+    cpd_clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (offset_write | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (offset_clk)
+    );
+
+    cpd_clock_gate u_frequency_gate (
+        .clk         (clk),
+        .enable      (frequency_write | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (frequency_clk)
+    );
+
+    cpd_clock_gate u_gain_gate (
+        .clk         (clk),
+        .enable      (gain_write | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (gain_clk)
+    );
+
+    cpd_clock_gate u_run_length_gate (
+        .clk         (clk),
+        .enable      (run_length_write | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (run_length_clk)
+    );
+
+    cpd_clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      (scale_write | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (scale_clk)
+    );
+
+    cpd_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (shift_write | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (shift_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_offset <= 12'd0;
+        end else begin
+            hold_offset <= req_wdata[11:0];
+        end
+    end
+
+    always_ff @(posedge frequency_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_frequency <= 32'd0;
+        end else begin
+            hold_frequency <= req_wdata;
+        end
+    end
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_gain <= GAIN_RESET;
+        end else begin
+            hold_gain <= req_wdata[15:0];
+        end
+    end
+
+    always_ff @(posedge run_length_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_run_length <= 12'd0;
+        end else begin
+            hold_run_length <= req_wdata[11:0];
+        end
+    end
+
+    always_ff @(posedge scale_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_fwd_scale <= 10'h3FF;
+            hold_inv_scale <= 10'h3FF;
+        end else begin
+            hold_fwd_scale <= req_wdata[9:0];
+            hold_inv_scale <= req_wdata[25:16];
+        end
+    end
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_mac_shift <= 5'd0;
+            hold_out_shift <= 5'd0;
+        end else begin
+            hold_mac_shift <= req_wdata[4:0];
+            hold_out_shift <= req_wdata[12:8];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_offset     <= 12'd0;
-            hold_product    <= 3'd0;
-            hold_frequency  <= 32'd0;
-            hold_gain       <= GAIN_RESET;
-            hold_run_length <= 12'd0;
-            hold_fwd_scale  <= 10'h3FF;
-            hold_inv_scale  <= 10'h3FF;
-            hold_mac_shift  <= 5'd0;
-            hold_out_shift  <= 5'd0;
-        end else if (register_write) begin
-            case (req_addr)
-                ADDR_OFFSET:     hold_offset     <= req_wdata[11:0];
-                ADDR_PRODUCT:    hold_product    <= req_wdata[2:0];
-                ADDR_FREQUENCY:  hold_frequency  <= req_wdata;
-                ADDR_REF_GAIN:   hold_gain       <= req_wdata[15:0];
-                ADDR_RUN_LENGTH: hold_run_length <= req_wdata[11:0];
-                ADDR_FFT_SCALE: begin
-                    hold_fwd_scale <= req_wdata[9:0];
-                    hold_inv_scale <= req_wdata[25:16];
-                end
-                ADDR_SHIFTS: begin
-                    hold_mac_shift <= req_wdata[4:0];
-                    hold_out_shift <= req_wdata[12:8];
-                end
-                default: begin
-                end
-            endcase
+            hold_product <= 3'd0;
+        end else if (register_write && req_addr == ADDR_PRODUCT) begin
+            hold_product <= req_wdata[2:0];
         end
     end
 
@@ -322,27 +414,69 @@ module cpd_register_file (
                            ev_start_refused, ev_dropped_instant, ev_stream_skew};
     assign error_clear  = (register_write && (req_addr == ADDR_ERRORS)) ? req_wdata[9:0] : 10'd0;
 
+    logic error_clk;
+    logic skipped_clk;
+    logic dropped_clk;
+    logic skew_clk;
+
+    cpd_clock_gate u_error_gate (
+        .clk         (clk),
+        .enable      ((|error_events) | (|error_clear) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (error_clk)
+    );
+
+    cpd_clock_gate u_skipped_gate (
+        .clk         (clk),
+        .enable      ((ev_skipped_block & (skipped_blocks != 16'hFFFF)) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (skipped_clk)
+    );
+
+    cpd_clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      ((ev_dropped_instant & (dropped_instants != 16'hFFFF)) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (dropped_clk)
+    );
+
+    cpd_clock_gate u_skew_gate (
+        .clk         (clk),
+        .enable      ((ev_stream_skew & (skew_count != 16'hFFFF)) | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (skew_clk)
+    );
+
     // An event in the cycle of a clearing write sets its flag
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge error_clk or negedge rst_n) begin
         if (!rst_n) begin
-            errors           <= 10'd0;
-            skipped_blocks   <= 16'd0;
-            dropped_instants <= 16'd0;
-            skew_count       <= 16'd0;
+            errors <= 10'd0;
         end else begin
             errors <= (errors & ~error_clear) | error_events;
+        end
+    end
 
-            if (ev_skipped_block && (skipped_blocks != 16'hFFFF)) begin
-                skipped_blocks <= skipped_blocks + 16'd1;
-            end
+    always_ff @(posedge skipped_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skipped_blocks <= 16'd0;
+        end else begin
+            skipped_blocks <= skipped_blocks + 16'd1;
+        end
+    end
 
-            if (ev_dropped_instant && (dropped_instants != 16'hFFFF)) begin
-                dropped_instants <= dropped_instants + 16'd1;
-            end
+    always_ff @(posedge dropped_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dropped_instants <= 16'd0;
+        end else begin
+            dropped_instants <= dropped_instants + 16'd1;
+        end
+    end
 
-            if (ev_stream_skew && (skew_count != 16'hFFFF)) begin
-                skew_count <= skew_count + 16'd1;
-            end
+    always_ff @(posedge skew_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skew_count <= 16'd0;
+        end else begin
+            skew_count <= skew_count + 16'd1;
         end
     end
 

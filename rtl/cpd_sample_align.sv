@@ -6,6 +6,7 @@
 module cpd_sample_align (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic [31:0] dsa_tdata,
     input  logic        dsa_tvalid,
@@ -28,6 +29,7 @@ module cpd_sample_align (
     logic       all_valid;
     logic       any_valid;
     logic       accept;
+    logic       sample_clk;
 
     // ------------------------------------------------------------------------
     // Instant and skew decision
@@ -58,12 +60,17 @@ module cpd_sample_align (
     // Sample capture
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            a_sample  <= dsa_tdata;
-            b_sample  <= dsb_tdata;
-            us_sample <= us_tdata;
-        end
+    cpd_clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_mode),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        a_sample  <= dsa_tdata;
+        b_sample  <= dsb_tdata;
+        us_sample <= us_tdata;
     end
 
 endmodule

@@ -6,6 +6,7 @@
 module cpd_scheduler (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // commands
     input  logic        cmd_start,
@@ -129,7 +130,19 @@ module cpd_scheduler (
     // Working copies
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Gates of flops with a reset value are also open while the reset is
+    // asserted, because a two-state simulator that starts with the reset
+    // already low applies it only at a clock edge.
+    logic settings_clk;
+
+    cpd_clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (start_accept | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             work_offset     <= 12'd0;
             work_product    <= 3'd0;
@@ -141,7 +154,7 @@ module cpd_scheduler (
             work_mac_shift  <= 5'd0;
             work_out_shift  <= 5'd0;
             epoch           <= 1'b0;
-        end else if (start_accept) begin
+        end else begin
             work_offset     <= hold_offset;
             work_product    <= hold_product;
             work_frequency  <= hold_frequency;
@@ -169,11 +182,9 @@ module cpd_scheduler (
             readout_aborting   <= 1'b0;
             twiddles_loaded    <= 1'b0;
             run_done           <= 1'b0;
-            block_count        <= 13'd0;
             block_index        <= 3'd0;
             first_block        <= 1'b0;
             period_cycles      <= 16'd0;
-            max_block_cycles   <= 16'd0;
             phase_start        <= 1'b0;
             phase_kind         <= PHASE_UPSTREAM;
             engine_cancel      <= 1'b0;
@@ -219,11 +230,9 @@ module cpd_scheduler (
                 case (run_state)
                     STATE_IDLE: begin
                         if (start_accept) begin
-                            run_state        <= STATE_PENDING;
-                            block_count      <= 13'd0;
-                            max_block_cycles <= 16'd0;
-                            run_done         <= 1'b0;
-                            reprime          <= 1'b0;
+                            run_state <= STATE_PENDING;
+                            run_done  <= 1'b0;
+                            reprime   <= 1'b0;
                         end
                     end
 
@@ -275,7 +284,6 @@ module cpd_scheduler (
 
                             STEP_MAC: begin
                                 if (engine_phase_done) begin
-                                    block_count <= blocks_after;
                                     phase_start <= 1'b1;
                                     if (last_block) begin
                                         run_state  <= STATE_READOUT;
@@ -291,9 +299,6 @@ module cpd_scheduler (
                             STEP_REFERENCE: begin
                                 if (engine_phase_done) begin
                                     step <= STEP_WAIT;
-                                    if (period_cycles > max_block_cycles) begin
-                                        max_block_cycles <= period_cycles;
-                                    end
                                 end
                             end
                         endcase
@@ -316,6 +321,54 @@ module cpd_scheduler (
                     end
                 endcase
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Block count and longest period
+    // ------------------------------------------------------------------------
+
+    // Both change only in a running state that no stop preempts
+    logic count_step;
+    logic longest_update;
+    logic count_clk;
+    logic longest_clk;
+
+    assign count_step     = (run_state == STATE_RUNNING) & ~stop & (step == STEP_MAC) & engine_phase_done;
+    assign longest_update = (run_state == STATE_RUNNING) & ~stop & (step == STEP_REFERENCE) & engine_phase_done
+                          & (period_cycles > max_block_cycles);
+
+    cpd_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (start_accept | count_step | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (count_clk)
+    );
+
+    cpd_clock_gate u_longest_gate (
+        .clk         (clk),
+        .enable      (start_accept | longest_update | ~rst_n),
+        .test_enable (scan_mode),
+        .gated_clk   (longest_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_count <= 13'd0;
+        end else if (start_accept) begin
+            block_count <= 13'd0;
+        end else begin
+            block_count <= blocks_after;
+        end
+    end
+
+    always_ff @(posedge longest_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            max_block_cycles <= 16'd0;
+        end else if (start_accept) begin
+            max_block_cycles <= 16'd0;
+        end else begin
+            max_block_cycles <= period_cycles;
         end
     end
 

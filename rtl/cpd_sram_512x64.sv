@@ -5,6 +5,7 @@
 
 module cpd_sram_512x64 (
     input  logic         clk,
+    input  logic         scan_mode,
     input  logic         scan_shift,
 
     // functional port
@@ -38,6 +39,12 @@ module cpd_sram_512x64 (
     logic [WIDTH-1:0] macro_dout;
     logic             mismatch;
     logic             macro_enabled;
+    logic             macro_men;
+    logic             macro_ren;
+    logic             macro_bist_men;
+    logic             macro_bist_ren;
+    logic             read_done;
+    logic             read_clk;
 
     // BIST enable pipeline
     always_ff @(posedge clk) begin
@@ -61,12 +68,17 @@ module cpd_sram_512x64 (
     // so shift writes no word and never changes A_BIST_EN next to an access.
     assign macro_enabled = ~scan_shift;
 
+    assign macro_men      = func_en & ~blocked & macro_enabled;
+    assign macro_ren      = func_en & ~func_we & macro_enabled;
+    assign macro_bist_men = bist_men & bist_enable_macro & ~bist_guard & macro_enabled;
+    assign macro_bist_ren = bist_re & macro_enabled;
+
     // Macro
     RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (func_en & ~blocked & macro_enabled),
+        .A_MEN       (macro_men),
         .A_WEN       (func_en & func_we & macro_enabled),
-        .A_REN       (func_en & ~func_we & macro_enabled),
+        .A_REN       (macro_ren),
         .A_ADDR      (func_addr),
         .A_DIN       (func_wdata),
         .A_DLY       (1'b1),
@@ -74,16 +86,29 @@ module cpd_sram_512x64 (
         .A_BM        (func_wmask),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable_macro & macro_enabled),
-        .A_BIST_MEN  (bist_men & bist_enable_macro & ~bist_guard & macro_enabled),
+        .A_BIST_MEN  (macro_bist_men),
         .A_BIST_WEN  (bist_we & macro_enabled),
-        .A_BIST_REN  (bist_re & macro_enabled),
+        .A_BIST_REN  (macro_bist_ren),
         .A_BIST_ADDR (bist_addr),
         .A_BIST_DIN  ({WIDTH{bist_wdata_bit}}),
         .A_BIST_BM   ({WIDTH{1'b1}})
     );
 
     // Read data register
+    // A_DOUT changes only on a read, so the register is clocked only in the
+    // cycle after one and still has no logic in front of it.
     always_ff @(posedge clk) begin
+        read_done <= (macro_men & macro_ren) | (macro_bist_men & macro_bist_ren);
+    end
+
+    cpd_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (scan_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         rdata <= macro_dout;
     end
 

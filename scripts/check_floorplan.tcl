@@ -442,11 +442,13 @@ proc is_scan_flop {master} {
     return [string match sg13g2_sdf* $master]
 }
 
+# Spare flops (spare_*) stay out of the chains, and a chain that reaches
+# one fails below as reaching no scan flop.
 set scan_problems {}
 set scan_flops {}
 foreach inst $cell_list {
     set master [[$inst getMaster] getName]
-    if {![is_flop $master]} continue
+    if {![is_flop $master] || [string match spare_* [$inst getName]]} continue
     if {[is_scan_flop $master]} {
         dict set scan_flops [$inst getName] 0
         continue

@@ -144,9 +144,10 @@ awk '
     }
 ' "$map" >"$work/map.txt" || fail "chain map $map: $(tail -n 1 "$work/map.txt")"
 
-# Scan flops and lockup latches of the netlist, unescaped
+# Scan flops and lockup latches of the netlist, unescaped. Spare flops
+# (spare_*) are on no chain.
 awk '
-    $1 ~ /^sg13g2_sdf/ {
+    $1 ~ /^sg13g2_sdf/ && $2 !~ /^\\?spare_/ {
         name = $2
         sub(/^\\/, "", name)
         print "flop", name
