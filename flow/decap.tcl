@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] logic_areas.tcl]
 
-# Hooks are sourced inside a procedure, and the procedures below share these
+# Shared with the procedures below
 global block site_width row_height origin_y bin_sites bin_levels starts ends busy orient masters narrowest allowance placed count
 
 set block [ord::get_db_block]
@@ -225,7 +225,9 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
         continue
     }
-    set timed [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    # Names from the netlist keep their brackets escaped, and new ones do not
+    set plain [string map {\\[ [ \\] ]} [$net getName]]
+    set timed [get_nets -quiet [string map {[ \\[ ] \\]} $plain]]
     if {![llength $timed]} {
         utl::error FLW 1052 "Clock net [$net getName] is not in the timer"
     }

@@ -38,4 +38,6 @@ source [file join [file dirname [info script]] macro_antenna.tcl]
 # Decaps
 # They take the sites that the repair and the diodes leave, after the last
 # legalization before the route, so that the router sees their Metal1.
-source [file join [file dirname [info script]] decap.tcl]
+# Run at global level: the flow sources this hook inside a procedure whose
+# own variables (block) would clash with the script's shared ones.
+uplevel #0 [list source [file join [file dirname [info script]] decap.tcl]]

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] logic_areas.tcl]
 
-# Hooks are sourced inside a procedure, and tie_inputs shares these
+# Shared with tie_inputs
 global clock_net spare_inputs
 
 set block [ord::get_db_block]
