@@ -189,6 +189,21 @@ straps there. Over the block they must keep the kit's rule TM2.bR as
 anywhere else, which requires 5 um between two TopMetal2 lines where one of
 them is wider than 5 um and they run side by side for more than 50 um.
 
+4.4 Decoupling capacitance
+--------------------------
+
+The block holds its own decap cells between VDD and VSS, beside its clock
+drivers and among its registers, which the chip can count in its own
+decoupling budget. The figure below comes from a trial on a copy of run
+route-7's database before the global route, and a complete run will replace
+it.
+
+==========  ====================  =================================
+rails       decap capacitance     run
+==========  ====================  =================================
+VDD to VSS  628 pF                trial on route-7's placement
+==========  ====================  =================================
+
 5. Clocks and resets
 ====================
 

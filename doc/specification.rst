@@ -598,6 +598,58 @@ clock         register insertion   register skew   SRAM clock lead
 On route-5-eco, before the balance on the routed tree, ``core_clk`` had
 0.889 ns of skew and SRAM leads of 0.180 to 0.551 ns.
 
+8.5 Spare cells
+---------------
+
+Spare cells are placed in clusters across every logic area, so that a later
+change can be made in the metal layers alone. Each cluster holds the cells
+below, with every input tied low and every output open.
+
+======================  =====  ==========================================
+cell                    count  use
+======================  =====  ==========================================
+``sg13g2_inv_2``        4      inverter
+``sg13g2_nand2_2``      4      two-input NAND
+``sg13g2_nor2_2``       4      two-input NOR
+``sg13g2_mux2_1``       2      two-input multiplexer
+``sg13g2_buf_2``        2      buffer
+``sg13g2_sdfrbpq_1``    2      scan flip-flop of the kind the design uses
+``sg13g2_tielo``        5      ties of at most eight inputs each
+======================  =====  ==========================================
+
+The spare gates come to 1% of the logic cells, which are all standard cells
+at global placement except the ties. The placement of route-7 has 49,414 of
+them, which gives 28 clusters of 18 gates (504 gates and 644 cells with the
+ties). The logic areas are found from the macros. They are the bands N, C and
+S and every gap of at least 250 um that runs through a whole stack of macro
+rows, that is, the window in R1, the channels through R2 and R3 and through
+R4, and the logic area west of DL2 in R5. Each area gets clusters in
+proportion to its logic cells, and at least one, spread evenly over it. The
+clusters for the placement of route-7 are listed below.
+
+=========================  ===========  ========  =====================
+area                       logic cells  clusters  cluster centres, y (um)
+=========================  ===========  ========  =====================
+window in R1               1,029        1         1,612.9
+band N                     11,562       7         1,402.1
+channel through R2 and R3  12,865       7         997.2 and 1,190.4
+band C                     9,580        5         789.0
+channel through R4         2,135        1         581.9
+band S                     8,173        5         374.7
+logic area west of DL2     3,951        2         167.5
+=========================  ===========  ========  =====================
+
+The spares are created after scan stitching, so none is on a chain, and
+detailed placement legalizes them. The spare flip-flops are held in reset by
+their tied reset input. Their clock pins are on ``core_clk`` and join the
+tree of their band, because the timer counts a flip-flop with a tied clock as
+an unclocked register, which the sign-off constraint check does not accept.
+The spare gates, their ties and the tie nets are marked dont_touch, so that
+no repair sizes or removes them. The flip-flops are not marked, because the
+tree builder must rewire their clock pins. Each spare is named after its area,
+cluster and function (``spare_band_C_3_nand2_2``), and the spare cell list
+gives every spare with its place and whether it is still free.
+
 9. Power grid
 =============
 
@@ -646,6 +698,15 @@ and are 38.82 um deep, and the VDD taps are 5.82 um deep. With only five taps
 a rail, the ring and the straps are made wide, so that the ring spreads the
 current of each tap sideways to the straps. The IR-drop budget is derived in
 section 10.5.
+
+Decap cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``) are placed before
+the route, beside every clock driver and among the registers, because decap
+cells added with the fill after the route would break the spacing of Metal1
+to routed wires. They are locked, so that the repair rounds on the routed
+database keep them. They take at most half of the free sites of any 40 um
+square and none in the regions in front of the SRAM pins, which leaves room
+for hold buffers and the repair rounds. Their capacitance is derived in
+section 10.8.
 
 10. Sizes and margins
 =====================
@@ -838,3 +899,337 @@ reference generator with its product multipliers and CORDIC another 18%.
 The planned size is therefore corrected to about 42,500 synthesized and
 61,000 placed cells. The outline of section 10.1 already rests on the
 measured cell area, so it does not change.
+
+10.8 Decoupling capacitance
+---------------------------
+
+The clock network switches all of its capacitance at every edge, within the
+insertion spread of the tree, so it sets the decoupling. It draws 15 to 22 mW
+at the typical corner. At 22 mW it switches C = P / (V\ :sup:`2` f) =
+22 mW / (1.44 V\ :sup:`2` x 120 MHz) = 127 pF. To hold the rails within 10%
+of VDD at an edge by charge sharing, 127 pF x (1 / 0.1 - 1) = 1.15 nF must lie
+between them near the switching cells. The routed design of route-7 has
+0.63 nF of extracted wire capacitance, mostly on nets that are idle at the
+edge, and about 0.5 nF of it is counted. The decap cells supply the other
+0.65 nF. In the correlation run of route-7 the clock network drew 18.4 mW
+and the sequential cells 15.8 mW, mostly at their clock pins, so the budget
+is shared in that ratio. 350 pF are placed beside the clock drivers, in
+proportion to the capacitance of each clock net, and 300 pF among the
+registers, shared by register count between the logic areas and placed in
+each area's densest 40 um squares first.
+
+The capacitance of a decap cell is that of its gates, since the Liberty gives
+none. The table below gives it from the gate area in the kit's netlist and
+the oxide of its transistor models (TOXO 2.24 nm for NMOS and 1.97 nm for
+PMOS, relative permittivity 3.9), and as simulated with the same models in
+ngspice at 1.2 V and the typical corner. The simulated value is lower because
+of poly depletion and the depth of the inversion charge, and it is the one
+used.
+
+==================  ====================  ==========  ==============
+cell                gate area (um2)       oxide (fF)  simulated (fF)
+==================  ====================  ==========  ==============
+``sg13g2_decap_4``  0.42 NMOS, 1.00 PMOS  24.0        17.9
+``sg13g2_decap_8``  0.84 NMOS, 2.00 PMOS  48.0        35.5
+==================  ====================  ==========  ==============
+
+The decaps placed on a copy of route-7's database before the global route
+are listed below. A complete run with them has not been made yet.
+
+========================  ===========================================================
+figure                    value
+========================  ===========================================================
+beside 845 clock drivers  328.1 pF, with 85 drivers short of their share within 40 um
+among 3,804 registers     300.1 pF
+cells                     15,785 ``sg13g2_decap_8`` and 3,791 ``sg13g2_decap_4``
+area                      227,996 um2, 12.9% of the free row area
+between VDD and VSS       628.2 pF
+========================  ===========================================================
+
+Like sign-off, the utilization figures leave the decap cells out.
+
+11. Power
+=========
+
+The power figures of this section are sign-off's, at the typical corner, with
+activity from a simulation of the final netlist without cell delays, so they
+are estimates. Release 1.0 (run route-7-power) drew 51.39 mW in the
+correlation run, of which the clock network drew 18.39 mW, more than the
+sequential cells (15.76 mW). The all-macro BIST drew 111.89 mW (run route-7),
+and stays the heavier workload. Release 1.1 has the targets below.
+
+=====================================  ==============  ==============
+figure                                 release 1.0     release 1.1
+=====================================  ==============  ==============
+correlation run                        51.39 mW        41.11 mW at most (20% less)
+clock network, correlation run         18.39 mW        9.20 mW at most (half)
+all-macro BIST                         111.89 mW       111.89 mW at most
+=====================================  ==============  ==============
+
+Two changes reach them. Most register banks of the core load only on an
+enable, and in release 1.0 they were clocked in every cycle and held their
+value through a multiplexer. In release 1.1 each such bank of at least 8
+flip-flops is clocked through a clock gate of its own and loads on every edge
+of its gated clock, so its hold multiplexer is gone. The synthesized netlist
+has 54 clock gates with 3,295 of its 3,812 flip-flops behind them, against 5
+gates and 1,510 flip-flops in release 1.0. The clock tree is built from
+smaller buffers, chosen from their loads (section 8.3), where release 1.0 used
+``sg13g2_buf_16`` throughout.
+
+11.1 Budget
+-----------
+
+The budget of the correlation run is given below by unit, with the clock
+network as a unit of its own. A unit's budget is its figure in release 1.0
+less the estimated saving of its gated banks (section 11.6), and the clock
+network's is its target. The units are those of section 4.1, each SRAM wrapper
+with its macro, and the release 1.0 figures come from run route-7-power.
+
+==============================================  ===========  ===========  ===========
+unit                                            release 1.0  gating       budget
+==============================================  ===========  ===========  ===========
+reference generator, with the sample aligner    4.41 mW      0.61 mW      3.80 mW
+delay line and upstream buffer, sample writes   2.64 mW      1.23 mW      1.41 mW
+FFT engine, with WB0 to WB3 and TW              19.14 mW     0.90 mW      18.24 mW
+accumulator, with CR0, CR1, ACC0 and ACC1       3.13 mW      1.00 mW      2.13 mW
+readout                                         1.41 mW      0.45 mW      0.96 mW
+scheduler                                       0.92 mW      0.40 mW      0.52 mW
+ring node and register file                     1.14 mW      0.46 mW      0.68 mW
+memory BIST and TAP                             0.20 mW      0.04 mW      0.16 mW
+logic not assigned to a unit                    0.94 mW                   0.94 mW
+clock network                                   17.45 mW                  8.73 mW
+total                                           51.39 mW     5.09 mW      37.57 mW
+==============================================  ===========  ===========  ===========
+
+The clock network's row sums the cells that drive clock nets, which come to
+17.45 mW where sign-off's clock group reads 18.39 mW, and its budget is half
+of that sum, as the target is half of sign-off's figure. The budget leaves
+3.5 mW below the target of the correlation run for the new gates' share of
+the tree and for what the estimates miss.
+
+11.2 Clock gates
+----------------
+
+Every gate is a ``cpd_clock_gate``, which holds the kit's latch-based gate
+``sg13g2_slgcp_1``. The latch takes the enable while the clock is low, so an
+enable must settle before the edge that it passes, as the data input of a
+flip-flop must. The enable of a bank is the condition that selected its hold
+multiplexer in release 1.0, and banks that load under one condition share one
+gate.
+
+A gate whose flip-flops have a reset value is also open while the core reset
+is asserted. The reset clears those flip-flops without a clock, but a
+two-state simulator that starts with the reset already low applies it only at
+a clock edge, which the open gate then passes.
+
+The read-data register of each macro wrapper is clocked only in the cycle
+after a read of either port. A flag registered beside the macro enables opens
+its gate, so no logic stands in front of the register (section 10.3). This
+rests on the macro holding ``A_DOUT`` from one read to the next, as the kit's
+model does. A write leaves ``A_DOUT`` unchanged, since the wrapper never
+asserts ``A_REN`` with ``A_WEN``.
+
+Three banks moved onto gates of release 1.0. The tag pipelines of the FFT
+sequencer and of the accumulator run on the datapath clocks of their units,
+which are open while the unit is active, and the last tag leaves before the
+gate closes. The BIST fail bits run on the gated clock of the BIST command
+registers, which is open only while the BIST runs.
+
+11.3 Minimum width
+------------------
+
+A bank is gated when it has at least 8 flip-flops. The energies below are
+taken from the kit's typical library (1.20 V, 25 C) at a clock slew of
+0.17 ns, and each one includes the charge of the input pin.
+
+==================================================  ==========
+event                                               energy
+==================================================  ==========
+scan flip-flop clock pin, data unchanged, a cycle   25.4 fJ
+clock gate clock pin, open or closed, a cycle       21.8 fJ
+clock gate output, each cycle that it is open       14.7 fJ
+clock gate enable, each change                      25.6 fJ
+hold multiplexer select, each change, a bit         7.5 fJ
+==================================================  ==========
+
+A bank of n flip-flops that is clocked in a share a of the cycles saves
+25.4 n (1 - a) fJ a cycle, and its gate costs 21.8 + 14.7 a fJ a cycle and its
+enable changes. At the 50% activity of the busiest gated banks, 8 flip-flops
+save 102 fJ a cycle against 42 fJ for the gate, and 4 flip-flops save only
+51 fJ. The gate also needs a branch of the clock tree, which these figures
+leave out, so a gate on fewer than 8 flip-flops saves little or nothing.
+
+11.4 Activity and gated banks
+-----------------------------
+
+The activity of each bank is measured by ``scripts/register_activity.py``. It
+runs the workload run of the testbench (the correlation run) on the RTL in
+Verilator and counts, between the bench's ``FIGURE run_start_ns`` and
+``run_end_ns``, the ``core_clk`` cycles in which each bank's load condition
+holds, in which its value changes and in which its clock gate passes an edge.
+That window holds 58,233 cycles, from the start command through the run and
+its readout. In both releases every bank changes value in the same cycles,
+except the readout's scaled average, which release 1.0 also loaded after the
+first inverse pass, when nothing reads it.
+
+The banks gated in release 1.1 are listed below. Loads is the share of cycles
+in which the load condition of release 1.0 holds (all of them for a bank that
+had none), the next two columns give the share of cycles in which the bank
+is clocked in each release, and the saving is the estimate of section 11.6.
+
+==================  =================================  ==========  =========  ==================  ==================  ============================  ===========
+unit                bank                               flip-flops  loads (%)  clocked in 1.0 (%)  clocked in 1.1 (%)  gate                          saving (uW)
+==================  =================================  ==========  =========  ==================  ==================  ============================  ===========
+sample_align        sample capture                     96          3.4        100.0               3.4                 ``u_sample_gate``             286
+sample_store        instant counter, sample registers  88          3.4        100.0               3.4                 ``u_sample_gate``             262
+sample_store        reference count                    12          3.4        100.0               3.4                 ``u_count_gate``              33
+reference_gen       NCO phase, instant registers       116         3.4        66.9                3.4                 ``u_instant_gate``            229
+reference_gen       CORDIC angle                       20          27.1       54.3                27.1                ``u_angle_gate``              19
+reference_gen       vector, real                       21          33.9       54.3                33.9                ``u_vector_real_gate``        17
+reference_gen       vector, imaginary                  21          33.9       54.3                33.9                ``u_vector_imag_gate``        17
+reference_gen       lane B operands                    34          16.9       54.3                16.9                ``u_operand_gate``            44
+scheduler           working settings                   106         0.0        100.0               0.0                 ``u_settings_gate``           321
+scheduler           block count                        13          0.0        100.0               0.0                 ``u_count_gate``              37
+scheduler           longest period                     16          0.0        100.0               0.0                 ``u_longest_gate``            46
+register_file       offset                             12          0.0        100.0               0.0                 ``u_offset_gate``             34
+register_file       frequency                          32          0.0        100.0               0.0                 ``u_frequency_gate``          95
+register_file       reference gain                     16          0.0        100.0               0.0                 ``u_gain_gate``               46
+register_file       run length                         12          0.0        100.0               0.0                 ``u_run_length_gate``         34
+register_file       FFT scale                          20          0.0        100.0               0.0                 ``u_scale_gate``              58
+register_file       shifts                             10          0.0        100.0               0.0                 ``u_shift_gate``              28
+register_file       error flags                        10          0.0        100.0               0.0                 ``u_error_gate``              28
+register_file       skipped blocks                     16          0.0        100.0               0.0                 ``u_skipped_gate``            46
+register_file       dropped instants                   16          0.0        100.0               0.0                 ``u_dropped_gate``            46
+register_file       skew count                         16          0.0        100.0               0.0                 ``u_skew_gate``               46
+engine.sequencer    butterfly index                    9           61.7       100.0               61.7                ``u_index_gate``              9
+engine.sequencer    window position                    12          61.6       100.0               61.6                ``u_position_gate``           14
+engine.sequencer    tag pipeline                       84          100.0      100.0               62.7                engine ``u_datapath_gate``    96
+engine              readout scaled average             65          62.7       62.7                0.9                 ``u_average_gate``            120
+engine.accumulator  tag pipeline                       83          100.0      100.0               5.3                 ``u_datapath_gate``           240
+engine.accumulator  visit counter                      10          5.3        100.0               5.3                 ``u_visit_gate``              27
+engine.accumulator  ACC write data                     64          5.3        100.0               5.3                 ``u_write_gate``              188
+engine.readout      issued lag                         10          0.9        100.0               0.9                 ``u_issue_gate``              28
+engine.readout      popped lag                         10          0.9        100.0               0.9                 ``u_popped_gate``             28
+engine.readout      queue entry 0                      33          0.9        100.0               0.9                 ``g_queue[0].u_entry_gate``   98
+engine.readout      queue entry 1                      33          0.0        100.0               0.0                 ``g_queue[1].u_entry_gate``   98
+engine.readout      queue entry 2                      33          0.0        100.0               0.0                 ``g_queue[2].u_entry_gate``   98
+engine.readout      queue entry 3                      33          0.0        100.0               0.0                 ``g_queue[3].u_entry_gate``   98
+engine.ports        sample write data                  66          3.4        100.0               3.4                 ``u_store_gate``              196
+engine.ports        WB and CR write data               64          61.5       100.0               61.5                ``u_result_gate``             97
+engine.ports        TW write data                      32          0.0        100.0               0.0                 ``u_twiddle_gate``            95
+dl0                 read data                          64          100.0      100.0               0.9                 ``u_read_gate``               188
+dl1                 read data                          64          100.0      100.0               1.7                 ``u_read_gate``               186
+dl2                 read data                          64          100.0      100.0               0.0                 ``u_read_gate``               190
+dl3                 read data                          64          100.0      100.0               0.0                 ``u_read_gate``               190
+ub                  read data                          64          100.0      100.0               2.6                 ``u_read_gate``               184
+wb0                 read data                          32          100.0      100.0               30.8                ``u_read_gate``               60
+wb1                 read data                          32          100.0      100.0               30.8                ``u_read_gate``               60
+wb2                 read data                          32          100.0      100.0               27.7                ``u_read_gate``               63
+wb3                 read data                          32          100.0      100.0               27.7                ``u_read_gate``               63
+tw                  read data                          32          100.0      100.0               61.5                ``u_read_gate``               29
+cr0                 read data                          32          100.0      100.0               2.6                 ``u_read_gate``               89
+cr1                 read data                          32          100.0      100.0               2.6                 ``u_read_gate``               89
+acc0                read data                          64          100.0      100.0               2.6                 ``u_read_gate``               184
+acc1                read data                          64          100.0      100.0               2.6                 ``u_read_gate``               184
+bist                fail bits                          14          0.0        100.0               0.0                 ``u_clock_gate``              43
+==================  =================================  ==========  =========  ==================  ==================  ============================  ===========
+
+11.5 Banks on the free clock
+----------------------------
+
+Banks narrower than 8 flip-flops keep the free clock (section 11.3). The wider
+banks that are not gated in release 1.1 are listed below with the reason.
+
+====================================  ==========  ===========  ==========================================================
+unit and bank                         flip-flops  clocked (%)  reason
+====================================  ==========  ===========  ==========================================================
+reference_gen, lane products          120         54.3         on the multiplier gate of release 1.0, and loaded in every step
+reference_gen, step decodes           14          100.0        registered decodes of the next step, loaded in every cycle
+scheduler, run state                  16          100.0        control flip-flops under several conditions, none shared by 8
+scheduler, period cycles              16          100.0        counts in every cycle of a run
+register_file, reply and payload      75          0.0          on its gate of release 1.0, unchanged
+engine.sequencer, pass state          9           100.0        control flip-flops under several conditions
+engine.sequencer, tag valid           8           100.0        shifts once after the sequencer stops, to clear its last stage
+engine.accumulator, tag valid         8           100.0        shifts once after the unit stops, to clear its last stage
+engine.accumulator, ACC address       18          100.0        no enable (see below)
+engine.ports, UB and DL addresses     18          100.0        no enable (see below)
+engine.ports, WB and CR addresses     54          100.0        no enable (see below)
+engine.ports, TW address              8           100.0        no enable (see below)
+engine.ports, WB and CR enables       12          100.0        macro enables, which must load in every cycle to fall again
+engine.readout, profile output        34          100.0        output port register loaded on ``prof_tready`` (see below)
+ring_node, request payload            49          ring_clk     ``ring_clk`` domain (see below)
+ring_node, reply                      34          ring_clk     ``ring_clk`` domain (see below)
+tap, data register                    32          tck          ``tck`` domain, runs only under test
+====================================  ==========  ===========  ==========================================================
+
+The address registers of the macro ports have no enable. Each loads in every
+cycle, so that an address reaches its macro one cycle after any unit requests
+it, and the macro ignores the address while its enable is low. A gate opened
+by the macro's own enable would save about 23 uW for a 9-bit address that is
+used in 6% of the cycles (UB, DL, CR and ACC), and little for the WB and TW
+addresses. It would also change what an idle macro sees at its address pins,
+so these registers are left as they are.
+
+The profile output register loads on ``prof_tready``, whose input delay leaves
+little of the cycle. A clock gate needs its enable before the edge at its own
+clock pin, which comes earlier than the edge at the flip-flops, so the port
+path would lose that difference.
+
+The ring node and the TAP keep their free clocks. The request payload and the
+reply of the ring node are idle in the workload, and gating them would save
+an estimate of 65 uW at 31.25 MHz. They are also the sources of the qualified
+crossings between the ring and the core (section 3.3), which are left as
+release 1.0 signed them off.
+
+11.6 Estimated saving
+---------------------
+
+The saving of a bank is the clock-pin energy of its flip-flops in the cycles
+in which its gate is now closed, plus the multiplexer selects that no longer
+switch, less the energy of a new gate and, for a read-data register, of its
+flag. A select is taken to change 2a (1 - a) times a cycle, as for independent
+loads at activity a. At the typical corner and 120 MHz over the window of
+section 11.4, the estimate is 5.1 mW for the 2,030 flip-flops of the table in
+section 11.4.
+
+The estimate leaves out the clock tree below each gate, which also stops when
+its gate closes. In release 1.0 the clock network drew about 49 fJ a cycle for
+each register (22.4 mW over 3,799 registers at 120 MHz), and part of that falls
+with every closed cycle. All figures of this section are estimates until
+sign-off's power check runs on a routed release 1.1.
+
+11.7 Area
+---------
+
+The table below compares the flow's synthesis of the two releases, without its
+buffers and ties.
+
+================  ==============  ==============  ==============
+cells             release 1.0     release 1.1     change
+================  ==============  ==============  ==============
+flip-flops        3,799           3,812           +13
+clock gates       5               54              +49
+mux2              375             167             -208
+other logic       38,337          37,166          -1,171
+total             42,516          41,199          -1,317
+area              554,273 um2     543,075 um2     -11,198 um2
+================  ==============  ==============  ==============
+
+The 13 added flip-flops are the read flags of the macro wrappers, of which
+synthesis merges the two of WB0 and WB1, whose enables are the same. With the
+hold multiplexers gone, the cell area falls by 2.0%.
+
+11.8 Test enable and capture coverage
+-------------------------------------
+
+The test enable of every gate is ``scan_mode``, so in scan mode every gate is
+open, and shift and capture clock every flip-flop as in release 1.0 (section
+7.1). In capture, a fault whose effect reaches only the enable of a gate is
+therefore not observed. In the synthesized netlist 46 of the 54 enable nets
+drive nothing but their gate, against 2 of 5 in release 1.0, and 120 logic
+cells (synthesis buffers not counted) drive only enables, against 2. That is
+0.3% of the 41,199 cells. A stuck enable among them would stop its bank, or
+clock it in every cycle, in function and still pass the scan patterns. The
+memory BIST reads every macro through its read-data register, so it covers the
+14 read gates and their flags. The other enables are covered only by the
+functional tests.

@@ -103,14 +103,21 @@ export PLACE_DENSITY         = 0.60
 # each band gets a buffer of its own (cts_pre.tcl). After it, sinks are
 # moved toward the median arrival (clock_sinks.tcl) and the SRAMs join an
 # early branch (macro_clock.tcl).
+# Buffers are chosen from their loads. A leaf drives eight flip-flop clock
+# pins (23.5 fF) and about 50 um of wire, which sg13g2_buf_8 drives within
+# 0.1 ns at the slow corner. The tree takes sg13g2_buf_8 or sg13g2_buf_16 for
+# its 300 um segments and the root sg13g2_buf_16, and balances its levels
+# across the clock gates. With sg13g2_buf_4 leaves and a tree of sg13g2_buf_4
+# and sg13g2_buf_8 the spread within one band tree doubled (0.58 ns).
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -distance_between_buffers 300 \
                                 -sink_clustering_size 8 \
                                 -sink_clustering_max_diameter 50 \
                                 -root_buf sg13g2_buf_16 \
-                                -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-                                -sink_clustering_buffer sg13g2_buf_4
+                                -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+                                -sink_clustering_buffer sg13g2_buf_8 \
+                                -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export CPD_FLOW_SDC           = $(FLOW_DIR)/cpd_locator.sdc

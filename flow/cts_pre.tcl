@@ -83,7 +83,16 @@ foreach net [$block getNets] {
     }
 }
 set count 0
+# A clock gate's net keeps one tree. Band buffers behind a gate put a tree
+# of two buffers between the gate and its band buffers, and the tree builder
+# then delayed every other branch to match (111 delay buffers, insertion up
+# to 3.12 ns estimated on the gated netlist). Nets of fewer than 64 sinks are
+# not split either.
 foreach net $clock_nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+        continue
+    }
     set groups [dict create]
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} {
@@ -106,6 +115,13 @@ foreach net $clock_nets {
         }
     }
     if {[dict size $groups] < 2} {
+        continue
+    }
+    set sinks 0
+    dict for {region terms} $groups {
+        incr sinks [llength $terms]
+    }
+    if {$sinks < 64} {
         continue
     }
 
