@@ -37,6 +37,8 @@ if {![info exists ::balance_round]} {
     set ::balance_round [expr {[info exists ::eco_dir] ? [file tail $::eco_dir] : "balance"}]
 }
 
+source [file join [file dirname [info script]] clock_pins.tcl]
+
 proc balance_pin {term} {
     return [[$term getInst] getName]/[[$term getMTerm] getName]
 }
@@ -49,24 +51,6 @@ proc balance_arrival {term} {
     return $arrival
 }
 
-proc balance_clock_input {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-            return $term
-        }
-    }
-    return ""
-}
-
-proc balance_clock_output {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-            return $term
-        }
-    }
-    return ""
-}
-
 proc balance_is_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -76,7 +60,7 @@ proc balance_is_root {inst} {
     if {[string match clock_region_buffer_* [$inst getName]]} {
         return 1
     }
-    return [expr {[[$inst getMaster] isSequential] && [balance_clock_output $inst] ne ""}]
+    return [expr {[[$inst getMaster] isSequential] && [clock_output $inst] ne ""}]
 }
 
 # Pads belong to the root they delay, and a move takes them off again, so
@@ -122,7 +106,7 @@ proc balance_root_of {term} {
         if {[balance_is_root $inst]} {
             return $inst
         }
-        set input [balance_clock_input $inst]
+        set input [clock_input $inst]
         if {$input eq ""} {
             return ""
         }
@@ -133,7 +117,7 @@ proc balance_root_of {term} {
 # The net that starts a root's gating context: the clock port's net or the
 # output of the nearest clock gate above it
 proc balance_context {inst} {
-    set net [[balance_clock_input $inst] getNet]
+    set net [[clock_input $inst] getNet]
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -143,7 +127,7 @@ proc balance_context {inst} {
         if {![balance_is_buffer $above]} {
             return $net
         }
-        set net [[balance_clock_input $above] getNet]
+        set net [[clock_input $above] getNet]
     }
 }
 
@@ -171,7 +155,7 @@ proc balance_nets {start whole} {
             if {!$whole && ([balance_is_root $inst] || [balance_is_pad $inst])} {
                 continue
             }
-            set output [balance_clock_output $inst]
+            set output [clock_output $inst]
             if {$output ne ""} {
                 lappend queue [$output getNet]
             }
@@ -216,7 +200,7 @@ proc balance_prune {net} {
         if {![balance_is_buffer $inst]} {
             break
         }
-        set above [[balance_clock_input $inst] getNet]
+        set above [[clock_input $inst] getNet]
         utl::info FLW 981 "[$inst getName] drives nothing after the moves and is removed"
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
@@ -292,7 +276,7 @@ proc balance_unpad {input {dry 0}} {
     set net [$input getNet]
     while {$net ne $top} {
         set pad [[$net getFirstOutput] getInst]
-        set above [[balance_clock_input $pad] getNet]
+        set above [[clock_input $pad] getNet]
         $input disconnect
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $net
@@ -444,7 +428,7 @@ proc balance_clock {clock} {
     # Clock inputs as routed
     set ::balance_routed [dict create]
     foreach inst [$block getInsts] {
-        set input [balance_clock_input $inst]
+        set input [clock_input $inst]
         if {$input ne ""} {
             dict set ::balance_routed [balance_pin $input] [[$input getNet] getName]
         }
@@ -476,7 +460,7 @@ proc balance_clock {clock} {
                 continue
             }
             set root  [$block findInst $key]
-            set input [balance_clock_input $root]
+            set input [clock_input $root]
             set unrouted [expr {[dict exists $wires $key] ? [dict get $wires $key] : 0.0}]
             set wanted [expr {[balance_arrival $input] + $offset + $unrouted}]
             set known [balance_unpad $input]
@@ -510,7 +494,7 @@ proc balance_clock {clock} {
         if {![balance_is_sram_buffer $inst]} {
             continue
         }
-        set output [balance_clock_output $inst]
+        set output [clock_output $inst]
         set sram_pin ""
         foreach term [[$output getNet] getITerms] {
             if {[$term isInputSignal]} {

@@ -15,18 +15,11 @@ set tolerance 0.06
 set fanout    8
 set rounds    4
 
+source [file join [file dirname [info script]] clock_pins.tcl]
+
 proc clock_driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
-            return $term
-        }
-    }
-    return ""
-}
-
-proc clock_input {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
             return $term
         }
     }
@@ -41,15 +34,6 @@ proc is_register {inst} {
     set master [$inst getMaster]
     return [expr {![$master isBlock] && [clock_output $inst] eq ""
                   && ([$master isSequential] || [string match sg13g2_dllrq* [$master getName]])}]
-}
-
-proc clock_output {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-            return $term
-        }
-    }
-    return ""
 }
 
 proc pin_name {term} {
