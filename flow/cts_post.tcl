@@ -11,18 +11,34 @@ source $::env(CPD_FLOW_SDC)
 # propagated again before any slack is read.
 set_propagated_clock [all_clocks]
 
-# Band buffers
-# cts_pre.tcl places them as sg13g2_buf_16 while each still drives a whole
-# band. Once the tree is built each drives one band tree's root, so it takes
-# the smallest buffer that keeps the slew at its loads within the tree's.
-set band_slew 0.15
+# Clock buffers sized to their loads
+# The tree builder takes sg13g2_buf_16 for most levels, whose 17 fF inputs
+# load the level above, and its delay buffers take the root buffer. Each
+# buffer takes the smallest master that keeps the slew at its loads within
+# 0.15 ns. On trial c8's tree 765 of 816 sg13g2_buf_16 went to sg13g2_buf_8,
+# the mean register arrival fell from 2.33 to 1.91 ns and the spread rose from
+# 0.32 to 0.37 ns. With sg13g2_buf_4 allowed the spread rose to 0.43 ns, so
+# only the band buffers, which each drive one band tree's root, may take it.
+# cts_pre.tcl places the band buffers as sg13g2_buf_16 while each still
+# drives a whole band.
+set clock_slew 0.15
 estimate_parasitics -placement
+set sized [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clock_region_buffer_* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match clock_region_buffer_* $name]} {
+        set masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    } elseif {[string match clkbuf_* $name] || [string match delaybuf_* $name]} {
+        set masters {sg13g2_buf_8 sg13g2_buf_16}
+    } else {
         continue
     }
-    foreach name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-        $inst swapMaster [[ord::get_db] findMaster $name]
+    set old [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $old]} {
+        continue
+    }
+    foreach master $masters {
+        $inst swapMaster [[ord::get_db] findMaster $master]
         set worst 0.0
         foreach term [[[$inst findITerm X] getNet] getITerms] {
             if {[$term isInputSignal]} {
@@ -30,15 +46,24 @@ foreach inst [[ord::get_db_block] getInsts] {
                 set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
             }
         }
-        if {$worst <= $band_slew} {
+        if {$worst <= $clock_slew} {
             break
         }
     }
-    utl::info FLW 972 [format "%s: %s, slew %.3f ns at its loads" [$inst getName] $name $worst]
+    dict incr sized "$old to $master"
 }
+utl::info FLW 972 "clock buffers sized: [join [lmap {change count} $sized {format "%d %s" $count $change}] {, }]"
 
-# Sinks toward the median, then the SRAM branch
+# Sinks toward the median, the groups centred, then the SRAM branch
+# With the clock wires estimated from extraction the estimate holds to about
+# 0.15 ns between registers (trial c1), so the register groups below band
+# buffers and clock gates are centred here once, as the repair rounds do on
+# the routed tree. On trial c8's sized tree one pass took the estimated spread
+# from 0.44 to 0.30 ns.
 source [file join [file dirname [info script]] clock_sinks.tcl]
+estimate_parasitics -placement
+set ::balance_round cts
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
 
 # Repair on the tree
