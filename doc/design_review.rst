@@ -307,3 +307,55 @@ raised are settled in gourdon-cpd Interface, section 14.
        and fails if an enable pin of any of the 14 macros is high or unknown
        or changes during shift. The final checks' self-test removes the hold
        from the netlist and sees it fail.
+
+4. Review of release 1.0
+========================
+
+The hand-off files and documents of release 1.0 were read against its
+sign-off run. The findings below were fixed for release 1.1, and the last
+column names what now covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - The stand-alone SDCs were written at the slow corner, so the chip
+       team timing the block at the fast corner read hold +0.009 ns in the
+       bist and func modes where sign-off reads +0.030 ns.
+     - moderate
+     - One SDC per mode and corner (Integration 1), each written with that
+       corner's reference arrivals.
+     - the views' read-back, which compares the worst setup and hold of
+       each mode and corner with sign-off's report and fails beyond 1 ps;
+       the views self-test reads the slow file at the fast corner and sees
+       it fail
+   * - H2
+     - The record of sign-off figures held route-6-eco4's figures, not the
+       release run's.
+     - minor
+     - Recorded from a sign-off run of the release build (route-7-rec).
+     - sign-off's record check on every run
+   * - H3
+     - The pin map was generated from route-5's placed database, not from
+       the release run.
+     - minor
+     - Generated from the release run's final database, which it names.
+     - none; the map names its source run
+   * - H4
+     - Integration section 2 put the injected faults in the first row of
+       the power table, where they are in the third.
+     - minor
+     - The text names the run instead of a row.
+     - none (text)
+   * - H5
+     - The group balance of the repair rounds repeated two clock-pin
+       lookups of the sink moves at the clock-tree stage.
+     - minor
+     - Both take them from one script (``flow/clock_pins.tcl``).
+     - the clock-tree stage and every repair round of the release run

@@ -515,13 +515,46 @@ trees are driven by the tester at once, and shift hold between them is
 repaired at both corners.
 
 Each logic band is built as a tree of its own below one buffer per band, so
-that no leaf net of a band is driven from the far side of a macro row. After
-the tree is built, registers and leaf buffers that arrive far from the median
-are moved onto nearby nets of the same tree.
+that no leaf net of a band is driven from the far side of a macro row. Only
+nets of 64 sinks or more that a clock port or a buffer drives are split so. A
+clock gate's net keeps one tree, since band buffers behind a gate add levels
+that the tree builder then adds to every other branch as delay. After the
+tree is built, each band buffer is sized to its load, and registers and leaf
+buffers that arrive far from the median are moved onto nearby nets of the
+same tree.
 
-The tree builder balances its branches on placement estimates, which routing
-changes by up to 0.38 ns on wire-heavy branches, so the tree is balanced
-again on the routed database. In each of the first three repair rounds the
+The buffers are chosen from their loads. The tree builder takes
+``sg13g2_buf_8`` leaves, each driving at most eight flip-flop clock pins
+(23.5 fF) and about 50 um of wire, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` for
+its 300 um segments, and an ``sg13g2_buf_16`` root. It still takes
+``sg13g2_buf_16`` for most levels and for its delay buffers, so once the tree
+is built each buffer that drives registers or clock gates, and each delay
+buffer, is given the smallest of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that
+keeps the slew at its loads within 0.15 ns at the slow corner, and each band
+buffer the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``. The levels that drive buffers keep the builder's choice,
+since an ``sg13g2_buf_8`` on a 300 um segment made the tree 0.3 ns later
+(trial c8). Release 1.0 used ``sg13g2_buf_16`` throughout, whose own power and
+input capacitance made most of the clock network's power (record power-2).
+Trees built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` spread the registers of
+one band tree over 0.58 ns (trial c3).
+
+Clock nets are routed on Metal3 to Metal5, and the tree builder and the
+placement estimates take their wires at the resistance and capacitance
+extracted on those layers for the clock nets of route-7: 0.57 ohm/um and
+0.186 fF/um across, 0.63 ohm/um and 0.147 fF/um upright, at the slow corner.
+The platform's single clock wire figure (2.49 ohm/um) is a Metal2 value, with
+which the estimate at the clock-tree stage put route-7's registers 0.17 to
+0.91 ns later than routing did, and the tree builder padded short branches
+to match long ones that were in fact fast. With the extracted figures
+(trial c1, same placement) routing put the registers 0.05 ns earlier to
+0.29 ns later than estimated, about 0.14 ns of it common to all of them in
+the trunk from the pin.
+
+After the sinks are moved, the register groups below the band buffers and
+clock gates are centred once on the estimate, as described below for the
+routed tree. The remaining error and spread are balanced again on the routed
+database. In each of the first three repair rounds the
 registers of ``core_clk`` are grouped by the band buffer or clock gate above
 them, each group's arrival range is measured on the extracted routing, and
 each root is moved to another net of the trunk above it, within its own

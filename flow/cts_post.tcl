@@ -12,15 +12,16 @@ source $::env(CPD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Clock buffers sized to their loads
-# The tree builder takes sg13g2_buf_16 for most levels, whose 17 fF inputs
-# load the level above, and its delay buffers take the root buffer. Each
-# buffer takes the smallest master that keeps the slew at its loads within
-# 0.15 ns. On trial c8's tree 765 of 816 sg13g2_buf_16 went to sg13g2_buf_8,
-# the mean register arrival fell from 2.33 to 1.91 ns and the spread rose from
-# 0.32 to 0.37 ns. With sg13g2_buf_4 allowed the spread rose to 0.43 ns, so
+# The tree builder takes sg13g2_buf_16 for most levels and for its delay
+# buffers. The buffers that drive registers and gates, the delay buffers and
+# the band buffers each take the smallest master that keeps the slew at their
+# loads within 0.15 ns. The levels that drive buffers keep the builder's
+# choice: on trial c8's tree, sizing them too put the registers at 2.40 to
+# 2.85 ns against 2.18 to 2.53 ns, since an sg13g2_buf_8 is slow on a 300 um
+# segment, while sizing the last level and the delay buffers alone (566 cells
+# to sg13g2_buf_8) gave 2.17 to 2.58 ns. With sg13g2_buf_4 the spread grew, so
 # only the band buffers, which each drive one band tree's root, may take it.
-# cts_pre.tcl places the band buffers as sg13g2_buf_16 while each still
-# drives a whole band.
+# cts_pre.tcl places them as sg13g2_buf_16 while each still drives a band.
 set clock_slew 0.15
 estimate_parasitics -placement
 set sized [dict create]
@@ -28,8 +29,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[string match clock_region_buffer_* $name]} {
         set masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    } elseif {[string match clkbuf_* $name] || [string match delaybuf_* $name]} {
+    } elseif {[string match delaybuf_* $name]} {
         set masters {sg13g2_buf_8 sg13g2_buf_16}
+    } elseif {[string match clkbuf_* $name]} {
+        set masters {sg13g2_buf_8 sg13g2_buf_16}
+        set level 1
+        foreach term [[[$inst findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+                set level 0
+            }
+        }
+        if {!$level} {
+            continue
+        }
     } else {
         continue
     }
@@ -53,13 +65,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr sized "$old to $master"
 }
 utl::info FLW 972 "clock buffers sized: [join [lmap {change count} $sized {format "%d %s" $count $change}] {, }]"
+estimate_parasitics -placement
 
 # Sinks toward the median, the groups centred, then the SRAM branch
 # With the clock wires estimated from extraction the estimate holds to about
 # 0.15 ns between registers (trial c1), so the register groups below band
 # buffers and clock gates are centred here once, as the repair rounds do on
-# the routed tree. On trial c8's sized tree one pass took the estimated spread
-# from 0.44 to 0.30 ns.
+# the routed tree. On trial c8's tree one pass took the estimated spread from
+# 0.35 to 0.30 ns.
 source [file join [file dirname [info script]] clock_sinks.tcl]
 estimate_parasitics -placement
 set ::balance_round cts
