@@ -74,7 +74,95 @@ of single band buffers.
 
 On route-7's placement, with the calibrated wires:
 
-==========  ===============================================  ==================  ==================
+==========  ==============================================  ==============================
+trial       tree buffers, leaves                            estimated ``core_clk`` arrival
+==========  ==============================================  ==============================
+c1          ``sg13g2_buf_16`` throughout                    1.834 to 2.282 ns
+c2          list ``buf_4`` and ``buf_8``, leaves ``buf_8``  1.953 to 2.482 ns
+c3          list ``buf_4`` and ``buf_8``, leaves ``buf_4``  1.947 to 2.540 ns
+c4          list ``buf_8`` and ``buf_16``, leaves           1.811 to 2.203 ns
+            ``buf_8``, balanced levels
+c5          as c3, 200 um segments, balanced levels,        2.294 to 2.818 ns
+            around obstructions
+==========  ==============================================  ==============================
+
+With ``sg13g2_buf_4`` leaves the spread within the tree of one band buffer
+grew to 0.58 ns (c3: a leaf at 207 um driving flip-flops 130 um away with a
+0.165 ns slew), and the balance of register groups at the clock-tree stage
+could not mend it, since it moves whole groups. Trial c4's settings were
+taken.
+
+4. The gated netlist
+====================
+
+Release 1.1's RTL has 54 clock gates. The first ``make signoff`` of it
+(route-8a, commit 0a33c51, with c3's buffers and band buffers behind every
+gate that spans two bands) was stopped at global route: the estimate at the
+clock-tree stage put the registers at 2.62 to 3.12 ns, and the tree builder
+had added 111 delay buffers (``sg13g2_buf_16``) to match its deepest branch,
+a gate followed by a tree of two buffers for its two band buffers and a band
+tree of four levels. On that placement:
+
+==========  ======================================================  ==============================  =============
+trial       settings                                                estimated ``core_clk`` arrival  delay buffers
+==========  ======================================================  ==============================  =============
+route-8a    c3's buffers, band buffers behind gates                 2.620 to 3.123 ns               111
+c6          c4's buffers, band buffers behind gates                 2.479 to 2.874 ns               97
+c7          as c6, nets under 64 sinks not split                    2.400 to 2.779 ns               92
+c8          as c7, a clock gate's net never split                   2.182 to 2.530 ns               60
+==========  ======================================================  ==============================  =============
+
+Trial c8's settings were taken for route-8. After the repair at the
+clock-tree stage its slack was +0.11 ns (setup) and +0.15 ns (hold, against
+the repair's 0.15 ns margin), and the SRAM branches came within 0.082 ns of
+their target. One pass of the routed-tree group balance, run on c8's
+estimate, took the spread from 0.348 to 0.304 ns.
+
+Trial c7 was taken on through detailed route and the final report. Its
+routed arrivals lay 0.10 ns earlier to 0.29 ns later than its estimate
+(median +0.03 ns), 2.469 to 2.922 ns in all. The groups furthest off were
+the read-data registers behind the SRAM read gates (+0.12 to +0.29 ns),
+whose gates stand at the macros' pins up to 600 um from the tree net that
+feeds them. Sign-off's power check on c7's final database (correlation run,
+typical corner) read:
+
+.. code-block:: text
+
+   pass total: 36.54 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   clock_power_mw 11.094, sequential_power_mw 8.772, combinational_power_mw 8.536, macro_power_mw 8.14
+
+That is 29% below release 1.0 in all, but the clock network drew 11.09 mW
+against its target of 9.20 mW. Of its 1,212 cells, 902 were
+``sg13g2_buf_16``: the tree builder took ``sg13g2_buf_16`` for most tree
+levels and for the last level of the small gated trees, whose sinks it does
+not cluster, and its 92 delay buffers are of the root buffer's type.
+``scripts/power_breakdown.py`` split the clock network as below (cells, area
+in um2, switched capacitance in fF, power in mW).
+
+.. code-block:: text
+
+   SRAM branches         14       330       322     0.180
+   band buffers          18       261       424     0.048
+   band trees           755     34247     42066     5.352
+   clock gates           55      1696      1014     0.138
+   leaf buffers         214      5048      8142     1.556
+   other clock cells     11       140       291     0.081
+   trunk                145      6577      8133     3.354
+   sum                 1212     48299     60391    10.709
+
+5. Sizing the built tree
+========================
+
+Trials c9 and c10 gave the tree builder ``sg13g2_buf_8`` alone for its
+levels, with an ``sg13g2_buf_16`` or an ``sg13g2_buf_8`` root, on route-8's
+placement. The estimate put the registers at 2.342 to 2.831 ns and 2.520 to
+3.036 ns, both later and wider than c8. The builder's choice was then
+overridden after the fact instead: on c8's final clock-tree database each
+buffer was given the smallest master that kept the slew at its loads within
+0.15 ns, the database was written, and the arrivals were read in a fresh
+session.
+
+==========================================  ==================  ==================
 buffers sized                               changed             arrival (ns)
 ==========================================  ==================  ==================
 none (c8)                                   \-                  2.182 to 2.530
