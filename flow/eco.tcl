@@ -763,7 +763,29 @@ proc route_changed {route_args} {
 route_changed $route_args
 
 # Rerouted long nets can break the antenna rule again
+# The antenna repair names its diodes ANTENNA_1 upwards from the first free
+# number and stops with a segmentation fault at the next name that is taken
+# (route-8, first round, after two diodes had been removed with their nets).
+# The diodes are therefore numbered without gaps before each repair.
+proc renumber_diodes {} {
+    set diodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+            lappend diodes [list $number $inst]
+        }
+    }
+    set diodes [lsort -integer -index 0 $diodes]
+    foreach entry $diodes {
+        [lindex $entry 1] rename ANTENNA_renumbered_[lindex $entry 0]
+    }
+    set number 0
+    foreach entry $diodes {
+        [lindex $entry 1] rename ANTENNA_[incr number]
+    }
+}
+
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    renumber_diodes
     repair_antennas
     route_changed $route_args
 }
