@@ -1226,8 +1226,8 @@ section 11.4, the estimate is 5.1 mW for the 2,030 flip-flops of the table in
 section 11.4.
 
 The estimate leaves out the clock tree below each gate, which also stops when
-its gate closes. In release 1.0 the clock network drew about 49 fJ a cycle for
-each register (22.4 mW over 3,799 registers at 120 MHz), and part of that falls
+its gate closes. In release 1.0 the clock network drew about 40 fJ a cycle for
+each register (18.39 mW over 3,799 registers at 120 MHz), and part of that falls
 with every closed cycle. All figures of this section are estimates until
 sign-off's power check runs on a routed release 1.1.
 

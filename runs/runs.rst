@@ -49,6 +49,12 @@ route-7        35f0f41   make signoff, clean    +0.243     0          +0.030  0 
 route-7-rel    35f0f41   signoff --release      +0.243     0          +0.030  0         0        55.5%, 61,206 cells
 route-7-rec    35f0f41   sign-off, recorded     +0.243     0          +0.030  0         0        55.5%, 61,206 cells
 route-7-power  35f0f41   power and drop         \-         \-         \-      \-        \-       111.9 / 51.4 mW
+cts-3-c1       92b9215   detailed route trial   \-         \-         \-      0         0        spread 0.54 ns (route)
+cts-3-c3       92b9215   clock tree trial       \-         \-         \-      \-        \-       spread 0.59 ns (est.)
+route-8a       0a33c51   make signoff, stopped  -0.72      \-         \-      \-        \-       insertion 3.12 ns (est.)
+cts-3-c7       d1f8543   final report trial     \-         \-         \-      0         0        36.5 mW, clock 11.1
+cts-3-c8       d1f8543   clock tree trial       +0.11      0          +0.15   \-        \-       2.18 to 2.53 ns (est.)
+route-9a       3df0b33   make signoff, stopped  +0.10      0          +0.15   \-        \-       insertion 2.93 ns (est.)
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs route-6a-eco to route-6-eco3 and route-6-eco4b were sign-off's slack,
@@ -62,7 +68,11 @@ third had spread the ``core_clk`` registers over 0.482 ns (the flow's own
 reading), and route-7t the third and fourth rounds of 35f0f41 on a copy of
 route-7a's second. Route-7 is ``make signoff`` of release 1.0 from a clean
 clone, and route-7-rel the ``--release`` run on its build; their record
-is route-7.rst. Route-7-rec is a full sign-off run with ``--record`` on
+is route-7.rst. The trials named cts-3-c1 to cts-3-c8 ran on working copies
+of the commit named, with the settings that record cts-3 gives for each, on
+copies of route-7's placement (c1, c3) or of route-8a's (c7, c8); route-8a
+and route-9a are ``make signoff`` of the commits named, stopped at their
+clock-tree stage or global route as cts-3 describes. Route-7-rec is a full sign-off run with ``--record`` on
 route-7's build, which wrote ``runs/signoff.csv``, and route-7-power the
 power and drop checks alone on the same build for both workloads (BIST, then
 the correlation run); its record is power-2.rst. Route-6-clean is
