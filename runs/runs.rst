@@ -51,7 +51,7 @@ route-7-rec    35f0f41   sign-off, recorded     +0.243     0          +0.030  0 
 route-7-power  35f0f41   power and drop         \-         \-         \-      \-        \-       111.9 / 51.4 mW
 cts-3-c1       92b9215   detailed route trial   \-         \-         \-      0         0        spread 0.54 ns (route)
 cts-3-c3       92b9215   clock tree trial       \-         \-         \-      \-        \-       spread 0.59 ns (est.)
-route-8a       0a33c51   make signoff, stopped  -0.72      \-         \-      \-        \-       insertion 3.12 ns (est.)
+route-8a       0a33c51   make signoff, stopped  \-         \-         \-      \-        \-       insertion 3.12 ns (est.)
 cts-3-c7       d1f8543   final report trial     \-         \-         \-      0         0        36.5 mW, clock 11.1
 cts-3-c8       d1f8543   clock tree trial       +0.11      0          +0.15   \-        \-       2.18 to 2.53 ns (est.)
 route-9a       3df0b33   make signoff, stopped  +0.10      0          +0.15   \-        \-       insertion 2.93 ns (est.)
