@@ -1,6 +1,6 @@
 # =============================================================================
 # grt_pre.tcl
-# Repair, clock rules, diodes and decaps before global route
+# Repair, clock rules and diodes before global route
 # =============================================================================
 
 # Repair before the route
@@ -35,9 +35,3 @@ foreach net [[ord::get_db_block] getNets] {
 # Diodes at the SRAM edges
 source [file join [file dirname [info script]] macro_antenna.tcl]
 
-# Decaps
-# They take the sites that the repair and the diodes leave, after the last
-# legalization before the route, so that the router sees their Metal1.
-# Run at global level: the flow sources this hook inside a procedure whose
-# own variables (block) would clash with the script's shared ones.
-uplevel #0 [list source [file join [file dirname [info script]] decap.tcl]]
