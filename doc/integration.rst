@@ -192,17 +192,12 @@ them is wider than 5 um and they run side by side for more than 50 um.
 4.4 Decoupling capacitance
 --------------------------
 
-The block holds its own decap cells between VDD and VSS, beside its clock
-drivers and among its registers, which the chip can count in its own
-decoupling budget. The figure below comes from a trial on a copy of run
-route-7's database before the global route, and a complete run will replace
-it.
-
-==========  ====================  =================================
-rails       decap capacitance     run
-==========  ====================  =================================
-VDD to VSS  628 pF                trial on route-7's placement
-==========  ====================  =================================
+The block holds no decap cells. Its clock network switches up to about
+127 pF at each edge, and holding the rails within 10% of VDD by charge
+sharing needs about 1.15 nF between them near the block, of which its own
+wiring gives about 0.5 nF (gourdon-cpd Specification, section 10.8). The
+chip should place the other 0.65 nF or more beside the block or count it in
+its own decoupling budget.
 
 5. Clocks and resets
 ====================

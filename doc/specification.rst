@@ -732,14 +732,11 @@ a rail, the ring and the straps are made wide, so that the ring spreads the
 current of each tap sideways to the straps. The IR-drop budget is derived in
 section 10.5.
 
-Decap cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``) are placed before
-the route, beside every clock driver and among the registers, because decap
-cells added with the fill after the route would break the spacing of Metal1
-to routed wires. They are locked, so that the repair rounds on the routed
-database keep them. They take at most half of the free sites of any 40 um
-square and none in the regions in front of the SRAM pins, which leaves room
-for hold buffers and the repair rounds. Their capacitance is derived in
-section 10.8.
+The block has no decap cells. Decap cells placed before the route, as
+section 10.8 derives them, left the pins of antenna diodes without an access
+point for the router in the first repair round on the routed database
+(run route-8), and the fill leaves them out because their Metal1 breaks the
+spacing to routed wires.
 
 10. Sizes and margins
 =====================
@@ -966,20 +963,16 @@ cell                gate area (um2)       oxide (fF)  simulated (fF)
 ``sg13g2_decap_8``  0.84 NMOS, 2.00 PMOS  48.0        35.5
 ==================  ====================  ==========  ==============
 
-The decaps placed on a copy of route-7's database before the global route
-are listed below. A complete run with them has not been made yet.
-
-========================  ===========================================================
-figure                    value
-========================  ===========================================================
-beside 845 clock drivers  328.1 pF, with 85 drivers short of their share within 40 um
-among 3,804 registers     300.1 pF
-cells                     15,785 ``sg13g2_decap_8`` and 3,791 ``sg13g2_decap_4``
-area                      227,996 um2, 12.9% of the free row area
-between VDD and VSS       628.2 pF
-========================  ===========================================================
-
-Like sign-off, the utilization figures leave the decap cells out.
+Decaps were placed so in run route-8, before its global route: 15,927
+``sg13g2_decap_8`` and 3,604 ``sg13g2_decap_4`` cells, 629.9 pF between VDD
+and VSS in 228,442 um2 (12.9% of the free row area), locked so that the
+repair rounds keep them. The base route was clean, but the first repair
+round's detailed route stopped, since the router found no access point on
+the pins of 82 antenna diodes (DRT-1231), 75 of them beside the SRAM pins and
+7 placed by the repair's own antenna repair. Release 1.1 therefore has no
+decap cells, as release 1.0, and the 0.65 nF is left to the chip
+(gourdon-cpd Integration, section 4.4). A placement that keeps decaps clear
+of the diodes and of the cells that the repair rounds add was not tried.
 
 11. Power
 =========
