@@ -740,9 +740,32 @@ proc violating_nets {} {
     return $names
 }
 
+# The router can stop with pins of antenna diodes that it finds no access
+# point for (DRT-1231), 82 of them in route-8's first round, on nets that the
+# round did not touch. As with other blocked pins, the wires of every diode's
+# net are taken off and the route is run again, so that those nets are routed
+# afresh around the pins.
 proc route_changed {route_args} {
     file delete -force $::route_report
-    detailed_route {*}$route_args
+    if {[catch {detailed_route {*}$route_args} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+                continue
+            }
+            set net [[$inst findITerm A] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        utl::warn FLW 966 "pins without access point: the wires of $count diode nets are routed again"
+        file delete -force $::route_report
+        detailed_route {*}$route_args
+    }
     for {set attempt 0} {$attempt < 2} {incr attempt} {
         set names [violating_nets]
         if {![llength $names]} {
