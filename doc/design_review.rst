@@ -312,8 +312,8 @@ raised are settled in gourdon-cpd Interface, section 14.
 ========================
 
 The hand-off files and documents of release 1.0 were read against its
-sign-off run. The findings below were fixed for release 1.1, and the last
-column names what now covers each.
+sign-off run. The findings below are fixed, and the last column names what
+now covers each.
 
 .. list-table::
    :header-rows: 1
@@ -358,4 +358,6 @@ column names what now covers each.
        lookups of the sink moves at the clock-tree stage.
      - minor
      - Both take them from one script (``flow/clock_pins.tcl``).
-     - the clock-tree stage and every repair round of the release run
+     - trial h5: route-7's first repair round, run again with the shared
+       lookups on route-7's base, wrote a database equal byte for byte to
+       route-7's

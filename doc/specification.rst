@@ -732,11 +732,11 @@ a rail, the ring and the straps are made wide, so that the ring spreads the
 current of each tap sideways to the straps. The IR-drop budget is derived in
 section 10.5.
 
-The block has no decap cells. Decap cells placed before the route, as
-section 10.8 derives them, left the pins of antenna diodes without an access
-point for the router in the first repair round on the routed database
-(run route-8), and the fill leaves them out because their Metal1 breaks the
-spacing to routed wires.
+The block has no decap cells, because the fill leaves them out: their
+Metal1 breaks the spacing to routed wires, and decaps placed before the
+route stopped the first repair round (section 10.8). The decoupling that the
+block needs is derived in section 10.8, and the chip provides it
+(gourdon-cpd Integration, section 4.4).
 
 10. Sizes and margins
 =====================
@@ -969,10 +969,12 @@ and VSS in 228,442 um2 (12.9% of the free row area), locked so that the
 repair rounds keep them. The base route was clean, but the first repair
 round's detailed route stopped, since the router found no access point on
 the pins of 82 antenna diodes (DRT-1231), 75 of them beside the SRAM pins and
-7 placed by the repair's own antenna repair. Release 1.1 therefore has no
-decap cells, as release 1.0, and the 0.65 nF is left to the chip
-(gourdon-cpd Integration, section 4.4). A placement that keeps decaps clear
-of the diodes and of the cells that the repair rounds add was not tried.
+7 placed by the repair's own antenna repair. The same round on route-8's
+base with the decaps deleted after its route stopped the same way, while
+route-10, built without decaps, came through its rounds. The decaps, or the
+routes laid around them, are therefore tied to the stop, though the cause
+was not found. Release 1.1 has no decap cells, as release 1.0, and the
+0.65 nF is left to the chip (gourdon-cpd Integration, section 4.4).
 
 11. Power
 =========

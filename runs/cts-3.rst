@@ -6,6 +6,10 @@ Release 1.0's tree left the clock-tree stage with an estimated spread of
 0.47 ns on ``core_clk`` and came out of routing at 0.889 ns (route-5-eco),
 and three balance rounds on the routed database took it to about 0.33 ns.
 The trials below looked for the cause and for a tree of smaller buffers.
+They belong to the release 1.1 candidate, whose RTL, clock settings and
+repair-round changes have not landed, since no ``make signoff`` of it has yet
+come through its repair rounds (record route-8); the commits named are
+those of that candidate.
 Each ran the clock-tree stage alone (``do-cts``, four threads) on a copy of
 a placed database, and some went on through global and detailed route. The
 arrivals are ``core_clk`` register clock pins in mode ``func`` at the slow
