@@ -11,10 +11,14 @@
 # net of the trunk above it and padding it with buffers. The SRAM branches then get the lead
 # on the new register mean. A group or SRAM within the dead band keeps its
 # tap, so that a later round only mends what the previous one left.
+# A group root moves only to a tree net whose driver stands within 150 um.
+# Moves over longer wires were misread by up to 0.4 ns once routed, since a
+# clock gate's delay follows the slew at its input (route-10, first round,
+# and the tree stage of route-9).
 set ::balance_clocks     {core_clk}
 set ::balance_dead_band  0.04
 set ::balance_lead       0.30
-set ::balance_reach      600.0
+set ::balance_reach      150.0
 set ::balance_sram_reach 1200.0
 set ::balance_pad_delay  0.100
 set ::balance_fanout     8

@@ -11,6 +11,9 @@ source $::env(CPD_FLOW_SDC)
 # propagated again before any slack is read.
 set_propagated_clock [all_clocks]
 
+# Clock fanout
+source [file join [file dirname [info script]] clock_fanout.tcl]
+
 # Clock buffers sized to their loads
 # The tree builder takes sg13g2_buf_16 for most levels and for its delay
 # buffers. The buffers that drive registers and gates, the delay buffers and

@@ -6,9 +6,16 @@
 # Each SRAM gets a buffer beside its clock pins, fed from the point of the
 # built register tree whose arrival leaves the pins about 0.3 ns ahead of the
 # registers' mean arrival (slow corner, placement parasitics).
+# The long wire to the SRAM hangs on a feed buffer placed beside the tap
+# net's driver, and each tap net feeds one SRAM. Route-10 hung four SRAM
+# buffers straight on one net of the middle band's tree, and its 1,800 um of
+# wire left that half of the band 0.16 ns later than estimated once routed.
+# The feed is named as a pad of the branch, so that the repair rounds take it
+# off when they move the branch.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
+set feed_master [[ord::get_db] findMaster sg13g2_buf_16]
 set lead   0.30
 set ::macro_clock_reach 1200.0
 
@@ -39,7 +46,7 @@ proc tree_nets {root} {
                 continue
             }
             set out [[$inst getFirstOutput] getNet]
-            if {$out ne "NULL"} {
+            if {$out ne "NULL" && ![string match *_balance_pad_* [$inst getName]]} {
                 lappend found [list $out [$inst getName]/X]
                 lappend queue $out
             }
@@ -98,7 +105,15 @@ foreach key [dict keys $groups] {
     foreach term_name $terms {
         [$inst findITerm $term_name] connect $branch
     }
-    lappend branches [list $buffer $net_name $x $y $terms $inst_name]
+
+    set feed     [odb::dbInst_create $block $feed_master ${name}_buffer_balance_pad_cts_1]
+    set feed_net [odb::dbNet_create $block ${name}_buffer_balance_pad_cts_1_net]
+    $feed_net setSigType CLOCK
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+    [$feed findITerm X] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    lappend branches [list $feed $net_name $x $y $terms $inst_name]
 }
 
 # Tap choice
@@ -115,7 +130,7 @@ proc rank_taps {candidates x y target} {
         if {$distance > $::macro_clock_reach} {
             continue
         }
-        set estimate [expr {$arrival + 0.15 + 0.00005 * $distance}]
+        set estimate [expr {$arrival + 0.25 + 0.00005 * $distance}]
         lappend ranked [list [expr {abs($estimate - $target) + 0.00002 * $distance}] $net]
     }
     set nets {}
@@ -125,16 +140,29 @@ proc rank_taps {candidates x y target} {
     return $nets
 }
 
-proc connect_tap {buffer net} {
-    set input [$buffer findITerm A]
+proc connect_tap {feed net} {
+    set input [$feed findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
     $input connect $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+        $feed setLocation $x $y
+    }
 }
 
 proc free_tap {net} {
-    return [expr {[llength [$net getITerms]] <= 8}]
+    if {[llength [$net getITerms]] > 8} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {[string match *_sram_clock_buffer_balance_pad_* [[$term getInst] getName]] && [$term isInputSignal]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 set candidates [dict create]
@@ -182,19 +210,31 @@ for {set trial 0} {$trial < $trials} {incr trial} {
             continue
         }
         set error [expr {[pin_arrival $inst_name/[lindex $terms 0]] - [dict get $targets $net_name]}]
-        if {![dict exists $best $buffer] || abs($error) < abs([lindex [dict get $best $buffer] 1])} {
-            dict set best $buffer [list $net $error]
-        }
+        dict lappend best $buffer [list $net $error [expr {abs($error)}]]
     }
 }
 
 # Final taps
+# Each branch takes its best tap that no other branch has taken.
 foreach branch $branches {
     lassign $branch buffer net_name x y terms inst_name
-    if {![dict exists $best $buffer]} {
-        utl::error FLW 933 "no tree net within $::macro_clock_reach um of $inst_name"
+    [$buffer findITerm A] disconnect
+}
+foreach branch $branches {
+    lassign $branch buffer net_name x y terms inst_name
+    set chosen ""
+    if {[dict exists $best $buffer]} {
+        foreach entry [lsort -real -index 2 [dict get $best $buffer]] {
+            if {[free_tap [lindex $entry 0]]} {
+                set chosen [lindex $entry 0]
+                break
+            }
+        }
     }
-    connect_tap $buffer [lindex [dict get $best $buffer] 0]
+    if {$chosen eq ""} {
+        utl::error FLW 933 "no free tree net within $::macro_clock_reach um of $inst_name"
+    }
+    connect_tap $buffer $chosen
 }
 estimate_parasitics -placement
 set worst 0.0
