@@ -127,10 +127,11 @@ export HOLD_SLACK_MARGIN      = 0.15
 # Routing
 # -----------------------------------------------------------------------------
 
-# Fill without decap cells, whose Metal1 breaks spacing to routed wires.
+# Fill without decap cells, whose Metal1 can break spacing to routed wires.
 # Decaps placed before the route (628 pF, run route-8) left pins of antenna
 # diodes without an access point in the first repair round (DRT-1231), so
-# the block has none.
+# the last repair round swaps fill for decaps where no routed Metal1 lies
+# near (flow/decap_fill.py).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # The final report's own drop analysis is left out. It read 5.31% on route-4

@@ -68,7 +68,15 @@ define eco_round
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_$(2) ECO_SOURCE=$(1) \
 	    ECO_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2) NUM_CORES=$(3) ECO_RULES=$(4)
 	test -s $(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(2)/6_1_fill.sdc
+	$(if $(filter last,$(4)),$(call decap_fill,$(2)))
 	$(ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
+
+# The last round's fill gives way to decap cells
+define decap_fill
+DECAP_DB=$(FLOW_WORK)/results/ihp-sg13g2/cpd_locator/$(1)/6_1_fill.odb openroad -python -exit flow/decap_fill.py \
+	    > $(FLOW_WORK)/logs/ihp-sg13g2/cpd_locator/base/7_$(1)_decap.log 2>&1 || \
+	    { tail -20 $(FLOW_WORK)/logs/ihp-sg13g2/cpd_locator/base/7_$(1)_decap.log; exit 1; }
 endef
 
 flow-eco: flow-final
@@ -96,7 +104,7 @@ flow-eco4: flow-eco3
 $(ECO3_FINAL): $(ECO2_FINAL) flow/eco.tcl
 	$(call eco_round,eco2,eco3,8,later)
 
-$(ECO4_FINAL): $(ECO3_FINAL) flow/eco.tcl
+$(ECO4_FINAL): $(ECO3_FINAL) flow/eco.tcl flow/decap_fill.py
 	$(call eco_round,eco3,eco4,8,last)
 
 flow-routed-picture: flow-eco4
