@@ -509,7 +509,12 @@ a branch of that tree that arrives about 0.3 ns ahead of the flip-flops that
 capture the macro outputs, because the macro read path is the tightest path in
 the design (section 10.3). The macro clock pins are kept out of the tree
 builder, and each macro then gets a clock buffer fed from the point of the
-built tree whose arrival comes nearest that target. The ``ring_clk`` tree serves the ring node in band
+built tree whose arrival comes nearest that target. The long wire to the
+macro hangs on a feed buffer (``sg13g2_buf_16``) placed beside the driver of
+that tree net, and each tree net feeds one macro at most, so that the
+registers on the net keep their arrival. In route-10, four macro buffers on
+one net of the middle band's tree added 1,800 um of wire to it, and that
+half of the band routed 0.16 ns later than its estimate. The ``ring_clk`` tree serves the ring node in band
 N, and the ``tck`` tree serves the TAP in band S. In the test modes the three
 trees are driven by the tester at once, and shift hold between them is
 repaired at both corners.
@@ -519,9 +524,11 @@ that no leaf net of a band is driven from the far side of a macro row. Only
 nets of 64 sinks or more that a clock port or a buffer drives are split so. A
 clock gate's net keeps one tree, since band buffers behind a gate add levels
 that the tree builder then adds to every other branch as delay. After the
-tree is built, each band buffer is sized to its load, and registers and leaf
-buffers that arrive far from the median are moved onto nearby nets of the
-same tree.
+tree is built, a buffer that drives more than eight loads (the kit's fanout
+limit, which the tree builder exceeds at the roots of some gated trees) gets
+twins beside it that share its loads, each band buffer is sized to its load,
+and registers and leaf buffers that arrive far from the median are moved
+onto nearby nets of the same tree.
 
 The buffers are chosen from their loads. The tree builder takes
 ``sg13g2_buf_8`` leaves, each driving at most eight flip-flop clock pins
@@ -558,8 +565,10 @@ database. In each of the first three repair rounds the
 registers of ``core_clk`` are grouped by the band buffer or clock gate above
 them, each group's arrival range is measured on the extracted routing, and
 each root is moved to another net of the trunk above it, within its own
-gating, and padded with ``sg13g2_buf_16`` cells, so that the ranges share
-one centre. A move is estimated at 0.100 ns a pad and 0.04 ns plus
+gating and within 150 um of the net's driver, and padded with
+``sg13g2_buf_16`` cells, so that the ranges share one centre. Moves over
+longer wires were misread by up to 0.4 ns once routed, because a clock
+gate's delay follows the slew at its input (route-10). A move is estimated at 0.100 ns a pad and 0.04 ns plus
 0.08 ns per mm for a new connection, and a group within 0.04 ns of the
 centre keeps its tap. No root is moved onto the output of a clock gate,
 whose small drive would slow the gate's whole tree. The SRAM branches are

@@ -11,14 +11,14 @@
 # net of the trunk above it and padding it with buffers. The SRAM branches then get the lead
 # on the new register mean. A group or SRAM within the dead band keeps its
 # tap, so that a later round only mends what the previous one left.
-# A group root moves only to a tree net whose driver stands within 150 um.
-# Moves over longer wires were misread by up to 0.4 ns once routed, since a
-# clock gate's delay follows the slew at its input (route-10, first round,
-# and the tree stage of route-9).
+# A group root moves only to a tree net of its own band whose driver stands
+# within 400 um. Moves over longer wires and across macro stacks were
+# misread by up to 0.4 ns once routed, since a clock gate's delay follows
+# the slew at its input (route-10, first round).
 set ::balance_clocks     {core_clk}
 set ::balance_dead_band  0.04
 set ::balance_lead       0.30
-set ::balance_reach      150.0
+set ::balance_reach      400.0
 set ::balance_sram_reach 1200.0
 set ::balance_pad_delay  0.100
 set ::balance_fanout     8
@@ -75,6 +75,57 @@ proc balance_is_pad {inst} {
 
 proc balance_is_sram_buffer {inst} {
     return [string match *_sram_clock_buffer [$inst getName]]
+}
+
+# Logic bands
+# A clock wire that crosses a macro stack runs around it, since only
+# Metal5 passes over the SRAMs and the clock nets' vertical layer does not.
+# Route-11 put three SRAM read gates 500 um across a stack from their tap
+# and routed them 0.35 ns later than estimated. A root therefore takes a tap
+# in its own band, split at the middle of every stack that touches neither
+# core edge.
+set ::balance_cuts {}
+apply {{} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend spans [list [$box yMin] [$box yMax]]
+        }
+    }
+    set stacks {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {[llength $stacks] && $low <= [lindex $stacks end 1] + 10 * $dbu} {
+            lset stacks end 1 [expr {max([lindex $stacks end 1], $high)}]
+        } else {
+            lappend stacks [list $low $high]
+        }
+    }
+    foreach stack $stacks {
+        lassign $stack low high
+        if {$low > [$core yMin] + $dbu && $high < [$core yMax] - $dbu} {
+            lappend ::balance_cuts [expr {($low + $high) / 2}]
+        }
+    }
+}}
+
+proc balance_band {term} {
+    lassign [$term getAvgXY] found x y
+    return [balance_band_at $y]
+}
+
+proc balance_band_at {y} {
+    set band 0
+    foreach cut $::balance_cuts {
+        if {$y > $cut} {
+            incr band
+        }
+    }
+    return $band
 }
 
 proc balance_distance {a b} {
@@ -294,12 +345,13 @@ proc balance_unpad {input {dry 0}} {
 # with the pad delay measured on the master beside the root. With isolate
 # set, a net other than the known one is taken through one pad at least
 # (see balance_connect).
-proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate 0}} {
+proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate 0} {banded 1}} {
     if {$reach eq ""} {
         set reach $::balance_reach
     }
     lassign $known known_net known_arrival
     set best {}
+    set band [balance_band $input]
     foreach net $candidates {
         if {[balance_loads $net] >= $::balance_fanout && $net ne [$input getNet]} {
             continue
@@ -315,6 +367,9 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
         # gate 0.16 ns slower and the 481 registers below it 0.22 ns later
         # (run route-7a, third round).
         if {[[[$driver getInst] getMaster] isSequential] && $net ne $known_net} {
+            continue
+        }
+        if {$banded && [balance_band $driver] != $band} {
             continue
         }
         set distance [balance_distance $driver $input]
@@ -468,7 +523,14 @@ proc balance_clock {clock} {
             set unrouted [expr {[dict exists $wires $key] ? [dict get $wires $key] : 0.0}]
             set wanted [expr {[balance_arrival $input] + $offset + $unrouted}]
             set known [balance_unpad $input]
-            set choice [balance_choose $input [balance_nets [balance_context $root] 0] $wanted $pad_delay $known]
+            set candidates [balance_nets [balance_context $root] 0]
+            set choice [balance_choose $input $candidates $wanted $pad_delay $known]
+            # No tap in the root's band: on the routed tree it keeps its
+            # net, padded anew. At the tree stage it is left alone, since
+            # the estimate of a wire across a stack is not good enough.
+            if {$choice eq {} && $::balance_round ne "cts"} {
+                set choice [balance_choose $input [list [$input getNet]] $wanted $pad_delay $known "" 0 0]
+            }
             if {$choice eq {}} {
                 utl::warn FLW 983 "no tap within $::balance_reach um for $key"
                 continue

@@ -11,7 +11,8 @@
 # buffers straight on one net of the middle band's tree, and its 1,800 um of
 # wire left that half of the band 0.16 ns later than estimated once routed.
 # The feed is named as a pad of the branch, so that the repair rounds take it
-# off when they move the branch.
+# off when they move the branch. The tap lies in the macro's band
+# (flow/clock_balance.tcl).
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -130,8 +131,10 @@ proc rank_taps {candidates x y target} {
         if {$distance > $::macro_clock_reach} {
             continue
         }
+        # A tap across a macro stack ranks after every tap in the band
+        set crossing [expr {[balance_band_at $cy] != [balance_band_at $y] ? 10.0 : 0.0}]
         set estimate [expr {$arrival + 0.25 + 0.00005 * $distance}]
-        lappend ranked [list [expr {abs($estimate - $target) + 0.00002 * $distance}] $net]
+        lappend ranked [list [expr {$crossing + abs($estimate - $target) + 0.00002 * $distance}] $net]
     }
     set nets {}
     foreach entry [lsort -real -index 0 $ranked] {
