@@ -19,6 +19,7 @@ set ::balance_clocks     {core_clk}
 set ::balance_dead_band  0.04
 set ::balance_lead       0.30
 set ::balance_reach      400.0
+set ::balance_beside     150.0
 set ::balance_sram_reach 1200.0
 set ::balance_pad_delay  0.100
 set ::balance_fanout     8
@@ -352,6 +353,19 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
     lassign $known known_net known_arrival
     set best {}
     set band [balance_band $input]
+
+    # On the routed tree, a net whose driver stands beside the known tap's
+    # driver reaches the root over the same path, so its connection takes
+    # the measured delay of the known one, across a stack too.
+    set beside_driver ""
+    if {$::balance_round ne "cts" && $known_net ne "" && $known_net ne "NULL" && $known_arrival ne ""} {
+        set beside_driver [$known_net getFirstOutput]
+        if {$beside_driver ne "NULL"} {
+            set beside_wire [expr {$known_arrival - [balance_net_arrival $known_net]}]
+        } else {
+            set beside_driver ""
+        }
+    }
     foreach net $candidates {
         if {[balance_loads $net] >= $::balance_fanout && $net ne [$input getNet]} {
             continue
@@ -369,15 +383,23 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
         if {[[[$driver getInst] getMaster] isSequential] && $net ne $known_net} {
             continue
         }
-        if {$banded && [balance_band $driver] != $band} {
+        set beside [expr {$beside_driver ne "" && $net ne $known_net
+                          && [balance_distance $beside_driver $driver] <= $::balance_beside}]
+        if {$banded && [balance_band $driver] != $band && !$beside} {
             continue
         }
         set distance [balance_distance $driver $input]
-        if {$distance > $reach && $net ne [$input getNet]} {
+        if {$distance > $reach && $net ne [$input getNet] && !$beside} {
             continue
         }
         if {$net eq $known_net && $known_arrival ne ""} {
             set arrival $known_arrival
+        } elseif {$beside} {
+            set arrival [balance_net_arrival $net]
+            if {![string is double -strict $arrival] || abs($arrival) > 100.0} {
+                continue
+            }
+            set arrival [expr {$arrival + $beside_wire}]
         } else {
             set arrival [balance_net_arrival $net]
             # A net that no clock reaches any longer has no usable arrival
@@ -417,6 +439,9 @@ proc balance_groups {clock} {
     set groups [dict create]
     foreach term [balance_registers $clock] {
         set root [balance_root_of $term]
+        if {$root eq "" && $::balance_round ne "cts" && [string match spare_* [[$term getInst] getName]]} {
+            continue
+        }
         set key [expr {$root eq "" ? "-" : [$root getName]}]
         dict lappend groups $key [balance_arrival $term]
     }
@@ -480,9 +505,70 @@ proc balance_target {groups} {
     return $centre
 }
 
+# Spare flops
+# The spare flops join core_clk after global placement, and those left on
+# a net of their own got a small tree that the band trees do not balance
+# (route-13: four of them at 2.18 ns, below every group, where the
+# balance's centre followed them). On the routed tree each spare flop that
+# has no group root joins the band-tree net in its band, within 300 um and
+# below the fanout limit, whose registers arrive nearest the median. Spare
+# flops that stay without a root do not set the routed groups' centre.
+proc balance_spares {clock} {
+    set registers [balance_registers $clock]
+    set times {}
+    foreach term $registers {
+        lappend times [balance_arrival $term]
+    }
+    set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+
+    set nets {}
+    foreach term $registers {
+        set root [balance_root_of $term]
+        if {$root eq "" || ![string match clock_region_buffer_* [$root getName]]} {
+            continue
+        }
+        set net [$term getNet]
+        if {![dict exists $nets $net]} {
+            dict set nets $net [balance_arrival $term]
+        }
+    }
+    set moved 0
+    foreach term $registers {
+        if {![string match spare_* [[$term getInst] getName]] || [balance_root_of $term] ne ""} {
+            continue
+        }
+        set best {}
+        dict for {net arrival} $nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [balance_loads $net] >= $::balance_fanout
+                || [balance_band $driver] != [balance_band $term]
+                || [balance_distance $driver $term] > 300.0} {
+                continue
+            }
+            set error [expr {abs($arrival - $median)}]
+            if {$best eq {} || $error < [lindex $best 0]} {
+                set best [list $error $net]
+            }
+        }
+        if {$best eq {}} {
+            utl::warn FLW 988 "no band-tree net near [balance_pin $term]"
+            continue
+        }
+        set old [$term getNet]
+        $term disconnect
+        $term connect [lindex $best 1]
+        balance_prune $old
+        incr moved
+    }
+    utl::info FLW 989 "$moved spare flops moved onto band-tree nets"
+}
+
 proc balance_clock {clock} {
     set block [ord::get_db_block]
     set pad_delay $::balance_pad_delay
+    if {$::balance_round ne "cts" && !$::balance_sram_only} {
+        balance_spares $clock
+    }
 
     # Clock inputs as routed
     set ::balance_routed [dict create]
