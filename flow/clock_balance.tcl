@@ -511,8 +511,9 @@ proc balance_target {groups} {
 # (route-13: four of them at 2.18 ns, below every group, where the
 # balance's centre followed them). On the routed tree each spare flop that
 # has no group root joins the band-tree net in its band, within 300 um and
-# below the fanout limit, whose registers arrive nearest the median. Spare
-# flops that stay without a root do not set the routed groups' centre.
+# below the fanout limit, whose registers arrive nearest the median, or
+# else takes pads toward the median where it stands. Spare flops without a
+# group root do not set the routed groups' centre.
 proc balance_spares {clock} {
     set registers [balance_registers $clock]
     set times {}
@@ -533,6 +534,7 @@ proc balance_spares {clock} {
         }
     }
     set moved 0
+    set padded 0
     foreach term $registers {
         if {![string match spare_* [[$term getInst] getName]] || [balance_root_of $term] ne ""} {
             continue
@@ -550,17 +552,24 @@ proc balance_spares {clock} {
                 set best [list $error $net]
             }
         }
-        if {$best eq {}} {
-            utl::warn FLW 988 "no band-tree net near [balance_pin $term]"
+        if {$best ne {}} {
+            set old [$term getNet]
+            $term disconnect
+            $term connect [lindex $best 1]
+            balance_prune $old
+            incr moved
             continue
         }
-        set old [$term getNet]
-        $term disconnect
-        $term connect [lindex $best 1]
-        balance_prune $old
-        incr moved
+
+        # No band-tree net near: padded toward the median where it stands
+        set arrival [balance_arrival $term]
+        set pads [expr {int(round(($median - $arrival) / $::balance_pad_delay))}]
+        if {$pads > 0} {
+            balance_connect $term [$term getNet] $pads [string map {. _} [[$term getInst] getName]]_balance
+            incr padded
+        }
     }
-    utl::info FLW 989 "$moved spare flops moved onto band-tree nets"
+    utl::info FLW 989 "$moved spare flops moved onto band-tree nets, $padded padded where they stand"
 }
 
 proc balance_clock {clock} {
