@@ -2,8 +2,9 @@
 route-8 to route-10: ``make signoff`` of release 1.1
 ====================================================
 
-Each run is ``make signoff`` in a fresh clone of the commit named, with an
-empty build folder, at eight threads. Route-8 and route-9 ran side by side,
+These runs are of the release 1.1 candidate, which has not landed. Each is
+``make signoff`` in a fresh clone of the commit named, with an empty build
+folder, at eight threads. Route-8 and route-9 ran side by side,
 which slowed both.
 
 1. Route-8a and route-8
@@ -50,8 +51,16 @@ round stopped in its detailed route:
 the round's own antenna repair. The decaps, locked on the free sites beside
 them since the global route, are the change from release 1.0 that touches
 those places, and some diodes abut one (``macro_antenna_3605`` beside
-``decap_logic_15789``). The cause was not proven further. Commit bc4a83b
-takes the decaps out of the flow.
+``decap_logic_15789``). Commit bc4a83b takes the decaps out of the flow.
+
+Trial r8nd then ran the same round on a copy of route-8's base with all
+19,531 decaps deleted, which stopped the same way on 82 pins. A version of
+the round that takes off the wires of every diode's net and routes again on
+that stop (commit 7855270) routed the 3,319 nets, and the router then found
+7 other diode pins without access point and stopped again. Route-10, built
+without decaps from the start, routed its first round with no such stop, so
+the decaps, or the routes laid around them, are tied to the stop; the cause
+was not found.
 
 2. Route-9a and route-9
 =======================
@@ -68,3 +77,48 @@ section 5). Route-9 (commit 75059e4) sized only the last level and the delay buf
 
 It still placed the decaps, so it was stopped in its detailed route when
 route-8 showed the DRT-1231 stop, and route-10 was started without them.
+
+3. Route-10
+===========
+
+Route-10 (commit bc4a83b, with the repair-round changes of 945a89c and
+7855270 pulled in before its first round) has no decaps. Its tree left the
+clock-tree stage at 2.107 to 2.471 ns estimated, and the route put the
+registers at 2.038 to 2.717 ns, a spread of 0.679 ns, wider than the
+estimate by 0.32 ns where trial c1's settings had missed by 0.15 ns. The
+first repair round routed without a stop and left them at 1.957 to 2.789 ns
+(0.832 ns), so the group balance made the spread wider:
+
+.. code-block:: text
+
+   [INFO FLW-0982] core_clk before balance: 3689 registers, arrival 2.038 to 2.717 ns, mean 2.402 ns, spread 0.679 ns
+   [INFO FLW-0982] core_clk before balance: 3689 registers, arrival 1.957 to 2.789 ns, mean 2.370 ns, spread 0.832 ns
+   [INFO FLW-0982] core_clk after balance: 3689 registers, arrival 2.032 to 2.781 ns, mean 2.254 ns, spread 0.749 ns
+
+In that round the balance moved 39 of the groups, seven of them onto the
+same tap net (``delaynet_23_core_clk``). The balance was written for release
+1.0's eleven groups (band buffers and five gates); with 54 gates most groups are small trees behind an
+``sg13g2_slgcp_1``, whose routed delay the balance's connection estimate
+does not model. Trial route-10-t ran the first round again on a copy of route-10's base
+with each moved group taken through a pad beside its tap's driver, as the
+SRAM branches are, and no tap net given a second group in one round. Read
+with sign-off's extraction rules and corner scale, its routed registers
+spread from 2.013 to 2.764 ns (0.751 ns), against route-10's 1.957 to
+2.789 ns, so the crowding of tap nets explains only a little of the spread.
+The run was stopped in its second round, so it has no sign-off result.
+
+Sign-off's power check alone on the first round's database (run
+route-10-pw, correlation run, typical corner) read 35.33 mW, 31% below
+release 1.0, with 9.87 mW in the clock network, which is 0.67 mW over its
+target of 9.20 mW; trial c7, without the sizing, had drawn 11.09 mW there.
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 165 s
+   figures: power_mw=35.334
+   clock_power_mw 9.866, sequential_power_mw 8.758, combinational_power_mw 8.57, macro_power_mw 8.139
+
+Not checked: any sign-off check of the candidate but those run on trial c7
+(power, equivalence, structure, RTL against the final netlist, constrained
+endpoints and exceptions, all passed) and the RTL bench, coverage and
+mutants (passed, mutants 86.7%).
