@@ -267,14 +267,15 @@ proc balance_prune {net} {
 # Pads between a root's input and its tap: count buffers, ending on the
 # root's input, all placed at the root. With isolate set, the first pad
 # stands beside the tap net's driver instead and drives the long wire to
-# the root, so that the tap net gains only a short connection. A branch
+# the root, so that the tap net gains only a short connection; with
+# isolate 1 only where the tap changes, with 2 always (SRAM branches). A branch
 # that hung its wire on a shared tap net made the other loads of that net
 # late: WB3's branch moved onto WB2's tap net made WB2's clock 0.29 ns
 # later (trial route-6-eco4b).
 proc balance_connect {input tap count prefix {isolate 0}} {
     set block [ord::get_db_block]
     set old [$input getNet]
-    set isolate [expr {$isolate && $tap ne $old}]
+    set isolate [expr {$isolate == 2 || ($isolate && $tap ne $old)}]
     if {$old ne "NULL"} {
         $input disconnect
     }
@@ -408,13 +409,67 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
             }
             set arrival [expr {$arrival + [balance_connection_delay $distance]}]
         }
-        set least [expr {($isolate && $net ne $known_net) ? 1 : 0}]
+        set least [expr {($isolate == 2 || ($isolate && $net ne $known_net)) ? 1 : 0}]
         if {$arrival + $least * $pad_delay > $wanted + $pad_delay / 2.0} {
             continue
         }
         set count [expr {max($least, round(($wanted - $arrival) / $pad_delay))}]
         set error [expr {abs($arrival + $count * $pad_delay - $wanted)}]
         set cost  [expr {$error + 0.01 * $count + 0.00002 * $distance}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $net $count $error]
+        }
+    }
+    return $best
+}
+
+# An SRAM branch on the routed tree keeps its long wire: its feed moves
+# only between the present tap and the nets beside that tap's driver, and
+# pads are added or taken off, so the measured delay from the feed's input
+# to the branch buffer holds. A branch moved to a far tap misread that wire
+# by 0.1 to 0.3 ns, and three rounds left DL1's lead at 0.04 ns (route-13r).
+proc balance_choose_sram {input candidates wanted pad_delay known} {
+    lassign $known known_net known_arrival
+    if {$::balance_round eq "cts" || $known_arrival eq "" || $known_net eq "NULL"} {
+        return {}
+    }
+    set known_driver [$known_net getFirstOutput]
+    if {$known_driver eq "NULL"} {
+        return {}
+    }
+    set chain [expr {[balance_arrival $input] - $known_arrival}]
+    set present 0
+    set net [$input getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![balance_is_pad [$driver getInst]]} {
+            break
+        }
+        incr present
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set known_out [balance_net_arrival $known_net]
+    set best {}
+    foreach net [concat [list $known_net] $candidates] {
+        if {$net ne $known_net} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]
+                || [balance_loads $net] >= $::balance_fanout
+                || [balance_distance $known_driver $driver] > $::balance_beside} {
+                continue
+            }
+            set arrival [balance_net_arrival $net]
+            if {![string is double -strict $arrival] || abs($arrival) > 100.0} {
+                continue
+            }
+            set entry [expr {$arrival + $known_arrival - $known_out}]
+        } else {
+            set entry $known_arrival
+        }
+        set bare  [expr {$entry + $chain - $present * $pad_delay}]
+        set count [expr {max(1, round(($wanted - $bare) / $pad_delay))}]
+        set error [expr {abs($bare + $count * $pad_delay - $wanted)}]
+        set cost  [expr {$error + 0.01 * $count}]
         if {$best eq {} || $cost < [lindex $best 0]} {
             set best [list $cost $net $count $error]
         }
@@ -671,7 +726,10 @@ proc balance_clock {clock} {
         set input [$inst findITerm A]
         set wanted [expr {[balance_arrival $input] + $offset}]
         set known [balance_unpad $input 1]
-        set choice [balance_choose $input $ungated $wanted $pad_delay $known $::balance_sram_reach 1]
+        set choice [balance_choose_sram $input $ungated $wanted $pad_delay $known]
+        if {$choice eq {} || [lindex $choice 3] > 0.05} {
+            set choice [balance_choose $input $ungated $wanted $pad_delay $known $::balance_sram_reach 2]
+        }
         if {$choice eq {}} {
             utl::warn FLW 983 [format "no tap within %.0f um for %s, lead %.3f ns" \
                 $::balance_sram_reach [$inst getName] [expr {$mean - $arrival}]]
@@ -685,7 +743,7 @@ proc balance_clock {clock} {
             continue
         }
         set known [balance_unpad $input]
-        balance_connect $input $tap $pads [$inst getName]_balance 1
+        balance_connect $input $tap $pads [$inst getName]_balance 2
         utl::info FLW 985 [format "%-30s lead %.3f ns, %+.3f ns: tap %s and %d pads, %.3f ns off" \
             [$inst getName] [expr {$mean - $arrival}] $offset [$tap getName] $pads $error]
     }
