@@ -192,12 +192,23 @@ them is wider than 5 um and they run side by side for more than 50 um.
 4.4 Decoupling capacitance
 --------------------------
 
-The block holds no decap cells. Its clock network switches up to about
-127 pF at each edge, and holding the rails within 10% of VDD by charge
-sharing needs about 1.15 nF between them near the block, of which its own
-wiring gives about 0.5 nF (gourdon-cpd Specification, section 10.8). The
-chip should place the other 0.65 nF or more beside the block or count it in
-its own decoupling budget.
+The block's clock network switches up to about 127 pF at each edge, and
+holding the rails within 10% of VDD by charge sharing needs about 1.15 nF
+between them near the block, of which its own wiring gives about 0.5 nF
+(gourdon-cpd Specification, section 10.8). The block holds decap cells for
+the rest, placed after routing in place of fill, beside the clock drivers
+and in the densest logic. The table gives what it presents to the chip's
+rails (typical corner, from the cells' gate capacitance).
+
+=========  ==================  ===================  =================
+rail pair  decap cells         capacitance          run
+=========  ==================  ===================  =================
+VDD, VSS   20,194              656.7 pF             route-13r
+=========  ==================  ===================  =================
+
+The capacitance lies between VDD and VSS only, so each rail sees it
+against the other. The chip need not add decoupling for the block's own
+switching, and counts the block's cells in its budget for the rest.
 
 5. Clocks and resets
 ====================

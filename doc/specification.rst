@@ -509,10 +509,11 @@ a branch of that tree that arrives about 0.3 ns ahead of the flip-flops that
 capture the macro outputs, because the macro read path is the tightest path in
 the design (section 10.3). The macro clock pins are kept out of the tree
 builder, and each macro then gets a clock buffer fed from the point of the
-built tree whose arrival comes nearest that target. The long wire to the
-macro hangs on a feed buffer (``sg13g2_buf_16``) placed beside the driver of
-that tree net, and each tree net feeds one macro at most, so that the
-registers on the net keep their arrival. In route-10, four macro buffers on
+built tree whose arrival comes nearest that target, in the macro's own
+logic band where one is near enough. The long wire to the macro hangs on a
+feed buffer (``sg13g2_buf_16``) placed beside the driver of that tree net,
+and each tree net feeds one macro at most, so that the registers on the net
+keep their arrival. In route-10, four macro buffers on
 one net of the middle band's tree added 1,800 um of wire to it, and that
 half of the band routed 0.16 ns later than its estimate. The ``ring_clk`` tree serves the ring node in band
 N, and the ``tck`` tree serves the TAP in band S. In the test modes the three
@@ -565,10 +566,14 @@ database. In each of the first three repair rounds the
 registers of ``core_clk`` are grouped by the band buffer or clock gate above
 them, each group's arrival range is measured on the extracted routing, and
 each root is moved to another net of the trunk above it, within its own
-gating and within 150 um of the net's driver, and padded with
-``sg13g2_buf_16`` cells, so that the ranges share one centre. Moves over
-longer wires were misread by up to 0.4 ns once routed, because a clock
-gate's delay follows the slew at its input (route-10). A move is estimated at 0.100 ns a pad and 0.04 ns plus
+gating, within its logic band and within 400 um of the net's driver, and
+padded with ``sg13g2_buf_16`` cells, so that the ranges share one centre.
+Clock nets cannot cross the SRAM rows upright, so a wire across a macro
+stack runs around it, and moves over such wires were misread by up to
+0.4 ns once routed, also because a clock gate's delay follows the slew at
+its input (route-10, route-11). A root that the tree builder fed from
+across a stack keeps that net and is only padded anew on the routed
+tree. A move is estimated at 0.100 ns a pad and 0.04 ns plus
 0.08 ns per mm for a new connection, and a group within 0.04 ns of the
 centre keeps its tap. No root is moved onto the output of a clock gate,
 whose small drive would slow the gate's whole tree. The SRAM branches are
@@ -741,11 +746,9 @@ a rail, the ring and the straps are made wide, so that the ring spreads the
 current of each tap sideways to the straps. The IR-drop budget is derived in
 section 10.5.
 
-The block has no decap cells, because the fill leaves them out: their
-Metal1 breaks the spacing to routed wires, and decaps placed before the
-route stopped the first repair round (section 10.8). The decoupling that the
-block needs is derived in section 10.8, and the chip provides it
-(gourdon-cpd Integration, section 4.4).
+The decap cells that the block needs are derived in section 10.8. They
+are placed in the last repair round in place of fill, beside the clock
+drivers and in the densest logic of each band.
 
 10. Sizes and margins
 =====================
@@ -952,10 +955,11 @@ between them near the switching cells. The routed design of route-7 has
 edge, and about 0.5 nF of it is counted. The decap cells supply the other
 0.65 nF. In the correlation run of route-7 the clock network drew 18.4 mW
 and the sequential cells 15.8 mW, mostly at their clock pins, so the budget
-is shared in that ratio. 350 pF are placed beside the clock drivers, in
-proportion to the capacitance of each clock net, and 300 pF among the
-registers, shared by register count between the logic areas and placed in
-each area's densest 40 um squares first.
+is shared in that ratio. 350 pF are placed within 40 um of the clock
+drivers, in proportion to the capacitance of each clock net (its routed
+length at 0.19 fF/um and about 3 fF for each load pin), and 300 pF among
+the registers, shared by register count between the three logic bands and
+placed in each band's densest 40 um squares first.
 
 The capacitance of a decap cell is that of its gates, since the Liberty gives
 none. The table below gives it from the gate area in the kit's netlist and
@@ -972,18 +976,16 @@ cell                gate area (um2)       oxide (fF)  simulated (fF)
 ``sg13g2_decap_8``  0.84 NMOS, 2.00 PMOS  48.0        35.5
 ==================  ====================  ==========  ==============
 
-Decaps were placed so in run route-8, before its global route: 15,927
-``sg13g2_decap_8`` and 3,604 ``sg13g2_decap_4`` cells, 629.9 pF between VDD
-and VSS in 228,442 um2 (12.9% of the free row area), locked so that the
-repair rounds keep them. The base route was clean, but the first repair
-round's detailed route stopped, since the router found no access point on
-the pins of 82 antenna diodes (DRT-1231), 75 of them beside the SRAM pins and
-7 placed by the repair's own antenna repair. The same round on route-8's
-base with the decaps deleted after its route stopped the same way, while
-route-10, built without decaps, came through its rounds. The decaps, or the
-routes laid around them, are therefore tied to the stop, though the cause
-was not found. Release 1.1 has no decap cells, as release 1.0, and the
-0.65 nF is left to the chip (gourdon-cpd Integration, section 4.4).
+The decaps go in after the last repair round, in place of fill. A decap's
+Metal1 covers most of the cell, so a fill site is used only where no routed
+signal Metal1 or Via1 lies within 0.30 um of the cell's inside, the
+wide-metal spacing of Metal1 (0.22 um) with some margin. Decaps take at
+most half of the fill sites of any 40 um square. Placed before the route
+instead (run route-8: 629.9 pF in 228,442 um2), they left the pins of 82
+antenna diodes without an access point in the first repair round
+(DRT-1231), and the cause was not found. In run route-13r the last round
+placed 16,773 ``sg13g2_decap_8`` and 3,421 ``sg13g2_decap_4`` cells, 656.7 pF
+between VDD and VSS in 237,859 um2 (record route-11).
 
 11. Power
 =========

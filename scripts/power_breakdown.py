@@ -163,6 +163,8 @@ for inst in block.getInsts():
                     fail(f"no capacitance for pin {key[1]} of {key[0]}")
                 loads += pin_capacitance[key]
         wire = net_capacitance.get(plain(output.getName()))
+        if wire is None and loads == 0.0:
+            wire = 0.0
         if wire is None:
             fail(f"clock net {output.getName()} is not in the SPEF")
         clock_cells[name] = {"part": clock_part(inst), "switched_ff": wire + loads}
