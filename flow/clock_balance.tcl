@@ -20,6 +20,7 @@ set ::balance_dead_band  0.04
 set ::balance_lead       0.30
 set ::balance_reach      400.0
 set ::balance_beside     150.0
+set ::balance_window     0.34
 set ::balance_sram_reach 1200.0
 set ::balance_pad_delay  0.100
 set ::balance_fanout     8
@@ -666,6 +667,15 @@ proc balance_clock {clock} {
             lassign $figures count mean low high
             set offset [expr {$target - ($low + $high) / 2.0}]
             if {$key eq "-" || abs($offset) <= $::balance_dead_band} {
+                continue
+            }
+
+            # On the routed tree a group inside the window keeps its tap,
+            # since every move is misread by up to 0.1 ns once routed, and
+            # a third round that moved 37 groups by 0.04 to 0.2 ns took the
+            # spread from 0.377 to 0.488 ns (route-14).
+            if {$::balance_round ne "cts" && $low >= $target - $::balance_window / 2.0
+                && $high <= $target + $::balance_window / 2.0} {
                 continue
             }
             set root  [$block findInst $key]

@@ -157,8 +157,9 @@ written.
 Decaps
 ======
 
-Trial dtest ran ``flow/decap_fill.py`` on route-10's first-round database
-and then sign-off's placement, routing, DRC and LVS on it alone:
+Trial dtest ran the candidate's decap step (``flow/decap_fill.py`` at
+cc54d43) on route-10's first-round database and then sign-off's placement,
+routing, DRC and LVS on it alone:
 
 .. code-block:: text
 
