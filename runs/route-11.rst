@@ -148,11 +148,44 @@ in 52 balance pads (17 pads and 0.33 mW on route-10's first round), 4.38 mW
 in the band and gated trees and 1.78 mW in the trunk. The all-macro BIST drew
 99.56 mW in route-13r's sign-off, under release 1.0's 111.89 mW.
 
+Route-14
+========
+
 Run route-14, the clean ``make signoff`` of 41d5a9c, stopped once when the
 disk filled as the flow copied its clock-tree database; that database was
 intact (the same SHA-1 as route-13's, 36b991b3) and ``make signoff`` was
-started again in the same build. It had not finished when this record was
-written.
+started again in the same build. Its second round left the registers at
+2.264 to 2.640 ns (0.377 ns), and its third round moved 37 groups by 0.04
+to 0.2 ns and left them at 2.265 to 2.753 ns (0.488 ns). Sign-off passed 27
+checks with +0.525 ns of setup and +0.048 ns of hold slack and 99.83 mW in
+the all-macro BIST, and failed ``clocks`` (256 ps at the same 80 pins) and
+``record``. The final checks failed ``core_clk`` (insertion 2.283 to
+2.748 ns, skew 0.465 ns, SRAM lead 0.194 to 0.484 ns) and passed every other
+line, and the views failed their read-back on the same dead buffer.
+
+Commit 151e60a leaves every group whose range lies inside a 0.34 ns window
+round the centre on the routed tree. Trial s2 ran route-14's third and
+fourth rounds again from its second with 151e60a (which also has the SRAM
+branch rule of 82f05c8), and read with sign-off's extraction:
+
+=======================  =======================  =======================
+figure                   route-14                 trial s2
+=======================  =======================  =======================
+groups moved, round 3    37                       2 (WB2, WB3)
+insertion                2.283 to 2.748 ns        2.262 to 2.654 ns
+skew                     0.465 ns                 0.392 ns
+SRAM clock lead          0.194 to 0.484 ns        0.157 to 0.380 ns
+=======================  =======================  =======================
+
+Skew and insertion then meet their targets, with 8 ps of skew margin; the
+SRAM lead still falls 0.043 ns short at its low end.
+
+Trial d5 built the tree with a cluster diameter of 150 um instead of 50 um,
+to see whether the gated trees of spread registers would get leaf buffers.
+The estimate still had 171 register clock pins over 0.15 ns at the slow
+corner (173 with 50 um), and the spread grew to 0.471 ns, so it was not
+taken further. A prune of clock buffers without loads placed before the
+sink moves found none, so the dead buffer is left by the sink moves.
 
 Decaps
 ======
@@ -180,5 +213,5 @@ In route-13r's last round the step placed 16,773 ``sg13g2_decap_8`` and
 placement, routing, DRC and LVS passed on that database.
 
 Not checked: the other sign-off checks on trial dtest, any repair round of
-route-11 or route-12, and sign-off on trials d1 to d4 and s1 (s1 had only
-its extraction and the clock tree check).
+route-11 or route-12, and sign-off on trials d1 to d5, s1 and s2 (s1 and s2
+had only the extraction and the clock tree check).
