@@ -24,7 +24,8 @@ set ::balance_window     0.34
 set ::balance_sram_reach 1200.0
 set ::balance_pad_delay  0.100
 set ::balance_fanout     8
-set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
+set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_8]
+set ::balance_wire_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 # The last round of repair (::balance_sram_only set by flow/eco.tcl) moves
 # no register group, so that its hold repair reads routed register clocks.
@@ -286,7 +287,16 @@ proc balance_connect {input tap count prefix {isolate 0}} {
     set number 0
     for {set pad 1} {$pad <= $count} {incr pad} {
         while {[$block findInst [set name "${prefix}_pad_${::balance_round}_[incr number]"]] ne "NULL"} {}
-        set buffer [odb::dbInst_create $block $::balance_master $name]
+        # A pad drives the next pad or the root beside it, where
+        # sg13g2_buf_8 is as fast as sg13g2_buf_16 (0.124 against 0.123 ns
+        # into its own input at the slow corner) for half its input
+        # capacitance. In route-13r's correlation run 52 pads of
+        # sg13g2_buf_16 drew 1.03 mW of the clock network's 10.45 mW, and
+        # route-14 ended its rounds with 93 of them. An
+        # isolating first pad drives the long wire to the root, and keeps
+        # sg13g2_buf_16.
+        set master [expr {$isolate && $pad == 1 ? $::balance_wire_master : $::balance_master}]
+        set buffer [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net

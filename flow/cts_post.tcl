@@ -14,6 +14,66 @@ set_propagated_clock [all_clocks]
 # Clock fanout
 source [file join [file dirname [info script]] clock_fanout.tcl]
 
+# Leaf buffers moved to their registers
+# The tree builder places the buffers of a gated tree in the channel where
+# its sub-regions centre, and legalizes them off the SRAMs. The store bank's
+# registers lie above and below the left macro stack while every buffer of
+# their tree stood in the channel between, so a leaf buffer drove its four
+# registers over up to 1,160 um of wire across an SRAM, and 80 register
+# clock pins of four gated trees came to 0.15 to 0.26 ns of slew once
+# routed (route-14, limit 0.15 ns at the typical corner). A buffer whose
+# loads are all registers and whose place lies more than 100 um from their
+# centre is moved to that centre, so that the long wire feeds one buffer
+# input instead of the register pins. Detailed placement legalizes it with
+# the repair buffers below.
+source [file join [file dirname [info script]] clock_pins.tcl]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set relocated 0
+set farthest  0.0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set registers 1
+    foreach term [$output getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set load [$term getInst]
+        set master [$load getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [clock_output $load] ne ""} {
+            set registers 0
+            break
+        }
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            lassign [$load getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$registers || ![llength $xs]} {
+        continue
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+    if {$distance > 100.0} {
+        $inst setLocation $cx $cy
+        incr relocated
+        set farthest [expr {max($farthest, $distance)}]
+    }
+}
+utl::info FLW 974 [format "%d leaf clock buffers moved to their registers, the farthest by %.0f um" $relocated $farthest]
+
 # Clock buffers sized to their loads
 # The tree builder takes sg13g2_buf_16 for most levels and for its delay
 # buffers. The buffers that drive registers and gates, the delay buffers and
@@ -81,6 +141,38 @@ estimate_parasitics -placement
 set ::balance_round cts
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
+
+# Clock buffers without loads
+# The sink moves can take every load off a buffer of the tree (route-14:
+# clkbuf_3_6_0_u_sample_store.sample_clk drove nothing, its net had no
+# parasitics, and the read-back of the hand-off views stopped on it). Such
+# buffers and their nets are removed, up the tree until none is left.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} {
+            continue
+        }
+        set loads 0
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads} {
+            utl::info FLW 973 "[$inst getName] drives nothing after the sink moves and is removed"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+}
+estimate_parasitics -placement
 
 # Repair on the tree
 # Setup repair strings rebuffer cells one behind the other (six of them,
