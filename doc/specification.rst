@@ -527,9 +527,17 @@ clock gate's net keeps one tree, since band buffers behind a gate add levels
 that the tree builder then adds to every other branch as delay. After the
 tree is built, a buffer that drives more than eight loads (the kit's fanout
 limit, which the tree builder exceeds at the roots of some gated trees) gets
-twins beside it that share its loads, each band buffer is sized to its load,
-and registers and leaf buffers that arrive far from the median are moved
-onto nearby nets of the same tree.
+twins beside it that share its loads. The tree builder places the buffers of
+a gated tree where its sub-regions centre and legalizes them off the SRAMs,
+so the tree of a bank whose registers lie on both sides of a macro stack
+stood in the channel between, and its leaf buffers drove their registers over
+up to 1,160 um of wire across an SRAM (route-14: 80 register clock pins at
+0.15 to 0.26 ns of slew). A buffer whose loads are all registers and that
+stands more than 100 um from their centre is therefore moved to that centre,
+and the long wire then feeds one buffer input instead of the register pins.
+Each band buffer is then sized to its load, registers and leaf buffers that
+arrive far from the median are moved onto nearby nets of the same tree, and
+a buffer that these moves leave without a load is removed with its net.
 
 The buffers are chosen from their loads. The tree builder takes
 ``sg13g2_buf_8`` leaves, each driving at most eight flip-flop clock pins
@@ -567,7 +575,12 @@ registers of ``core_clk`` are grouped by the band buffer or clock gate above
 them, each group's arrival range is measured on the extracted routing, and
 each root is moved to another net of the trunk above it, within its own
 gating, within its logic band and within 400 um of the net's driver, and
-padded with ``sg13g2_buf_16`` cells, so that the ranges share one centre.
+padded with ``sg13g2_buf_8`` cells, so that the ranges share one centre.
+Beside the root a pad of ``sg13g2_buf_8`` is as fast as one of
+``sg13g2_buf_16`` (0.124 against 0.123 ns into its own input at the slow
+corner) for half the input capacitance; release 1.0 and the candidate's runs
+up to route-14 used ``sg13g2_buf_16`` pads, 52 of which drew 1.03 mW of the
+correlation run's clock power in route-13r's first round.
 Clock nets cannot cross the SRAM rows upright, so a wire across a macro
 stack runs around it, and moves over such wires were misread by up to
 0.4 ns once routed, also because a clock gate's delay follows the slew at
@@ -579,8 +592,9 @@ centre keeps its tap. No root is moved onto the output of a clock gate,
 whose small drive would slow the gate's whole tree. The SRAM branches are
 then moved for a lead of 0.30 ns
 on the new register mean. A branch that moves to another tap net goes
-through a pad placed beside that net's driver, so that the net gains only a
-short connection and its other loads keep their arrival. The fourth round
+through a pad placed beside that net's driver, an ``sg13g2_buf_16`` since it
+drives the long wire, so that the net gains only a short connection and its
+other loads keep their arrival. The fourth round
 moves no register group, so that its hold repair reads routed register
 clock arrivals. It only moves an SRAM branch that leads by less than
 0.22 ns, and only earlier, which widens the hold margin at that macro's

@@ -395,7 +395,12 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
         if {[[[$driver getInst] getMaster] isSequential] && $net ne $known_net} {
             continue
         }
-        set beside [expr {$beside_driver ne "" && $net ne $known_net
+        # An SRAM branch (isolate 2) takes no new net across a macro
+        # stack, not even one beside its present tap: DL3's branch crossed
+        # R4 from band C in every round of route-14, and came 0.26 to
+        # 0.34 ns later than estimated each time, since its wire runs
+        # round the macro row and slows the pad behind it.
+        set beside [expr {$beside_driver ne "" && $net ne $known_net && $isolate != 2
                           && [balance_distance $beside_driver $driver] <= $::balance_beside}]
         if {$banded && [balance_band $driver] != $band && !$beside} {
             continue
@@ -466,7 +471,8 @@ proc balance_choose_sram {input candidates wanted pad_delay known} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]
                 || [balance_loads $net] >= $::balance_fanout
-                || [balance_distance $known_driver $driver] > $::balance_beside} {
+                || [balance_distance $known_driver $driver] > $::balance_beside
+                || [balance_band $driver] != [balance_band $input]} {
                 continue
             }
             set arrival [balance_net_arrival $net]

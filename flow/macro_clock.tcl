@@ -218,7 +218,11 @@ for {set trial 0} {$trial < $trials} {incr trial} {
 }
 
 # Final taps
-# Each branch takes its best tap that no other branch has taken.
+# Each branch takes its best tap that no other branch has taken, in its own
+# band where one was tried. A tap across a macro stack is taken only when
+# none in the band is free: its wire runs round the macro row, and DL3's
+# branch, fed from band C across R4, came 0.33 ns later once routed than
+# estimated here (route-14).
 foreach branch $branches {
     lassign $branch buffer net_name x y terms inst_name
     [$buffer findITerm A] disconnect
@@ -227,7 +231,14 @@ foreach branch $branches {
     lassign $branch buffer net_name x y terms inst_name
     set chosen ""
     if {[dict exists $best $buffer]} {
-        foreach entry [lsort -real -index 2 [dict get $best $buffer]] {
+        set entries {}
+        foreach entry [dict get $best $buffer] {
+            set driver [[lindex $entry 0] getFirstOutput]
+            lassign [[$driver getInst] getLocation] cx cy
+            set crossing [expr {[balance_band_at $cy] != [balance_band_at $y]}]
+            lappend entries [list {*}$entry [expr {$crossing + [lindex $entry 2]}]]
+        }
+        foreach entry [lsort -real -index 3 $entries] {
             if {[free_tap [lindex $entry 0]]} {
                 set chosen [lindex $entry 0]
                 break
