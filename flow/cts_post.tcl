@@ -23,8 +23,9 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 # clock pins of four gated trees came to 0.15 to 0.26 ns of slew once
 # routed (route-14, limit 0.15 ns at the typical corner). A buffer whose
 # loads are all registers and whose place lies more than 100 um from their
-# centre is moved to that centre, so that the long wire feeds one buffer
-# input instead of the register pins. Detailed placement legalizes it with
+# centre is moved to that centre, with the tree builder's dummy loads on
+# its net, so that the long wire feeds one buffer input instead of the
+# register pins. Detailed placement legalizes it with
 # the repair buffers below.
 source [file join [file dirname [info script]] clock_pins.tcl]
 set block [ord::get_db_block]
@@ -41,6 +42,7 @@ foreach inst [$block getInsts] {
     }
     set xs {}
     set ys {}
+    set dummies {}
     set registers 1
     foreach term [$output getITerms] {
         if {![$term isInputSignal]} {
@@ -48,6 +50,18 @@ foreach inst [$block getInsts] {
         }
         set load [$term getInst]
         set master [$load getMaster]
+        # The tree builder's dummy loads (clkload*, an inverter whose
+        # output drives nothing) go with the buffer
+        set driven 0
+        foreach pin [$load getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                set driven 1
+            }
+        }
+        if {![$master isSequential] && !$driven} {
+            lappend dummies $load
+            continue
+        }
         if {[$master isBlock] || ![$master isSequential] || [clock_output $load] ne ""} {
             set registers 0
             break
@@ -68,6 +82,9 @@ foreach inst [$block getInsts] {
     set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
     if {$distance > 100.0} {
         $inst setLocation $cx $cy
+        foreach dummy $dummies {
+            $dummy setLocation $cx $cy
+        }
         incr relocated
         set farthest [expr {max($farthest, $distance)}]
     }
