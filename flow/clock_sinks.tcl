@@ -213,6 +213,12 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
             if {$span > $reach} {
                 continue
             }
+            # No tap across a macro: the wire would run round the macro
+            # row, and a sample store register hung 900 um from its new
+            # buffer so read 0.29 ns of slew at global route (trial t12)
+            if {[clock_crosses_macro {*}$place {*}$location]} {
+                continue
+            }
             # Wire delay of about 0.3 ps per um, and a small charge for a
             # load on a net that still branches
             set estimate [expr {$time + 0.0003 * $span / $dbu}]

@@ -31,6 +31,7 @@ source [file join [file dirname [info script]] clock_pins.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set relocated 0
+set twins     0
 set farthest  0.0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
         continue
     }
+    set terms {}
     set xs {}
     set ys {}
     set dummies {}
@@ -70,12 +72,74 @@ foreach inst [$block getInsts] {
         if {!$found} {
             lassign [$load getLocation] x y
         }
+        lappend terms $term
         lappend xs $x
         lappend ys $y
     }
     if {!$registers || ![llength $xs]} {
         continue
     }
+
+    # Registers on both sides of a macro stack: the buffer keeps the band
+    # that holds most of them, and a twin on its input net takes those of a
+    # band whose wire would run round an SRAM
+    # (trial t12: a leaf net of the sample aligner with four registers in
+    # band S and two in band N)
+    set bands [dict create]
+    foreach term $terms x $xs y $ys {
+        dict lappend bands [clock_region $y] [list $term $x $y]
+    }
+    set kept {}
+    foreach {band members} [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $bands] {
+        if {![llength $kept]} {
+            set kept $members
+            continue
+        }
+        # Bands meet in the open middle of the core, where no SRAM
+        # stands between them
+        set centres {}
+        foreach group [list $kept $members] {
+            set gx [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+            lappend centres $gx $gy
+        }
+        if {![clock_crosses_macro {*}$centres]} {
+            set kept [concat $kept $members]
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set fanin 0
+        foreach pin [$input getITerms] {
+            if {[$pin isInputSignal]} {
+                incr fanin
+            }
+        }
+        if {$fanin >= 8} {
+            utl::warn FLW 975 "[$inst getName]: no twin for its band $band registers, its input net has $fanin loads"
+            set kept [concat $kept $members]
+            continue
+        }
+        incr twins
+        set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_band_$band]
+        set net  [odb::dbNet_create $block [$output getName]_band_$band]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect $input
+        [$twin findITerm X] connect $net
+        set mx 0
+        set my 0
+        foreach member $members {
+            lassign $member term x y
+            $term disconnect
+            $term connect $net
+            incr mx $x
+            incr my $y
+        }
+        $twin setLocation [expr {$mx / [llength $members]}] [expr {$my / [llength $members]}]
+        $twin setPlacementStatus PLACED
+    }
+    set xs [lmap member $kept {lindex $member 1}]
+    set ys [lmap member $kept {lindex $member 2}]
+
     set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     lassign [$inst getLocation] x y
@@ -89,7 +153,7 @@ foreach inst [$block getInsts] {
         set farthest [expr {max($farthest, $distance)}]
     }
 }
-utl::info FLW 974 [format "%d leaf clock buffers moved to their registers, the farthest by %.0f um" $relocated $farthest]
+utl::info FLW 974 [format "%d leaf clock buffers moved to their registers, the farthest by %.0f um; %d twins for registers across a macro stack" $relocated $farthest $twins]
 
 # Clock buffers sized to their loads
 # The tree builder takes sg13g2_buf_16 for most levels and for its delay
