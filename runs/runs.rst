@@ -75,7 +75,23 @@ s1             82f05c8   repair 4 trial         \-         \-         \-      \-
 route-14       41d5a9c   make signoff, clean    +0.525     0          +0.048  0         0        skew 0.465, lead 0.194
 s2             151e60a   repair 3 and 4 trial   \-         \-         \-      \-        \-       skew 0.392, lead 0.157
 d5             82f05c8   clock tree trial       \-         \-         \-      \-        \-       171 pins over 0.15 ns
+t10            da8d75d   global route trial     \-         \-         \-      \-        \-       53 pins over 0.15 ns
+t11            552f1e1   clock tree trial       \-         \-         \-      \-        \-       SRAM taps in band
+t12            40ff239   global route trial     \-         \-         \-      \-        \-       7 pins over 0.15 ns
+t13            c2d7f98   global route trial     \-         \-         \-      \-        \-       0 pins over 0.15 ns
+route-15       c2d7f98   make signoff, clean    +0.510     0          +0.044  0         0        insertion 2.781 ns
+route-15-pw1   c2d7f98   power, first round     \-         \-         \-      \-        \-       35.19 mW, clock 9.70
+route-15-pw    c2d7f98   power, last round      \-         \-         \-      \-        \-       35.24 mW, clock 9.74
+s3             c2d7f98   repair 3 trial         \-         \-         \-      \-        \-       skew 0.440, 2.708 ns
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
+
+Runs t10 to s3 are of the release 1.1 candidate, recorded in route-15.rst:
+t10 and t12 ran the tree stage and global route of their commits on
+route-14's placement, t11 the tree stage, t13 both for c2d7f98, route-15 is
+the clean ``make signoff`` of c2d7f98, route-15-pw1 and route-15-pw its
+correlation-run power after the first and the last repair round, and s3
+route-15's third round again with a working copy of c2d7f98 whose balance
+centre was held below the insertion target.
 
 Runs d1 to route-14 are of the release 1.1 candidate, recorded in
 route-11.rst. Trials d1, d3 and d4 ran the candidate's flow from route-10's

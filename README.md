@@ -48,35 +48,30 @@ correlation run, 18.39 mW of it in the clock network, and 111.89 mW in the
 all-macro BIST (run route-7-power, [runs/power-2.rst](runs/power-2.rst)).
 The specification's power section gives release 1.1's targets (at most
 41.11 mW, 9.20 mW and 111.89 mW), the budget and the plan of 54 register
-clock gates. The candidate's nearest run, route-13r (the base of a clean
-`make signoff` of d4fe2fc taken through the repair rounds of a8eac8a and
-41d5a9c, and not itself a clean run), passed 27 of sign-off's checks, DRC and LVS
-included, with +0.521 ns of setup and +0.034 ns of hold slack; its final
-checks met the `core_clk` skew (0.373 ns) and insertion (2.666 ns) targets,
-and every other own check. Four items keep it from release
-([runs/route-11.rst](runs/route-11.rst)):
+clock gates. The candidate is branch `r11`; its nearest run, route-15 (a
+clean `make signoff` of c2d7f98, 2 hours 11 minutes), passed 28 of
+sign-off's checks, DRC, LVS, IR drop and clock slew included, with
++0.510 ns of setup and +0.044 ns of hold slack, and failed only `record`,
+which compares with release 1.0's figures. Its final checks passed 11 of 12,
+`core_clk` skew (0.380 ns) and SRAM clock lead (0.275 to 0.353 ns) included,
+and its views built and read back. Two items keep it from release
+([runs/route-15.rst](runs/route-15.rst)):
 
-| item | candidate's figure | target | cause |
+| item | candidate's figure (route-15) | target | cause |
 |---|---|---|---|
-| clock slew at register clock pins (sign-off `clocks`) | 260 ps at 80 of 3,870 pins | at most 150 ps | gated trees of widely spread registers built as H-trees with no leaf buffers |
-| SRAM clock lead (final checks) | 0.067 to 0.438 ns (0.157 to 0.380 ns in trial s2) | 0.20 to 0.40 ns | moved SRAM branches misread by 0.1 to 0.3 ns in the repair rounds |
-| hand-off views (`make views`) | read-back fails | read back clean | a clock buffer left without load by the sink moves at the clock-tree stage |
-| clock network power, correlation run | 10.45 mW after the first round (route-13r-pw) | at most 9.20 mW | 52 balance pads and the band and gated trees; two attempts aimed at it so far (trial c7, 11.09 mW; route-10, 9.87 mW) |
+| `core_clk` insertion (final checks) | 2.401 to 2.781 ns | at most 2.70 ns | every register about 0.1 ns later than in route-14, from the trunk's two root nets routed with 26% and 38% more capacitance; gated trees whose moved leaf buffers hang on wires round the SRAM rows, read 0.23 to 0.49 ns early at the tree stage |
+| clock network power, correlation run | 9.74 mW (route-15-pw) | at most 9.20 mW | band and gated trees of `sg13g2_buf_16` inner levels (4.29 mW); the third attempt at this target (balance pads of `sg13g2_buf_8`, leaf buffers at their registers) took it from 10.45 mW, and the miss stands |
 
-The correlation run drew 35.90 mW on route-13r's first round and the
-all-macro BIST 99.56 mW in its sign-off, both within their targets. The
-views' timing read back equal to sign-off's in all twelve files. The
-candidate now places 656.7 pF of decap cells in place of fill
-after the last repair round, clear of routed Metal1, which passed
-placement, routing, DRC and LVS (trial dtest and route-13r); decaps placed
-before the route had stopped route-8's first round. Its clock tree feeds
-each SRAM branch through a buffer at its tap, keeps group moves in their
-logic band, and puts the spare flops on their band trees. Route-14, the
-clean `make signoff` of 41d5a9c, failed the same sign-off check and its
-third repair round widened the spread to 0.465 ns (insertion 2.748 ns).
-With groups inside a 0.34 ns window left alone on the routed tree (commit
-151e60a), its third and fourth rounds run again (trial s2) gave 0.392 ns
-and 2.654 ns, and SRAM leads of 0.157 to 0.380 ns.
+The correlation run drew 35.24 mW (31% below release 1.0) and the
+all-macro BIST 98.73 mW (12% below), both within their targets, and the BIST
+stays the heavier workload. Route-15 mended three items that had kept
+route-14 from release: the clock slew at 80 register pins (leaf buffers that
+the tree builder had left up to 1,160 um from their registers, across an
+SRAM row, now move to them; worst 78.8 ps, limit 150 ps), the SRAM clock
+lead (branches stay in their logic band), and the views' read-back (a
+buffer that the sink moves leave without a load is removed). The candidate
+places 663.4 pF of decap cells in place of fill after the last repair round,
+clear of routed Metal1, and 486 spare gates in 27 clusters.
 
 Route-6 replaced the repair rounds on route-5's routed database. The
 rounds read the extraction at sign-off's corner scales, put the cells they
@@ -134,12 +129,9 @@ that produced it.
 | no control output unknown after reset (four-state) | met | 35f0f41, route-7 final checks |
 | hold buffers under 10% of cell area | 2.01% | 35f0f41, route-7 final checks |
 | static IR drop within 1.6% at the heavier workload | fault-free all-macro BIST, 111.89 mW (the correlation run drew 55.8 mW on eco-3d): 0.37% on VDD and 0.50% on VSS | 35f0f41, route-7 |
-| release 1.1: correlation-run power at most 41.11 mW (20% below release 1.0) | release 1.0: 51.39 mW; candidate: 35.33 mW after route-10's first repair round, not signed off (estimates, typical corner) | 35f0f41, route-7-power; candidate bc4a83b, route-10-pw |
-| release 1.1: clock network at most 9.20 mW in the correlation run (half of release 1.0) | release 1.0: 18.39 mW; candidate: 9.87 mW after route-10's first repair round, missed | 35f0f41, route-7-power; candidate bc4a83b, route-10-pw |
-| release 1.1: all-macro BIST power not above release 1.0's | release 1.0: 111.89 mW; candidate not measured | 35f0f41, route-7 |
-| power, correlation run (release 1.1: at most 41.11 mW) | 51.39 mW; candidate 35.90 mW after its first repair round (estimate, typical corner) | 35f0f41, route-7-power; a8eac8a, route-13r-pw |
-| clock network power, correlation run (release 1.1: at most 9.20 mW) | 18.39 mW; candidate 10.45 mW, missed | 35f0f41, route-7-power; a8eac8a, route-13r-pw |
-| power, all-macro BIST (release 1.1: at most 111.89 mW) | 111.89 mW; candidate 99.56 mW | 35f0f41, route-7; 41d5a9c, route-13r |
+| power, correlation run (release 1.1: at most 41.11 mW, 20% below release 1.0) | 51.39 mW; candidate 35.24 mW (estimates, typical corner) | 35f0f41, route-7-power; candidate c2d7f98, route-15-pw |
+| clock network power, correlation run (release 1.1: at most 9.20 mW, half of release 1.0) | 18.39 mW; candidate 9.74 mW, missed (estimates, typical corner) | 35f0f41, route-7-power; candidate c2d7f98, route-15-pw |
+| power, all-macro BIST (release 1.1: not above release 1.0) | 111.89 mW; candidate 98.73 mW (estimates, typical corner) | 35f0f41, route-7; candidate c2d7f98, route-15 |
 | routing, LVS | met (no router marker; LVS matches) | 35f0f41, route-7 |
 | DRC | met, as at a release without the kit's extra rules (17 minutes); the SRAMs are black boxes, and density is not checked by sign-off | 35f0f41, route-7 |
 | testbench, coverage, mutants | the bench passes on the RTL and on the synthesized and final netlists; line coverage 99.05%, mutants 93.3% caught (control 85%) | 35f0f41, route-7 |
