@@ -142,10 +142,14 @@ scale). Two parts were traced:
   1.473 ns against 1.373 ns in route-14, on the same tree, and the
   difference is there from the first nets: the clock port's net and the
   net of the first repair buffer, with the same pins and places in both
-  runs, were routed with 0.167 and 0.139 pF against 0.132 and 0.101 pF,
-  which makes every register about 0.1 ns later. Why the router took the
-  longer paths was not found; the moved leaf buffers put new long clock
-  wires into the channel below R3 that these nets cross.
+  runs, were extracted at 0.167 and 0.139 pF against 0.132 and 0.101 pF,
+  which makes every register about 0.1 ns later. Their global routes and
+  their resistance (410 and 472 ohm against 410 and 515) are nearly the
+  same; the coupling capacitance rose from 0.076 to 0.129 pF and from 0.035
+  to 0.090 pF, so new wires run beside them. Which nets those are was not
+  traced; the moved leaf buffers put new long clock wires into the channel
+  below R3 that these nets run through. A spacing rule on the trunk's root
+  nets would keep such neighbours off.
 * The gated groups, which the tree stage's estimate now reads 0.23 to
   0.49 ns early (UB's, ACC0's and DL3's read gates, the store bank, the
   register file, the sample store), against 0.09 to 0.30 ns in route-14:
@@ -154,7 +158,7 @@ scale). Two parts were traced:
   straight.
 
 The repair rounds centre the groups but cannot take back a common delay of
-the trunk. These are the next things to mend: the root nets' routing, and
+the trunk. These are the next things to mend: the root nets' neighbours, and
 the tree stage's estimate of wires round the SRAM rows, for example by
 building the inner levels of a gated tree per logic band as the band
 buffers do for the ungated trees.
