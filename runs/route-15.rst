@@ -158,10 +158,25 @@ scale). Two parts were traced:
   straight.
 
 The repair rounds centre the groups but cannot take back a common delay of
-the trunk. These are the next things to mend: the root nets' neighbours, and
+the trunk. These are the next things to mend: the root nets' neighbours
+(trial t14 below), and
 the tree stage's estimate of wires round the SRAM rows, for example by
 building the inner levels of a gated tree per logic band as the band
 buffers do for the ungated trees.
+
+Trial t14 took route-15's tree (its clock-tree database) through global
+and detailed route again with those five nets (the clock port's net and
+the nets of the tree down to its second level) at twice the minimum
+spacing on Metal2 to Metal5, a rule appended to the flow's step before
+global route in a working copy of 5ff7521. Extracted as above, the two
+root nets lost their coupling capacitance (0.072 and 0.087 pF in all), the
+band buffer of band N got its clock at 1.194 ns against 1.473 ns, and the
+registers routed at 2.074 to 2.509 ns (mean 2.288 ns) against 2.360 to
+2.843 ns (mean 2.566 ns), now 0.088 ns earlier than the tree stage's
+estimate on average instead of 0.190 ns later. Global and detailed route
+took 47 and 594 s (route-15: 43 and 546 s) and ended with no violation.
+Commit dd44254 puts the rule into the flow, ahead of the diodes; the
+repair rounds, sign-off and the final checks have not been run with it.
 
 Trial s3 ran route-15's third round again with a working copy of c2d7f98
 whose centre was held at most 0.06 ns plus the widest group's half range
