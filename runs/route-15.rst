@@ -175,8 +175,24 @@ registers routed at 2.074 to 2.509 ns (mean 2.288 ns) against 2.360 to
 2.843 ns (mean 2.566 ns), now 0.088 ns earlier than the tree stage's
 estimate on average instead of 0.190 ns later. Global and detailed route
 took 47 and 594 s (route-15: 43 and 546 s) and ended with no violation.
-Commit dd44254 puts the rule into the flow, ahead of the diodes; the
-repair rounds, sign-off and the final checks have not been run with it.
+The same trial then went through route-15's finish step and the four
+repair rounds of the flow. Read at the start of each round (the flow's own
+extraction at sign-off's scales):
+
+.. code-block:: text
+
+   [INFO FLW-0982] core_clk before balance: 3689 registers, arrival 2.074 to 2.509 ns, mean 2.288 ns, spread 0.436 ns
+   [INFO FLW-0982] core_clk before balance: 3689 registers, arrival 2.088 to 2.561 ns, mean 2.299 ns, spread 0.473 ns
+   [INFO FLW-0982] core_clk before balance: 3689 registers, arrival 2.037 to 2.504 ns, mean 2.283 ns, spread 0.466 ns
+   [INFO FLW-0982] core_clk before balance: 3689 registers, arrival 2.099 to 2.429 ns, mean 2.275 ns, spread 0.329 ns
+
+After the third round the registers lie at 2.099 to 2.429 ns, within both
+the skew and the insertion target, and the last round found no SRAM branch
+that led by less than 0.22 ns. In route-15, sign-off's extraction read the
+latest register 0.037 ns later than this reading. Commit dd44254 puts the
+rule into the flow, ahead of the diodes. Sign-off, the final checks and the
+views have not been run on the trial, and a clean ``make signoff`` with the
+rule has not been run.
 
 Trial s3 ran route-15's third round again with a working copy of c2d7f98
 whose centre was held at most 0.06 ns plus the widest group's half range

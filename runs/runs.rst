@@ -83,7 +83,7 @@ route-15       c2d7f98   make signoff, clean    +0.510     0          +0.044  0 
 route-15-pw1   c2d7f98   power, first round     \-         \-         \-      \-        \-       35.19 mW, clock 9.70
 route-15-pw    c2d7f98   power, last round      \-         \-         \-      \-        \-       35.24 mW, clock 9.74
 s3             c2d7f98   repair 3 trial         \-         \-         \-      \-        \-       skew 0.440, 2.708 ns
-t14            5ff7521   base route trial       \-         \-         \-      \-        0        2.074 to 2.509 ns
+t14            5ff7521   repair 4 trial         \-         \-         \-      \-        0        2.099 to 2.429 ns
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -93,8 +93,9 @@ the clean ``make signoff`` of c2d7f98, route-15-pw1 and route-15-pw its
 correlation-run power after the first and the last repair round, and s3
 route-15's third round again with a working copy of c2d7f98 whose balance
 centre was held below the insertion target. T14 took route-15's tree
-through global and detailed route with the trunk's root nets at double
-spacing (a working copy of 5ff7521, the rule of commit dd44254).
+through global and detailed route and the repair rounds with the trunk's
+root nets at double spacing (a working copy of 5ff7521, the rule of commit
+dd44254).
 
 Runs d1 to route-14 are of the release 1.1 candidate, recorded in
 route-11.rst. Trials d1, d3 and d4 ran the candidate's flow from route-10's

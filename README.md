@@ -59,7 +59,7 @@ and its views built and read back. Two items keep it from release
 
 | item | candidate's figure (route-15) | target | cause |
 |---|---|---|---|
-| `core_clk` insertion (final checks) | 2.401 to 2.781 ns | at most 2.70 ns | every register about 0.1 ns later than in route-14, from the trunk's two root nets, which new wires beside them gave 26% and 38% more capacitance; gated trees whose moved leaf buffers hang on wires round the SRAM rows, read 0.23 to 0.49 ns early at the tree stage. With the root nets at double spacing (commit dd44254), trial t14 routed route-15's tree at 2.074 to 2.509 ns before any repair round |
+| `core_clk` insertion (final checks) | 2.401 to 2.781 ns | at most 2.70 ns | every register about 0.1 ns later than in route-14, from the trunk's two root nets, which new wires beside them gave 26% and 38% more capacitance; gated trees whose moved leaf buffers hang on wires round the SRAM rows, read 0.23 to 0.49 ns early at the tree stage. With the root nets at double spacing (commit dd44254), trial t14 routed route-15's tree at 2.074 to 2.509 ns before any repair round and at 2.099 to 2.429 ns (0.329 ns of skew) after the third, in the flow's own reading; no sign-off or clean run of it yet |
 | clock network power, correlation run | 9.74 mW (route-15-pw) | at most 9.20 mW | band and gated trees of `sg13g2_buf_16` inner levels (4.29 mW); the third attempt at this target (balance pads of `sg13g2_buf_8`, leaf buffers at their registers) took it from 10.45 mW (route-13r, first round) to 9.70 mW (route-15, first round), and the miss stands |
 
 The correlation run drew 35.24 mW (31% below release 1.0) and the
