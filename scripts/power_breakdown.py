@@ -119,6 +119,21 @@ def clock_output(inst):
     return None
 
 
+# A cell whose input is on a clock net and whose output drives nothing is a
+# dummy load of the tree builder, which the power report counts as clock
+def dummy_load(inst):
+    if inst.getMaster().isSequential() or inst.getMaster().isBlock():
+        return False
+    clocked = False
+    for term in inst.getITerms():
+        net = term.getNet()
+        if term.isOutputSignal() and net is not None:
+            return False
+        if term.isInputSignal() and net is not None and net.getSigType() == "CLOCK":
+            clocked = True
+    return clocked
+
+
 def clock_part(inst):
     name = inst.getName()
     master = inst.getMaster().getName()
@@ -168,6 +183,9 @@ for inst in block.getInsts():
         if wire is None:
             fail(f"clock net {output.getName()} is not in the SPEF")
         clock_cells[name] = {"part": clock_part(inst), "switched_ff": wire + loads}
+        cells[name]["unit"] = "clock network"
+    elif dummy_load(inst):
+        clock_cells[name] = {"part": "dummy loads", "switched_ff": 0.0}
         cells[name]["unit"] = "clock network"
 
 # Unnamed logic takes the unit that most of its net neighbours have
