@@ -339,7 +339,8 @@ now covers each.
      - The record of sign-off figures held route-6-eco4's figures, not the
        release run's.
      - minor
-     - Recorded from a sign-off run of the release build (route-7-rec).
+     - Recorded from a sign-off run of the release build (route-7-rec for
+       release 1.0, route-16-rec for release 1.1).
      - sign-off's record check on every run
    * - H3
      - The pin map was generated from route-5's placed database, not from

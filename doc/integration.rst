@@ -30,7 +30,7 @@ macros            14 single-port SRAMs, 1.58 mm2
 ================  ==========================================================================
 
 Figures marked as measured come from the latest complete sign-off run,
-named in each table. That is run route-7, ``make signoff`` of release 1.0
+named in each table. That is run route-16, ``make signoff`` of release 1.1
 from a clean checkout, which is signed off. Power figures of other workloads come from
 runs on the former floorplan and are named as such.
 
@@ -69,18 +69,18 @@ commit 8c7a518.
 =============================================  ==============  ===============  ============
 workload                                       measured power  drop, VDD / VSS  run
 =============================================  ==============  ===============  ============
-all-macro BIST, fault-free                     111.89 mW       0.37% / 0.50%    route-7
-full correlation run (bench workload)          51.39 mW        0.28% / 0.33%    route-7-power
+all-macro BIST, fault-free                     98.67 mW        0.35% / 0.42%    route-16
+full correlation run (bench workload)          35.17 mW        0.21% / 0.24%    route-16-pw
 all-macro BIST, fault-free                     114.24 mW       0.42% / 0.55%    eco-3d
 all-macro BIST, two faults injected            114.01 mW       0.42% / 0.55%    route-4-eco2
 full correlation run (bench workload)          55.83 mW        0.37% / 0.46%    eco-3d
 =============================================  ==============  ===============  ============
 
-The BIST draws about twice the power of the correlation run, most of it in
-the 14 macros (84.0 mW of the fault-free BIST). In the run with two faults
+The BIST draws nearly three times the power of the correlation run, most of
+it in the 14 macros (84.0 mW of the fault-free BIST). In the run with two faults
 injected, the faults are placed in the simulation models of DL3 and WB2 to
-exercise the fail bits. Run route-7-power measured the correlation run on
-route-7's database with sign-off's power and drop checks alone.
+exercise the fail bits. Run route-16-pw measured the correlation run on
+route-16's database with sign-off's power and drop checks alone.
 
 3. Outline and pins
 ===================
@@ -119,7 +119,7 @@ in a slice of 108.74 um starting at x = 95.08 + 118.74 i, with 60 um more for
 chains 4 to 7 to clear the TAP pins, so chain 0 is farthest west.
 
 The position of every pin is listed in gourdon-cpd Pin Map, which
-``scripts/pin_map.tcl`` writes from the placed database of run route-5.
+``scripts/pin_map.tcl`` writes from the final database of run route-16.
 Pins are fixed before placement and do not move in later steps of the flow.
 
 Signal pins are 0.20 um wide and 0.72 um deep. Each input is driven by an
@@ -137,23 +137,23 @@ and two on the other. A tap continues a 16 um TopMetal1 strap of the block to
 the die edge, and the chip joins it there on TopMetal1 or through TopVia2
 from its own TopMetal2. The taps and their currents at the BIST workload are
 listed below. The currents come from sign-off's static IR analysis of run
-route-7, read by ``scripts/tap_currents.py``, and add up to 93.2 mA per
-rail (111.89 mW at 1.20 V). The chip should scale them by 1.25 for its own
+route-16, read by ``scripts/tap_currents.py``, and add up to 82.2 mA per
+rail (98.67 mW at 1.20 V). The chip should scale them by 1.25 for its own
 analysis.
 
 ===  =====  =============  ==========  =====================  ============
 net  edge   x centre (um)  size (um)   measured current (mA)  run
 ===  =====  =============  ==========  =====================  ============
-VDD  north  480.08         16 x 5.82   24.94                  route-7
-VDD  north  1,380.08       16 x 5.82   12.44                  route-7
-VDD  north  2,280.08       16 x 5.82   24.91                  route-7
-VDD  south  900.08         16 x 5.82   10.90                  route-7
-VDD  south  1,860.08       16 x 5.82   20.05                  route-7
-VSS  north  930.08         16 x 38.82  16.27                  route-7
-VSS  north  1,830.08       16 x 38.82  14.49                  route-7
-VSS  south  450.08         16 x 38.82  20.17                  route-7
-VSS  south  1,350.08       16 x 38.82  17.48                  route-7
-VSS  south  2,310.08       16 x 38.82  24.83                  route-7
+VDD  north  480.08         16 x 5.82   21.65                  route-16
+VDD  north  1,380.08       16 x 5.82   9.68                   route-16
+VDD  north  2,280.08       16 x 5.82   23.24                  route-16
+VDD  south  900.08         16 x 5.82   9.34                   route-16
+VDD  south  1,860.08       16 x 5.82   18.29                  route-16
+VSS  north  930.08         16 x 38.82  13.50                  route-16
+VSS  north  1,830.08       16 x 38.82  12.45                  route-16
+VSS  south  450.08         16 x 38.82  17.57                  route-16
+VSS  south  1,350.08       16 x 38.82  15.31                  route-16
+VSS  south  2,310.08       16 x 38.82  23.38                  route-16
 ===  =====  =============  ==========  =====================  ============
 
 The VSS taps are deeper because VSS has the inner ring, so they cross the
@@ -175,15 +175,15 @@ check measures its part with ideal supplies at the ten taps.
 ====  =============  =====================  ============
 rail  block share    measured, at workload  run
 ====  =============  =====================  ============
-VDD   0.8% (9.6 mV)  0.37% (4.39 mV)        route-7
-VSS   0.8% (9.6 mV)  0.50% (5.96 mV)        route-7
+VDD   0.8% (9.6 mV)  0.35% (4.19 mV)        route-16
+VSS   0.8% (9.6 mV)  0.42% (5.05 mV)        route-16
 ====  =============  =====================  ============
 
 4.3 TopMetal2
 -------------
 
 TopMetal2 and TopVia2 are free over the whole die. The GDS of run
-route-7 holds no shape on either layer (read with KLayout), and the
+route-16 holds no shape on either layer (read with KLayout), and the
 abstract of ``make views`` leaves both free. The chip can run its own
 straps there. Over the block they must keep the kit's rule TM2.bR as
 anywhere else, which requires 5 um between two TopMetal2 lines where one of
@@ -203,7 +203,7 @@ rails (typical corner, from the cells' gate capacitance).
 =========  ==================  ===================  =================
 rail pair  decap cells         capacitance          run
 =========  ==================  ===================  =================
-VDD, VSS   20,194              656.7 pF             route-13r
+VDD, VSS   20,396              663.3 pF             route-16
 =========  ==================  ===================  =================
 
 The capacitance lies between VDD and VSS only, so each rail sees it
@@ -225,9 +225,9 @@ capture the tester drives all three pins from one 25 MHz edge (section 7).
 ============  ==================  =========================  ===================================  ============
 clock         period              domain                     measured insertion delay (slow)      run
 ============  ==================  =========================  ===================================  ============
-``core_clk``  8.333 ns (120 MHz)  datapath, 14 macros, BIST  1.945 to 2.270 ns, 0.325 ns of skew  route-7
-``ring_clk``  32 ns (31.25 MHz)   ring node                  1.023 to 1.111 ns, 0.087 ns of skew  route-7
-``tck``       50 ns (20 MHz)      TAP                        0.852 to 0.988 ns, 0.136 ns of skew  route-7
+``core_clk``  8.333 ns (120 MHz)  datapath, 14 macros, BIST  2.084 to 2.444 ns, 0.360 ns of skew  route-16
+``ring_clk``  32 ns (31.25 MHz)   ring node                  1.005 to 1.087 ns, 0.082 ns of skew  route-16
+``tck``       50 ns (20 MHz)      TAP                        0.512 to 0.579 ns, 0.068 ns of skew  route-16
 ============  ==================  =========================  ===================================  ============
 
 The port budgets of every interface are given against the mean arrival of
@@ -342,14 +342,14 @@ below.
 =====  ===============  ========================  ============
 chain  measured length  lockup latches            run
 =====  ===============  ========================  ============
-0      472              0                         route-7
-1      472              0                         route-7
-2      471              2 (``tck`` segment)       route-7
-3      471              0                         route-7
-4      471              0                         route-7
-5      471              2 (``ring_clk`` segment)  route-7
-6      471              0                         route-7
-7      471              0                         route-7
+0      473              0                         route-16
+1      473              0                         route-16
+2      473              2 (``tck`` segment)       route-16
+3      473              0                         route-16
+4      473              2 (``ring_clk`` segment)  route-16
+5      473              0                         route-16
+6      473              0                         route-16
+7      472              0                         route-16
 =====  ===============  ========================  ============
 
 A pattern shifts in for as many cycles as the longest chain has flip-flops.
@@ -387,9 +387,9 @@ below.
 ==========================  =================  ============
 figure                      measured           run
 ==========================  =================  ============
-BIST length, final netlist  5,411 core cycles  route-7
-status reads until done     22                 route-7
-status with no fault        0x4000             route-7
+BIST length, final netlist  5,411 core cycles  route-16
+status reads until done     22                 route-16
+status with no fault        0x4000             route-16
 ==========================  =================  ============
 
 9. Timing models
@@ -427,7 +427,7 @@ their band's tree and held in reset. ``doc/spare_cells.csv`` lists every
 spare cell and tie with its cluster, cell, function, state (free while its
 output is open), area, place (lower left corner, um) and orientation; it is
 generated by ``scripts/spare_map.tcl`` (``make spare-map``) from the last
-repair round's database. The list comes from run route-15 of the candidate,
+repair round's database. The list comes from run route-16 (release 1.1),
 and by area it holds:
 
 =========================  ========  =====  ==========

@@ -645,16 +645,19 @@ sinks, against 2.92 to 3.70 ns (0.78 ns, mean 3.26 ns) with the former
 settings. It left the SRAM clock pins 0.09 to 0.46 ns ahead of the register
 mean, so the trial met none of the three targets.
 
-The routed trees of run route-7 (release 1.0), measured in the final checks
+The routed trees of run route-16 (release 1.1), measured in the final checks
 with sign-off's parasitics, are listed below. Every clock meets its targets.
 
 ============  ===================  ==============  ====================
 clock         register insertion   register skew   SRAM clock lead
 ============  ===================  ==============  ====================
-``core_clk``  1.945 to 2.270 ns    0.325 ns        0.219 to 0.366 ns
-``ring_clk``  1.023 to 1.111 ns    0.087 ns        \-
-``tck``       0.852 to 0.988 ns    0.136 ns        \-
+``core_clk``  2.084 to 2.444 ns    0.360 ns        0.262 to 0.371 ns
+``ring_clk``  1.005 to 1.087 ns    0.082 ns        \-
+``tck``       0.512 to 0.579 ns    0.068 ns        \-
 ============  ===================  ==============  ====================
+
+In release 1.0 (run route-7) ``core_clk`` reached 1.945 to 2.270 ns with
+0.325 ns of skew, on a tree of ``sg13g2_buf_16`` buffers.
 
 On route-5-eco, before the balance on the routed tree, ``core_clk`` had
 0.889 ns of skew and SRAM leads of 0.180 to 0.551 ns.
@@ -997,9 +1000,9 @@ wide-metal spacing of Metal1 (0.22 um) with some margin. Decaps take at
 most half of the fill sites of any 40 um square. Placed before the route
 instead (run route-8: 629.9 pF in 228,442 um2), they left the pins of 82
 antenna diodes without an access point in the first repair round
-(DRT-1231), and the cause was not found. In run route-13r the last round
-placed 16,773 ``sg13g2_decap_8`` and 3,421 ``sg13g2_decap_4`` cells, 656.7 pF
-between VDD and VSS in 237,859 um2 (record route-11).
+(DRT-1231), and the cause was not found. In run route-16 (release 1.1) the
+last round placed 16,941 ``sg13g2_decap_8`` and 3,455 ``sg13g2_decap_4``
+cells, 663.3 pF between VDD and VSS in 240,239 um2.
 
 11. Power
 =========
@@ -1056,7 +1059,9 @@ total                                           51.39 mW     5.09 mW      37.57 
 
 The clock network's row sums the cells that drive clock nets, which come to
 17.45 mW where sign-off's clock group reads 18.39 mW, and its budget is half
-of that sum, as the target is half of sign-off's figure. The budget leaves
+of that sum, as the target is half of sign-off's figure. The difference is
+the tree builder's 233 dummy loads, whose outputs drive no net and which
+drew 0.94 mW in route-7-power. The budget leaves
 3.5 mW below the target of the correlation run for the new gates' share of
 the tree and for what the estimates miss.
 
@@ -1248,8 +1253,8 @@ section 11.4.
 The estimate leaves out the clock tree below each gate, which also stops when
 its gate closes. In release 1.0 the clock network drew about 40 fJ a cycle for
 each register (18.39 mW over 3,799 registers at 120 MHz), and part of that falls
-with every closed cycle. All figures of this section are estimates until
-sign-off's power check runs on a routed release 1.1.
+with every closed cycle. The figures of this section are estimates, and the
+measured figures of release 1.1 are given in section 11.9.
 
 11.7 Area
 ---------
@@ -1286,3 +1291,46 @@ clock it in every cycle, in function and still pass the scan patterns. The
 memory BIST reads every macro through its read-data register, so it covers the
 14 read gates and their flags. The other enables are covered only by the
 functional tests.
+
+11.9 Measured power
+-------------------
+
+Release 1.1 was measured on the final database of run route-16 in the same
+way as release 1.0, with sign-off's power check at the typical corner and
+activity from a simulation of the final netlist without cell delays, so the
+figures are estimates. The correlation run and the BIST meet their targets,
+and the clock network misses its target by 0.49 mW.
+
+=====================================  ===========  ===========  ==============
+figure                                 release 1.0  release 1.1  target
+=====================================  ===========  ===========  ==============
+correlation run                        51.39 mW     35.17 mW     41.11 mW at most
+clock network, correlation run         18.39 mW     9.69 mW      9.20 mW at most
+sequential cells, correlation run      15.76 mW     8.77 mW      \-
+all-macro BIST                         111.89 mW    98.67 mW     111.89 mW at most
+=====================================  ===========  ===========  ==============
+
+The clock network of the correlation run is divided below by part, as
+``scripts/power_breakdown.py`` reads it (run route-16-pw).
+
+=================  =====  ==========  =======
+part               cells  area (um2)  power
+=================  =====  ==========  =======
+band trees         778    23,533      4.29 mW
+leaf buffers       247    5,826       1.87 mW
+trunk              97     3,050       1.83 mW
+SRAM branches      39     1,225       0.84 mW
+dummy loads        321    3,607       0.43 mW
+balance pads       20     472         0.20 mW
+clock gates        54     1,666       0.14 mW
+band buffers       5      73          0.04 mW
+other clock cells  11     140         0.07 mW
+total              1,572  39,590      9.69 mW
+=================  =====  ==========  =======
+
+The inner levels of the band and gated trees, ``sg13g2_buf_16`` cells on
+300 um segments, are the largest part, and a smaller buffer there made the
+tree 0.3 ns later (section 8.3). The dummy loads serve no function once the
+sink moves have changed the leaf nets' loads. A tree built without them
+(run route-17) drew 9.08 mW in the correlation run, but its ``core_clk``
+skew came to 0.441 ns, over its target, so it was not released.

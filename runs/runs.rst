@@ -84,6 +84,12 @@ route-15-pw1   c2d7f98   power, first round     \-         \-         \-      \-
 route-15-pw    c2d7f98   power, last round      \-         \-         \-      \-        \-       35.24 mW, clock 9.74
 s3             c2d7f98   repair 3 trial         \-         \-         \-      \-        \-       skew 0.440, 2.708 ns
 t14            5ff7521   repair 4 trial         \-         \-         \-      \-        0        2.099 to 2.429 ns
+route-16       846e70e   make signoff, clean    +0.429     0          +0.065  0         0        skew 0.360, 2.444 ns
+route-16-rec   846e70e   sign-off, recorded     +0.429     0          +0.065  0         0        55.2%, 60,210 cells
+route-16-rel   846e70e   signoff --release      +0.429     0          +0.065  0         0        55.2%, 60,210 cells
+route-16-pw    846e70e   power, last round      \-         \-         \-      \-        \-       35.17 mW, clock 9.69
+route-17       5e0b902   make signoff, clean    +0.404     0          -0.015  0         0        skew 0.441, 2.525 ns
+route-17-pw    5e0b902   power, last round      \-         \-         \-      \-        \-       34.57 mW, clock 9.08
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -96,6 +102,13 @@ centre was held below the insertion target. T14 took route-15's tree
 through global and detailed route and the repair rounds with the trunk's
 root nets at double spacing (a working copy of 5ff7521, the rule of commit
 dd44254).
+
+Runs route-16 to route-17-pw are recorded in route-16.rst. Route-16 is the
+clean ``make signoff`` of 846e70e (release 1.1), route-16-rec the full
+sign-off run with ``--record`` on its build, route-16-rel the ``--release``
+run after it, and route-16-pw its correlation-run power. Route-17 is the
+clean ``make signoff`` of 5e0b902 on branch ``r12`` (the tree without dummy
+loads), run beside route-16, and route-17-pw its correlation-run power.
 
 Runs d1 to route-14 are of the release 1.1 candidate, recorded in
 route-11.rst. Trials d1, d3 and d4 ran the candidate's flow from route-10's
