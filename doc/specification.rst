@@ -578,7 +578,7 @@ gating, within its logic band and within 400 um of the net's driver, and
 padded with ``sg13g2_buf_8`` cells, so that the ranges share one centre.
 Beside the root a pad of ``sg13g2_buf_8`` is as fast as one of
 ``sg13g2_buf_16`` (0.124 against 0.123 ns into its own input at the slow
-corner) for half the input capacitance; release 1.0 and the candidate's runs
+corner) for half the input capacitance; release 1.0 and the release 1.1 runs
 up to route-14 used ``sg13g2_buf_16`` pads, 52 of which drew 1.03 mW of the
 correlation run's clock power in route-13r's first round.
 Clock nets cannot cross the SRAM rows upright, so a wire across a macro
