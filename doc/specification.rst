@@ -509,31 +509,92 @@ a branch of that tree that arrives about 0.3 ns ahead of the flip-flops that
 capture the macro outputs, because the macro read path is the tightest path in
 the design (section 10.3). The macro clock pins are kept out of the tree
 builder, and each macro then gets a clock buffer fed from the point of the
-built tree whose arrival comes nearest that target. The ``ring_clk`` tree serves the ring node in band
+built tree whose arrival comes nearest that target, in the macro's own
+logic band where one is near enough. The long wire to the macro hangs on a
+feed buffer (``sg13g2_buf_16``) placed beside the driver of that tree net,
+and each tree net feeds one macro at most, so that the registers on the net
+keep their arrival. In route-10, four macro buffers on
+one net of the middle band's tree added 1,800 um of wire to it, and that
+half of the band routed 0.16 ns later than its estimate. The ``ring_clk`` tree serves the ring node in band
 N, and the ``tck`` tree serves the TAP in band S. In the test modes the three
 trees are driven by the tester at once, and shift hold between them is
 repaired at both corners.
 
 Each logic band is built as a tree of its own below one buffer per band, so
-that no leaf net of a band is driven from the far side of a macro row. After
-the tree is built, registers and leaf buffers that arrive far from the median
-are moved onto nearby nets of the same tree.
+that no leaf net of a band is driven from the far side of a macro row. Only
+nets of 64 sinks or more that a clock port or a buffer drives are split so. A
+clock gate's net keeps one tree, since band buffers behind a gate add levels
+that the tree builder then adds to every other branch as delay. After the
+tree is built, a buffer that drives more than eight loads (the kit's fanout
+limit, which the tree builder exceeds at the roots of some gated trees) gets
+twins beside it that share its loads. The tree builder places the buffers of
+a gated tree where its sub-regions centre and legalizes them off the SRAMs,
+so the tree of a bank whose registers lie on both sides of a macro stack
+stood in the channel between, and its leaf buffers drove their registers over
+up to 1,160 um of wire across an SRAM (route-14: 80 register clock pins at
+0.15 to 0.26 ns of slew). A buffer whose loads are all registers and that
+stands more than 100 um from their centre is therefore moved to that centre,
+and the long wire then feeds one buffer input instead of the register pins.
+Each band buffer is then sized to its load, registers and leaf buffers that
+arrive far from the median are moved onto nearby nets of the same tree, and
+a buffer that these moves leave without a load is removed with its net.
 
-The tree builder balances its branches on placement estimates, which routing
-changes by up to 0.38 ns on wire-heavy branches, so the tree is balanced
-again on the routed database. In each of the first three repair rounds the
+The buffers are chosen from their loads. The tree builder takes
+``sg13g2_buf_8`` leaves, each driving at most eight flip-flop clock pins
+(23.5 fF) and about 50 um of wire, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` for
+its 300 um segments, and an ``sg13g2_buf_16`` root. It still takes
+``sg13g2_buf_16`` for most levels and for its delay buffers, so once the tree
+is built each buffer that drives registers or clock gates, and each delay
+buffer, is given the smallest of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that
+keeps the slew at its loads within 0.15 ns at the slow corner, and each band
+buffer the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``. The levels that drive buffers keep the builder's choice,
+since an ``sg13g2_buf_8`` on a 300 um segment made the tree 0.3 ns later
+(trial c8). Release 1.0 used ``sg13g2_buf_16`` throughout, whose own power and
+input capacitance made most of the clock network's power (record power-2).
+Trees built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` spread the registers of
+one band tree over 0.58 ns (trial c3).
+
+Clock nets are routed on Metal3 to Metal5, and the tree builder and the
+placement estimates take their wires at the resistance and capacitance
+extracted on those layers for the clock nets of route-7: 0.57 ohm/um and
+0.186 fF/um across, 0.63 ohm/um and 0.147 fF/um upright, at the slow corner.
+The platform's single clock wire figure (2.49 ohm/um) is a Metal2 value, with
+which the estimate at the clock-tree stage put route-7's registers 0.17 to
+0.91 ns later than routing did, and the tree builder padded short branches
+to match long ones that were in fact fast. With the extracted figures
+(trial c1, same placement) routing put the registers 0.05 ns earlier to
+0.29 ns later than estimated, about 0.14 ns of it common to all of them in
+the trunk from the pin.
+
+After the sinks are moved, the register groups below the band buffers and
+clock gates are centred once on the estimate, as described below for the
+routed tree. The remaining error and spread are balanced again on the routed
+database. In each of the first three repair rounds the
 registers of ``core_clk`` are grouped by the band buffer or clock gate above
 them, each group's arrival range is measured on the extracted routing, and
 each root is moved to another net of the trunk above it, within its own
-gating, and padded with ``sg13g2_buf_16`` cells, so that the ranges share
-one centre. A move is estimated at 0.100 ns a pad and 0.04 ns plus
+gating, within its logic band and within 400 um of the net's driver, and
+padded with ``sg13g2_buf_8`` cells, so that the ranges share one centre.
+Beside the root a pad of ``sg13g2_buf_8`` is as fast as one of
+``sg13g2_buf_16`` (0.124 against 0.123 ns into its own input at the slow
+corner) for half the input capacitance; release 1.0 and the release 1.1 runs
+up to route-14 used ``sg13g2_buf_16`` pads, 52 of which drew 1.03 mW of the
+correlation run's clock power in route-13r's first round.
+Clock nets cannot cross the SRAM rows upright, so a wire across a macro
+stack runs around it, and moves over such wires were misread by up to
+0.4 ns once routed, also because a clock gate's delay follows the slew at
+its input (route-10, route-11). A root that the tree builder fed from
+across a stack keeps that net and is only padded anew on the routed
+tree. A move is estimated at 0.100 ns a pad and 0.04 ns plus
 0.08 ns per mm for a new connection, and a group within 0.04 ns of the
 centre keeps its tap. No root is moved onto the output of a clock gate,
 whose small drive would slow the gate's whole tree. The SRAM branches are
 then moved for a lead of 0.30 ns
 on the new register mean. A branch that moves to another tap net goes
-through a pad placed beside that net's driver, so that the net gains only a
-short connection and its other loads keep their arrival. The fourth round
+through a pad placed beside that net's driver, an ``sg13g2_buf_16`` since it
+drives the long wire, so that the net gains only a short connection and its
+other loads keep their arrival. The fourth round
 moves no register group, so that its hold repair reads routed register
 clock arrivals. It only moves an SRAM branch that leads by less than
 0.22 ns, and only earlier, which widens the hold margin at that macro's
@@ -584,19 +645,74 @@ sinks, against 2.92 to 3.70 ns (0.78 ns, mean 3.26 ns) with the former
 settings. It left the SRAM clock pins 0.09 to 0.46 ns ahead of the register
 mean, so the trial met none of the three targets.
 
-The routed trees of run route-7 (release 1.0), measured in the final checks
+The routed trees of run route-16 (release 1.1), measured in the final checks
 with sign-off's parasitics, are listed below. Every clock meets its targets.
 
 ============  ===================  ==============  ====================
 clock         register insertion   register skew   SRAM clock lead
 ============  ===================  ==============  ====================
-``core_clk``  1.945 to 2.270 ns    0.325 ns        0.219 to 0.366 ns
-``ring_clk``  1.023 to 1.111 ns    0.087 ns        \-
-``tck``       0.852 to 0.988 ns    0.136 ns        \-
+``core_clk``  2.084 to 2.444 ns    0.360 ns        0.262 to 0.371 ns
+``ring_clk``  1.005 to 1.087 ns    0.082 ns        \-
+``tck``       0.512 to 0.579 ns    0.068 ns        \-
 ============  ===================  ==============  ====================
+
+In release 1.0 (run route-7) ``core_clk`` reached 1.945 to 2.270 ns with
+0.325 ns of skew, on a tree of ``sg13g2_buf_16`` buffers.
 
 On route-5-eco, before the balance on the routed tree, ``core_clk`` had
 0.889 ns of skew and SRAM leads of 0.180 to 0.551 ns.
+
+8.5 Spare cells
+---------------
+
+Spare cells are placed in clusters across every logic area, so that a later
+change can be made in the metal layers alone. Each cluster holds the cells
+below, with every input tied low and every output open.
+
+======================  =====  ==========================================
+cell                    count  use
+======================  =====  ==========================================
+``sg13g2_inv_2``        4      inverter
+``sg13g2_nand2_2``      4      two-input NAND
+``sg13g2_nor2_2``       4      two-input NOR
+``sg13g2_mux2_1``       2      two-input multiplexer
+``sg13g2_buf_2``        2      buffer
+``sg13g2_sdfrbpq_1``    2      scan flip-flop of the kind the design uses
+``sg13g2_tielo``        5      ties of at most eight inputs each
+======================  =====  ==========================================
+
+The spare gates come to 1% of the logic cells, which are all standard cells
+at global placement except the ties. The placement of route-7 has 49,414 of
+them, which gives 28 clusters of 18 gates (504 gates and 644 cells with the
+ties). The logic areas are found from the macros. They are the bands N, C and
+S and every gap of at least 250 um that runs through a whole stack of macro
+rows, that is, the window in R1, the channels through R2 and R3 and through
+R4, and the logic area west of DL2 in R5. Each area gets clusters in
+proportion to its logic cells, and at least one, spread evenly over it. The
+clusters for the placement of route-7 are listed below.
+
+=========================  ===========  ========  =====================
+area                       logic cells  clusters  cluster centres, y (um)
+=========================  ===========  ========  =====================
+window in R1               1,029        1         1,612.9
+band N                     11,562       7         1,402.1
+channel through R2 and R3  12,865       7         997.2 and 1,190.4
+band C                     9,580        5         789.0
+channel through R4         2,135        1         581.9
+band S                     8,173        5         374.7
+logic area west of DL2     3,951        2         167.5
+=========================  ===========  ========  =====================
+
+The spares are created after scan stitching, so none is on a chain, and
+detailed placement legalizes them. The spare flip-flops are held in reset by
+their tied reset input. Their clock pins are on ``core_clk`` and join the
+tree of their band, because the timer counts a flip-flop with a tied clock as
+an unclocked register, which the sign-off constraint check does not accept.
+The spare gates, their ties and the tie nets are marked dont_touch, so that
+no repair sizes or removes them. The flip-flops are not marked, because the
+tree builder must rewire their clock pins. Each spare is named after its area,
+cluster and function (``spare_band_C_3_nand2_2``), and the spare cell list
+gives every spare with its place and whether it is still free.
 
 9. Power grid
 =============
@@ -647,10 +763,9 @@ a rail, the ring and the straps are made wide, so that the ring spreads the
 current of each tap sideways to the straps. The IR-drop budget is derived in
 section 10.5.
 
-The block has no decap cells, because the fill leaves them out: their
-Metal1 breaks the spacing to routed wires. The decoupling that the block
-needs is derived in section 10.8, and the chip provides it (gourdon-cpd
-Integration, section 4.4).
+The decap cells that the block needs are derived in section 10.8. They
+are placed in the last repair round in place of fill, beside the clock
+drivers and in the densest logic of each band.
 
 10. Sizes and margins
 =====================
@@ -857,10 +972,11 @@ between them near the switching cells. The routed design of route-7 has
 edge, and about 0.5 nF of it is counted. The decap cells supply the other
 0.65 nF. In the correlation run of route-7 the clock network drew 18.4 mW
 and the sequential cells 15.8 mW, mostly at their clock pins, so the budget
-is shared in that ratio. 350 pF are placed beside the clock drivers, in
-proportion to the capacitance of each clock net, and 300 pF among the
-registers, shared by register count between the logic areas and placed in
-each area's densest 40 um squares first.
+is shared in that ratio. 350 pF are placed within 40 um of the clock
+drivers, in proportion to the capacitance of each clock net (its routed
+length at 0.19 fF/um and about 3 fF for each load pin), and 300 pF among
+the registers, shared by register count between the three logic bands and
+placed in each band's densest 40 um squares first.
 
 The capacitance of a decap cell is that of its gates, since the Liberty gives
 none. The table below gives it from the gate area in the kit's netlist and
@@ -877,22 +993,16 @@ cell                gate area (um2)       oxide (fF)  simulated (fF)
 ``sg13g2_decap_8``  0.84 NMOS, 2.00 PMOS  48.0        35.5
 ==================  ====================  ==========  ==============
 
-Decaps placed before the route would supply it from inside the block. The
-release 1.1 candidate placed them so in run route-8, before its global route:
-15,927 ``sg13g2_decap_8`` and 3,604 ``sg13g2_decap_4`` cells, 629.9 pF between
-VDD and VSS in 228,442 um2 (12.9% of the free row area), locked so that the
-repair rounds keep them. The base route was clean, but the first repair
-round's detailed route stopped, since the router found no access point on
-the pins of 82 antenna diodes (DRT-1231). The same round on route-8's base
-with the decaps deleted after its route stopped the same way, while
-route-10, built without decaps, routed its first rounds. The decaps, or the
-routes laid around them, are therefore tied to the stop, though the cause
-was not found, and the 0.65 nF is left to the chip until a placement that
-the repair rounds can route beside is found. The release 1.1 candidate
-places them after the last repair round instead, on fill sites with no
-routed signal Metal1 or Via1 within 0.30 um of the cell's inside. Its run
-route-13r so placed 656.7 pF in 237,859 um2, and sign-off's placement,
-routing, DRC and LVS passed (record route-11).
+The decaps go in after the last repair round, in place of fill. A decap's
+Metal1 covers most of the cell, so a fill site is used only where no routed
+signal Metal1 or Via1 lies within 0.30 um of the cell's inside, the
+wide-metal spacing of Metal1 (0.22 um) with some margin. Decaps take at
+most half of the fill sites of any 40 um square. Placed before the route
+instead (run route-8: 629.9 pF in 228,442 um2), they left the pins of 82
+antenna diodes without an access point in the first repair round
+(DRT-1231), and the cause was not found. In run route-16 (release 1.1) the
+last round placed 16,941 ``sg13g2_decap_8`` and 3,455 ``sg13g2_decap_4``
+cells, 663.3 pF between VDD and VSS in 240,239 um2.
 
 11. Power
 =========
@@ -912,19 +1022,15 @@ clock network, correlation run         18.39 mW        9.20 mW at most (half)
 all-macro BIST                         111.89 mW       111.89 mW at most
 =====================================  ==============  ==============
 
-This section is the plan of release 1.1, whose RTL has not landed. The RTL
-of this release has the five clock gates of release 1.0. Two changes reach
-the targets. Most register banks of the core load only on an enable, and in
-release 1.0 they are clocked in every cycle and hold their value through a
-multiplexer. In release 1.1 each such bank of at least 8 flip-flops is
-clocked through a clock gate of its own and loads on every edge of its gated
-clock, so its hold multiplexer is gone. The synthesized netlist of the
-release 1.1 candidate has 54 clock gates with 3,295 of its 3,812 flip-flops
-behind them, against 5 gates and 1,510 flip-flops in release 1.0. The clock
-tree is built from smaller buffers, chosen from their loads, where release
-1.0 uses ``sg13g2_buf_16`` throughout (record cts-3). With both, the
-candidate drew 35.33 mW in the correlation run after the first repair round
-of run route-10, of which the clock network drew 9.87 mW (record route-8).
+Two changes reach them. Most register banks of the core load only on an
+enable, and in release 1.0 they were clocked in every cycle and held their
+value through a multiplexer. In release 1.1 each such bank of at least 8
+flip-flops is clocked through a clock gate of its own and loads on every edge
+of its gated clock, so its hold multiplexer is gone. The synthesized netlist
+has 54 clock gates with 3,295 of its 3,812 flip-flops behind them, against 5
+gates and 1,510 flip-flops in release 1.0. The clock tree is built from
+smaller buffers, chosen from their loads (section 8.3), where release 1.0 used
+``sg13g2_buf_16`` throughout.
 
 11.1 Budget
 -----------
@@ -953,7 +1059,9 @@ total                                           51.39 mW     5.09 mW      37.57 
 
 The clock network's row sums the cells that drive clock nets, which come to
 17.45 mW where sign-off's clock group reads 18.39 mW, and its budget is half
-of that sum, as the target is half of sign-off's figure. The budget leaves
+of that sum, as the target is half of sign-off's figure. The difference is
+the tree builder's 233 dummy loads, whose outputs drive no net and which
+drew 0.94 mW in route-7-power. The budget leaves
 3.5 mW below the target of the correlation run for the new gates' share of
 the tree and for what the estimates miss.
 
@@ -1145,8 +1253,8 @@ section 11.4.
 The estimate leaves out the clock tree below each gate, which also stops when
 its gate closes. In release 1.0 the clock network drew about 40 fJ a cycle for
 each register (18.39 mW over 3,799 registers at 120 MHz), and part of that falls
-with every closed cycle. All figures of this section are estimates until
-sign-off's power check runs on a routed release 1.1.
+with every closed cycle. The figures of this section are estimates, and the
+measured figures of release 1.1 are given in section 11.9.
 
 11.7 Area
 ---------
@@ -1183,3 +1291,46 @@ clock it in every cycle, in function and still pass the scan patterns. The
 memory BIST reads every macro through its read-data register, so it covers the
 14 read gates and their flags. The other enables are covered only by the
 functional tests.
+
+11.9 Measured power
+-------------------
+
+Release 1.1 was measured on the final database of run route-16 in the same
+way as release 1.0, with sign-off's power check at the typical corner and
+activity from a simulation of the final netlist without cell delays, so the
+figures are estimates. The correlation run and the BIST meet their targets,
+and the clock network misses its target by 0.49 mW.
+
+=====================================  ===========  ===========  ==============
+figure                                 release 1.0  release 1.1  target
+=====================================  ===========  ===========  ==============
+correlation run                        51.39 mW     35.17 mW     41.11 mW at most
+clock network, correlation run         18.39 mW     9.69 mW      9.20 mW at most
+sequential cells, correlation run      15.76 mW     8.77 mW      \-
+all-macro BIST                         111.89 mW    98.67 mW     111.89 mW at most
+=====================================  ===========  ===========  ==============
+
+The clock network of the correlation run is divided below by part, as
+``scripts/power_breakdown.py`` reads it (run route-16-pw).
+
+=================  =====  ==========  =======
+part               cells  area (um2)  power
+=================  =====  ==========  =======
+band trees         778    23,533      4.29 mW
+leaf buffers       247    5,826       1.87 mW
+trunk              97     3,050       1.83 mW
+SRAM branches      39     1,225       0.84 mW
+dummy loads        321    3,607       0.43 mW
+balance pads       20     472         0.20 mW
+clock gates        54     1,666       0.14 mW
+band buffers       5      73          0.04 mW
+other clock cells  11     140         0.07 mW
+total              1,572  39,590      9.69 mW
+=================  =====  ==========  =======
+
+The inner levels of the band and gated trees, ``sg13g2_buf_16`` cells on
+300 um segments, are the largest part, and a smaller buffer there made the
+tree 0.3 ns later (section 8.3). The dummy loads serve no function once the
+sink moves have changed the leaf nets' loads. A tree built without them
+(run route-17) drew 9.08 mW in the correlation run, but its ``core_clk``
+skew came to 0.441 ns, over its target, so it was not released.

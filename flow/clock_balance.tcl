@@ -11,14 +11,21 @@
 # net of the trunk above it and padding it with buffers. The SRAM branches then get the lead
 # on the new register mean. A group or SRAM within the dead band keeps its
 # tap, so that a later round only mends what the previous one left.
+# A group root moves only to a tree net of its own band whose driver stands
+# within 400 um. Moves over longer wires and across macro stacks were
+# misread by up to 0.4 ns once routed, since a clock gate's delay follows
+# the slew at its input (route-10, first round).
 set ::balance_clocks     {core_clk}
 set ::balance_dead_band  0.04
 set ::balance_lead       0.30
-set ::balance_reach      600.0
+set ::balance_reach      400.0
+set ::balance_beside     150.0
+set ::balance_window     0.34
 set ::balance_sram_reach 1200.0
 set ::balance_pad_delay  0.100
 set ::balance_fanout     8
-set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_16]
+set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_8]
+set ::balance_wire_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 # The last round of repair (::balance_sram_only set by flow/eco.tcl) moves
 # no register group, so that its hold repair reads routed register clocks.
@@ -71,6 +78,57 @@ proc balance_is_pad {inst} {
 
 proc balance_is_sram_buffer {inst} {
     return [string match *_sram_clock_buffer [$inst getName]]
+}
+
+# Logic bands
+# A clock wire that crosses a macro stack runs around it, since only
+# Metal5 passes over the SRAMs and the clock nets' vertical layer does not.
+# Route-11 put three SRAM read gates 500 um across a stack from their tap
+# and routed them 0.35 ns later than estimated. A root therefore takes a tap
+# in its own band, split at the middle of every stack that touches neither
+# core edge.
+set ::balance_cuts {}
+apply {{} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend spans [list [$box yMin] [$box yMax]]
+        }
+    }
+    set stacks {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {[llength $stacks] && $low <= [lindex $stacks end 1] + 10 * $dbu} {
+            lset stacks end 1 [expr {max([lindex $stacks end 1], $high)}]
+        } else {
+            lappend stacks [list $low $high]
+        }
+    }
+    foreach stack $stacks {
+        lassign $stack low high
+        if {$low > [$core yMin] + $dbu && $high < [$core yMax] - $dbu} {
+            lappend ::balance_cuts [expr {($low + $high) / 2}]
+        }
+    }
+}}
+
+proc balance_band {term} {
+    lassign [$term getAvgXY] found x y
+    return [balance_band_at $y]
+}
+
+proc balance_band_at {y} {
+    set band 0
+    foreach cut $::balance_cuts {
+        if {$y > $cut} {
+            incr band
+        }
+    }
+    return $band
 }
 
 proc balance_distance {a b} {
@@ -211,14 +269,15 @@ proc balance_prune {net} {
 # Pads between a root's input and its tap: count buffers, ending on the
 # root's input, all placed at the root. With isolate set, the first pad
 # stands beside the tap net's driver instead and drives the long wire to
-# the root, so that the tap net gains only a short connection. A branch
+# the root, so that the tap net gains only a short connection; with
+# isolate 1 only where the tap changes, with 2 always (SRAM branches). A branch
 # that hung its wire on a shared tap net made the other loads of that net
 # late: WB3's branch moved onto WB2's tap net made WB2's clock 0.29 ns
 # later (trial route-6-eco4b).
 proc balance_connect {input tap count prefix {isolate 0}} {
     set block [ord::get_db_block]
     set old [$input getNet]
-    set isolate [expr {$isolate && $tap ne $old}]
+    set isolate [expr {$isolate == 2 || ($isolate && $tap ne $old)}]
     if {$old ne "NULL"} {
         $input disconnect
     }
@@ -228,7 +287,16 @@ proc balance_connect {input tap count prefix {isolate 0}} {
     set number 0
     for {set pad 1} {$pad <= $count} {incr pad} {
         while {[$block findInst [set name "${prefix}_pad_${::balance_round}_[incr number]"]] ne "NULL"} {}
-        set buffer [odb::dbInst_create $block $::balance_master $name]
+        # A pad drives the next pad or the root beside it, where
+        # sg13g2_buf_8 is as fast as sg13g2_buf_16 (0.124 against 0.123 ns
+        # into its own input at the slow corner) for half its input
+        # capacitance. In route-13r's correlation run 52 pads of
+        # sg13g2_buf_16 drew 1.03 mW of the clock network's 10.45 mW, and
+        # route-14 ended its rounds with 93 of them. An
+        # isolating first pad drives the long wire to the root, and keeps
+        # sg13g2_buf_16.
+        set master [expr {$isolate && $pad == 1 ? $::balance_wire_master : $::balance_master}]
+        set buffer [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -290,12 +358,26 @@ proc balance_unpad {input {dry 0}} {
 # with the pad delay measured on the master beside the root. With isolate
 # set, a net other than the known one is taken through one pad at least
 # (see balance_connect).
-proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate 0}} {
+proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate 0} {banded 1}} {
     if {$reach eq ""} {
         set reach $::balance_reach
     }
     lassign $known known_net known_arrival
     set best {}
+    set band [balance_band $input]
+
+    # On the routed tree, a net whose driver stands beside the known tap's
+    # driver reaches the root over the same path, so its connection takes
+    # the measured delay of the known one, across a stack too.
+    set beside_driver ""
+    if {$::balance_round ne "cts" && $known_net ne "" && $known_net ne "NULL" && $known_arrival ne ""} {
+        set beside_driver [$known_net getFirstOutput]
+        if {$beside_driver ne "NULL"} {
+            set beside_wire [expr {$known_arrival - [balance_net_arrival $known_net]}]
+        } else {
+            set beside_driver ""
+        }
+    }
     foreach net $candidates {
         if {[balance_loads $net] >= $::balance_fanout && $net ne [$input getNet]} {
             continue
@@ -313,12 +395,28 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
         if {[[[$driver getInst] getMaster] isSequential] && $net ne $known_net} {
             continue
         }
+        # An SRAM branch (isolate 2) takes no new net across a macro
+        # stack, not even one beside its present tap: DL3's branch crossed
+        # R4 from band C in every round of route-14, and came 0.26 to
+        # 0.34 ns later than estimated each time, since its wire runs
+        # round the macro row and slows the pad behind it.
+        set beside [expr {$beside_driver ne "" && $net ne $known_net && $isolate != 2
+                          && [balance_distance $beside_driver $driver] <= $::balance_beside}]
+        if {$banded && [balance_band $driver] != $band && !$beside} {
+            continue
+        }
         set distance [balance_distance $driver $input]
-        if {$distance > $reach && $net ne [$input getNet]} {
+        if {$distance > $reach && $net ne [$input getNet] && !$beside} {
             continue
         }
         if {$net eq $known_net && $known_arrival ne ""} {
             set arrival $known_arrival
+        } elseif {$beside} {
+            set arrival [balance_net_arrival $net]
+            if {![string is double -strict $arrival] || abs($arrival) > 100.0} {
+                continue
+            }
+            set arrival [expr {$arrival + $beside_wire}]
         } else {
             set arrival [balance_net_arrival $net]
             # A net that no clock reaches any longer has no usable arrival
@@ -327,13 +425,68 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
             }
             set arrival [expr {$arrival + [balance_connection_delay $distance]}]
         }
-        set least [expr {($isolate && $net ne $known_net) ? 1 : 0}]
+        set least [expr {($isolate == 2 || ($isolate && $net ne $known_net)) ? 1 : 0}]
         if {$arrival + $least * $pad_delay > $wanted + $pad_delay / 2.0} {
             continue
         }
         set count [expr {max($least, round(($wanted - $arrival) / $pad_delay))}]
         set error [expr {abs($arrival + $count * $pad_delay - $wanted)}]
         set cost  [expr {$error + 0.01 * $count + 0.00002 * $distance}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $net $count $error]
+        }
+    }
+    return $best
+}
+
+# An SRAM branch on the routed tree keeps its long wire: its feed moves
+# only between the present tap and the nets beside that tap's driver, and
+# pads are added or taken off, so the measured delay from the feed's input
+# to the branch buffer holds. A branch moved to a far tap misread that wire
+# by 0.1 to 0.3 ns, and three rounds left DL1's lead at 0.04 ns (route-13r).
+proc balance_choose_sram {input candidates wanted pad_delay known} {
+    lassign $known known_net known_arrival
+    if {$::balance_round eq "cts" || $known_arrival eq "" || $known_net eq "NULL"} {
+        return {}
+    }
+    set known_driver [$known_net getFirstOutput]
+    if {$known_driver eq "NULL"} {
+        return {}
+    }
+    set chain [expr {[balance_arrival $input] - $known_arrival}]
+    set present 0
+    set net [$input getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![balance_is_pad [$driver getInst]]} {
+            break
+        }
+        incr present
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set known_out [balance_net_arrival $known_net]
+    set best {}
+    foreach net [concat [list $known_net] $candidates] {
+        if {$net ne $known_net} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]
+                || [balance_loads $net] >= $::balance_fanout
+                || [balance_distance $known_driver $driver] > $::balance_beside
+                || [balance_band $driver] != [balance_band $input]} {
+                continue
+            }
+            set arrival [balance_net_arrival $net]
+            if {![string is double -strict $arrival] || abs($arrival) > 100.0} {
+                continue
+            }
+            set entry [expr {$arrival + $known_arrival - $known_out}]
+        } else {
+            set entry $known_arrival
+        }
+        set bare  [expr {$entry + $chain - $present * $pad_delay}]
+        set count [expr {max(1, round(($wanted - $bare) / $pad_delay))}]
+        set error [expr {abs($bare + $count * $pad_delay - $wanted)}]
+        set cost  [expr {$error + 0.01 * $count}]
         if {$best eq {} || $cost < [lindex $best 0]} {
             set best [list $cost $net $count $error]
         }
@@ -358,6 +511,9 @@ proc balance_groups {clock} {
     set groups [dict create]
     foreach term [balance_registers $clock] {
         set root [balance_root_of $term]
+        if {$root eq "" && $::balance_round ne "cts" && [string match spare_* [[$term getInst] getName]]} {
+            continue
+        }
         set key [expr {$root eq "" ? "-" : [$root getName]}]
         dict lappend groups $key [balance_arrival $term]
     }
@@ -421,9 +577,79 @@ proc balance_target {groups} {
     return $centre
 }
 
+# Spare flops
+# The spare flops join core_clk after global placement, and those left on
+# a net of their own got a small tree that the band trees do not balance
+# (route-13: four of them at 2.18 ns, below every group, where the
+# balance's centre followed them). On the routed tree each spare flop that
+# has no group root joins the band-tree net in its band, within 300 um and
+# below the fanout limit, whose registers arrive nearest the median, or
+# else takes pads toward the median where it stands. Spare flops without a
+# group root do not set the routed groups' centre.
+proc balance_spares {clock} {
+    set registers [balance_registers $clock]
+    set times {}
+    foreach term $registers {
+        lappend times [balance_arrival $term]
+    }
+    set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+
+    set nets {}
+    foreach term $registers {
+        set root [balance_root_of $term]
+        if {$root eq "" || ![string match clock_region_buffer_* [$root getName]]} {
+            continue
+        }
+        set net [$term getNet]
+        if {![dict exists $nets $net]} {
+            dict set nets $net [balance_arrival $term]
+        }
+    }
+    set moved 0
+    set padded 0
+    foreach term $registers {
+        if {![string match spare_* [[$term getInst] getName]] || [balance_root_of $term] ne ""} {
+            continue
+        }
+        set best {}
+        dict for {net arrival} $nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [balance_loads $net] >= $::balance_fanout
+                || [balance_band $driver] != [balance_band $term]
+                || [balance_distance $driver $term] > 300.0} {
+                continue
+            }
+            set error [expr {abs($arrival - $median)}]
+            if {$best eq {} || $error < [lindex $best 0]} {
+                set best [list $error $net]
+            }
+        }
+        if {$best ne {}} {
+            set old [$term getNet]
+            $term disconnect
+            $term connect [lindex $best 1]
+            balance_prune $old
+            incr moved
+            continue
+        }
+
+        # No band-tree net near: padded toward the median where it stands
+        set arrival [balance_arrival $term]
+        set pads [expr {int(round(($median - $arrival) / $::balance_pad_delay))}]
+        if {$pads > 0} {
+            balance_connect $term [$term getNet] $pads [string map {. _} [[$term getInst] getName]]_balance
+            incr padded
+        }
+    }
+    utl::info FLW 989 "$moved spare flops moved onto band-tree nets, $padded padded where they stand"
+}
+
 proc balance_clock {clock} {
     set block [ord::get_db_block]
     set pad_delay $::balance_pad_delay
+    if {$::balance_round ne "cts" && !$::balance_sram_only} {
+        balance_spares $clock
+    }
 
     # Clock inputs as routed
     set ::balance_routed [dict create]
@@ -459,12 +685,28 @@ proc balance_clock {clock} {
             if {$key eq "-" || abs($offset) <= $::balance_dead_band} {
                 continue
             }
+
+            # On the routed tree a group inside the window keeps its tap,
+            # since every move is misread by up to 0.1 ns once routed, and
+            # a third round that moved 37 groups by 0.04 to 0.2 ns took the
+            # spread from 0.377 to 0.488 ns (route-14).
+            if {$::balance_round ne "cts" && $low >= $target - $::balance_window / 2.0
+                && $high <= $target + $::balance_window / 2.0} {
+                continue
+            }
             set root  [$block findInst $key]
             set input [clock_input $root]
             set unrouted [expr {[dict exists $wires $key] ? [dict get $wires $key] : 0.0}]
             set wanted [expr {[balance_arrival $input] + $offset + $unrouted}]
             set known [balance_unpad $input]
-            set choice [balance_choose $input [balance_nets [balance_context $root] 0] $wanted $pad_delay $known]
+            set candidates [balance_nets [balance_context $root] 0]
+            set choice [balance_choose $input $candidates $wanted $pad_delay $known]
+            # No tap in the root's band: on the routed tree it keeps its
+            # net, padded anew. At the tree stage it is left alone, since
+            # the estimate of a wire across a stack is not good enough.
+            if {$choice eq {} && $::balance_round ne "cts"} {
+                set choice [balance_choose $input [list [$input getNet]] $wanted $pad_delay $known "" 0 0]
+            }
             if {$choice eq {}} {
                 utl::warn FLW 983 "no tap within $::balance_reach um for $key"
                 continue
@@ -510,7 +752,10 @@ proc balance_clock {clock} {
         set input [$inst findITerm A]
         set wanted [expr {[balance_arrival $input] + $offset}]
         set known [balance_unpad $input 1]
-        set choice [balance_choose $input $ungated $wanted $pad_delay $known $::balance_sram_reach 1]
+        set choice [balance_choose_sram $input $ungated $wanted $pad_delay $known]
+        if {$choice eq {} || [lindex $choice 3] > 0.05} {
+            set choice [balance_choose $input $ungated $wanted $pad_delay $known $::balance_sram_reach 2]
+        }
         if {$choice eq {}} {
             utl::warn FLW 983 [format "no tap within %.0f um for %s, lead %.3f ns" \
                 $::balance_sram_reach [$inst getName] [expr {$mean - $arrival}]]
@@ -524,7 +769,7 @@ proc balance_clock {clock} {
             continue
         }
         set known [balance_unpad $input]
-        balance_connect $input $tap $pads [$inst getName]_balance 1
+        balance_connect $input $tap $pads [$inst getName]_balance 2
         utl::info FLW 985 [format "%-30s lead %.3f ns, %+.3f ns: tap %s and %d pads, %.3f ns off" \
             [$inst getName] [expr {$mean - $arrival}] $offset [$tap getName] $pads $error]
     }

@@ -103,9 +103,21 @@ export PLACE_DENSITY         = 0.60
 # each band gets a buffer of its own (cts_pre.tcl). After it, sinks are
 # moved toward the median arrival (clock_sinks.tcl) and the SRAMs join an
 # early branch (macro_clock.tcl).
+# Buffers are chosen from their loads. A leaf drives eight flip-flop clock
+# pins (23.5 fF) and about 50 um of wire, which sg13g2_buf_8 drives within
+# 0.1 ns at the slow corner. The tree takes sg13g2_buf_8 or sg13g2_buf_16 for
+# its 300 um segments and the root sg13g2_buf_16, and balances its levels
+# across the clock gates. With sg13g2_buf_4 leaves and a tree of sg13g2_buf_4
+# and sg13g2_buf_8 the spread within one band tree doubled (0.58 ns).
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 300
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers 300 \
+                                -sink_clustering_size 8 \
+                                -sink_clustering_max_diameter 50 \
+                                -root_buf sg13g2_buf_16 \
+                                -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+                                -sink_clustering_buffer sg13g2_buf_8 \
+                                -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export CPD_FLOW_SDC           = $(FLOW_DIR)/cpd_locator.sdc
@@ -115,7 +127,11 @@ export HOLD_SLACK_MARGIN      = 0.15
 # Routing
 # -----------------------------------------------------------------------------
 
-# Fill without decap cells, whose Metal1 breaks spacing to routed wires.
+# Fill without decap cells, whose Metal1 can break spacing to routed wires.
+# Decaps placed before the route (628 pF, run route-8) left pins of antenna
+# diodes without an access point in the first repair round (DRT-1231), so
+# the last repair round swaps fill for decaps where no routed Metal1 lies
+# near (flow/decap_fill.py).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # The final report's own drop analysis is left out. It read 5.31% on route-4

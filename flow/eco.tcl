@@ -512,57 +512,7 @@ if {$::later_rules} {
 utl::info FLW 955 "$pin_buffers buffers at SRAM inputs, [llength $::split_nets] nets split, $sized drivers sized up"
 
 # Clock fanout
-# The tree builder left buffers at the root of two subtrees driving 16
-# loads (run route-5), against the kit's fanout limit of 8. Such a buffer
-# gets twins on its input net, each taking a group of its loads by x, ahead
-# of the group balance, which measures the result. A twin stands beside its
-# original: placed among its loads, the twin of the register file's gated
-# root hung a long wire on the clock gate's weak output, and that group came
-# 0.31 ns later than the balance had estimated (route-6, first round).
-set cloned 0
-set limit 8
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-        continue
-    }
-    set output [[$inst getFirstOutput] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-        continue
-    }
-    set loads {}
-    foreach term [$output getITerms] {
-        if {[$term isInputSignal]} {
-            lassign [$term getAvgXY] found x y
-            lappend loads [list $x $term]
-        }
-    }
-    if {[llength $loads] <= $limit} {
-        continue
-    }
-    set input  [[$inst findITerm A] getNet]
-    set loads  [lsort -integer -index 0 $loads]
-    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
-    for {set group 1} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set twin [odb::dbInst_create $block $master [$inst getName]_twin_$group]
-        set net  [odb::dbNet_create $block [$inst getName]_twin_${group}_net]
-        $net setSigType CLOCK
-        [$twin findITerm A] connect $input
-        [$twin findITerm X] connect $net
-        foreach member $members {
-            set term [lindex $member 1]
-            $term disconnect
-            $term connect $net
-        }
-        lassign [$inst getLocation] x y
-        $twin setLocation $x $y
-        $twin setPlacementStatus PLACED
-        incr cloned
-    }
-    utl::info FLW 956 "[$inst getName] drove [llength $loads] clock loads, now shared with [expr {$groups - 1}] twins"
-}
+source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # Clock groups and SRAM branches
 # The last round moves no register group, so that its hold repair reads
@@ -740,9 +690,32 @@ proc violating_nets {} {
     return $names
 }
 
+# The router can stop with pins of antenna diodes that it finds no access
+# point for (DRT-1231), 82 of them in route-8's first round, on nets that the
+# round did not touch. As with other blocked pins, the wires of every diode's
+# net are taken off and the route is run again, so that those nets are routed
+# afresh around the pins.
 proc route_changed {route_args} {
     file delete -force $::route_report
-    detailed_route {*}$route_args
+    if {[catch {detailed_route {*}$route_args} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+                continue
+            }
+            set net [[$inst findITerm A] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        utl::warn FLW 966 "pins without access point: the wires of $count diode nets are routed again"
+        file delete -force $::route_report
+        detailed_route {*}$route_args
+    }
     for {set attempt 0} {$attempt < 2} {incr attempt} {
         set names [violating_nets]
         if {![llength $names]} {
@@ -763,7 +736,29 @@ proc route_changed {route_args} {
 route_changed $route_args
 
 # Rerouted long nets can break the antenna rule again
+# The antenna repair names its diodes ANTENNA_1 upwards from the first free
+# number and stops with a segmentation fault at the next name that is taken
+# (route-8, first round, after two diodes had been removed with their nets).
+# The diodes are therefore numbered without gaps before each repair.
+proc renumber_diodes {} {
+    set diodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+            lappend diodes [list $number $inst]
+        }
+    }
+    set diodes [lsort -integer -index 0 $diodes]
+    foreach entry $diodes {
+        [lindex $entry 1] rename ANTENNA_renumbered_[lindex $entry 0]
+    }
+    set number 0
+    foreach entry $diodes {
+        [lindex $entry 1] rename ANTENNA_[incr number]
+    }
+}
+
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    renumber_diodes
     repair_antennas
     route_changed $route_args
 }

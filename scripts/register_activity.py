@@ -15,7 +15,7 @@ import sys
 root = pathlib.Path(__file__).resolve().parent.parent
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--release", choices=["1.0", "1.1"], default="1.0",
+parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1",
                     help="register banks and clock gates of this release's RTL")
 parser.add_argument("--rtl", default=str(root / "rtl"), help="folder of the RTL sources")
 parser.add_argument("--test", default="workload", help="bench run whose FIGURE lines bound the window")
