@@ -132,11 +132,17 @@ route-16's 0.527 ns, and after the third round they lay at 2.068 to
 2.429 ns. The latest registers are the interface registers of UB's and
 ACC0's read gates (2.495 and 2.484 ns, read on the final database with
 sign-off's slow extraction), and in every round the balance reported no tap
-within 400 um for those two gates, so they could not be moved earlier. The
+within 400 um for those two gates, so they could not be moved earlier. Both
+gates hang on the net of one of the tree builder's delay buffers
+(``delaybuf_40_core_clk``), whose clock reaches their inputs at 1.78 ns. In
+route-16 the same gates sat on a leaf net and on another delay buffer's net,
+at 1.33 and 1.49 ns, so without the dummy loads the tree builder padded the
+two gates' branch with delay that routing did not need. The
 hold miss is one scan input path at the fast corner, into a flip-flop
 of DL3's read data. Route-17 is therefore not a release; the next step on
-``r12`` is to give those two read gates a tap in reach, or to build the
-tree so that they are not late, and to repair the scan input's hold.
+``r12`` is to let the balance take such a gate off the delay buffer's net,
+for example by offering the net in front of that buffer as a tap (not yet
+looked at), and to repair the scan input's hold.
 
 Mutants
 =======
