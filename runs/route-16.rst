@@ -139,7 +139,11 @@ route-16 the same gates sat on a leaf net and on another delay buffer's net,
 at 1.33 and 1.49 ns, so without the dummy loads the tree builder padded the
 two gates' branch with delay that routing did not need. The
 hold miss is one scan input path at the fast corner, into a flip-flop
-of DL3's read data. Route-17 is therefore not a release; the next step on
+of DL3's read data. Trial t15 ran route-17's third round again with a working copy of 5e0b902
+in which a root that found no tap within 400 um tried again within 800 um
+in its band. It found none for either gate either, so a longer reach does
+not mend it, and the trial was stopped in its third round. Route-17 is
+therefore not a release; the next step on
 ``r12`` is to let the balance take such a gate off the delay buffer's net,
 for example by offering the net in front of that buffer as a tap (not yet
 looked at), and to repair the scan input's hold.

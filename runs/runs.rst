@@ -90,6 +90,7 @@ route-16-rel   846e70e   signoff --release      +0.429     0          +0.065  0 
 route-16-pw    846e70e   power, last round      \-         \-         \-      \-        \-       35.17 mW, clock 9.69
 route-17       5e0b902   make signoff, clean    +0.404     0          -0.015  0         0        skew 0.441, 2.525 ns
 route-17-pw    5e0b902   power, last round      \-         \-         \-      \-        \-       34.57 mW, clock 9.08
+t15            5e0b902   repair 3 trial         \-         \-         \-      \-        \-       no tap within 800 um
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -109,6 +110,8 @@ sign-off run with ``--record`` on its build, route-16-rel the ``--release``
 run after it, and route-16-pw its correlation-run power. Route-17 is the
 clean ``make signoff`` of 5e0b902 on branch ``r12`` (the tree without dummy
 loads), run beside route-16, and route-17-pw its correlation-run power.
+T15 ran route-17's third round again with a longer reach for the balance
+(a working copy of 5e0b902), and was stopped in that round.
 
 Runs d1 to route-14 are of the release 1.1 candidate, recorded in
 route-11.rst. Trials d1, d3 and d4 ran the candidate's flow from route-10's
