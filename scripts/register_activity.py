@@ -22,6 +22,8 @@ parser.add_argument("--test", default="workload", help="bench run whose FIGURE l
 parser.add_argument("--work", default=str(root / "build/register_activity"))
 parser.add_argument("--out", default="", help="file for the table, besides standard output")
 parser.add_argument("--jobs", type=int, default=3)
+parser.add_argument("--gates", action="store_true",
+                    help="also count the open cycles of every cpd_clock_gate instance")
 arguments = parser.parse_args()
 
 
@@ -324,6 +326,31 @@ for index, entry in enumerate(selected):
     lines.append(f"        $display(\"ACTIVITY_BANK {index} %0d %0d %0d %0d\", $bits({value}), "
                  f"loads_{index}, changes_{index}, opens_{index});")
 lines += ["    end", "", "endmodule", ""]
+
+# Every clock gate instance, found by binding a counter to the wrapper, so
+# that a gate missing from the bank list is still counted
+if arguments.gates:
+    lines += [
+        "module gate_activity_probe (input logic gated_clk);",
+        "",
+        "    real    from_ns = -1.0;",
+        "    real    to_ns   = -1.0;",
+        "    longint opens   = 0;",
+        "",
+        "    initial begin",
+        "        void'($value$plusargs(\"activity_from_ns=%f\", from_ns));",
+        "        void'($value$plusargs(\"activity_to_ns=%f\", to_ns));",
+        "    end",
+        "",
+        "    always @(posedge gated_clk) if (($realtime >= from_ns) && ($realtime < to_ns)) opens++;",
+        "",
+        "    final $display(\"ACTIVITY_GATE %m %0d\", opens);",
+        "",
+        "endmodule",
+        "",
+        "bind cpd_clock_gate gate_activity_probe u_activity_probe (.gated_clk(gated_clk));",
+        "",
+    ]
 (work / "monitor.sv").write_text("\n".join(lines))
 
 # Clock gate cell, as a latch and an AND
@@ -447,6 +474,22 @@ for index, entry in enumerate(selected):
     total_flops += bits
 rows.append("-" * len(header))
 rows.append(f"{len(selected)} banks, {total_flops} flops")
+
+# Clock gates
+if arguments.gates:
+    gates = []
+    for path, opens in re.findall(r"^ACTIVITY_GATE (\S+) (\d+)", text, re.M):
+        path = re.sub(r"^register_activity\.tb\.dut\.", "", path)
+        gates.append((re.sub(r"\.u_activity_probe$", "", path), int(opens)))
+    if not gates:
+        fail("the monitor reported no clock gate")
+    header = f"{'clock gate':<44} {'opens':>7} {'open %':>6}"
+    rows += ["", "Clock gates, open cycles as a percentage of core_clk cycles", "", header,
+             "-" * len(header)]
+    for path, opens in sorted(gates):
+        rows.append(f"{path:<44} {opens:>7} {percent(opens, cycles['core_clk'])}")
+    rows.append("-" * len(header))
+    rows.append(f"{len(gates)} clock gates")
 
 table = "\n".join(rows) + "\n"
 print(table, end="")
