@@ -1130,7 +1130,9 @@ its readout. In both releases every bank changes value in the same cycles,
 except the readout's scaled average, which release 1.0 also loaded after the
 first inverse pass, when nothing reads it.
 
-The banks gated in release 1.1 are listed below. Loads is the share of cycles
+The banks behind clock gates in release 1.1 are listed below, the two gates
+kept from release 1.0 (lane products and the register file's reply) among
+them. Loads is the share of cycles
 in which the load condition of release 1.0 holds (all of them for a bank that
 had none), the next two columns give the share of cycles in which the bank
 is clocked in each release, and the saving is the estimate of section 11.6.
@@ -1145,7 +1147,7 @@ reference_gen       NCO phase, instant registers       116         3.4        66
 reference_gen       CORDIC angle                       20          27.1       54.3                27.1                ``u_angle_gate``              19
 reference_gen       vector, real                       21          33.9       54.3                33.9                ``u_vector_real_gate``        17
 reference_gen       vector, imaginary                  21          33.9       54.3                33.9                ``u_vector_imag_gate``        17
-reference_gen       lane B operands                    34          16.9       54.3                16.9                ``u_operand_gate``            44
+reference_gen       lane B operands                    34          17.0       54.3                17.0                ``u_operand_gate``            44
 scheduler           working settings                   106         0.0        100.0               0.0                 ``u_settings_gate``           321
 scheduler           block count                        13          0.0        100.0               0.0                 ``u_count_gate``              37
 scheduler           longest period                     16          0.0        100.0               0.0                 ``u_longest_gate``            46
@@ -1190,22 +1192,22 @@ cr1                 read data                          32          100.0      10
 acc0                read data                          64          100.0      100.0               2.6                 ``u_read_gate``               184
 acc1                read data                          64          100.0      100.0               2.6                 ``u_read_gate``               184
 bist                fail bits                          14          0.0        100.0               0.0                 ``u_clock_gate``              43
+reference_gen       lane products                      120         54.3       54.3                54.3                ``u_clock_gate``              0
+register_file       reply and twiddle payload          75          0.0        0.0                 0.0                 ``u_clock_gate``              0
 ==================  =================================  ==========  =========  ==================  ==================  ============================  ===========
 
 11.5 Banks on the free clock
 ----------------------------
 
 Banks narrower than 8 flip-flops keep the free clock (section 11.3). The wider
-banks that are not gated in release 1.1 are listed below with the reason.
+banks on the free clock in release 1.1 are listed below with the reason.
 
 ====================================  ==========  ===========  ==========================================================
 unit and bank                         flip-flops  clocked (%)  reason
 ====================================  ==========  ===========  ==========================================================
-reference_gen, lane products          120         54.3         on the multiplier gate of release 1.0, and loaded in every step
 reference_gen, step decodes           14          100.0        registered decodes of the next step, loaded in every cycle
 scheduler, run state                  16          100.0        control flip-flops under several conditions, none shared by 8
 scheduler, period cycles              16          100.0        counts in every cycle of a run
-register_file, reply and payload      75          0.0          on its gate of release 1.0, unchanged
 engine.sequencer, pass state          9           100.0        control flip-flops under several conditions
 engine.sequencer, tag valid           8           100.0        shifts once after the sequencer stops, to clear its last stage
 engine.accumulator, tag valid         8           100.0        shifts once after the unit stops, to clear its last stage
@@ -1334,3 +1336,136 @@ tree 0.3 ns later (section 8.3). The dummy loads serve no function once the
 sink moves have changed the leaf nets' loads. A tree built without them
 (run route-17) drew 9.08 mW in the correlation run, but its ``core_clk``
 skew came to 0.441 ns, over its target, so it was not released.
+
+12. Release 1.2 metal-only change
+=================================
+
+Release 1.2 changes three values that the host reads (section 9 and 11 of
+gourdon-cpd Interface) and is made in the metal and via layers alone. The
+base layers of release 1.1 (commit 846e70e, run route-16) are fixed: every
+placed cell, fill and decaps included, stays where it is, and the new logic
+is built from free spare cells (section 8.5). The RTL, testbench and bench
+changes are patches in ``eco/``, applied to a copy of the sources in
+``build/rev2/src``, so that release 1.1 rebuilds unchanged. The change is a
+scripted stage (``eco/metal_eco.tcl``) on the final database of release 1.1's
+last repair round, and it writes the variant ``rev2``.
+
+12.1 Changes
+------------
+
+The values that differ between the two releases are listed below.
+
+==============================  ================  ================
+item                            release 1.1       release 1.2
+==============================  ================  ================
+ID (register 0x0000)            0x43504401        0x43504402
+STATUS[8], ``errors_pending``   reads 0           1 while ERRORS is not 0
+TAP IDCODE                      0x1C0D1001        0x2C0D1001
+==============================  ================  ================
+
+``errors_pending`` is the OR of the ten ERRORS flags, taken from the same
+flip-flops that an ERRORS read returns. A read of STATUS and a read of ERRORS
+at the same point in the access order therefore agree, because the ring
+serves one access at a time and both reads sample the flags in the cycle in
+which the access is served.
+
+A host tells the two releases apart by the low byte of ID, the block
+revision (0x01 or 0x02), or over the TAP by the IDCODE version field (1 or
+2). STATUS bit 8 reads 0 in release 1.1, so a host reads it as
+``errors_pending`` only after it has found revision 2.
+
+12.2 Cones in the final netlist
+-------------------------------
+
+Each change enters the netlist of route-16 at one gate ahead of the
+register that the host reads. The register file's reply register
+``ack_rdata`` loads the read multiplexer when an access is served, and the
+TAP's data register ``dr_shift`` loads IDCODE in Capture-DR. Synthesis
+folded the constant ID and IDCODE bits into select terms, so each changed
+bit is a term to add to or take from an OR. The gates below were read from
+route-16's final database (``eco4/6_final.odb``), and the stage stops if
+any of them differs.
+
+==========  ======================  ===============  ====================================  =================================================
+bit         register                gate and pin     net today                             release 1.2
+==========  ======================  ===============  ====================================  =================================================
+STATUS[8]   ``ack_rdata[8]``        ``_148472_`` A2  ``_066239_``, an OR of read terms     that OR, or STATUS select AND the OR of the flags
+ID[0]       ``ack_rdata[0]``        ``_148799_`` B1  ``net16061``, the ID select           tied low
+ID[1]       ``ack_rdata[1]``        ``_148785_`` A   ``_066577_``, the OR of read terms    that OR, or the ID select
+IDCODE[28]  ``u_tap.dr_shift[28]``  ``_145514_`` B1  ``_063243_``, Capture-DR with IDCODE  tied low
+IDCODE[29]  ``u_tap.dr_shift[29]``  ``_145501_`` B1  ``_063232_``, shift and hold term     that term, forced low in Capture-DR with IDCODE
+==========  ======================  ===============  ====================================  =================================================
+
+The STATUS select is ``net16032`` (buffer ``place16033``), which already
+gates STATUS bits 0 to 7, and the ID select is ``net16061`` (buffer
+``place16062``). In the TAP, ``_063243_`` is high in Capture-DR while IDCODE
+is the current instruction. Tied low, ``_145514_`` B1 makes Capture-DR load 0
+into bit 28, and the other states keep their shift and hold terms, in which
+``_063243_`` is low. Bit 29 loads 1 in Capture-DR when ``_145501_`` B1 is
+low, which the new multiplexer forces while ``_063243_`` is high.
+
+12.3 Spare cells
+----------------
+
+The cones lie in band C and the channel through R4. The nearest clusters
+are ``spare_band_C_3`` at (1,146, 794) um, 50 to 140 um from the flags
+``errors[2]`` to ``errors[9]``, and ``spare_R4_gap_1`` at (1,159, 586) um,
+about 90 um from ``errors[0]`` and ``errors[1]`` and 250 um from the TAP's
+data register. The spares used are listed below. A ``sg13g2_mux2_1`` whose
+select and input 1 share a net is an OR of its two inputs, and one whose
+input 1 stays on its tie passes input 0 only while the select is low.
+
+==========  ==================  =================================================  ==========================================
+change      cluster             cells                                              function
+==========  ==================  =================================================  ==========================================
+STATUS[8]   ``spare_R4_gap_1``  ``nor2_1``                                         NOR of flags 0 and 1
+STATUS[8]   ``spare_band_C_3``  ``nor2_1`` to ``nor2_4``                           NOR of flags 2 and 3 up to 8 and 9
+STATUS[8]   ``spare_band_C_3``  ``nand2_1`` to ``nand2_3``, ``mux2_1``, ``inv_1``  OR of the ten flags
+STATUS[8]   ``spare_band_C_3``  ``nand2_4``, ``inv_2``                             STATUS select AND that OR
+STATUS[8]   ``spare_band_C_3``  ``mux2_2``                                         OR into ``_148472_`` A2
+ID[1]       ``spare_R4_gap_1``  ``mux2_2``                                         OR of the ID select into ``_148785_`` A
+IDCODE[29]  ``spare_R4_gap_1``  ``mux2_1``                                         ``_063232_`` unless Capture-DR with IDCODE
+ID[0]       ``spare_R4_gap_1``  tie net of ``tie_2``                               low input of ``_148799_`` B1
+IDCODE[28]  ``spare_R4_gap_1``  tie net of ``tie_2``                               low input of ``_145514_`` B1
+==========  ==================  =================================================  ==========================================
+
+That is 15 of the 486 spare gates, 12 of them in ``spare_band_C_3``. The two
+low inputs join a tie net once the used gates have left it, so that no tie
+drives more than 8 inputs. A tie net that loses all its loads takes the
+input of a free spare buffer of its cluster from the tie net with the most
+loads, because a tie with nothing connected reads as a removed cell in the
+netlist and a net with one pin stops the router. In ``spare_band_C_3`` both
+``tie_2`` and ``tie_3`` lose all their loads and take the inputs of
+``buf_1`` and ``buf_2`` from ``tie_4``.
+
+12.4 Nets and wire
+------------------
+
+The change creates 15 nets, the outputs of the used spares, and changes the
+pins of 23 others: the ten flags, the two selects, ``_066239_``,
+``_066577_``, ``_063232_`` and ``_063243_``, and seven tie nets. The stage
+takes the wires off exactly these 38 nets and routes them again, so the
+change reroutes 38 nets, and the goal of the ``frozen`` check's count is 38.
+The detailed router also moves a neighbour's wire where it clears a spacing
+fault that way, and such a move counts as a rerouted net too. Section 12.5
+gives how those moves were held.
+
+The Manhattan length from each driver to its new loads is about 1,580 um
+for STATUS[8] (890 um of it from the ten flags to the NOR gates), 905 um for
+ID[1], 215 um for ID[0], 265 um for IDCODE[28] and 735 um for IDCODE[29], so
+the change adds about 3.7 mm of wire, an estimate that the routed lengths
+replace in section 12.5.
+
+The new paths are ``core_clk`` paths into ``ack_rdata`` (8.333 ns) and
+paths into ``dr_shift`` that start at the TAP's instruction register, which
+changes on the falling edge of ``tck``, so they have half a ``tck`` period
+(25 ns). The longest chain runs from a flag through eight spare gates into
+``ack_rdata[8]``, and the longest wires are those of ID[1], about 780 um on
+the select's path and 570 um on the data's. Both are short against a cycle
+at the slow corner. The flags to ``ack_rdata[8]`` and the ID select to
+``ack_rdata[1]`` are new paths, and every other changed path gains gates or
+wire, so hold can only gain where a path was already timed.
+
+The routing layers of the grid, TopMetal1 and the vias to it, carry no
+signal and are held by sign-off's ``frozen`` check. Metal5 carries grid
+stripes and signal wires, and only the rerouted nets may change there.
