@@ -61,7 +61,7 @@ parameter              value       range    function
 =====================  ==========  =======  ========================================
 ``BUTTERFLIES``        1           1, 2     butterflies per cycle
 ``RING_NODE_ADDRESS``  0x21        7 bits   ring address of this node
-``IDCODE``             0x1C0D1001  32 bits  TAP device identification (section 11.3)
+``IDCODE``             0x2C0D1001  32 bits  TAP device identification (section 11.3)
 =====================  ==========  =======  ========================================
 
 1.3 Port timing
@@ -468,7 +468,7 @@ counters saturate at 65,535 and are cleared only by core reset.
 ================  ================  ======  ==========  ===========================================================
 address           name              access  reset       contents
 ================  ================  ======  ==========  ===========================================================
-0x0000            ID                RO      0x43504401  block identification
+0x0000            ID                RO      0x43504402  block identification, low byte the revision (section 15)
 0x0001            CONTROL           WO      0           commands (section 9.3)
 0x0002            STATUS            RO      0           state and readiness (section 9.3)
 0x0003            ERRORS            RW1C    0           sticky flags (section 9.3)
@@ -515,6 +515,7 @@ bits  name             meaning
 5     bist_active      BIST holds the macros
 6     bist_done        last BIST finished
 7     run_done         last run finished with its full profile
+8     errors_pending   ERRORS is not 0 (release 1.2, section 15)
 ====  ===============  =========================================================
 
 ERRORS has the sticky flags below. Each is set by its event and cleared by
@@ -661,12 +662,12 @@ others  BYPASS       bypass, 1 bit, captures 0  none
 11.3 IDCODE
 -----------
 
-The IDCODE register holds the fields below, 0x1C0D1001 in this block.
+The IDCODE register holds the fields below, 0x2C0D1001 in this block.
 
 =====  ============  ===============================================================
 bits   field         value
 =====  ============  ===============================================================
-31:28  version       1
+31:28  version       2 (section 15)
 27:12  part number   0xC0D1
 11:1   manufacturer  0x000, set by chip integration through the ``IDCODE`` parameter
 0      fixed         1
@@ -705,7 +706,7 @@ Shift-DR, bit 0 first. No data register acts on Update-DR.
 register     length  selected by                      captures                          update
 ===========  ======  ===============================  ================================  ==============================
 instruction  4       Shift-IR                         0001                              Update-IR, on falling ``tck``
-IDCODE       32      IDCODE                           0x1C0D1001 (section 11.3)         none
+IDCODE       32      IDCODE                           0x2C0D1001 (section 11.3)         none
 BIST status  16      BIST                             active, done, fail bits (11.4)    none
 bypass       1       SCAN, BYPASS and unused codes    0                                 none
 ===========  ======  ===============================  ================================  ==============================
@@ -857,3 +858,26 @@ start byte                     frame in progress                            old 
 
 A twiddle write that the core performed just before a core reset remains in
 the table, because the macros are not reset.
+
+15. Revisions
+=============
+
+Release 1.2 is a metal-only revision of release 1.1 and differs only in the
+values below. Every port, register and TAP behaviour not listed is the same
+in both.
+
+======================  ===========  ============================================
+item                    release 1.1  release 1.2
+======================  ===========  ============================================
+ID (0x0000)             0x43504401   0x43504402
+STATUS bit 8            reads 0      ``errors_pending``, 1 while ERRORS is not 0
+TAP IDCODE              0x1C0D1001   0x2C0D1001
+IDCODE version field    1            2
+======================  ===========  ============================================
+
+``errors_pending`` reads 1 exactly when a read of ERRORS in place of the
+STATUS read would return a non-zero value, and resets to 0 with ERRORS. An
+ERRORS write that clears the last flag is seen by the next STATUS read. A
+host tells the revisions apart by the low byte of ID or by the IDCODE
+version field, and must not read STATUS bit 8 as a flag on a block whose ID
+low byte is 0x01.

@@ -141,10 +141,13 @@ delayed=$(grep -cE '^\s*ihp_(dff|latch)[a-z0-9_]* #\(0\.01\) \(' "$work/sg13g2_s
 # Compile and run
 # ============================================================================
 
+tests=${SIMULATION_TESTS:-$root/tests}
+[ -f "$tests/netlist_bist_tb.sv" ] || fail "$tests/netlist_bist_tb.sv does not exist"
+
 # FUNCTIONAL selects the SRAM models' behaviour without timing checks.
 echo "netlist_bist_sim: netlist $target, ${#models[@]} SRAM model files"
 if ! iverilog -g2012 -gno-specify -DFUNCTIONAL -s netlist_bist_tb -o "$work/sim.vvp" \
-        "$root/tests/netlist_bist_tb.sv" "$netlist" "${models[@]}" \
+        "$tests/netlist_bist_tb.sv" "$netlist" "${models[@]}" \
         "$work/sg13g2_stdcell_delayed.v" "$cells/sg13g2_udp.v" >"$work/compile.log" 2>&1; then
     grep -v 'sorry: ifnone' "$work/compile.log" | head -n 20
     clash=$(grep -m 1 -oE "'[^']+' has already been declared in this scope" "$work/compile.log" | cut -d"'" -f2)

@@ -71,10 +71,13 @@ done
 # Compile and run
 # ============================================================================
 
+tests=${SIMULATION_TESTS:-$root/tests}
+[ -f "$tests/reset_x_tb.sv" ] || fail "$tests/reset_x_tb.sv does not exist"
+
 # FUNCTIONAL selects the SRAM models' behaviour without timing checks.
 echo "reset_x_sim: $kind $target, ${#models[@]} SRAM model files"
 if ! iverilog -g2012 -gno-specify -DFUNCTIONAL -s reset_x_tb -o "$work/sim.vvp" \
-        "$root/tests/reset_x_tb.sv" "${sources[@]}" "${models[@]}" \
+        "$tests/reset_x_tb.sv" "${sources[@]}" "${models[@]}" \
         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" >"$work/compile.log" 2>&1; then
     tail -n 20 "$work/compile.log"
     clash=$(grep -m 1 -oE "'[^']+' has already been declared in this scope" "$work/compile.log" | cut -d"'" -f2)

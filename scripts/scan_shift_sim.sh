@@ -249,9 +249,12 @@ delayed=$(grep -cE '^\s*ihp_(dff|latch)[a-z0-9_]* #\(0\.01\) \(' "$work/sg13g2_s
 # Compile and run
 # ============================================================================
 
+tests=${SIMULATION_TESTS:-$root/tests}
+[ -f "$tests/scan_shift_tb.sv" ] || fail "$tests/scan_shift_tb.sv does not exist"
+
 echo "scan_shift_sim: netlist $target, map $map"
 if ! iverilog -g2012 -gno-specify -DFUNCTIONAL -I "$work" -s scan_shift_tb -o "$work/sim.vvp" \
-        "$root/tests/scan_shift_tb.sv" "$netlist" "${models[@]}" \
+        "$tests/scan_shift_tb.sv" "$netlist" "${models[@]}" \
         "$work/sg13g2_stdcell_delayed.v" "$cells/sg13g2_udp.v" >"$work/compile.log" 2>&1; then
     grep -v 'sorry: ifnone' "$work/compile.log" | head -n 20
     clash=$(grep -m 1 -oE "'[^']+' has already been declared in this scope" "$work/compile.log" | cut -d"'" -f2)
