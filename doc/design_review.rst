@@ -362,3 +362,57 @@ now covers each.
      - trial h5: route-7's first repair round, run again with the shared
        lookups on route-7's base, wrote a database equal byte for byte to
        route-7's
+
+5. Review of the release 1.2 change
+===================================
+
+The plan of the metal-only change (Specification, section 12) was read
+against route-16's final database by a review that had no part in it. It
+traced every changed register's D cone, proved the five next-state
+functions of the rewired netlist equal to the patched RTL's over all their
+inputs (a SAT proof for ``ack_rdata`` bits 0, 1 and 8, all input
+combinations for ``dr_shift`` bits 28 and 29), checked both selects over all
+65,536 addresses, and checked that every spare was free and that no tie or
+driver exceeds its fanout. The stage had already been run in trials while
+the review was made. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The trial route moved the wires of five nets that the change does
+       not touch (``_065144_``, ``_065145_``, ``hold_mac_shift[4]``,
+       ``max_block_cycles[13]``, ``u_cr1.bist_fail``), so the plan's
+       count of rerouted nets was short by five.
+     - moderate
+     - NEIGHBOUR_FIX
+     - NEIGHBOUR_COVER
+   * - E2
+     - The plan counted 13 new nets and 23 changed ones, and two removed
+       tie nets. The change creates 15 nets, one for each spare gate, and
+       changes the pins of 21, and a tie with nothing connected reads as a
+       removed cell.
+     - minor
+     - Section 12.4 counts 15 new nets and 23 changed ones: an emptied tie
+       net now takes a free spare buffer's input, so no tie is left open
+       and no net is removed. The stage prints both counts (FLW-1112).
+     - sign-off's ``frozen`` check (``cells_removed`` 0) and goal on
+       ``nets_rerouted``
+   * - E3
+     - Section 12.4 said each new path adds two to seven gates and up to
+       450 um of wire, gave the TAP paths 50 ns, and said hold can only
+       gain. The flags reach ``ack_rdata[8]`` through eight gates, ID[1]'s
+       select runs about 780 um, the TAP paths start on the falling edge
+       (25 ns), and two of the paths are new.
+     - minor
+     - Section 12.4 corrected. The routed trial gave setup slack of
+       1.796 ns at ``ack_rdata[1]`` (2.044 before), 2.286 ns at
+       ``ack_rdata[8]`` and 21.63 ns at ``dr_shift[29]``, and hold of at
+       least 0.248 ns on every changed path.
+     - sign-off's ``slack`` check on the release 1.2 run

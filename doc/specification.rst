@@ -1386,23 +1386,28 @@ bit is a term to add to or take from an OR. The gates below were read from
 route-16's final database (``eco4/6_final.odb``), and the stage stops if
 any of them differs.
 
-==========  ======================  ===============  ====================================  =================================================
-bit         register                gate and pin     net today                             release 1.2
-==========  ======================  ===============  ====================================  =================================================
-STATUS[8]   ``ack_rdata[8]``        ``_148472_`` A2  ``_066239_``, an OR of read terms     that OR, or STATUS select AND the OR of the flags
-ID[0]       ``ack_rdata[0]``        ``_148799_`` B1  ``net16061``, the ID select           tied low
-ID[1]       ``ack_rdata[1]``        ``_148785_`` A   ``_066577_``, the OR of read terms    that OR, or the ID select
-IDCODE[28]  ``u_tap.dr_shift[28]``  ``_145514_`` B1  ``_063243_``, Capture-DR with IDCODE  tied low
-IDCODE[29]  ``u_tap.dr_shift[29]``  ``_145501_`` B1  ``_063232_``, shift and hold term     that term, forced low in Capture-DR with IDCODE
-==========  ======================  ===============  ====================================  =================================================
+==========  ======================  ================  ==================================  =====================================================
+bit         register                gate and pin      net today                           release 1.2
+==========  ======================  ================  ==================================  =====================================================
+STATUS[8]   ``ack_rdata[8]``        ``_148472_`` A2   ``_066239_``, an OR of read terms   that OR, or STATUS select AND the OR of the flags
+ID[0]       ``ack_rdata[0]``        ``_148799_`` B1   ``net16061``, the ID select         tied low
+ID[1]       ``ack_rdata[1]``        ``_148785_`` A    ``_066577_``, the OR of read terms  that OR, or the ID select
+IDCODE[28]  ``u_tap.dr_shift[28]``  the register's D  ``_063248_``, its next state        that next state, forced low in Capture-DR with IDCODE
+IDCODE[29]  ``u_tap.dr_shift[29]``  ``_145501_`` B1   ``_063232_``, shift and hold term   that term, forced low in Capture-DR with IDCODE
+==========  ======================  ================  ==================================  =====================================================
 
 The STATUS select is ``net16032`` (buffer ``place16033``), which already
 gates STATUS bits 0 to 7, and the ID select is ``net16061`` (buffer
 ``place16062``). In the TAP, ``_063243_`` is high in Capture-DR while IDCODE
-is the current instruction. Tied low, ``_145514_`` B1 makes Capture-DR load 0
-into bit 28, and the other states keep their shift and hold terms, in which
-``_063243_`` is low. Bit 29 loads 1 in Capture-DR when ``_145501_`` B1 is
-low, which the new multiplexer forces while ``_063243_`` is high.
+is the current instruction, and it loads 1 into bit 28 through the a21oi
+``_145514_``. Bit 28's new next state is the old one ANDed with the inverse
+of ``_063243_``, after the register's whole next-state logic, so that
+Capture-DR keeps its priority over Shift-DR in every state of the
+controller, as in the RTL. Tying ``_145514_`` B1 low would give the same
+value in every reachable state, but a state with Capture-DR and Shift-DR
+both set would then shift bit 28, which the equivalence check reports
+(run rev2-1). Bit 29 loads 1 in Capture-DR when ``_145501_`` B1 is low,
+which the new multiplexer forces while ``_063243_`` is high.
 
 12.3 Spare cells
 ----------------
@@ -1415,23 +1420,23 @@ data register. The spares used are listed below. A ``sg13g2_mux2_1`` whose
 select and input 1 share a net is an OR of its two inputs, and one whose
 input 1 stays on its tie passes input 0 only while the select is low.
 
-==========  ==================  =================================================  ==========================================
+==========  ==================  =================================================  =======================================================
 change      cluster             cells                                              function
-==========  ==================  =================================================  ==========================================
+==========  ==================  =================================================  =======================================================
 STATUS[8]   ``spare_R4_gap_1``  ``nor2_1``                                         NOR of flags 0 and 1
 STATUS[8]   ``spare_band_C_3``  ``nor2_1`` to ``nor2_4``                           NOR of flags 2 and 3 up to 8 and 9
 STATUS[8]   ``spare_band_C_3``  ``nand2_1`` to ``nand2_3``, ``mux2_1``, ``inv_1``  OR of the ten flags
 STATUS[8]   ``spare_band_C_3``  ``nand2_4``, ``inv_2``                             STATUS select AND that OR
 STATUS[8]   ``spare_band_C_3``  ``mux2_2``                                         OR into ``_148472_`` A2
 ID[1]       ``spare_R4_gap_1``  ``mux2_2``                                         OR of the ID select into ``_148785_`` A
-IDCODE[29]  ``spare_R4_gap_1``  ``mux2_1``                                         ``_063232_`` unless Capture-DR with IDCODE
 ID[0]       ``spare_R4_gap_1``  tie net of ``tie_2``                               low input of ``_148799_`` B1
-IDCODE[28]  ``spare_R4_gap_1``  tie net of ``tie_2``                               low input of ``_145514_`` B1
-==========  ==================  =================================================  ==========================================
+IDCODE[28]  ``spare_R4_gap_1``  ``inv_1``, ``nor2_2``                              ``_063248_`` AND NOT ``_063243_`` into the register's D
+IDCODE[29]  ``spare_R4_gap_1``  ``mux2_1``                                         ``_063232_`` unless Capture-DR with IDCODE
+==========  ==================  =================================================  =======================================================
 
-That is 15 of the 486 spare gates, 12 of them in ``spare_band_C_3``. The two
-low inputs join a tie net once the used gates have left it, so that no tie
-drives more than 8 inputs. A tie net that loses all its loads takes the
+That is 17 of the 486 spare gates, 12 of them in ``spare_band_C_3``. The
+low input of ID[0] joins a tie net once the used gates have left it, so that
+no tie drives more than 8 inputs. A tie net that loses all its loads takes the
 input of a free spare buffer of its cluster from the tie net with the most
 loads, because a tie with nothing connected reads as a removed cell in the
 netlist and a net with one pin stops the router. In ``spare_band_C_3`` both
@@ -1441,19 +1446,20 @@ netlist and a net with one pin stops the router. In ``spare_band_C_3`` both
 12.4 Nets and wire
 ------------------
 
-The change creates 15 nets, the outputs of the used spares, and changes the
-pins of 23 others: the ten flags, the two selects, ``_066239_``,
-``_066577_``, ``_063232_`` and ``_063243_``, and seven tie nets. The stage
-takes the wires off exactly these 38 nets and routes them again, so the
-change reroutes 38 nets, and the goal of the ``frozen`` check's count is 38.
+The change creates 17 nets, the outputs of the used spares, and changes the
+pins of 25 others: the ten flags, the two selects, ``_066239_``,
+``_066577_``, ``_063232_``, ``_063243_`` and ``_063248_``, and eight tie
+nets. The stage takes the wires off exactly these 42 nets and routes them
+again, so the change reroutes 42 nets, and the goal of the ``frozen``
+check's count is 42.
 The detailed router also moves a neighbour's wire where it clears a spacing
 fault that way, and such a move counts as a rerouted net too. Section 12.5
 gives how those moves were held.
 
 The Manhattan length from each driver to its new loads is about 1,580 um
 for STATUS[8] (890 um of it from the ten flags to the NOR gates), 905 um for
-ID[1], 215 um for ID[0], 265 um for IDCODE[28] and 735 um for IDCODE[29], so
-the change adds about 3.7 mm of wire, an estimate that the routed lengths
+ID[1], 215 um for ID[0], 715 um for IDCODE[28] and 735 um for IDCODE[29],
+so the change adds about 4.2 mm of wire, an estimate that the routed lengths
 replace in section 12.5.
 
 The new paths are ``core_clk`` paths into ``ack_rdata`` (8.333 ns) and

@@ -24,12 +24,12 @@ rev2-source:
 rev2-bench: rev2-source
 	$(REV2_SIGNOFF) --only design,bench --out build/signoff/rev2_bench
 
-# The patched RTL synthesised as the base is, for the equivalence check
-rev2-synth: rev2-source
-	$(ORFS) FLOW_VARIANT=rev2_synth \
-	    VERILOG_FILES="$(addprefix $(REV2_SOURCE)/,$(shell python3 -c \
-	        'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))" \
-	    synth
+# Release 1.1's synthesised netlist with the change, for the equivalence
+# check (eco/synth_patch.py says why it is not synthesised afresh)
+$(REV2_SYNTH): $(FLOW_RESULTS)/1_2_yosys.v eco/synth_patch.py
+	python3 eco/synth_patch.py $< $@
+
+rev2-synth: $(REV2_SYNTH)
 
 # -----------------------------------------------------------------------------
 # Metal-only change
@@ -46,8 +46,8 @@ $(REV2_FINAL): $(ECO4_FINAL) eco/metal_eco.tcl
 	test -s $(REV2_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=rev2 do-6_report do-gds
 
-rev2-layout: rev2-synth
-	$(MAKE) --no-print-directory -f flow/flow.mk -f eco/eco.mk $(REV2_FINAL)
+rev2-layout: rev2-source
+	$(MAKE) --no-print-directory -f flow/flow.mk -f eco/eco.mk $(REV2_SYNTH) $(REV2_FINAL)
 
 flow-rev2: flow-eco4
 	$(MAKE) --no-print-directory rev2-layout

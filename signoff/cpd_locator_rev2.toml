@@ -15,6 +15,11 @@ patience = 5
 # ============================================================================
 
 [files]
+# Release 1.1's synthesised netlist with the change applied gate for gate
+# (eco/synth_patch.py). Against the patched RTL synthesised afresh, whose
+# multipliers ABC maps differently, equiv left three multiplier registers
+# undecided (run rev2-1). The rtl check compares the final netlist with the
+# patched RTL itself.
 synth = "$flow_dir/results/ihp-sg13g2/cpd_locator/rev2_synth/1_2_yosys.v"
 odb   = "$flow_dir/results/ihp-sg13g2/cpd_locator/$flow_variant/6_final.odb"
 gds   = "$flow_dir/results/ihp-sg13g2/cpd_locator/$flow_variant/6_final.gds"
@@ -53,7 +58,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 38
+max    = 44
 
 # ============================================================================
 # Timing modes
