@@ -391,15 +391,19 @@ the review was made. The findings are listed below.
        ``max_block_cycles[13]``, ``u_cr1.bist_fail``), so the plan's
        count of rerouted nets was short by five.
      - moderate
-     - NEIGHBOUR_FIX
-     - NEIGHBOUR_COVER
+     - For the route the stage makes every other routed net special, with
+       its shapes as special wires, and restores it afterwards
+       (Specification, section 12.4). Trial rev2-3 moved no neighbour.
+     - sign-off's ``frozen`` check, whose count of rerouted nets must not
+       exceed the 44 of the cones (goal), on the release 1.2 run
    * - E2
      - The plan counted 13 new nets and 23 changed ones, and two removed
        tie nets. The change creates 15 nets, one for each spare gate, and
        changes the pins of 21, and a tie with nothing connected reads as a
        removed cell.
      - minor
-     - Section 12.4 counts 15 new nets and 23 changed ones: an emptied tie
+     - Section 12.4 counts the new nets and the changed ones apart (19 and
+       25 once the later fixes of bits 8 and 28 came in): an emptied tie
        net now takes a free spare buffer's input, so no tie is left open
        and no net is removed. The stage prints both counts (FLW-1112).
      - sign-off's ``frozen`` check (``cells_removed`` 0) and goal on
@@ -411,7 +415,7 @@ the review was made. The findings are listed below.
        select runs about 780 um, the TAP paths start on the falling edge
        (25 ns), and two of the paths are new.
      - minor
-     - Section 12.4 corrected. The routed trial gave setup slack of
+     - Section 12.4 corrected. The routed trial rev2-1 gave setup slack of
        1.796 ns at ``ack_rdata[1]`` (2.044 before), 2.286 ns at
        ``ack_rdata[8]`` and 21.63 ns at ``dr_shift[29]``, and hold of at
        least 0.248 ns on every changed path.

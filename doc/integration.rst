@@ -278,7 +278,7 @@ item                     value
 =======================  ==============================================================
 instruction length       4 bits, Capture-IR loads 0001
 instruction after reset  IDCODE (0001)
-IDCODE                   0x1C0D1001, manufacturer field set by the ``IDCODE`` parameter
+IDCODE                   0x2C0D1001 (release 1.2), 0x1C0D1001 (release 1.1)
 BIST                     1000, 16-bit BIST status register
 SCAN                     1001, 1-bit bypass, sets scan mode
 BYPASS                   1111 and every other code, 1 bit, captures 0
@@ -287,7 +287,9 @@ TRST                     ``trst_n``, active low, asynchronous
 
 The manufacturer field (bits 11:1) is 0x000 in the delivered block. The chip
 sets it through the ``IDCODE`` parameter of ``cpd_locator``, which needs a new
-synthesis, or reads the block's IDCODE as it is.
+synthesis, or reads the block's IDCODE as it is. Release 1.2's layout holds
+0x2C0D1001 in its metal, so a chip that keeps that layout reads version 2,
+and one that changes the parameter synthesises the block afresh.
 
 7. Scan
 =======

@@ -1400,14 +1400,15 @@ The STATUS select is ``net16032`` (buffer ``place16033``), which already
 gates STATUS bits 0 to 7, and the ID select is ``net16061`` (buffer
 ``place16062``). In the TAP, ``_063243_`` is high in Capture-DR while IDCODE
 is the current instruction, and it loads 1 into bit 28 through the a21oi
-``_145514_``. Bit 28's new next state is the old one ANDed with the inverse
-of ``_063243_``, after the register's whole next-state logic, so that
-Capture-DR keeps its priority over Shift-DR in every state of the
-controller, as in the RTL. Tying ``_145514_`` B1 low would give the same
-value in every reachable state, but a state with Capture-DR and Shift-DR
-both set would then shift bit 28, which the equivalence check reports
-(run rev2-1). Bit 29 loads 1 in Capture-DR when ``_145501_`` B1 is low,
-which the new multiplexer forces while ``_063243_`` is high.
+``_145514_``. That term leaves ``_145514_`` (B1 tied low), and bit 28's next
+state is then ANDed with the inverse of ``_063243_`` after the register's
+whole next-state logic, so that Capture-DR keeps its priority over Shift-DR
+in every state of the controller, as in the RTL. Tying ``_145514_`` B1 low
+alone gives the same value in every reachable state, but a state with
+Capture-DR and Shift-DR both set then shifts bit 28, which the equivalence
+check reports (trial rev2-1). Bit 29 loads 1 in Capture-DR when
+``_145501_`` B1 is low, which the new multiplexer forces while ``_063243_``
+is high. ``_063243_`` keeps eight loads, the fanout limit.
 
 12.3 Spare cells
 ----------------
@@ -1420,52 +1421,61 @@ data register. The spares used are listed below. A ``sg13g2_mux2_1`` whose
 select and input 1 share a net is an OR of its two inputs, and one whose
 input 1 stays on its tie passes input 0 only while the select is low.
 
-==========  ==================  =================================================  =======================================================
-change      cluster             cells                                              function
-==========  ==================  =================================================  =======================================================
-STATUS[8]   ``spare_R4_gap_1``  ``nor2_1``                                         NOR of flags 0 and 1
-STATUS[8]   ``spare_band_C_3``  ``nor2_1`` to ``nor2_4``                           NOR of flags 2 and 3 up to 8 and 9
-STATUS[8]   ``spare_band_C_3``  ``nand2_1`` to ``nand2_3``, ``mux2_1``, ``inv_1``  OR of the ten flags
-STATUS[8]   ``spare_band_C_3``  ``nand2_4``, ``inv_2``                             STATUS select AND that OR
-STATUS[8]   ``spare_band_C_3``  ``mux2_2``                                         OR into ``_148472_`` A2
-ID[1]       ``spare_R4_gap_1``  ``mux2_2``                                         OR of the ID select into ``_148785_`` A
-ID[0]       ``spare_R4_gap_1``  tie net of ``tie_2``                               low input of ``_148799_`` B1
-IDCODE[28]  ``spare_R4_gap_1``  ``inv_1``, ``nor2_2``                              ``_063248_`` AND NOT ``_063243_`` into the register's D
-IDCODE[29]  ``spare_R4_gap_1``  ``mux2_1``                                         ``_063232_`` unless Capture-DR with IDCODE
-==========  ==================  =================================================  =======================================================
+==========  ======================================  ===========================================================  =======================================================
+change      cluster                                 cells                                                        function
+==========  ======================================  ===========================================================  =======================================================
+STATUS[8]   ``spare_R4_gap_1``                      ``nor2_1``                                                   NOR of flags 0 and 1
+STATUS[8]   ``spare_band_C_3``                      ``nor2_1`` to ``nor2_4``                                     NOR of flags 2 and 3 up to 8 and 9
+STATUS[8]   ``spare_band_C_3``                      ``nand2_1`` to ``nand2_4``, ``inv_1``, ``inv_3``, ``inv_4``  OR of the ten flags
+STATUS[8]   ``spare_R4_gap_1``, ``spare_band_C_3``  ``nand2_1``, ``inv_2``                                       STATUS select AND that OR
+STATUS[8]   ``spare_band_C_3``                      ``mux2_2``                                                   OR into ``_148472_`` A2
+ID[1]       ``spare_R4_gap_1``                      ``mux2_2``                                                   OR of the ID select into ``_148785_`` A
+ID[0]       ``spare_R4_gap_1``                      tie net of ``tie_2``                                         low input of ``_148799_`` B1
+IDCODE[28]  ``spare_R4_gap_1``                      ``inv_1``, ``nor2_2``, tie net of ``tie_2``                  ``_063248_`` AND NOT ``_063243_`` into the register's D
+IDCODE[29]  ``spare_R4_gap_1``                      ``mux2_1``                                                   ``_063232_`` unless Capture-DR with IDCODE
+==========  ======================================  ===========================================================  =======================================================
 
-That is 17 of the 486 spare gates, 12 of them in ``spare_band_C_3``. The
-low input of ID[0] joins a tie net once the used gates have left it, so that
-no tie drives more than 8 inputs. A tie net that loses all its loads takes the
-input of a free spare buffer of its cluster from the tie net with the most
-loads, because a tie with nothing connected reads as a removed cell in the
-netlist and a net with one pin stops the router. In ``spare_band_C_3`` both
-``tie_2`` and ``tie_3`` lose all their loads and take the inputs of
-``buf_1`` and ``buf_2`` from ``tie_4``.
+That is 19 of the 486 spare gates, 13 of them in ``spare_band_C_3``.
+``spare_band_C_3_mux2_1`` is left free, because a Metal2 wire of
+``u_cr1.bist_fail`` runs over its output pin, so that no via can reach the
+pin while that wire is held. The two low inputs join a tie net once the
+used gates have left it, so that no tie drives more than 8 inputs. A tie
+net that loses all its loads takes the input of a free spare buffer of its
+cluster from the tie net with the most loads, because a tie with nothing
+connected reads as a removed cell in the netlist and a net with one pin
+stops the router. In ``spare_band_C_3`` both ``tie_1`` and ``tie_2`` lose
+all their loads and take the inputs of ``buf_2`` and ``buf_1`` from
+``tie_4``.
 
 12.4 Nets and wire
 ------------------
 
-The change creates 17 nets, the outputs of the used spares, and changes the
+The change creates 19 nets, the outputs of the used spares, and changes the
 pins of 25 others: the ten flags, the two selects, ``_066239_``,
 ``_066577_``, ``_063232_``, ``_063243_`` and ``_063248_``, and eight tie
-nets. The stage takes the wires off exactly these 42 nets and routes them
-again, so the change reroutes 42 nets, and the goal of the ``frozen``
-check's count is 42.
-The detailed router also moves a neighbour's wire where it clears a spacing
-fault that way, and such a move counts as a rerouted net too. Section 12.5
-gives how those moves were held.
+nets. The stage takes the wires off exactly these 44 nets and routes them
+again, so the change reroutes 44 nets, and the goal of the ``frozen``
+check's count is 44.
 
-The Manhattan length from each driver to its new loads is about 1,580 um
+The detailed router moves a neighbour's wire wherever that clears a spacing
+fault, and FIXED wires or dont_touch nets do not stop it. For the route,
+every other routed signal net is therefore made special, with a copy of
+its shapes as special wires, which the router treats as fixed, and its
+guides and its pins' preferred access points are set aside. After the route
+each is made regular again with its own wire, which the route never held.
+Without this, trials moved five and six neighbours (trials rev2-1 and
+rev2-2), one of them a leaf net of the clock tree.
+
+The Manhattan length from each driver to its new loads is about 2,050 um
 for STATUS[8] (890 um of it from the ten flags to the NOR gates), 905 um for
 ID[1], 215 um for ID[0], 715 um for IDCODE[28] and 735 um for IDCODE[29],
-so the change adds about 4.2 mm of wire, an estimate that the routed lengths
+so the change adds about 4.6 mm of wire, an estimate that the routed lengths
 replace in section 12.5.
 
 The new paths are ``core_clk`` paths into ``ack_rdata`` (8.333 ns) and
 paths into ``dr_shift`` that start at the TAP's instruction register, which
 changes on the falling edge of ``tck``, so they have half a ``tck`` period
-(25 ns). The longest chain runs from a flag through eight spare gates into
+(25 ns). The longest chain runs from a flag through ten spare gates into
 ``ack_rdata[8]``, and the longest wires are those of ID[1], about 780 um on
 the select's path and 570 um on the data's. Both are short against a cycle
 at the slow corner. The flags to ``ack_rdata[8]`` and the ID select to

@@ -91,6 +91,10 @@ route-16-pw    846e70e   power, last round      \-         \-         \-      \-
 route-17       5e0b902   make signoff, clean    +0.404     0          -0.015  0         0        skew 0.441, 2.525 ns
 route-17-pw    5e0b902   power, last round      \-         \-         \-      \-        \-       34.57 mW, clock 9.08
 t15            5e0b902   repair 3 trial         \-         \-         \-      \-        \-       no tap within 800 um
+route-16-rp    87c07c7   signoff --release      +0.429     0          +0.065  0         0        own row not read
+rev2-1         3c93572   metal ECO, sign-off    +0.429     0          +0.065  0         0        15 spares, 5 moved
+rev2-2         3654065   metal ECO trial        \-         \-         \-      0         0        17 spares, 6 moved
+rev2-3         3654065   metal ECO, checks      \-         \-         \-      0         0        19 spares, 0 moved
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -112,6 +116,16 @@ clean ``make signoff`` of 5e0b902 on branch ``r12`` (the tree without dummy
 loads), run beside route-16, and route-17-pw its correlation-run power.
 T15 ran route-17's third round again with a longer reach for the balance
 (a working copy of 5e0b902), and was stopped in that round.
+
+Run route-16-rp is a ``--release`` run on route-16's build with the clock
+power miss listed in ``signoff/pending`` under the project's own key
+``clock_power`` (a working copy of 87c07c7): sign-off reads only rows keyed
+by a configuration's name, and it passed. Trials rev2-1 to rev2-3 are of
+the release 1.2 change on route-16's final database, recorded in
+rev2.rst: rev2-1 a full sign-off run with ``--record`` of a working copy
+before 3c93572, rev2-2 and rev2-3 the stage and the checks ``equiv``,
+``structure``, ``frozen`` and ``goals`` (rev2-2 from a working copy before
+3654065).
 
 Runs d1 to route-14 are of the release 1.1 candidate, recorded in
 route-11.rst. Trials d1, d3 and d4 ran the candidate's flow from route-10's
