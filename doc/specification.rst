@@ -1485,3 +1485,23 @@ wire, so hold can only gain where a path was already timed.
 The routing layers of the grid, TopMetal1 and the vias to it, carry no
 signal and are held by sign-off's ``frozen`` check. Metal5 carries grid
 stripes and signal wires, and only the rerouted nets may change there.
+
+12.5 Results
+------------
+
+Run route-18 (``make signoff`` of 3654065 from a clean checkout) built the
+change on release 1.1's rebuilt database and signed both releases off. The
+main figures of the change are listed below.
+
+=========================================  ==================================
+figure                                     route-18
+=========================================  ==================================
+spare gates used                           19 of 486
+cells added, removed, moved, resized       0
+nets rerouted                              44 (19 new, 25 with new pins)
+other nets whose wires changed             0
+wire of the 44 nets                        5,855 um, 4,133 um more than before
+worst setup and hold slack                 +0.429 ns and +0.065 ns, unchanged
+least setup slack on a changed path        +1.716 ns at ``ack_rdata[1]``
+``core_clk`` skew, insertion, SRAM lead    0.360 ns, 2.086 to 2.445 ns, 0.263 to 0.372 ns
+=========================================  ==================================

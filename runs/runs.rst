@@ -95,6 +95,9 @@ route-16-rp    87c07c7   signoff --release      +0.429     0          +0.065  0 
 rev2-1         3c93572   metal ECO, sign-off    +0.429     0          +0.065  0         0        15 spares, 5 moved
 rev2-2         3654065   metal ECO trial        \-         \-         \-      0         0        17 spares, 6 moved
 rev2-3         3654065   metal ECO, checks      \-         \-         \-      0         0        19 spares, 0 moved
+route-18       3654065   make signoff, clean    +0.429     0          +0.065  0         0        both releases pass
+route-18-rel   3654065   rev2 --release         +0.429     0          +0.065  0         0        55.2%, 60,210 cells
+route-18-pw    3654065   power, release 1.2     \-         \-         \-      \-        \-       35.17 mW, clock 9.69
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -126,6 +129,12 @@ rev2.rst: rev2-1 a full sign-off run with ``--record`` of a working copy
 before 3c93572, rev2-2 and rev2-3 the stage and the checks ``equiv``,
 ``structure``, ``frozen`` and ``goals`` (rev2-2 from a working copy before
 3654065).
+
+Runs route-18 to route-18-pw are recorded in route-18.rst. Route-18 is the
+clean ``make signoff`` of 3654065 (release 1.2), which rebuilt release 1.1
+and signed off both, route-18-rel the ``--release`` run of release 1.2's
+configuration on its build, and route-18-pw release 1.2's correlation-run
+power.
 
 Runs d1 to route-14 are of the release 1.1 candidate, recorded in
 route-11.rst. Trials d1, d3 and d4 ran the candidate's flow from route-10's
