@@ -395,7 +395,8 @@ the review was made. The findings are listed below.
        its shapes as special wires, and restores it afterwards
        (Specification, section 12.4). Trial rev2-3 moved no neighbour.
      - sign-off's ``frozen`` check, whose count of rerouted nets must not
-       exceed the 44 of the cones (goal), on the release 1.2 run
+       exceed the 44 of the cones (goal), on route-18: 44, and no other net's
+       wire changed
    * - E2
      - The plan counted 13 new nets and 23 changed ones, and two removed
        tie nets. The change creates 15 nets, one for each spare gate, and
@@ -419,4 +420,5 @@ the review was made. The findings are listed below.
        1.796 ns at ``ack_rdata[1]`` (2.044 before), 2.286 ns at
        ``ack_rdata[8]`` and 21.63 ns at ``dr_shift[29]``, and hold of at
        least 0.248 ns on every changed path.
-     - sign-off's ``slack`` check on the release 1.2 run
+     - sign-off's ``slack`` check on route-18 (release 1.2), and the
+       endpoint slacks of record route-18
