@@ -86,7 +86,10 @@ is not FIXED, special nets included. Afterwards the special wires are
 removed and the wire and guides are put back. A hold and release with no
 route between gave a DEF equal to the start's. Holding 55,611 nets takes
 about 20 s and the release 3 s, and the route itself shortens to under two
-minutes, because pin access skips the special nets' pins.
+minutes, because pin access skips the special nets' pins. The held nets'
+pins keep no preferred access point in the final database (56,750 of
+173,766 signal pins keep one); the router computes them again on its next
+run, and neither the extraction nor sign-off reads them.
 
 With every neighbour held, two Metal2 shorts between ``rev2_errors_0_7``
 and ``u_cr1.bist_fail`` stayed through all 24 iterations. That net runs on
@@ -135,4 +138,7 @@ Not run
 =======
 
 No trial was taken through ``--release``. The strict antenna deck was not
-run on any trial.
+run on any trial. The stage has no antenna repair of its own, since a
+diode would be a new cell: it reports ``check_antennas``, which found no
+fault in any trial, and a fault would have to be mended by the nets'
+layers.
