@@ -7,7 +7,6 @@ SIGNOFF_CONFIG = signoff/cpd_locator.toml
 SIGNOFF        = signoff run $(SIGNOFF_CONFIG)
 
 include flow/flow.mk
-include eco/eco.mk
 
 .PHONY: ci cases cases-check model-test bench mutants reset-x early
 
@@ -55,7 +54,7 @@ early: flow-place
 # Sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: final-checks spare-map signoff signoff-base
+.PHONY: final-checks spare-map signoff
 
 final-checks:
 	bash scripts/final_checks.sh
@@ -67,19 +66,7 @@ spare-map:
 	SPARE_DB=$(CURDIR)/build/flow/results/ihp-sg13g2/cpd_locator/eco4/6_final.odb SPARE_SOURCE=$(SPARE_RUN) \
 	    openroad -exit -no_init -no_splash scripts/spare_map.tcl
 
-# Release 1.1 and the metal-only change of release 1.2 on its final
-# database (eco/eco.mk) are signed off side by side, each with its log in
-# build/, which is printed at the end.
 signoff: flow-eco4
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base >build/signoff_base.log 2>&1 & base=$$!; \
-	{ $(MAKE) --no-print-directory rev2-layout && $(MAKE) --no-print-directory rev2-checks; } \
-	    >build/signoff_rev2.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	cat build/signoff_base.log build/signoff_rev2.log; \
-	exit $$status
-
-signoff-base:
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \

@@ -25,7 +25,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "core_clk", "period_ns": 7.5,   "target_ns": 7.5},
     {"port": "ring_clk", "period_ns": 32.0,  "target_ns": 32.0},
     {"port": "tck",      "period_ns": 50.0,  "target_ns": 50.0}
   ],
@@ -41,18 +41,18 @@
     "data": ["tests/cases"],
     "seconds": 8,
     "plusargs": [
-      "+test=workload",
-      "+test=cases",
-      "+test=offset_max",
-      "+test=two_runs",
-      "+test=settings_during_run",
-      "+test=ring_b2b",
-      "+test=tap",
-      "+test=bist_midrun",
-      "+test=bist",
-      "+test=bist_fault +sram_stuck=u_dl3 +sram_coupling=u_wb2",
-      "+test=errors",
-      "+test=resets"
+      "+test=workload +period_ns=7.5",
+      "+test=cases +period_ns=7.5",
+      "+test=offset_max +period_ns=7.5",
+      "+test=two_runs +period_ns=7.5",
+      "+test=settings_during_run +period_ns=7.5",
+      "+test=ring_b2b +period_ns=7.5",
+      "+test=tap +period_ns=7.5",
+      "+test=bist_midrun +period_ns=7.5",
+      "+test=bist +period_ns=7.5",
+      "+test=bist_fault +sram_stuck=u_dl3 +sram_coupling=u_wb2 +period_ns=7.5",
+      "+test=errors +period_ns=7.5",
+      "+test=resets +period_ns=7.5"
     ]
   },
   "spec": "doc/specification.rst",

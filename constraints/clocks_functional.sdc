@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # Core, ring and test clocks
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+create_clock -name core_clk -period 7.5   [get_ports core_clk]
 create_clock -name ring_clk -period 32.0  [get_ports ring_clk]
 create_clock -name tck      -period 50.0  [get_ports tck]
 

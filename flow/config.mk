@@ -51,7 +51,7 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_12
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1
 
 # -----------------------------------------------------------------------------

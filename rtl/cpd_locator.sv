@@ -6,7 +6,7 @@
 module cpd_locator #(
     parameter int          BUTTERFLIES       = 1,
     parameter logic [6:0]  RING_NODE_ADDRESS = 7'h21,
-    parameter logic [31:0] IDCODE            = 32'h1C0D_1001
+    parameter logic [31:0] IDCODE            = 32'h2C0D_1001
 ) (
     // core clock and reset
     input  logic        core_clk,

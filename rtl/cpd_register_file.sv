@@ -106,7 +106,7 @@ module cpd_register_file (
     localparam logic [15:0] ADDR_BIST_STATUS      = 16'h0025;
     localparam logic [7:0]  PAGE_TWIDDLE          = 8'h01;
 
-    localparam logic [31:0] ID_VALUE   = 32'h4350_4401;
+    localparam logic [31:0] ID_VALUE   = 32'h4350_4402;
     localparam logic [15:0] GAIN_RESET = 16'd19898;
 
     localparam logic [1:0] CODE_OK       = 2'd0;
@@ -127,6 +127,7 @@ module cpd_register_file (
     logic        access_clk;
 
     logic [9:0]  errors;
+    logic        errors_pending;
     logic [9:0]  error_events;
     logic [9:0]  error_clear;
     logic [15:0] skipped_blocks;
@@ -229,8 +230,8 @@ module cpd_register_file (
         case (req_addr)
             ADDR_ID:               read_value = ID_VALUE;
             ADDR_CONTROL:          read_value = 32'd0;
-            ADDR_STATUS:           read_value = {24'd0, run_done, bist_done, bist_active, upstream_ready,
-                                                 reference_ready, twiddles_loaded, run_state};
+            ADDR_STATUS:           read_value = {23'd0, errors_pending, run_done, bist_done, bist_active,
+                                                 upstream_ready, reference_ready, twiddles_loaded, run_state};
             ADDR_ERRORS:           read_value = {22'd0, errors};
             ADDR_OFFSET:           read_value = {20'd0, hold_offset};
             ADDR_PRODUCT:          read_value = {29'd0, hold_product};
@@ -446,6 +447,8 @@ module cpd_register_file (
         .test_enable (scan_mode),
         .gated_clk   (skew_clk)
     );
+
+    assign errors_pending = |errors;
 
     // An event in the cycle of a clearing write sets its flag
     always_ff @(posedge error_clk or negedge rst_n) begin

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module cpd_tap #(
-    parameter logic [31:0] IDCODE = 32'h1C0D_1001
+    parameter logic [31:0] IDCODE = 32'h2C0D_1001
 ) (
     input  logic        tck,
     input  logic        trst_n,

@@ -17,21 +17,3 @@ cpd_locator,setup_slack_ns,0.428692
 cpd_locator,synth_cells,84067
 cpd_locator,timed_endpoints,42205
 cpd_locator,wire_length_um,3.71822e+06
-cpd_locator_rev2,bench_bist_end_ns,42587
-cpd_locator_rev2,bench_bist_start_ns,2087
-cpd_locator_rev2,bench_block_cycles,11482
-cpd_locator_rev2,bench_run_end_ns,771262
-cpd_locator_rev2,bench_run_start_ns,285955
-cpd_locator_rev2,cell_area_um2,786962
-cpd_locator_rev2,core_area_um2,4.28643e+06
-cpd_locator_rev2,die_area_um2,4.91214e+06
-cpd_locator_rev2,excepted_endpoints,1618
-cpd_locator_rev2,exceptions,24
-cpd_locator_rev2,hold_slack_ns,0.064675
-cpd_locator_rev2,max_delays_ns,134.333
-cpd_locator_rev2,period_ns,8.333
-cpd_locator_rev2,power_mw,98.6649
-cpd_locator_rev2,setup_slack_ns,0.428691
-cpd_locator_rev2,synth_cells,84746
-cpd_locator_rev2,timed_endpoints,42205
-cpd_locator_rev2,wire_length_um,3.72126e+06

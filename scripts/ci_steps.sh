@@ -47,19 +47,11 @@ rejects_wrong_pin_side() {
     [ $status -ne 0 ] && grep -q '^settings.pin_sides: us_tvalid is set on east, target west' "$copy/findings.txt"
 }
 
-# Release 1.2 is the patched copy of the sources in build/rev2
-revision_bench() {
-    python3 eco/patched_source.py rev2 &&
-        signoff run signoff/cpd_locator_rev2.toml --only design,bench
-}
-
 mkdir -p build
 step "generated test cases match the model" \
     python3 model/make_cases.py --check
 step "sign-off: lock, design, bench, coverage and mutants" \
     signoff run signoff/cpd_locator.toml --only lock,design,bench,coverage,mutants
-step "release 1.2 patch and sign-off: design, bench" \
-    revision_bench
 step "clock gate activity against the specification" \
     python3 scripts/gate_activity_check.py
 step "activity check refuses a stuck gate enable" \

@@ -141,7 +141,7 @@ delayed=$(grep -cE '^\s*ihp_(dff|latch)[a-z0-9_]* #\(0\.01\) \(' "$work/sg13g2_s
 # Compile and run
 # ============================================================================
 
-tests=${SIMULATION_TESTS:-$root/tests}
+tests=$root/tests
 [ -f "$tests/netlist_bist_tb.sv" ] || fail "$tests/netlist_bist_tb.sv does not exist"
 
 # FUNCTIONAL selects the SRAM models' behaviour without timing checks.

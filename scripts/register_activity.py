@@ -373,6 +373,7 @@ if not sram_core.is_file():
     fail(f"{sram_core} is missing")
 
 design = json.loads((root / "design.json").read_text())
+core_period_ns = next(c["period_ns"] for c in design["clocks"] if c["port"] == "core_clk")
 rtl = pathlib.Path(arguments.rtl)
 sources = [str(rtl / pathlib.Path(name).name) for name in design["files"]]
 for source in sources:
@@ -404,7 +405,7 @@ if status != 0:
 # second counts inside it. The bench is deterministic for one seed.
 def run(name, extra):
     command = [str(work / "obj/activity"), "+verilator+seed+1", f"+test={arguments.test}",
-               "+period_ns=8.333", *extra]
+               f"+period_ns={core_period_ns}", *extra]
     log_path = work / f"{name}.log"
     with open(log_path, "w") as log:
         subprocess.run(command, cwd=root, stdout=log, stderr=subprocess.STDOUT, timeout=1800)

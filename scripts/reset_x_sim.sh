@@ -71,7 +71,7 @@ done
 # Compile and run
 # ============================================================================
 
-tests=${SIMULATION_TESTS:-$root/tests}
+tests=$root/tests
 [ -f "$tests/reset_x_tb.sv" ] || fail "$tests/reset_x_tb.sv does not exist"
 
 # FUNCTIONAL selects the SRAM models' behaviour without timing checks.

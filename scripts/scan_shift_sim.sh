@@ -249,7 +249,7 @@ delayed=$(grep -cE '^\s*ihp_(dff|latch)[a-z0-9_]* #\(0\.01\) \(' "$work/sg13g2_s
 # Compile and run
 # ============================================================================
 
-tests=${SIMULATION_TESTS:-$root/tests}
+tests=$root/tests
 [ -f "$tests/scan_shift_tb.sv" ] || fail "$tests/scan_shift_tb.sv does not exist"
 
 echo "scan_shift_sim: netlist $target, map $map"

@@ -11,7 +11,7 @@ module netlist_bist_tb;
     // Timing
     // ========================================================================
 
-    localparam real CORE_PERIOD = 8.333;
+    localparam real CORE_PERIOD = 7.5;
     localparam real RING_PERIOD = 32.0;
     localparam real TCK_PERIOD  = 50.0;
 
@@ -29,11 +29,11 @@ module netlist_bist_tb;
     localparam int  POLL_GAP_TCK = 20;
     localparam real END_NS       = 250_000.0;
 
-    localparam logic [31:0] IDCODE       = 32'h1C0D_1001;
+    localparam logic [31:0] IDCODE       = 32'h2C0D_1001;
     localparam logic [3:0]  IR_BIST      = 4'b1000;
     localparam logic [6:0]  NODE_ADDRESS = 7'h21;
     localparam logic [15:0] ID_ADDRESS   = 16'h0000;
-    localparam logic [31:0] ID_VALUE     = 32'h4350_4401;
+    localparam logic [31:0] ID_VALUE     = 32'h4350_4402;
     localparam logic [15:0] BIST_ADDRESS = 16'h0025;
     localparam logic [7:0]  REPLY_OK     = 8'h01;
     localparam logic [15:0] TAP_PASS     = 16'h4000;

@@ -11,7 +11,7 @@ module reset_x_tb;
     // Timing
     // ========================================================================
 
-    localparam real CORE_PERIOD = 8.333;
+    localparam real CORE_PERIOD = 7.5;
     localparam real RING_PERIOD = 32.0;
     localparam real TCK_PERIOD  = 50.0;
 
