@@ -187,4 +187,18 @@ echo "source $database ($variant, sha256 $digest), SPEF of sign-off run $run (ve
 echo "time $((SECONDS - started)) s" >>"$summary"
 cat "$summary"
 [ $status = 0 ] || fail "a view failed its read-back"
+
+# ============================================================================
+# Pin match with the pin map
+# ============================================================================
+
+# The abstract must keep the outline, pins and supply taps of the pin map,
+# so that it drops into the chip floorplan unchanged. The self-test shows the
+# check refusing a moved pin and a moved tap of this same abstract.
+python3 scripts/pin_match.py "$out/cpd_locator.lef" >"$logs/pin_match.txt" 2>&1 || status=1
+tail -n 1 "$logs/pin_match.txt" | tee -a "$summary"
+SELFTEST_WORK="$work/pin_match_selftest" bash scripts/pin_match_selftest.sh "$out/cpd_locator.lef" \
+    >"$logs/pin_match_selftest.txt" 2>&1 || status=1
+tail -n 1 "$logs/pin_match_selftest.txt" | tee -a "$summary"
+[ $status = 0 ] || fail "the abstract does not match the pin map, see $logs/pin_match.txt"
 echo "PASS views: $out"
