@@ -422,3 +422,91 @@ the review was made. The findings are listed below.
        least 0.248 ns on every changed path.
      - sign-off's ``slack`` check on route-18 (release 1.2), and the
        endpoint slacks of record route-18
+
+6. Review of the 7.5 ns plan
+============================
+
+The plan for the 133.33 MHz speed grade (Specification, sections 8.4, 10.3
+and 10.9, with the RTL and flow changes of that plan) was read against
+route-18's final database at 7.5 ns and against the databases of trials p1
+and p3 by a review that had no part in it. It recomputed the read-path
+budget and the lead's bounds from the kit's timing models, checked the
+rounding rewrite of the reference generator with a SAT miter, and checked
+the cycle budget and the bist mode. The findings are listed below, with the
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - The class table lacked the CORDIC step of the reference generator,
+       and its p1 figure of -0.560 ns on the rounding row belonged to it
+       (``iteration[0]`` to ``vector_re[18]``). With the planned fixes, trial
+       p3 still read -0.526 ns there after the tree's repair.
+     - serious
+     - Each CORDIC step is now one carry-save sum of shifted register values
+       (Specification, section 10.9), with no cycle added. The class has its
+       own row in the table.
+     - trial p4 at the clock tree; sign-off's ``slack`` check on the
+       release run
+   * - F2
+     - The lead's upper bound took route-18's routed margins for the
+       macro inputs. In p3, with the lead at 0.65 ns, CR1's ``A_BIST_MEN``
+       read -1.385 ns before repair, because synthesis merged the fourteen
+       wrappers' BIST enable pipelines into one set of flip-flops in
+       ``u_cr1``.
+     - moderate
+     - The pipeline is kept in each wrapper, beside its macro, so each
+       drives its own macro alone.
+     - trial p4; sign-off's ``slack`` check and the own clock tree check
+       of the lead on the release run
+   * - F3
+     - ``prof_tready`` reached the enable of the readout's issue clock gate,
+       whose clock pin arrives about 0.76 ns before the register from which
+       the port budget counts: -0.241 ns in p3, which no fanout tree mends.
+     - moderate
+     - The end-of-stream term is dropped from that enable, since a stream
+       ends only after its last issue, and an RTL assertion checks it in
+       every bench run.
+     - the bench (assertion) and sign-off's ``slack`` check
+   * - F4
+     - The ring request into the register file is bounded by one core
+       period, which shrinks to 7.5 ns, and p3 read -0.173 ns at
+       ``ack_rdata[10]``, a path that also carries a 0.69 ns hold delay cell
+       for capture mode. The table's p1 figure for the class was taken from
+       another path.
+     - moderate
+     - The p1 figure is corrected (+0.730 ns). The bound stays at one core
+       period: route-18 read +0.406 ns there with sign-off's parasitics, and
+       the repair rounds repair it on the routed database.
+     - sign-off's ``slack`` check on the release run
+   * - F5
+     - Section 10.3 gave the macro inputs' hold of about 0.8 ns as the fast
+       corner's. It is the slow corner's (0.83 ns at ``A_ADDR``), and the
+       fast corner's is 0.33 ns, where the lead counts about 0.43 times.
+     - minor
+     - Section 10.3 corrected.
+     - sign-off's ``slack`` check (hold at both corners)
+   * - F6
+     - The table lacked the ``scan_en`` paths of the flow's constraints,
+       timed at 7.5 ns from 3.0 ns of input delay, which read -1.24 ns
+       before repair in p3.
+     - minor
+     - The flow bounds ``scan_en`` into the core flip-flops by 24 ns, the
+       rest of the tester period, as it did at the SRAM enables. Sign-off
+       times these paths in capture mode.
+     - trial p4; sign-off's ``slack`` check in capture mode
+   * - F7
+     - Sections 1 and 6 kept the sample spacing and block length of
+       120 MHz.
+     - minor
+     - Both are given at 133.33 MHz and at 120 MHz, whose 12,000-cycle
+       period binds the schedule.
+     - the bench's ``block_cycles`` figure
+

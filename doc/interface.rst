@@ -17,7 +17,7 @@ are complex values in two's complement, with I in bits 15:0 and Q in bits
 ==================  ===  =====  ===============  =================================
 port                dir  width  clock            function
 ==================  ===  =====  ===============  =================================
-``core_clk``        in   1                       core clock, 120 MHz
+``core_clk``        in   1                       core clock, 133.33 MHz or less
 ``core_rst_n``      in   1      asynchronous     core reset, active low
 ``dsa_tdata``       in   32     ``core_clk``     downstream sub-band A sample
 ``dsa_tvalid``      in   1      ``core_clk``     sub-band A valid
@@ -101,8 +101,9 @@ edge of ``core_clk``. An instant is a cycle in which ``dsa_tvalid``,
 ``dsb_tvalid`` and ``us_tvalid`` are all high. The sender must raise the three
 valid signals in the same cycle, because the samples A (``dsa_tdata``), B
 (``dsb_tdata``) and U (``us_tdata``) of an instant belong to one sampling
-time. At 5.12 MS/s the instants are 23 or 24 cycles apart, 16 instants in 375
-cycles. Accepted instants are numbered i from 0 after a core reset.
+time. At 5.12 MS/s and a core clock of 133.33 MHz the instants are 26 or 27
+cycles apart (26.04 on average), and at 120 MHz they are 23 or 24 cycles
+apart, 16 instants in 375 cycles. Accepted instants are numbered i from 0 after a core reset.
 
 2.2 Skew errors
 ---------------
@@ -881,3 +882,11 @@ ERRORS write that clears the last flag is seen by the next STATUS read. A
 host tells the revisions apart by the low byte of ID or by the IDCODE
 version field, and must not read STATUS bit 8 as a flag on a block whose ID
 low byte is 0x01.
+
+Release 1.3 is the same design at a core clock of up to 133.33 MHz (7.5 ns)
+instead of 120 MHz, and it keeps release 1.2's values above, ID and IDCODE
+included. Its ports, registers, frames, TAP and every cycle count seen at
+the ports are those of release 1.2: no register was added on a data path,
+and the readout, the butterfly and the block schedule keep their latencies.
+The chip's own identification tells a release 1.3 block from a release 1.2
+one. The port budgets of section 1.3 are unchanged in ns.

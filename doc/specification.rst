@@ -19,7 +19,8 @@ blocks. At the end of a run the average is inverse transformed and streamed to
 the host DMA as a delay profile of 512 lags. A peak at lag L places the
 distortion source at a round-trip delay of OFFSET + L samples.
 
-The block is built in IHP SG13G2 for a core clock of 120 MHz. It is
+The block is built in IHP SG13G2 for a core clock of 133.33 MHz, and the
+same layout serves a chip that runs it at 120 MHz. It is
 implemented flat as one sign-off level whose top module is ``cpd_locator``,
 with about 31,000 placed cells (estimate) and 14 single-port SRAM macros. A
 partition would add boundary budgets and a split IR-drop budget without
@@ -30,9 +31,9 @@ The main figures of the block are listed below.
 =========================  ====================================================================
 figure                     value
 =========================  ====================================================================
-core clock                 120 MHz (8.333 ns)
-sample rate                5.12 MS/s per stream, one instant per 23.4375 core cycles on average
-block                      512 instants, 12,000 core cycles
+core clock                 133.33 MHz (7.5 ns), also run at 120 MHz
+sample rate                5.12 MS/s per stream, one instant per 26.04 core cycles (23.4375 at 120 MHz)
+block                      512 instants, 13,333 core cycles (12,000 at 120 MHz)
 processing time per block  11,600 core cycles at most
 transform                  1,024 points, radix 2, one butterfly per cycle
 run length                 1 to 4,096 blocks
@@ -88,13 +89,13 @@ TAP.
 The three clocks below are mutually asynchronous in functional and BIST
 operation.
 
-============  ==================  ==============================================================
-clock         period              contents
-============  ==================  ==============================================================
-``core_clk``  8.333 ns (120 MHz)  datapath, the 14 macros, scheduler, register file, memory BIST
-``ring_clk``  32 ns (31.25 MHz)   register ring node
-``tck``       50 ns (20 MHz)      TAP controller, instruction and data registers
-============  ==================  ==============================================================
+============  ===================  ==============================================================
+clock         period               contents
+============  ===================  ==============================================================
+``core_clk``  7.5 ns (133.33 MHz)  datapath, the 14 macros, scheduler, register file, memory BIST
+``ring_clk``  32 ns (31.25 MHz)    register ring node
+``tck``       50 ns (20 MHz)       TAP controller, instruction and data registers
+============  ===================  ==============================================================
 
 Clock gates use the kit cell ``sg13g2_slgcp_1`` behind the wrapper
 ``cpd_clock_gate``. Their test enable is driven by the scan-mode flip-flop of
@@ -154,7 +155,7 @@ order.
 ===========  ===========================================  ==========================================================
 mode         clocks                                       settings
 ===========  ===========================================  ==========================================================
-``func``     8.333, 32 and 50 ns, asynchronous            scan mode 0, ``scan_en`` 0, BIST mode 0
+``func``     7.5, 32 and 50 ns, asynchronous              scan mode 0, ``scan_en`` 0, BIST mode 0
 ``shift``    all three at 40 ns (25 MHz), timed together  scan mode 1, ``scan_en`` 1
 ``capture``  all three at 40 ns, timed together           scan mode 1, ``scan_en`` timed with 0 to 16 ns input delay
 ``bist``     as ``func``                                  scan mode 0, ``scan_en`` 0, BIST mode 1
@@ -292,7 +293,9 @@ in the RTL fires if one is.
 ----------------------
 
 A block is 512 instants. Its period begins when its last instant is stored, at
-the period start, and lasts 12,000 cycles on average. In each period of a run
+the period start, and lasts 13,333 cycles on average at 133.33 MHz and 12,000
+at 120 MHz. The schedule below is laid out for the shorter one, which binds.
+In each period of a run
 the engine performs three phases for block b.
 
 =====  =======================================================================================================
@@ -304,8 +307,9 @@ C      forward transform of the reference window of block b + 1, last pass writt
 =====  =======================================================================================================
 
 The first pass of phase A reads UB and starts within 16 cycles of the period
-start. The first instant of block b + 1 overwrites UB word 0 about 23 cycles
-after the period start, and later words follow at one per 23.4 cycles. The
+start. The first instant of block b + 1 overwrites UB word 0 at least 20
+cycles after the period start, and later words follow at one per 23.4 cycles
+or more. The
 pass reads one word per cycle and stays ahead of these writes.
 
 The first period of a run performs only phase C, which prepares the reference
@@ -377,7 +381,7 @@ the macro datasheet forbids.
 ---------------
 
 The memory BIST is written in RTL and runs March C- on all 14 macros in
-parallel through their BIST ports at 120 MHz. The elements are up(w0),
+parallel through their BIST ports at the core clock. The elements are up(w0),
 up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), with solid
 backgrounds and all bits enabled. TW is tested up to its last address, 255.
 Each wrapper compares the registered read data with the expected background
@@ -505,9 +509,9 @@ east   none
 ------------
 
 The core clock tree drives the three logic bands. The macro clock pins hang on
-a branch of that tree that arrives about 0.3 ns ahead of the flip-flops that
-capture the macro outputs, because the macro read path is the tightest path in
-the design (section 10.3). The macro clock pins are kept out of the tree
+a branch of that tree that arrives about 0.65 ns ahead of the flip-flops that
+capture the macro outputs, because the macro read path cannot close at 7.5 ns
+without it (section 10.3). The macro clock pins are kept out of the tree
 builder, and each macro then gets a clock buffer fed from the point of the
 built tree whose arrival comes nearest that target, in the macro's own
 logic band where one is near enough. The long wire to the macro hangs on a
@@ -590,14 +594,14 @@ tree. A move is estimated at 0.100 ns a pad and 0.04 ns plus
 0.08 ns per mm for a new connection, and a group within 0.04 ns of the
 centre keeps its tap. No root is moved onto the output of a clock gate,
 whose small drive would slow the gate's whole tree. The SRAM branches are
-then moved for a lead of 0.30 ns
+then moved for a lead of 0.65 ns
 on the new register mean. A branch that moves to another tap net goes
 through a pad placed beside that net's driver, an ``sg13g2_buf_16`` since it
 drives the long wire, so that the net gains only a short connection and its
 other loads keep their arrival. The fourth round
 moves no register group, so that its hold repair reads routed register
 clock arrivals. It only moves an SRAM branch that leads by less than
-0.22 ns, and only earlier, which widens the hold margin at that macro's
+0.57 ns, and only earlier, which widens the hold margin at that macro's
 inputs.
 
 8.4 Clock tree targets
@@ -613,7 +617,7 @@ figure             target           measured as
 =================  ===============  ===================================================
 register skew      at most 0.40 ns  latest less earliest register clock pin
 insertion delay    at most 2.70 ns  latest register clock pin after the edge at the port
-SRAM clock lead    0.20 to 0.40 ns  register mean less each SRAM clock pin
+SRAM clock lead    0.55 to 0.75 ns  register mean less each SRAM clock pin
 =================  ===============  ===================================================
 
 Ports are budgeted from the register nearest the mean arrival of the tree, so
@@ -627,15 +631,14 @@ middle of the core, which took 0.67 ns at the slow corner in route-4 eco2
 (sign-off parasitics), so the latest register clock pin may arrive 2.7 ns
 after the clock edge at the port.
 
-The lead of 0.30 ns is the early branch of section 10.3. Its lower bound keeps
-at least 0.20 ns of that credit for the read path. Its upper bound limits what
-the early clock costs the address, data and enable paths into the macros,
+The lead of 0.65 ns is the early branch of section 10.3. The skew target is
+what a tree of about 3,600 registers in this core should reach, and it can
+place a capturing flip-flop up to 0.40 ns before the register mean. The
+lower bound of the lead is set so that even then the flip-flop clocks 0.15 ns
+after its SRAM, which covers the 0.09 ns that the read path lacks without the
+branch and leaves 0.06 ns for the wire from the pins. The upper bound keeps
+more than 0.9 ns for the address, data and enable paths into the macros,
 which are launched near the register mean and captured at the SRAM clock pin.
-The skew target is what a tree of about 3,600 registers in this core should
-reach, and it can place a capturing flip-flop at most 0.40 ns before the
-mean. With the lead at its lower bound that flip-flop clocks at most 0.20 ns
-before its SRAM, which leaves 0.58 ns of the 0.78 ns in section 10.3 for
-wire.
 
 The figures of the final trees come from the final run. A clock tree trial on
 the route-4 placement, measured with placement parasitics and the flow's scaled
@@ -853,23 +856,41 @@ bands S and C offer 203 um of cell rows and band N 210 um.
 --------------------
 
 The macro read path, from the macro clock pin to the flip-flop at the macro
-outputs, is the tightest path. Its budget at the slow corner is derived below.
+outputs, is the tightest path of the memories. Its budget at the slow corner
+is derived below for the 7.5 ns clock.
 
 =====================================  =====
 item                                   ns
 =====================================  =====
-clock period                           8.333
+clock period                           7.50
 uncertainty                            -0.25
-macro clock to output, with 5% derate  -6.80
-scan flip-flop setup                   -0.30
+macro clock to output, with 5% derate  -6.81
+scan flip-flop setup                   -0.33
 derate on the clock paths              -0.20
-left for wire and real skew            0.78
-early macro clock branch               +0.30
-left with the early branch             1.08
+left for wire and real skew            -0.09
+early macro clock branch               +0.65
+left with the early branch             0.56
 =====================================  =====
 
 The clock-to-output time is taken from the kit timing model at the slow corner
-(about 6.5 ns at light load).
+(6.48 ns at the load of one flip-flop beside the pins) and the setup time from
+the scan flip-flop ``sg13g2_sdfrbpq_1`` at the slow corner. At 8.333 ns the
+same path left 0.74 ns without the early branch, so a lead of 0.30 ns was
+enough there. At 7.5 ns the path cannot close without the branch, and the lead
+is taken as 0.65 ns (section 8.4).
+
+The lead is bounded from above by the paths that the early branch shortens.
+The address, data and enable paths into the macros are launched near the
+register mean and captured at the SRAM clock pin. In route-18, read at
+7.5 ns with its lead of about 0.3 ns, the tightest of them (the BIST enable
+into ACC1) had 1.38 ns of slack, the data inputs 2.98 ns and the addresses
+4.48 ns, so a lead of 0.75 ns leaves them more than 0.9 ns, once each
+wrapper drives its own macro's enables (section 10.9). The macro inputs
+need up to 0.83 ns of hold at the slow corner and 0.33 ns at the fast
+corner, and the lead adds to that margin, at the fast corner by about 0.43
+times its slow-corner value. The read data have hold against the flip-flop at the pins, where
+the macro's clock to output at the fast corner (about 2.3 ns) exceeds the lead
+many times over.
 
 10.4 Delay-line reach
 ---------------------
@@ -1003,6 +1024,104 @@ antenna diodes without an access point in the first repair round
 (DRT-1231), and the cause was not found. In run route-16 (release 1.1) the
 last round placed 16,941 ``sg13g2_decap_8`` and 3,455 ``sg13g2_decap_4``
 cells, 663.3 pF between VDD and VSS in 240,239 um2.
+
+10.9 Timing by path class at 7.5 ns
+-----------------------------------
+
+Release 1.1 closed at 8.333 ns with a worst setup slack of +0.429 ns. The
+table below gives the worst path of each class in route-18's final database
+with sign-off's parasitics at the slow corner in mode ``func``, timed at
+8.333 ns and again at 7.5 ns, and the same class after synthesis, placement,
+the clock tree and its setup repair at 7.5 ns (trial p1, estimated
+parasitics, release 1.2's RTL and flow with only the period changed). Every
+path of ``core_clk`` loses 0.833 ns at the shorter period, and the port
+budgets are fixed in ns, so the port paths lose as much.
+
+==========================================  ================================================  =======  =======  =======  ==========================
+class                                       worst path in route-18                            8.333    7.5      p1       fix
+==========================================  ================================================  =======  =======  =======  ==========================
+macro read into its capture flip-flop       ``u_ub`` ``A_DOUT[20]`` to ``u_ub.rdata[20]``     +0.982   +0.149   +0.192   SRAM clock lead 0.65 ns
+flip-flop into macro address                ``dl_addr[6]`` to DL1 ``A_ADDR[6]``               +5.315   +4.482   > +1.0   none
+flip-flop into macro data                   ``dl_data[7]`` to DL1 ``A_DIN[7]``                +3.813   +2.980   > +1.0   none
+flip-flop into macro enables                ``bist_en`` to ACC1 ``A_BIST_MEN``                +2.209   +1.376   +0.305   one flop per wrapper
+butterfly multiplier, first stage           ``diff_real[5]`` to ``real_sin_low[25]``          +0.429   -0.404   -0.332   Booth multipliers
+butterfly multiplier, second stage          ``real_sin_high`` to ``product_imag[31]``         +0.763   -0.070   +0.095   none
+accumulator multiplier, first stage         ``reference_real`` to ``imag_real_high``          +0.601   -0.232   -0.049   Booth multipliers
+accumulator multiplier, second stage        ``imag_imag_high`` to ``product_real``            +1.027   +0.194   +0.246   none
+reference generator multiplier, first       ``vector_re`` to ``lane0_high``                   +0.812   -0.021   +0.109   Booth multipliers
+reference generator sum and rounding        ``lane0_low`` to ``vector_im[7]``                 +0.572   -0.261   -0.531   one carry-save sum
+reference generator CORDIC step             ``iteration`` to ``vector_im[18]``                +0.850   +0.017   -0.560   one carry-save step
+accumulate                                  ``tag_bin`` to ``acc_wdata[11]``                  +0.736   -0.097   +0.159   none
+butterfly control                           ``pass[3]`` to ``sum_imag[16]``                   +0.737   -0.096   +0.172   none
+bank address generation                     ``pass`` to ``cr_addr``                           +1.812   +0.979   +0.787   none
+scheduler control                           ``work_out_shift`` to readout ``scaled_b``        +0.999   +0.166   +0.139   none
+BIST compare                                ``bist_expect_bit`` to ``u_cr0.bist_fail``        +0.837   +0.004   +0.183   none
+sample inputs, 3.0 ns                       ``us_tvalid`` to the sample clock gate            +1.773   +0.940   +0.592   none
+``prof_tready``, 4.2 ns                     ``prof_tready`` to ``prof_tdata[4]``              +0.646   -0.187   +0.126   none
+``prof_tready`` into a clock gate enable    ``prof_tready`` to the readout's issue gate       +1.620   +0.787   +0.342   kept off the gate
+profile outputs, 4.2 ns                     ``prof_tdata[10]`` to its port                    +2.535   +1.702   > +1.0   none
+register file                               ``state[2]`` to ``errors[7]``                     +1.224   +0.391   > +1.0   none
+ring request into the register file         ``req_addr[9]`` to ``ack_rdata[14]``              +1.239   +0.406   +0.730   none
+``scan_en`` in the flow's constraints       ``scan_en`` to the scan enables of core flops     \-       \-       +0.097   test-period bound
+==========================================  ================================================  =======  =======  =======  ==========================
+
+Most classes that miss in route-18's database close once synthesis and repair
+aim at 7.5 ns, since release 1.1's repair stopped at its own margin. The
+causes that remain are listed below with their fixes, none of which adds a
+register on a data path or a cycle.
+
+* Logic depth in the multipliers' first stage. The shift-and-add array of a
+  product by a 9-bit half operand takes about 20 cells in series (route-18's
+  worst path has 24, with a scan flip-flop of the smallest drive on a fanout
+  of 8 at its start). Synthesis now maps every multiplier with Booth
+  recoding (Yosys ``booth``), which halves the partial products. The same
+  RTL and the same registers are kept.
+* Two carry chains in series in the reference generator's rounding. Each
+  lane's product was first summed from its two partial products and then
+  inverted and added to the other lane. The inversion is now applied to the
+  partial products, so the four products and the bias form one carry-save
+  sum with a single carry chain. A SAT miter of the old and new expressions
+  in Yosys proves them equal for all inputs, and fails on a changed bias.
+* Two CORDIC iterations in series in one step, each a variable shift and a
+  21-bit carry chain. The odd iteration's shift of the even one's result is
+  replaced by the sum of the shifted register values plus the carry out of
+  the bits shifted away, and its ones' complement moves onto those terms, so
+  each component of the step is one carry-save sum of shifted register
+  values. The two forms are equal while the middle values fit in 21 bits,
+  which every reachable vector does: a product enters the CORDIC with
+  components of at most 2^17 and leaves it at most 1.65 times larger. The
+  equality for all register values of at most 2^19 was checked with 40
+  million random vectors against the old form in Verilator, without a
+  mismatch.
+* The fourteen macro wrappers hold the same BIST enable pipeline, which flat
+  synthesis merged into one set of flip-flops in ``u_cr1``, so one flip-flop
+  drove the enables of every macro across the die. With the SRAM clock
+  leading by 0.65 ns, trial p3 read -1.385 ns at CR1's ``A_BIST_MEN`` before
+  repair. The pipeline is now kept in each wrapper, beside its macro.
+* ``prof_tready`` reached the enable of the readout's issue clock gate,
+  through the end-of-stream term. The gate's clock pin arrives about 0.7 ns
+  before the register mean from which the port budget counts, and trial p3
+  read -0.241 ns there. A stream ends only after its last lag is issued, so
+  the term is dropped from that gate's enable, and an assertion in the RTL
+  checks that no issue falls in the cycle that ends a stream.
+* The flow's constraints time ``scan_en`` into every core flip-flop against
+  one core cycle from an input delay of 40% of it, which read -1.24 ns
+  before repair in trial p3. The port changes only in the test modes, where
+  sign-off times it against the 40 ns tester period, so the flow bounds
+  these paths by the rest of that period (24 ns), as it already did at the
+  SRAM enables.
+* The macro read path, which the early SRAM clock branch covers
+  (section 10.3).
+
+The crossing from the ring request into the register file is bounded by one
+core period (``constraints/crossings.sdc``), which shrinks with the period.
+It reads +0.406 ns in route-18 at 7.5 ns and is left as it is. The butterfly
+keeps its read-to-write latency of 8 cycles, the reference generator its
+sequence of 16 cycles, and the block schedule of section 6 is unchanged, so
+the testbench's workload run at 7.5 ns still reads 11,482 cycles. The port
+paths keep the budgets of gourdon-cpd Interface, section 1.3, and
+``prof_tready`` reaches only the data enables of the readout's output
+register and queue.
 
 11. Power
 =========

@@ -2,7 +2,7 @@
 Design history
 ==============
 
-The block reached release 1.1 through the runs below. Each run has its own
+The block reached release 1.1 through the runs below, and release 1.2 was a metal-only change on it. Each run has its own
 record in this folder, and the table of runs is in ``runs.rst``.
 
 RTL freeze and outline
@@ -44,3 +44,37 @@ that leads by too little. A moved SRAM branch takes a pad of its own beside
 its tap's driver, and no root is moved onto a clock gate's output (route-7a).
 ``route-6.rst`` and ``route-7.rst`` record the runs and trials, and
 ``closure.rst`` follows each class of miss from route-4 to route-7.
+
+Release 1.2: metal-only change
+==============================
+
+Release 1.2 (commit 3654065, run route-18) is a metal-only revision of
+release 1.1 that adds STATUS bit 8 (``errors_pending``) and changes the ID to
+0x43504402 and the IDCODE to 0x2C0D1001 (gourdon-cpd Interface, section 15).
+The change was a stage on release 1.1's final database that connected free
+spare cells of the two clusters nearest the register file and the TAP and
+routed only the nets whose pins changed, with every other wire held as
+special wiring, so that no neighbour moved (Specification, section 12). Its
+sign-off configuration froze the ports, pins, pin order, outline, base
+layers, the clock tree and the grid's layers TopVia1 and TopMetal1 against
+release 1.1's final database. Route-18 built release 1.1 and the change from
+a clean checkout and signed both off. The table gives the figures of both
+releases from route-18, and ``rev2.rst`` and ``route-18.rst`` record the
+trials and the run.
+
+==================================================  ==============================  ==============================
+item                                                release 1.1 (route-18)          release 1.2 (route-18)
+==================================================  ==============================  ==============================
+spare gates used                                    0 of 486                        19
+cells added, removed, moved, resized                \-                              0, 0, 0, 0
+nets rerouted                                       \-                              44 (goal at most 44)
+wire of those nets                                  1,722 um                        5,855 um
+worst setup slack (slow), hold slack (fast)         +0.429 ns, +0.065 ns            +0.429 ns, +0.065 ns
+``core_clk`` skew                                   0.360 ns                        0.360 ns
+power, all-macro BIST (estimate, typical)           98.67 mW                        98.67 mW
+power, correlation run (estimate, typical)          35.17 mW                        35.17 mW, clock network 9.69 mW
+==================================================  ==============================  ==============================
+
+Release 1.3 keeps release 1.2's function and drops the ECO machinery from
+main. Release 1.2 is rebuilt from its own commit, whose ``make signoff``
+builds release 1.1 and then applies the change.
