@@ -54,7 +54,7 @@ early: flow-place
 # Sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: final-checks spare-map signoff
+.PHONY: final-checks spare-map signoff power-workload
 
 final-checks:
 	bash scripts/final_checks.sh
@@ -66,12 +66,21 @@ spare-map:
 	SPARE_DB=$(CURDIR)/build/flow/results/ihp-sg13g2/cpd_locator/eco4/6_final.odb SPARE_SOURCE=$(SPARE_RUN) \
 	    openroad -exit -no_init -no_splash scripts/spare_map.tcl
 
+# The correlation run's power and drop are signed off beside the main run,
+# against their own goal (signoff/cpd_locator_workload.toml).
 signoff: flow-eco4
 	@status=0; \
+	$(MAKE) --no-print-directory power-workload >build/power_workload.log 2>&1 & workload=$$!; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	wait $$workload || status=1; \
+	cat build/power_workload.log; \
 	exit $$status
+
+power-workload:
+	signoff run signoff/cpd_locator_workload.toml --only power,ir,goals \
+	    --out build/signoff/cpd_locator_workload
 
 # -----------------------------------------------------------------------------
 # Hand-off views

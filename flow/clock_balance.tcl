@@ -17,7 +17,7 @@
 # the slew at its input (route-10, first round).
 set ::balance_clocks     {core_clk}
 set ::balance_dead_band  0.04
-set ::balance_lead       0.30
+set ::balance_lead       0.65
 set ::balance_reach      400.0
 set ::balance_beside     150.0
 set ::balance_window     0.34
@@ -29,8 +29,8 @@ set ::balance_wire_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 # The last round of repair (::balance_sram_only set by flow/eco.tcl) moves
 # no register group, so that its hold repair reads routed register clocks.
-# It moves only an SRAM branch that leads by less than 0.22 ns (0.08 ns
-# short of the wanted lead, 0.02 ns inside the target of 0.20 to 0.40 ns),
+# It moves only an SRAM branch that leads by less than 0.57 ns (0.08 ns
+# short of the wanted lead, 0.02 ns inside the target of 0.55 to 0.75 ns),
 # and only earlier, which widens the hold margin at that SRAM's inputs.
 if {![info exists ::balance_sram_only]} {
     set ::balance_sram_only 0

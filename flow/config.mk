@@ -54,6 +54,12 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1
 
+# Multipliers are Booth encoded. At 7.5 ns the shift-and-add arrays of the
+# butterfly and accumulator read up to 0.84 ns short at placement and still
+# 0.33 ns after the tree's repair (trial p1), and Booth recoding halves their
+# partial products (trial p2).
+export SYNTH_OPERATIONS_ARGS  = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------

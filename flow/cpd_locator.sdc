@@ -36,6 +36,14 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [
 # tree's latency in the port's input delay.
 set_max_delay 24.0 -from [get_ports scan_en] -to [get_clocks {ring_clk tck}]
 
+# scan_en into the core flip-flops
+# Its scan-enable pins are timed against one core cycle here, from an input
+# delay of 40% of that cycle, so at 7.5 ns the tree to about 3,600 flip-flops
+# read -1.24 ns before repair (trial p3). The port changes only in the test
+# modes, so these paths get the rest of the 40 ns test period as above, and
+# sign-off times them in capture mode at the tester's clock.
+set_max_delay 24.0 -from [get_ports scan_en] -to [get_clocks core_clk]
+
 # scan_en into the SRAM enables
 # The wrappers hold every macro enable off while scan_en is high. Timed
 # against one core cycle, the paths from the south pin to the macros on the

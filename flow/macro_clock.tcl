@@ -4,7 +4,7 @@
 # =============================================================================
 
 # Each SRAM gets a buffer beside its clock pins, fed from the point of the
-# built register tree whose arrival leaves the pins about 0.3 ns ahead of the
+# built register tree whose arrival leaves the pins about 0.65 ns ahead of the
 # registers' mean arrival (slow corner, placement parasitics).
 # The long wire to the SRAM hangs on a feed buffer placed beside the tap
 # net's driver, and each tap net feeds one SRAM. Route-10 hung four SRAM
@@ -17,7 +17,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
 set feed_master [[ord::get_db] findMaster sg13g2_buf_16]
-set lead   0.30
+set lead   0.65
 set ::macro_clock_reach 1200.0
 
 proc pin_arrival {pin} {

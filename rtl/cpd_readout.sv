@@ -237,9 +237,12 @@ module cpd_readout (
 
     assign counting = ~flush & ~finished;
 
+    // prof_tready stays off the issue gate, whose clock pin arrives well
+    // ahead of the registers that the port budget counts from. A stream
+    // finishes only after its last lag is issued, so issue is low then.
     cpd_clock_gate u_issue_gate (
         .clk         (clk),
-        .enable      (stream_start | (counting & issue) | ~rst_n),
+        .enable      (stream_start | (~flush & issue) | ~rst_n),
         .test_enable (scan_mode),
         .gated_clk   (issue_clk)
     );
@@ -250,6 +253,12 @@ module cpd_readout (
         .test_enable (scan_mode),
         .gated_clk   (popped_clk)
     );
+
+    always @(posedge clk) begin
+        if (finished) begin
+            assert (!issue);
+        end
+    end
 
     always_ff @(posedge issue_clk or negedge rst_n) begin
         if (!rst_n) begin

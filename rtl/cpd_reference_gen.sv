@@ -299,10 +299,13 @@ module cpd_reference_gen (
         end
     endfunction
 
-    logic signed [SUM_BITS-1:0] lane0_product;
     logic signed [SUM_BITS-1:0] lane1_product;
-    logic signed [SUM_BITS-1:0] lane0_term;
-    logic signed [SUM_BITS-1:0] lane1_term;
+    logic signed [SUM_BITS-1:0] lane0_mask;
+    logic signed [SUM_BITS-1:0] lane1_mask;
+    logic signed [SUM_BITS-1:0] lane0_high_term;
+    logic signed [SUM_BITS-1:0] lane0_low_term;
+    logic signed [SUM_BITS-1:0] lane1_high_term;
+    logic signed [SUM_BITS-1:0] lane1_low_term;
     logic signed [SUM_BITS-1:0] round_bias;
     logic signed [SUM_BITS-1:0] sum;
     logic signed [SUM_BITS-1:0] sum_shifted;
@@ -310,24 +313,30 @@ module cpd_reference_gen (
     logic signed [16:0]         rounded;
     logic signed [16:0]         rounded_gain_im;
 
-    // Lane products
-    assign lane0_product = (SUM_BITS'(lane0_high) <<< 8) + SUM_BITS'(lane0_low);
-    assign lane1_product = (SUM_BITS'(lane1_high) <<< 8) + SUM_BITS'(lane1_low);
-
     // A negated component is rounded as -floor((t + 2^14) / 2^15), which equals
     // floor((-t + 2^14 - 1) / 2^15), and its clamp range moves up by one. Terms
     // are negated as ones' complement, so the one that lane 0 lacks cancels the
     // -1 and only an inverted lane 1 adds a one.
-    assign lane0_term = lane0_product ^ {SUM_BITS{negate}};
-    assign lane1_term = gain_round ? '0 : lane1_product ^ {SUM_BITS{lane1_invert}};
-    assign round_bias = gain_round ? SUM_BITS'(65536) : SUM_BITS'(16384) + SUM_BITS'(lane1_invert);
+    // Each lane is inverted on its two partial products, so that the four
+    // products and the bias form one carry-save sum with a single carry
+    // chain. Inverting high and low apart falls 256 short of inverting
+    // (high << 8) + low, and the bias adds it back.
+    assign lane0_mask      = {SUM_BITS{negate}};
+    assign lane1_mask      = {SUM_BITS{lane1_invert}};
+    assign lane0_high_term = (SUM_BITS'(lane0_high) ^ lane0_mask) <<< 8;
+    assign lane0_low_term  = SUM_BITS'(lane0_low) ^ lane0_mask;
+    assign lane1_high_term = gain_round ? '0 : (SUM_BITS'(lane1_high) ^ lane1_mask) <<< 8;
+    assign lane1_low_term  = gain_round ? '0 : SUM_BITS'(lane1_low) ^ lane1_mask;
+    assign round_bias      = (negate ? SUM_BITS'(256) : '0)
+                           + (gain_round ? SUM_BITS'(65536) : SUM_BITS'(16384) + (lane1_invert ? SUM_BITS'(257) : '0));
 
     // Rounding and saturation
-    assign sum         = lane0_term + lane1_term + round_bias;
+    assign sum         = lane0_high_term + lane0_low_term + lane1_high_term + lane1_low_term + round_bias;
     assign sum_shifted = gain_round ? (sum >>> 17) : (sum >>> 15);
     assign rounded     = negate ? saturate16_negated(sum_shifted) : saturate16(sum_shifted);
 
     // Gain rounding, imaginary part
+    assign lane1_product   = (SUM_BITS'(lane1_high) <<< 8) + SUM_BITS'(lane1_low);
     assign gain_im_sum     = lane1_product + SUM_BITS'(65536);
     assign rounded_gain_im = saturate16(gain_im_sum >>> 17);
 
@@ -380,37 +389,72 @@ module cpd_reference_gen (
 
     logic [3:0]         shift_even;
     logic [3:0]         shift_odd;
+    logic [4:0]         shift_both;
+    logic [20:0]        below_odd;
     logic signed [20:0] even_re_shifted;
     logic signed [20:0] even_im_shifted;
     logic signed [20:0] even_re_step;
     logic signed [20:0] even_im_step;
-    logic signed [20:0] middle_re;
-    logic signed [20:0] middle_im;
+    logic               even_im_carry;
+    logic [21:0]        low_re;
+    logic [21:0]        low_im;
+    logic               carry_re;
+    logic               carry_im;
     logic signed [20:0] odd_re_shifted;
     logic signed [20:0] odd_im_shifted;
+    logic signed [20:0] both_re_shifted;
+    logic signed [20:0] both_im_shifted;
     logic signed [20:0] odd_re_step;
+    logic signed [20:0] odd_re_cross;
     logic signed [20:0] odd_im_step;
+    logic signed [20:0] odd_im_cross;
+    logic               odd_re_carry;
+    logic               odd_im_carry;
+    logic               odd_im_round;
     logic signed [20:0] next_re;
     logic signed [20:0] next_im;
 
     assign shift_even = {iteration, 1'b0};
     assign shift_odd  = {iteration, 1'b1};
+    assign shift_both = {iteration, 2'b01};
 
     // Even iteration
     assign even_re_shifted = vector_re >>> shift_even;
     assign even_im_shifted = vector_im >>> shift_even;
     assign even_re_step    = even_im_shifted ^ {21{turn_even}};
     assign even_im_step    = even_re_shifted ^ {21{~turn_even}};
-    assign middle_re       = vector_re + even_re_step + {20'd0, turn_even};
-    assign middle_im       = vector_im + even_im_step + {20'd0, ~turn_even};
+    assign even_im_carry   = ~turn_even;
 
-    // Odd iteration
-    assign odd_re_shifted  = middle_re >>> shift_odd;
-    assign odd_im_shifted  = middle_im >>> shift_odd;
+    // Odd iteration, summed with the even one
+    // The odd iteration shifts the even one's result, which would put a
+    // shifter between two carry chains. A shifted sum is instead the sum of
+    // the shifted terms plus the carry out of the bits shifted away, and a
+    // ones' complement taken over that sum moves onto its terms, so each
+    // component is one carry-save sum of register values. The carries come
+    // from the low bits alone. This equals the two iterations in turn while
+    // the middle values stay within 21 bits, which every reachable vector
+    // does (at most 2^18.3 in magnitude).
+    assign below_odd       = (21'd1 << shift_odd) - 21'd1;
+    assign low_re          = 22'(vector_re & below_odd) + 22'(even_re_step & below_odd) + {21'd0, turn_even};
+    assign low_im          = 22'(vector_im & below_odd) + 22'(even_im_step & below_odd) + {21'd0, even_im_carry};
+    assign carry_re        = low_re[shift_odd];
+    assign carry_im        = low_im[shift_odd];
+    assign odd_re_shifted  = vector_re >>> shift_odd;
+    assign odd_im_shifted  = vector_im >>> shift_odd;
+    assign both_re_shifted = vector_re >>> shift_both;
+    assign both_im_shifted = vector_im >>> shift_both;
     assign odd_re_step     = odd_im_shifted ^ {21{turn_odd}};
+    assign odd_re_cross    = both_re_shifted ^ {21{~turn_even ^ turn_odd}};
     assign odd_im_step     = odd_re_shifted ^ {21{~turn_odd}};
-    assign next_re         = middle_re + odd_re_step + {20'd0, turn_odd};
-    assign next_im         = middle_im + odd_im_step + {20'd0, ~turn_odd};
+    assign odd_im_cross    = both_im_shifted ^ {21{turn_even ^ ~turn_odd}};
+    assign odd_re_carry    = turn_odd ^ carry_im;
+    assign odd_im_carry    = ~turn_odd;
+    assign odd_im_round    = ~turn_odd ^ carry_re;
+
+    assign next_re = vector_re + even_re_step + odd_re_step + odd_re_cross
+                   + {20'd0, turn_even} + {20'd0, odd_re_carry} + {20'd0, turn_odd};
+    assign next_im = vector_im + even_im_step + odd_im_step + odd_im_cross
+                   + {20'd0, even_im_carry} + {20'd0, odd_im_round} + {20'd0, odd_im_carry};
 
     // ------------------------------------------------------------------------
     // Vector registers

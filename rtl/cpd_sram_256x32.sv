@@ -47,6 +47,10 @@ module cpd_sram_256x32 (
     logic             read_clk;
 
     // BIST enable pipeline
+    // Kept in each wrapper. Flat synthesis merged the fourteen copies into
+    // one, whose enables then crossed the die to every macro with the SRAM
+    // clock leading.
+    (* keep *)
     always_ff @(posedge clk) begin
         bist_enable_macro   <= bist_en;
         bist_enable_last    <= bist_enable_macro;

@@ -140,7 +140,7 @@ simulation() {
 }
 
 # Mode names and SDC files of the sign-off configuration
-modes=$(python3 - "$root/signoff/cpd_locator.toml" "$constraints" <<'EOF'
+modes=$(python3 - "$root/signoff/cpd_locator_common.toml" "$constraints" <<'EOF'
 import sys, tomllib
 configuration = tomllib.load(open(sys.argv[1], "rb"))
 for mode in configuration.get("mode", []):
@@ -233,7 +233,7 @@ tree_targets=(
     CLOCK_TREE_MAX_SKEW_NS=0.40
     CLOCK_TREE_MAX_INSERTION_NS=2.70
     CLOCK_TREE_MACRO_CLOCK=core_clk
-    CLOCK_TREE_MACRO_LEAD_NS=0.30
+    CLOCK_TREE_MACRO_LEAD_NS=0.65
     CLOCK_TREE_MACRO_LEAD_TOLERANCE_NS=0.10
 )
 main_mode=$(head -n 1 <<<"$modes")
@@ -310,7 +310,7 @@ if selected clock_slew; then
 
     mode_names=$(awk '{print $1}' <<<"$modes" | paste -sd ' ' -)
     if [ -z "$modes" ]; then
-        report FAIL clock_slew "no mode read from signoff/cpd_locator.toml"
+        report FAIL clock_slew "no mode read from signoff/cpd_locator_common.toml"
     elif [ -n "$unread" ]; then
         report FAIL clock_slew "no slew figure for$unread, see $work/clock_tree_*.log"
     elif [ -z "$limited" ]; then

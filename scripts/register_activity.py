@@ -190,7 +190,7 @@ bank("u_engine.u_readout", "profile output", ["prof_tvalid", "prof_tdata", "prof
      "flush || load_output")
 bank("u_engine.u_readout", "stream state",
      ["reading", "completing", "stream_started", "stream_done", "tag_valid"])
-bank("u_engine.u_readout", "issued lag", ["issue_lag"], "stream_start || (!flush && !finished && issue)",
+bank("u_engine.u_readout", "issued lag", ["issue_lag"], "stream_start || (!flush && issue)",
      "u_issue_gate@1.1")
 bank("u_engine.u_readout", "popped lag", ["popped"], "stream_start || (!flush && !finished && pop)",
      "u_popped_gate@1.1")

@@ -15,7 +15,7 @@ root = pathlib.Path(__file__).resolve().parent.parent
 
 parser = argparse.ArgumentParser()
 parser.add_argument("ir", help="folder with NET.current.csv and NET.log of the static IR analysis")
-parser.add_argument("--config", default=str(root / "signoff/cpd_locator.toml"))
+parser.add_argument("--config", default=str(root / "signoff/cpd_locator_common.toml"))
 parser.add_argument("--source", default="", help="run named in the table's comment")
 arguments = parser.parse_args()
 
