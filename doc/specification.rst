@@ -1093,10 +1093,11 @@ register on a data path or a cycle.
   each component of the step is one carry-save sum of shifted register
   values. The two forms are equal while the middle values fit in 21 bits,
   which every reachable vector does: a product enters the CORDIC with
-  components of at most 2^17 and leaves it at most 1.65 times larger. The
-  equality for all register values of at most 2^19 was checked with 40
-  million random vectors against the old form in Verilator, without a
-  mismatch.
+  components of at most 2^17 and leaves it at most 1.65 times larger. A
+  miter of the old and new step, with every input free and both components
+  within 2^19, was proved unsatisfiable by ABC (``iprove``, 24 minutes),
+  and the same miter with one carry dropped is satisfied at once. 40
+  million random vectors in Verilator gave no mismatch either.
 * The fourteen macro wrappers hold the same BIST enable pipeline, which flat
   synthesis merged into one set of flip-flops in ``u_cr1``, so one flip-flop
   drove the enables of every macro across the die. With the SRAM clock
