@@ -137,7 +137,7 @@ set pins           [read_text $settings/pins.tcl]
 set macros         [read_text $settings/macro_place.tcl]
 set grid           [read_text $settings/pdn.tcl]
 set routing        [read_text $settings/fastroute.tcl]
-set signoff_config [read_text $root/signoff/cpd_locator.toml]
+set signoff_config [read_text $root/signoff/cpd_locator_common.toml]
 
 # Outline
 set aspect_problems {}
