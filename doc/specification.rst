@@ -1082,10 +1082,6 @@ register on a data path or a cycle.
   partial products, so the four products and the bias form one carry-save
   sum with a single carry chain. A SAT miter of the old and new expressions
   in Yosys proves them equal for all inputs, and fails on a changed bias.
-  Each of the four partial products takes its inversion and gain-step
-  controls from flip-flops of its own, kept apart in synthesis, because one
-  flip-flop for all four drove about 150 loads through three buffers ahead
-  of the sum (-0.203 ns at the clock tree in trial p4).
 * Two CORDIC iterations in series in one step, each a variable shift and a
   21-bit carry chain. The odd iteration's shift of the even one's result is
   replaced by the sum of the shifted register values plus the carry out of

@@ -242,37 +242,6 @@ module cpd_reference_gen (
         end
     end
 
-    // Term controls
-    // Copies of the inversions and of the gain step, one for each partial
-    // product, so that each drives one term of the carry-save sum. Kept,
-    // since synthesis would merge them back into one flip-flop of about 150
-    // loads ahead of the sum.
-    logic lane0_high_invert;
-    logic lane0_low_invert;
-    logic lane1_high_invert;
-    logic lane1_low_invert;
-    logic lane1_high_off;
-    logic lane1_low_off;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            lane0_high_invert <= 1'b0;
-            lane0_low_invert  <= 1'b0;
-            lane1_high_invert <= 1'b0;
-            lane1_low_invert  <= 1'b0;
-            lane1_high_off    <= 1'b0;
-            lane1_low_off     <= 1'b0;
-        end else begin
-            lane0_high_invert <= negate_next;
-            lane0_low_invert  <= negate_next;
-            lane1_high_invert <= negate_next ^ real_next;
-            lane1_low_invert  <= negate_next ^ real_next;
-            lane1_high_off    <= (step_next == STEP_GAIN_ROUND);
-            lane1_low_off     <= (step_next == STEP_GAIN_ROUND);
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Multiplier lanes, first stage
     // ------------------------------------------------------------------------
@@ -331,6 +300,8 @@ module cpd_reference_gen (
     endfunction
 
     logic signed [SUM_BITS-1:0] lane1_product;
+    logic signed [SUM_BITS-1:0] lane0_mask;
+    logic signed [SUM_BITS-1:0] lane1_mask;
     logic signed [SUM_BITS-1:0] lane0_high_term;
     logic signed [SUM_BITS-1:0] lane0_low_term;
     logic signed [SUM_BITS-1:0] lane1_high_term;
@@ -350,10 +321,12 @@ module cpd_reference_gen (
     // products and the bias form one carry-save sum with a single carry
     // chain. Inverting high and low apart falls 256 short of inverting
     // (high << 8) + low, and the bias adds it back.
-    assign lane0_high_term = (SUM_BITS'(lane0_high) ^ {SUM_BITS{lane0_high_invert}}) <<< 8;
-    assign lane0_low_term  = SUM_BITS'(lane0_low) ^ {SUM_BITS{lane0_low_invert}};
-    assign lane1_high_term = lane1_high_off ? '0 : (SUM_BITS'(lane1_high) ^ {SUM_BITS{lane1_high_invert}}) <<< 8;
-    assign lane1_low_term  = lane1_low_off ? '0 : SUM_BITS'(lane1_low) ^ {SUM_BITS{lane1_low_invert}};
+    assign lane0_mask      = {SUM_BITS{negate}};
+    assign lane1_mask      = {SUM_BITS{lane1_invert}};
+    assign lane0_high_term = (SUM_BITS'(lane0_high) ^ lane0_mask) <<< 8;
+    assign lane0_low_term  = SUM_BITS'(lane0_low) ^ lane0_mask;
+    assign lane1_high_term = gain_round ? '0 : (SUM_BITS'(lane1_high) ^ lane1_mask) <<< 8;
+    assign lane1_low_term  = gain_round ? '0 : SUM_BITS'(lane1_low) ^ lane1_mask;
     assign round_bias      = (negate ? SUM_BITS'(256) : '0)
                            + (gain_round ? SUM_BITS'(65536) : SUM_BITS'(16384) + (lane1_invert ? SUM_BITS'(257) : '0));
 
