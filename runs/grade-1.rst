@@ -1,0 +1,76 @@
+=================================================
+grade-1: trials p1 to p4 at a 7.5 ns core clock
+=================================================
+
+Trials p1 to p4 took the block through synthesis, placement, the clock tree
+and its setup repair at 7.5 ns, each from its own worktree and build folder
+at eight threads, to decide the fixes of the 133.33 MHz speed grade before
+the first full run (Specification, section 10.9). Slacks are the flow's own
+after the tree's repair (estimated parasitics, slow corner, setup margin
+0.1 ns), and the classes were read from each ``4_cts.odb`` with the flow's
+constraints and propagated clocks.
+
+Trial p1 (commit 94ac23c) is release 1.2's RTL and flow with only the period
+changed. Repair after the tree stopped at -0.54 ns with 42 endpoints short,
+all but a few in the reference generator's vector registers, through the
+CORDIC step (``iteration[0]`` to ``vector_re[18]``) and through the lane sum
+and rounding:
+
+.. code-block:: text
+
+   final |  1 |  31 | 416 | 0 | 134 | +0.0% | -0.540 | -40.8 | -15.6 | 42 | u_reference_gen.vector_re\[18\]$_DFF_P_/D
+
+Trial p2 added Booth multipliers and Yosys's carry-save adder trees
+(``-booth -arith_tree``). Before repair the butterfly's first multiplier
+stage improved from -0.84 to -0.54 ns, but the accumulate went from +0.23 to
+-0.56 ns and the vector registers from -1.22 to -1.41 ns, so the adder trees
+were left out and p2 went no further than placement.
+
+Trial p3 kept Booth recoding alone, summed the rounding's partial products
+in one carry-save sum, and led the SRAM clocks by 0.65 ns. Repair ended at
+-0.46 ns and -8.1 ns of TNS, 42 endpoints, still on the CORDIC step. Its
+database went to the plan's review (design review, section 6).
+
+Trial p4 added the review's fixes: the CORDIC step as one carry-save sum,
+the wrappers' own BIST enable pipelines, ``prof_tready`` off the issue gate's
+enable, and the flow's 24 ns bound on ``scan_en`` into core flip-flops. The
+tree's repair ended at -0.170 ns with 27 endpoints short, and global routing
+found no overflow and ended its repair at -0.156 ns:
+
+.. code-block:: text
+
+   final |  0 |  41 | 502 | 0 |  95 | +0.0% | -0.170 |  -1.2 |  -1.0 | 27 | u_reference_gen.vector_im\[10\]$_DFF_P_/D
+   Total          2339238        506309           21.64%             0 /  0 /  0
+   final |  0 |  10 |  63 | 0 |  10 | +0.0% | -0.156 |  -0.7 |  -1.2 | 25 | u_reference_gen.vector_im\[19\]$_DFF_P_
+
+Its worst path then ran from ``negate`` through three buffers to the 78
+inversions of lane 0 and on through the sum. Run route-19a (commit 9240883)
+gave each partial product kept control flip-flops of its own and started
+the full flow. Placed, those flip-flops drove their 78 loads each across
+the unit, and the paths from ``lane1_low_invert`` to the vector registers
+read -1.8 ns before repair. The tree's first repair ended at -1.038 ns,
+against p4's -0.188 ns, so the run was stopped in the clock tree stage and
+the change taken back (commit f5d5d5d). The full run starts from p4's RTL.
+
+.. code-block:: text
+
+   final |  6 | 510 | 496 | 0 | 264 | +0.3% | -1.038 | -35.3 | -35.1 | 53 | u_reference_gen.vector_im\[0\]$_DFF_P_/D
+
+The table compares the four trials. Trials p2 and p3 ran from changes that
+were not committed as they stood.
+
+=====  ==========  =========  ==================  ================  =====================
+trial  commit      cells      worst, tree (ns)    TNS, tree (ns)    endpoints short
+=====  ==========  =========  ==================  ================  =====================
+p1     94ac23c     84,760     -0.540              -15.6             42
+p2     \-          78,447     placement only      placement only    \-
+p3     \-          79,582     -0.459              -8.1              42
+p4     5f6b133     47,162     -0.170              -1.0              27
+19a    9240883     47,588     -1.038, first pass  -35.1             53
+=====  ==========  =========  ==================  ================  =====================
+
+The cell counts are the synthesized netlists with ABC's buffers, which the
+floorplan removes; after placement's repair the four designs held 2.26 to
+2.30 mm2 of cells and macros. The trials used the clock tree only as far as
+the flow builds it, before the repair rounds on the routed database, and
+they ran no sign-off.
