@@ -98,6 +98,11 @@ rev2-3         3654065   metal ECO, checks      \-         \-         \-      0 
 route-18       3654065   make signoff, clean    +0.429     0          +0.065  0         0        both releases pass
 route-18-rel   3654065   rev2 --release         +0.429     0          +0.065  0         0        55.2%, 60,210 cells
 route-18-pw    3654065   power, release 1.2     \-         \-         \-      \-        \-       35.17 mW, clock 9.69
+p1             94ac23c   clock tree, 7.5 ns     -0.540     -15.6      +0.150  \-        \-       84,760 cells synthesized
+p2             \-        placement, 7.5 ns      -1.407     -85.9      \-      \-        \-       78,447 cells synthesized
+p3             \-        clock tree, 7.5 ns     -0.459     -8.1       +0.150  \-        \-       79,582 cells synthesized
+p4             5f6b133   global route, 7.5 ns   -0.156     -0.7       +0.150  0         \-       53% placed
+route-19a      9240883   clock tree, stopped    -1.038     -35.1      \-      \-        \-       47,588 cells synthesized
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -203,3 +208,9 @@ The synthesis and placement of synth-1 and place-1 ran on the working tree
 that these commits recorded; the commit named is the first that holds the RTL
 or flow files of the run. Runs fp-1 and fp-2 ran on working trees between the
 commits named and the next ones, which recorded their flow files.
+
+Runs p1 to p4 and route-19a are the trials of the 133.33 MHz speed grade,
+recorded in grade-1.rst. Their slack is the flow's own after the clock
+tree's repair (p4 after global route's), with estimated parasitics, and the
+hold figure is the flow's repair target. Trials p2 and p3 ran from working
+trees whose changes commit 5f6b133 holds, with p3 before the review's fixes.
