@@ -883,8 +883,8 @@ The lead is bounded from above by the paths that the early branch shortens.
 The address, data and enable paths into the macros are launched near the
 register mean and captured at the SRAM clock pin. In route-18, read at
 7.5 ns with its lead of about 0.3 ns, the tightest of them (the BIST enable
-into ACC1) had 1.38 ns of slack, the data inputs 2.98 ns and the addresses
-4.48 ns, so a lead of 0.75 ns leaves them more than 0.9 ns, once each
+into ACC1 and the write mask of DL1) had 1.38 ns of slack and the addresses
+2.66 ns, so a lead of 0.75 ns leaves them more than 0.9 ns, once each
 wrapper drives its own macro's enables (section 10.9). The macro inputs
 need up to 0.83 ns of hold at the slow corner and 0.33 ns at the fast
 corner, and the lead adds to that margin, at the fast corner by about 0.43
@@ -1041,8 +1041,8 @@ budgets are fixed in ns, so the port paths lose as much.
 class                                       worst path in route-18                            8.333    7.5      p1       fix
 ==========================================  ================================================  =======  =======  =======  ==========================
 macro read into its capture flip-flop       ``u_ub`` ``A_DOUT[20]`` to ``u_ub.rdata[20]``     +0.982   +0.149   +0.192   SRAM clock lead 0.65 ns
-flip-flop into macro address                ``dl_addr[6]`` to DL1 ``A_ADDR[6]``               +5.315   +4.482   > +1.0   none
-flip-flop into macro data                   ``dl_data[7]`` to DL1 ``A_DIN[7]``                +3.813   +2.980   > +1.0   none
+flip-flop into macro address                ``bist_addr[6]`` to CR0 ``A_BIST_ADDR[6]``        +3.497   +2.664   > +1.0   none
+flip-flop into macro data and masks         ``dl_mask_high`` to DL1 ``A_BM[56]``              +2.211   +1.378   +0.460   none
 flip-flop into macro enables                ``bist_en`` to ACC1 ``A_BIST_MEN``                +2.209   +1.376   +0.305   one flop per wrapper
 butterfly multiplier, first stage           ``diff_real[5]`` to ``real_sin_low[25]``          +0.429   -0.404   -0.332   Booth multipliers
 butterfly multiplier, second stage          ``real_sin_high`` to ``product_imag[31]``         +0.763   -0.070   +0.095   none
