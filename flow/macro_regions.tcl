@@ -75,6 +75,22 @@ foreach macro [$block getInsts] {
         continue
     }
 
+    # The wrapper's BIST fail flag and enable pipeline serve this macro alone
+    # and join its region at the middle of its pins. Left free, route-19b's
+    # fail flag of DL1 stood 1,100 um away, its compare tree straddled the
+    # macro row, and two of its nets routed 5.5 and 2.7 times their length
+    # around the row (-6.6 ns).
+    set wrapper [string range [$macro getName] 0 [string last . [$macro getName]]]
+    set middle  [list [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}] \
+                      [expr {[tcl::mathop::+ {*}$pins_y] / [llength $pins_y]}]]
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {[string first $wrapper $inst_name] == 0 && [is_flop $inst]
+                && [regexp {^[^.]+\.bist_(fail|enable_macro|enable_last|enable_settled)[$]} $inst_name]} {
+            dict lappend flops $inst $middle
+        }
+    }
+
     # Region in front of the pin edge, found from the pins' mean height
     set box    [$macro getBBox]
     set mean_y [expr {[tcl::mathop::+ {*}$pins_y] / [llength $pins_y]}]
