@@ -79,7 +79,7 @@ signoff: flow-eco4
 	exit $$status
 
 power-workload:
-	signoff run signoff/cpd_locator_workload.toml --only power,ir,goals \
+	signoff run signoff/cpd_locator_workload.toml --only bench,placement,power,ir,goals \
 	    --out build/signoff/cpd_locator_workload
 
 # -----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ include = "signoff/cpd_locator_common.toml"
 # one signed off for drop. The correlation run has a configuration of its
 # own (cpd_locator_workload.toml). Both run the core clock at 7.5 ns.
 [vars]
-power_run  = "test=bist +period_ns=7.5"
+power_run  = "test=bist,period_ns=7.5"
 power_from = "bist_start_ns"
 power_to   = "bist_end_ns"
 

@@ -11,7 +11,7 @@ include = "signoff/cpd_locator_common.toml"
 
 # The window runs from the start to the end of the bench's correlation run.
 [vars]
-power_run  = "test=workload +period_ns=7.5"
+power_run  = "test=workload,period_ns=7.5"
 power_from = "run_start_ns"
 power_to   = "run_end_ns"
 
