@@ -56,6 +56,28 @@ the change taken back (commit f5d5d5d). The full run starts from p4's RTL.
 
    final |  6 | 510 | 496 | 0 | 264 | +0.3% | -1.038 | -35.3 | -35.1 | 53 | u_reference_gen.vector_im\[0\]$_DFF_P_/D
 
+Trial p4 was then taken through detailed routing and the four repair rounds
+from its own global route (the flow of run route-19b, commit f5d5d5d, which
+was stopped in detailed routing once this showed the same database). The
+base route read -6.56 ns at ``u_dl1.bist_fail``. DL1's fail flag stood
+1,100 um from its macro, the compare tree straddled the macro row, and two
+of its nets routed 1,461 and 1,194 um for spans of 265 and 437 um, driven by
+an ``sg13g2_nand4_1`` and an ``sg13g2_o21ai_1`` at 4 to 5 ns of slew. The
+rounds split and rerouted those nets, and every other path closed:
+
+.. code-block:: text
+
+   eco   repaired: setup WNS -6.006 ns, TNS -6.006 ns, hold WNS 0.053 ns, 4 slew, 0 capacitance
+   eco2  repaired: setup WNS -4.021 ns, TNS -4.021 ns, hold WNS 0.051 ns, 4 slew, 1 capacitance
+   eco3  repaired: setup WNS -0.882 ns, TNS -0.882 ns, hold WNS 0.050 ns
+   eco4  repaired: setup WNS -0.064 ns, TNS -0.064 ns, hold WNS 0.056 ns
+   [WARNING FLW-0983] no tap within 1200 um for u_dl3_u_sram_clock_buffer, lead 0.321 ns
+
+Commit aac96c3 therefore holds each wrapper's fail flag and enable pipeline
+in its SRAM's interface region, beside the read-data flops, so that the
+compare tree stays on the pin side of its macro. DL3's SRAM branch found no
+tap of band S early enough for the lead of 0.65 ns in any round.
+
 The table compares the four trials. Trials p2 and p3 ran from changes that
 were not committed as they stood.
 
