@@ -490,8 +490,10 @@ it inside.
 
 The pins are placed on the edges below, next to the units that use them.
 Signal pins are on Metal3 on the west edge and on Metal4 on the north and
-south edges. Their regions and positions are given in gourdon-cpd
-Integration, section 3.
+south edges. Release 1.1 placed them in regions by interface, and release
+1.3 places every signal pin at the position of that layout, which the pin
+map gives, so that it replaces release 1.2 in the chip floorplan. The
+positions are given in gourdon-cpd Integration, section 3.
 
 =====  ================================================================================================
 edge   pins

@@ -1,64 +1,53 @@
 # =============================================================================
 # pins.tcl
-# Pin regions by interface and edge
+# Signal pins at the positions of the pin map
 # =============================================================================
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
+# The block replaces release 1.2 in the chip floorplan, so every signal pin
+# keeps the edge, layer, position and size that the pin map gives
+# (doc/pin_map.rst, written from release 1.1's layout, which release 1.2
+# kept). The map holds the interfaces' edges and bands that release 1.1 set
+# as regions: sample streams on the west edge beside the bands that take
+# them, profile and ring in the north window between the accumulators, and
+# TAP and scan on the south edge below the west part of R5, the scan pairs
+# in chain order. Left to the IO placer inside those regions, trial p4's
+# sub-band pins landed 27.72 um lower than in release 1.2, and the placer
+# cannot take pins placed beforehand together with region constraints.
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set die     [$block getDieArea]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set pin_map [file normalize [file join [file dirname [info script]] .. doc pin_map.rst]]
 
-proc ports {args} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $args {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
+set mapped  0
+set section ""
+set stream  [open $pin_map]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\d+)\. } $line -> number]} {
+        set section $number
     }
-    return [lsort -dictionary $names]
+    if {$section ne "2" || ![regexp {^``(\S+)``\s+(in|out)\s+(west|north|south)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+) x ([0-9.]+)\s*$} \
+            $line -> name direction side layer position along deep]} {
+        continue
+    }
+    switch $side {
+        west  { set location [list [expr {$deep / 2.0}] $position]; set size [list $deep $along] }
+        north { set location [list $position [expr {$die_top - $deep / 2.0}]]; set size [list $along $deep] }
+        south { set location [list $position [expr {$deep / 2.0}]]; set size [list $along $deep] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr mapped
 }
+close $stream
 
-proc edge {name side} {
-    set box [[[ord::get_db_block] findInst u_${name}.u_sram] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [expr {[$box $side] / double($dbu)}]
+# Every signal pin must come from the map
+set signals 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signals
+    }
 }
-
-# West: sample streams beside the bands that take them, clock and reset beside
-# band C in the middle
-set band_n [format "%.2f-%.2f" [edge ub yMax]  [edge acc0 yMin]]
-set band_c [format "%.2f-%.2f" [edge dl0 yMax] [edge wb0 yMin]]
-set band_s [format "%.2f-%.2f" [expr {[$core yMin] / double($dbu)}] [edge dl0 yMin]]
-
-set_io_pin_constraint -region left:$band_n -group -order -pin_names [ports us_tvalid us_tdata*]
-set_io_pin_constraint -region left:$band_c -group -order -pin_names [ports core_clk core_rst_n]
-set_io_pin_constraint -region left:$band_s -group -order -pin_names [ports dsa_tvalid dsa_tdata*]
-set_io_pin_constraint -region left:$band_s -group -order -pin_names [ports dsb_tvalid dsb_tdata*]
-
-# North: profile stream and ring in the window between the accumulators
-set window [format "%.2f-%.2f" [edge acc0 xMax] [edge acc1 xMin]]
-
-set_io_pin_constraint -region top:$window -group -order -pin_names [ports prof_*]
-set_io_pin_constraint -region top:$window -group -order -pin_names [ports ring_clk ring_rst_n]
-set_io_pin_constraint -region top:$window -group -order -pin_names [ports ring_in_*]
-set_io_pin_constraint -region top:$window -group -order -pin_names [ports ring_out_*]
-
-# South: TAP and scan below the west part of R5, the only stretch of the
-# south edge that is logic area. The TAP and scan enable take the middle,
-# and the chains' scan-in and scan-out pairs follow in chain order, since
-# chain 0 holds the west-most flops.
-set core_left   [expr {[$core xMin] / double($dbu)}]
-set south_free  [expr {[edge dl2 xMin] - $core_left}]
-set slice_width [expr {($south_free - 100.0) / 8.0}]
-set middle      [expr {$core_left + 20.0 + 4 * $slice_width + 30.0}]
-set tap_region  [format "%.2f-%.2f" [expr {$middle - 20.0}] [expr {$middle + 20.0}]]
-
-set_io_pin_constraint -region bottom:$tap_region -group -pin_names [ports tck tms tdi trst_n tdo tdo_en scan_en]
-
-for {set chain 0} {$chain < 8} {incr chain} {
-    set slice_left [expr {$core_left + 20.0 + $chain * $slice_width + ($chain >= 4 ? 60.0 : 0.0)}]
-    set slice      [format "%.2f-%.2f" [expr {$slice_left + 5.0}] [expr {$slice_left + $slice_width - 5.0}]]
-    set_io_pin_constraint -region bottom:$slice -group -order \
-        -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+if {$mapped != $signals} {
+    utl::error FLW 917 "$mapped of $signals signal pins placed from $pin_map"
 }
+utl::info FLW 918 "$mapped signal pins placed as in $pin_map"

@@ -133,7 +133,7 @@ proc make_value {text name} {
 }
 
 set config         [read_text $settings/config.mk]
-set pins           [read_text $settings/pins.tcl]
+set pins           [read_text [expr {[info exists ::env(PIN_MAP)] ? $::env(PIN_MAP) : "$root/doc/pin_map.rst"}]]
 set macros         [read_text $settings/macro_place.tcl]
 set grid           [read_text $settings/pdn.tcl]
 set routing        [read_text $settings/fastroute.tcl]
@@ -154,15 +154,19 @@ if {[llength $die] != 4} {
 }
 verdict settings.outline $aspect_problems [format "aspect %.3f" $aspect]
 
-# Pin sides
-set side_words {left west right east top north bottom south}
+# Pin sides of the pin map, from which the flow places every signal pin
 set constrained {}
+set section ""
 foreach line [split $pins "\n"] {
-    if {![regexp {^\s*set_io_pin_constraint\s.*-region\s+(\w+):.*-pin_names\s+\[(?:ports|list)\s+(.*)\]\s*$} $line -> side names]} continue
-    foreach name [regexp -all -inline {\S+} $names] {
-        set pattern [lindex [split [string map {\\ "" \" ""} $name] "\["] 0]*
-        lappend constrained $pattern [expr {[dict exists $side_words $side] ? [dict get $side_words $side] : "the invalid edge $side"}]
+    if {[regexp {^(\d+)\. } $line -> number]} {
+        set section $number
     }
+    if {$section eq "2" && [regexp {^``(\S+)``\s+(?:in|out)\s+(\w+)\s} $line -> name side]} {
+        lappend constrained $name $side
+    }
+}
+if {![llength $constrained]} {
+    lappend constrained "" "no pin read from the pin map"
 }
 
 # ============================================================================
@@ -217,8 +221,8 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set given ""
-    foreach {pattern side} $constrained {
-        if {[string match $pattern $name]} {
+    foreach {mapped side} $constrained {
+        if {$mapped eq $name} {
             set given $side
             break
         }

@@ -30,18 +30,17 @@ step() {
     fi
 }
 
-# The settings copy places the upstream pins on the east edge, which the
-# floorplan check must refuse.
+# A copy of the pin map puts the upstream valid pin on the east edge, which
+# the floorplan check must refuse.
 rejects_wrong_pin_side() {
     local copy
     copy="$(mktemp -d)"
-    cp flow/*.mk flow/*.tcl "$copy"/
-    sed -i '/us_tvalid/s/-region [a-z]*:/-region right:/' "$copy"/pins.tcl
-    if ! grep -q 'region right:.*us_tvalid' "$copy"/pins.tcl; then
-        echo "the pin settings no longer place the upstream group"
+    sed 's/^``us_tvalid``\( *\)in   west /``us_tvalid``\1in   east /' doc/pin_map.rst >"$copy/pin_map.rst"
+    if cmp -s doc/pin_map.rst "$copy/pin_map.rst"; then
+        echo "the pin map no longer lists us_tvalid on the west edge"
         return 1
     fi
-    FLOW_SETTINGS="$copy" CHECK_REPORT="$copy/findings.txt" \
+    PIN_MAP="$copy/pin_map.rst" CHECK_REPORT="$copy/findings.txt" \
         openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
     local status=$?
     [ $status -ne 0 ] && grep -q '^settings.pin_sides: us_tvalid is set on east, target west' "$copy/findings.txt"
