@@ -133,6 +133,52 @@ foreach macro [$block getInsts] {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }
+
+    # The fail flag's compare tree follows it to the outer side of the region.
+    # The global placer had put DL1's tree on the far side of its macro row,
+    # where nothing in the region pulled it, and routing took its nets around
+    # the row. Each cell of the flag's input cone, back to the flops, is
+    # moved to just beyond the region, above the middle of the read data;
+    # detailed placement then spreads them.
+    set flag NULL
+    dict for {inst points} $flops {
+        if {[regexp {\.bist_fail[$]} [$inst getName]]} {
+            set flag $inst
+        }
+    }
+    if {$flag ne "NULL"} {
+        lassign [$flag getLocation] flag_x flag_y
+        set beyond [expr {$y_low > [$box yMax] ? $y_high + $site_height : $y_low - 2 * $site_height}]
+        set cone  {}
+        set front [list $flag]
+        for {set level 0} {$level < 16 && [llength $front]} {incr level} {
+            set next {}
+            foreach cell $front {
+                foreach term [$cell getITerms] {
+                    if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+                        continue
+                    }
+                    set driver [[$term getNet] getFirstOutput]
+                    if {$driver eq "NULL"} {
+                        continue
+                    }
+                    set source [$driver getInst]
+                    if {[is_flop $source] || [[$source getMaster] isBlock] || $source in $cone} {
+                        continue
+                    }
+                    lappend cone $source
+                    lappend next $source
+                }
+            }
+            set front $next
+        }
+        foreach cell $cone {
+            $cell setLocation $flag_x $beyond
+        }
+        utl::info FLW 919 [format "%s: %d cells of the fail flag's compare tree moved beside the region" \
+            $name [llength $cone]]
+    }
+
     incr regions
     incr members [dict size $flops]
     utl::info FLW 915 [format "%s: %d flops in %.1f-%.1f x %.1f-%.1f um" $name [dict size $flops] \
