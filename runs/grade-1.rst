@@ -73,10 +73,43 @@ rounds split and rerouted those nets, and every other path closed:
    eco4  repaired: setup WNS -0.064 ns, TNS -0.064 ns, hold WNS 0.056 ns
    [WARNING FLW-0983] no tap within 1200 um for u_dl3_u_sram_clock_buffer, lead 0.321 ns
 
-Commit aac96c3 therefore holds each wrapper's fail flag and enable pipeline
-in its SRAM's interface region, beside the read-data flops, so that the
-compare tree stays on the pin side of its macro. DL3's SRAM branch found no
-tap of band S early enough for the lead of 0.65 ns in any round.
+Sign-off on p4's last round (``make signoff`` in its worktree) passed 24
+checks, DRC, LVS, routing, antennas, electrical, clocks, crossings,
+equivalence and the gate-level runs among them. It failed ``slack`` on
+``u_dl1.bist_fail`` alone, ``record`` (the recorded figures are release
+1.2's at 8.333 ns), and power, drop and goals, whose workload was named in a
+form that sign-off does not take (fixed in d658d09; the correlation run
+then drew 39.17 mW against the goal of 41.03 mW, clock network 10.49 mW,
+drop 0.28%). The own final checks failed ``clock_core_clk`` and the views
+failed the pin match:
+
+.. code-block:: text
+
+   FAIL  slack        76 of 78 items passed, 295 s
+         fail setup/func/slow_1p08V_125C: -0.26167 ns (at least 0), u_dl1.rdata[24]$_DFF_P_/Q to u_dl1.bist_fail$_SDFFE_PP0P_/D; 1 of 9729 endpoints miss
+   FAIL  clock_core_clk  insertion 2.018 to 2.570 ns, mean 2.286 ns, limit 2.700 ns; skew 0.552 ns, limit 0.400 ns; macro lead 0.332 to 0.755 ns at 28 clock pins, target 0.550 to 0.750 ns
+   PASS  hold_buffers    790 cells, 12900.4 um2 of 777020.4 um2 cell area, 1.66%, limit 10%
+   pin_match: FAIL 68 differences between build/views/cpd_locator.lef and the pin map
+
+The pin match found the ``dsa`` and ``dsb`` groups 27.72 um lower than in
+release 1.2: the IO placer chooses positions inside each region from the
+placement, which changed. Commit 23599aa places every signal pin at its
+pin-map position, and an abstract written from p4's placement with it
+matches the map (181 pins, 10 taps). The skew comes from the register groups
+behind the read gates of ACC0, DL3 and UB and below band S's region buffer,
+for which the repair rounds find no earlier tap within 400 um in their own
+band; DL3's SRAM branch finds no tap of band S early enough for the lead.
+Neither is fixed yet.
+
+Commit aac96c3 held each wrapper's fail flag and enable pipeline in its
+SRAM's interface region. Run route-20 (a clean ``make signoff`` of aac96c3,
+with the sign-off configuration of d658d09, whose flow files are the same)
+placed DL1's flag there, yet its compare cells stayed where the global
+placer had put them, on the far side of the row, and the base route read
+-7.3 ns on the same nets (1,317 and 1,236 um routed for 265 and 434 um of
+span). The regions are made after global placement, so the compare tree
+now follows the flag to just beyond its region there (commit fcabcac, trial
+p5).
 
 The table compares the four trials. Trials p2 and p3 ran from changes that
 were not committed as they stood.
