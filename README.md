@@ -70,24 +70,28 @@ decided something beside it.
 
 ## Targets
 
-The table gives each target with release 1.2's figure (route-18, 120 MHz).
+The table gives each target with release 1.2's figure (route-18, 120 MHz)
+and the figure of trial p4 at 133.33 MHz (the flow of commit f5d5d5d taken
+through sign-off, not a release; runs/grade-1.rst).
 
-| target | release 1.2 (route-18) |
-|---|---|
-| core clock, setup at slow with OCV 5% and 250 ps uncertainty | 120 MHz, met in every mode, worst +0.429 ns |
-| hold in every mode at both corners | met, worst +0.065 ns (fast) |
-| slew, capacitance, fanout, antennas, DRC, LVS | met |
-| block processed within 11,600 cycles | 11,482 cycles |
-| synthesized cells within 1.5 times the planned size | 41,199 logic cells (bound 93,000) |
-| 56% utilization, near 1.6:1, die at most 4,913,000 um2 | 55.2% routed, core 1.60:1, die 4,912,140 um2 |
-| `core_clk` skew at most 0.40 ns, insertion at most 2.70 ns | 0.360 ns, 2.086 to 2.445 ns |
-| pins on their sides, supply taps, pin map | 181 pins, 10 taps |
-| eight chains within 2%, lockup latches | 473 and 472 flops, 4 latches |
-| scan shift, BIST over the TAP, four-state reset on the final netlist | pass |
-| hold buffers under 10% of cell area | 2.02% |
-| static IR drop within 1.6% at the heavier workload | 0.35% on VDD, 0.42% on VSS (BIST, 98.67 mW) |
-| power, all-macro BIST and correlation run (estimate, typical corner) | 98.67 mW and 35.17 mW |
-| clock network power, correlation run | 9.69 mW, missed (at most 9.20 mW) |
+| target | release 1.2 (route-18) | release 1.3, trial p4 |
+|---|---|---|
+| core clock, setup at slow with OCV 5% and 250 ps uncertainty | 120 MHz, met in every mode, worst +0.429 ns | 133.33 MHz, one endpoint misses, -0.262 ns |
+| hold in every mode at both corners | met, worst +0.065 ns (fast) | met, worst +0.056 ns (fast) |
+| slew, capacitance, fanout, antennas, DRC, LVS | met | met |
+| block processed within 11,600 cycles | 11,482 cycles | 11,482 cycles |
+| synthesized cells within 1.5 times the planned size (93,000) | met (84,067 with ABC's buffers) | met (47,148 with ABC's buffers) |
+| 56% utilization, near 1.6:1, die at most 4,913,000 um2 | 55.2% routed, core 1.60:1, die 4,912,140 um2 | 55.0% routed, same outline |
+| `core_clk` skew at most 0.40 ns, insertion at most 2.70 ns | 0.360 ns, 2.086 to 2.445 ns | 0.552 ns, missed; 2.018 to 2.570 ns |
+| SRAM clock lead (0.20 to 0.40 ns at 120 MHz, 0.55 to 0.75 ns at 133.33 MHz) | 0.263 to 0.372 ns | 0.332 to 0.755 ns, missed at DL3 |
+| pins and taps as in the pin map | 181 pins, 10 taps | 68 pins moved (since placed from the map) |
+| eight chains within 2%, lockup latches | 473 and 472 flops, 4 latches | 478 and 477 flops |
+| scan shift, BIST over the TAP, four-state reset on the final netlist | pass | pass |
+| hold buffers under 10% of cell area | 2.02% | 1.66% |
+| power, all-macro BIST (estimate, typical corner) | 98.67 mW | 109.76 mW (goal at most 115.12 mW) |
+| power, correlation run (estimate, typical corner) | 35.17 mW | 39.17 mW (goal at most 41.03 mW) |
+| static IR drop within 1.6% at the heavier workload | 0.42% (BIST) | 0.46% (BIST) |
+| clock network power, correlation run | 9.69 mW (at most 9.20 mW), missed | 10.49 mW (at most 10.22 mW), missed |
 
 ## Building and testing
 
