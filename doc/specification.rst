@@ -462,8 +462,9 @@ Cell rows are cut 10 um around every macro, so that the router reaches the
 macro pins on Metal2 and no cell sits in a sliver beside a macro. Each
 macro's interface registers are held in a region in front of its pin edge.
 They are the flip-flops that capture its read data and the address, enable,
-mask and data registers that drive that macro alone. Registers shared by
-several macros (the delay-line address and data) stay free. A region spans
+mask and data registers that drive that macro alone, and the wrapper's BIST
+fail flag and enable pipeline. Registers shared by several macros (the
+delay-line address and data) stay free. A region spans
 the macro's pins with 10 um more on each side, begins 10 um from the macro
 edge and is 45 um deep, and its edges are then moved inward to the site grid
 so that a legal cell lies wholly inside. Eleven cell rows (41.58 um) remain
@@ -1115,6 +1116,14 @@ register on a data path or a cycle.
   SRAM enables.
 * The macro read path, which the early SRAM clock branch covers
   (section 10.3).
+* The BIST compare of each macro, from its 64 or 32 read-data flip-flops to
+  its fail flag. Taken through routing at 7.5 ns, trial p4 placed DL1's
+  fail flag 1,100 um away and its compare tree on the far side of the macro
+  row, and two of the tree's nets routed around the row at 5.5 and 2.7
+  times their span, which left -0.262 ns at sign-off. After global placement
+  each wrapper's fail flag and BIST enable pipeline now join its SRAM's
+  interface region (section 8.1), and the cells of the flag's input cone are
+  moved to just beyond the region, above the middle of the read data.
 
 The crossing from the ring request into the register file is bounded by one
 core period (``constraints/crossings.sdc``), which shrinks with the period.
