@@ -1085,6 +1085,13 @@ register on a data path or a cycle.
   partial products, so the four products and the bias form one carry-save
   sum with a single carry chain. A SAT miter of the old and new expressions
   in Yosys proves them equal for all inputs, and fails on a changed bias.
+  The gain step, which rounds each component from its own lane, no longer
+  runs through that sum: the real part takes a sum of lane 0 of its own, as
+  the imaginary part already did, so the step's control no longer gates the
+  lane 1 terms, the bias and the shift ahead of the carry chain (trial p5:
+  -1.001 ns from ``gain_round`` at the clock tree). ABC proves the new
+  rounding equal to the old one whenever no product is negated in the gain
+  step, which the step decodes ensure, and fails on a changed bias.
 * Two CORDIC iterations in series in one step, each a variable shift and a
   21-bit carry chain. The odd iteration's shift of the even one's result is
   replaced by the sum of the shifted register values plus the carry out of

@@ -299,7 +299,9 @@ module cpd_reference_gen (
         end
     endfunction
 
+    logic signed [SUM_BITS-1:0] lane0_product;
     logic signed [SUM_BITS-1:0] lane1_product;
+    logic signed [SUM_BITS-1:0] gain_re_sum;
     logic signed [SUM_BITS-1:0] lane0_mask;
     logic signed [SUM_BITS-1:0] lane1_mask;
     logic signed [SUM_BITS-1:0] lane0_high_term;
@@ -311,6 +313,7 @@ module cpd_reference_gen (
     logic signed [SUM_BITS-1:0] sum_shifted;
     logic signed [SUM_BITS-1:0] gain_im_sum;
     logic signed [16:0]         rounded;
+    logic signed [16:0]         rounded_gain_re;
     logic signed [16:0]         rounded_gain_im;
 
     // A negated component is rounded as -floor((t + 2^14) / 2^15), which equals
@@ -325,17 +328,22 @@ module cpd_reference_gen (
     assign lane1_mask      = {SUM_BITS{lane1_invert}};
     assign lane0_high_term = (SUM_BITS'(lane0_high) ^ lane0_mask) <<< 8;
     assign lane0_low_term  = SUM_BITS'(lane0_low) ^ lane0_mask;
-    assign lane1_high_term = gain_round ? '0 : (SUM_BITS'(lane1_high) ^ lane1_mask) <<< 8;
-    assign lane1_low_term  = gain_round ? '0 : SUM_BITS'(lane1_low) ^ lane1_mask;
-    assign round_bias      = (negate ? SUM_BITS'(256) : '0)
-                           + (gain_round ? SUM_BITS'(65536) : SUM_BITS'(16384) + (lane1_invert ? SUM_BITS'(257) : '0));
+    assign lane1_high_term = (SUM_BITS'(lane1_high) ^ lane1_mask) <<< 8;
+    assign lane1_low_term  = SUM_BITS'(lane1_low) ^ lane1_mask;
+    assign round_bias      = (negate ? SUM_BITS'(256) : '0) + SUM_BITS'(16384) + (lane1_invert ? SUM_BITS'(257) : '0);
 
     // Rounding and saturation
     assign sum         = lane0_high_term + lane0_low_term + lane1_high_term + lane1_low_term + round_bias;
-    assign sum_shifted = gain_round ? (sum >>> 17) : (sum >>> 15);
+    assign sum_shifted = sum >>> 15;
     assign rounded     = negate ? saturate16_negated(sum_shifted) : saturate16(sum_shifted);
 
-    // Gain rounding, imaginary part
+    // Gain rounding
+    // Each component is rounded from its own lane, so that the gain step stays
+    // out of the shared sum, where it drove the lane 1 terms, the bias and
+    // the shift ahead of the carry chain. No product is negated in that step.
+    assign lane0_product   = (SUM_BITS'(lane0_high) <<< 8) + SUM_BITS'(lane0_low);
+    assign gain_re_sum     = lane0_product + SUM_BITS'(65536);
+    assign rounded_gain_re = saturate16(gain_re_sum >>> 17);
     assign lane1_product   = (SUM_BITS'(lane1_high) <<< 8) + SUM_BITS'(lane1_low);
     assign gain_im_sum     = lane1_product + SUM_BITS'(65536);
     assign rounded_gain_im = saturate16(gain_im_sum >>> 17);
@@ -496,7 +504,7 @@ module cpd_reference_gen (
         end else if (vector_write) begin
             vector_re <= write_value;
         end else begin
-            vector_re <= 21'(rounded);
+            vector_re <= gain_round ? 21'(rounded_gain_re) : 21'(rounded);
         end
     end
 
