@@ -111,6 +111,19 @@ span). The regions are made after global placement, so the compare tree
 now follows the flag to just beyond its region there (commit fcabcac, trial
 p5).
 
+Trial p5 (commit fcabcac) took the compare-tree move and the pins placed
+from the pin map through the clock tree. DL1's compare class read +0.266 ns
+there, but the reference generator's rounding read -1.001 ns from
+``gain_round`` (the first repair pass ended at -0.963 ns, against p4's
+-0.188 ns), although its flip-flops spread over about the same area as in
+p4. The gain step's control gated the lane 1 terms, the bias and the shift
+ahead of the carry chain, so commit 4097d45 gives the gain step's real part
+a sum of its own (trial p6).
+
+.. code-block:: text
+
+   final | 14 | 676 | 407 | 0 | 272 | +0.3% | -0.963 | -64.7 | -24.4 | 40 | u_reference_gen.vector_im\[1\]$_DFF_P_/D
+
 The table compares the four trials. Trials p2 and p3 ran from changes that
 were not committed as they stood.
 
@@ -122,6 +135,7 @@ p2     \-          78,447     placement only      placement only    \-
 p3     \-          79,582     -0.459              -8.1              42
 p4     5f6b133     47,162     -0.170              -1.0              27
 19a    9240883     47,588     -1.038, first pass  -35.1             53
+p5     fcabcac     47,162     -0.930              -23.0             40
 =====  ==========  =========  ==================  ================  =====================
 
 The cell counts are the synthesized netlists with ABC's buffers, which the

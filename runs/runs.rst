@@ -103,6 +103,9 @@ p2             \-        placement, 7.5 ns      -1.407     -85.9      \-      \-
 p3             \-        clock tree, 7.5 ns     -0.459     -8.1       +0.150  \-        \-       79,582 cells synthesized
 p4             5f6b133   global route, 7.5 ns   -0.156     -0.7       +0.150  0         \-       53% placed
 route-19a      9240883   clock tree, stopped    -1.038     -35.1      \-      \-        \-       47,588 cells synthesized
+p4-full        f5d5d5d   repair 4, sign-off     -0.262     -0.262     +0.056  0         0        55.0%, 58,871 cells
+route-20       aac96c3   repair 2, stopped      -6.245     -6.245     \-      0         \-       DL1 compare tree
+p5             fcabcac   clock tree, 7.5 ns     -0.930     -23.0      +0.150  \-        \-       47,162 cells synthesized
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -209,8 +212,11 @@ that these commits recorded; the commit named is the first that holds the RTL
 or flow files of the run. Runs fp-1 and fp-2 ran on working trees between the
 commits named and the next ones, which recorded their flow files.
 
-Runs p1 to p4 and route-19a are the trials of the 133.33 MHz speed grade,
-recorded in grade-1.rst. Their slack is the flow's own after the clock
+Runs p1 to p5, p4-full, route-19a and route-20 are the trials and stopped
+runs of the 133.33 MHz speed grade, recorded in grade-1.rst. P4-full is
+trial p4 taken through routing, its repair rounds and sign-off in its
+worktree (the flow of f5d5d5d, whose clean run route-19b was stopped in
+detailed routing). Their slack is the flow's own after the clock
 tree's repair (p4 after global route's), with estimated parasitics, and the
 hold figure is the flow's repair target. Trials p2 and p3 ran from working
 trees whose changes commit 5f6b133 holds, with p3 before the review's fixes.
