@@ -1270,7 +1270,11 @@ first inverse pass, when nothing reads it.
 
 The banks behind clock gates in release 1.1 are listed below, the two gates
 kept from release 1.0 (lane products and the register file's reply) among
-them. Loads is the share of cycles
+them. Release 1.3 keeps every gate and every share: the readout's issue gate
+opens without the end-of-stream term, which never coincides with an issue,
+and ``scripts/gate_activity_check.py`` measures all 54 gates within 0.1
+points of the table on the release 1.3 RTL with the bench's core clock at
+7.5 ns (shares are counted in cycles, so the clock does not move them). Loads is the share of cycles
 in which the load condition of release 1.0 holds (all of them for a bank that
 had none), the next two columns give the share of cycles in which the bank
 is clocked in each release, and the saving is the estimate of section 11.6.

@@ -143,3 +143,17 @@ floorplan removes; after placement's repair the four designs held 2.26 to
 2.30 mm2 of cells and macros. The trials used the clock tree only as far as
 the flow builds it, before the repair rounds on the routed database, and
 they ran no sign-off.
+
+Mutants
+=======
+
+Sign-off's mutants check passes on the release 1.3 RTL of commit 4097d45
+(CI trial), 26 of 30 of all mutants and 16 of 20 of the control mutants
+caught. The eight survivors are release 1.2's under new numbers, each with
+its cause in records mut-2, route-16 and route-18: 17 (the lane B operand
+gate's enable stuck at 1, which ``scripts/gate_activity_check.py`` catches),
+20 and 98 (either term of the sample store's blocked input blocks it alone),
+26 (ACC0's enable stuck high), 32 (ACC0 read in the first block), 96 (the
+ring node's ``waiting``), 108 (the readout queue's flush) and 111 (the BIST
+start outside IDLE). No new survivor comes from the rewritten rounding,
+CORDIC step or issue-gate enable.
