@@ -124,6 +124,19 @@ a sum of its own (trial p6).
 
    final | 14 | 676 | 407 | 0 | 272 | +0.3% | -0.963 | -64.7 | -24.4 | 40 | u_reference_gen.vector_im\[1\]$_DFF_P_/D
 
+Trial p6 (commit 4097d45) ended the tree's repair at -0.60 ns with 76
+endpoints short, spread over three classes at about the same depth: the
+accumulator's first multiplier stage (-0.645 ns), the CORDIC step (-0.626
+ns) and the rounding, now from ``negate`` (-0.598 ns). With trial p4 at
+-0.17 ns and p5 at -0.93 ns on nearly the same RTL, the reference generator
+and the multipliers move by half a nanosecond with the placement, and a
+full run of the present RTL and flow has not been made. P4's repair rounds
+closed every such path on the routed database, from -0.17 ns at the tree.
+
+.. code-block:: text
+
+   final |  1 |  85 | 780 | 0 | 180 | +0.0% | -0.602 | -13.8 | -11.7 | 76 | u_reference_gen.vector_re\[16\]$_DFF_P_/D
+
 The table compares the four trials. Trials p2 and p3 ran from changes that
 were not committed as they stood.
 
@@ -136,6 +149,7 @@ p3     \-          79,582     -0.459              -8.1              42
 p4     5f6b133     47,162     -0.170              -1.0              27
 19a    9240883     47,588     -1.038, first pass  -35.1             53
 p5     fcabcac     47,162     -0.930              -23.0             40
+p6     4097d45     47,595     -0.602              -19.5             76
 =====  ==========  =========  ==================  ================  =====================
 
 The cell counts are the synthesized netlists with ABC's buffers, which the

@@ -106,6 +106,7 @@ route-19a      9240883   clock tree, stopped    -1.038     -35.1      \-      \-
 p4-full        f5d5d5d   repair 4, sign-off     -0.262     -0.262     +0.056  0         0        55.0%, 58,871 cells
 route-20       aac96c3   repair 2, stopped      -6.245     -6.245     \-      0         \-       DL1 compare tree
 p5             fcabcac   clock tree, 7.5 ns     -0.930     -23.0      +0.150  \-        \-       47,162 cells synthesized
+p6             4097d45   clock tree, 7.5 ns     -0.602     -19.5      +0.150  \-        \-       76 endpoints short
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -212,7 +213,7 @@ that these commits recorded; the commit named is the first that holds the RTL
 or flow files of the run. Runs fp-1 and fp-2 ran on working trees between the
 commits named and the next ones, which recorded their flow files.
 
-Runs p1 to p5, p4-full, route-19a and route-20 are the trials and stopped
+Runs p1 to p6, p4-full, route-19a and route-20 are the trials and stopped
 runs of the 133.33 MHz speed grade, recorded in grade-1.rst. P4-full is
 trial p4 taken through routing, its repair rounds and sign-off in its
 worktree (the flow of f5d5d5d, whose clean run route-19b was stopped in

@@ -32,22 +32,23 @@ targets and figures are in the table below and in
 **Release 1.3** (133.33 MHz, a 7.5 ns core clock) is under way on main and
 is not signed off. It keeps release 1.2's function, ID, IDCODE, outline,
 pins and supply taps. The shorter clock is closed by synthesis with Booth
-multipliers, two reference-generator rewrites of equal function (one
-carry-save rounding sum, one carry-save CORDIC step), an SRAM clock lead of
+multipliers, reference-generator rewrites of equal function (a carry-save
+rounding sum, a carry-save CORDIC step, the gain step's own sum), an SRAM clock lead of
 0.65 ns, and the BIST compare of each macro held beside its pins
 (Specification, section 10.9, and design review, section 6). Trial p4,
 taken through routing and sign-off, passed 24 checks and missed setup at one
 endpoint, the BIST compare of DL1 (-0.262 ns), whose nets routed around the
 macro row; the correlation run drew 39.17 mW against the goal of 41.03 mW.
-The fixes since (the compare tree and every pin placed from the pin map)
-have not yet been taken through a full run. The trials and stopped runs are
+The fixes since (the compare tree, the gain step's sum and every pin placed
+from the pin map) have been tried only as far as the clock tree and global
+route (trials p5 and p6), not through a full run. The trials and stopped runs are
 in [runs/grade-1.rst](runs/grade-1.rst).
 
 Open items, each a row of `signoff/pending`:
 
 | item | figure | cause |
 |---|---|---|
-| setup at `u_dl1.bist_fail` | -0.262 ns (trial p4) | DL1's compare tree on the far side of its macro row; now moved beside the fail flag, not yet routed |
+| setup | -0.262 ns at `u_dl1.bist_fail` (trial p4, sign-off); -0.60 ns at the clock tree (trial p6, the present RTL) | DL1's compare tree on the far side of its macro row, now moved beside its fail flag (+0.27 ns at the tree); the reference generator and the multipliers move by half a nanosecond with the placement, and the present RTL and flow have not had a full run |
 | `record` | release 1.2's figures at 8.333 ns | release 1.3's are written with `--record` once a run passes |
 | `core_clk` skew and SRAM clock lead | 0.552 ns (at most 0.40 ns); DL3 0.332 ns (0.55 to 0.75 ns) | read-gate groups of ACC0, DL3 and UB and band S's region buffer find no earlier tap within 400 um in their band; no band-S tap is early enough for DL3 |
 | clock network power, correlation run | 10.49 mW at 133.33 MHz (trial p4) against 9.20 mW scaled to 10.22 mW; 9.69 mW at 120 MHz in release 1.2 | the `sg13g2_buf_16` inner levels of the band and gated trees and the tree builder's dummy loads; four attempts in release 1.1 missed it |
