@@ -48,7 +48,7 @@ Open items, each a row of `signoff/pending`:
 
 | item | figure | cause |
 |---|---|---|
-| setup | -0.262 ns at `u_dl1.bist_fail` (trial p4, sign-off); -0.60 ns at the clock tree (trial p6, the present RTL) | DL1's compare tree on the far side of its macro row, now moved beside its fail flag (+0.27 ns at the tree); the reference generator and the multipliers move by half a nanosecond with the placement, and the present RTL and flow have not had a full run |
+| setup | -0.262 ns at `u_dl1.bist_fail` (trial p4, sign-off); -0.60 ns at the clock tree (trial p6, the present RTL) | DL1's compare tree on the far side of its macro row, now moved beside its fail flag (+0.27 and +0.24 ns at the tree in p5 and p6); the reference generator and the multipliers move by half a nanosecond with the placement, and the present RTL and flow have not had a full run |
 | `record` | release 1.2's figures at 8.333 ns | release 1.3's are written with `--record` once a run passes |
 | `core_clk` skew and SRAM clock lead | 0.552 ns (at most 0.40 ns); DL3 0.332 ns (0.55 to 0.75 ns) | read-gate groups of ACC0, DL3 and UB and band S's region buffer find no earlier tap within 400 um in their band; no band-S tap is early enough for DL3 |
 | clock network power, correlation run | 10.49 mW at 133.33 MHz (trial p4) against 9.20 mW scaled to 10.22 mW; 9.69 mW at 120 MHz in release 1.2 | the `sg13g2_buf_16` inner levels of the band and gated trees and the tree builder's dummy loads; four attempts in release 1.1 missed it |
