@@ -441,18 +441,20 @@ the last repair round's database. The list comes from
 run route-18 (release 1.2, whose change uses 19 spares of ``spare_band_C_3``
 and ``spare_R4_gap_1``), and by area it holds:
 
-=========================  ========  =====  ==========
-area                       clusters  gates  free gates
-=========================  ========  =====  ==========
-window in R1               1         18     18
-band N                     7         126    126
-channel through R2 and R3  6         108    108
-band C                     6         108    95
-channel through R4         1         18     12
-band S                     4         72     72
-logic area west of DL2     2         36     36
-total                      27        486    467
-=========================  ========  =====  ==========
+=========================  ========  =====  ==========  =================
+area                       clusters  gates  free gates  free and open
+=========================  ========  =====  ==========  =================
+window in R1               1         18     18          17
+band N                     7         126    126         119
+channel through R2 and R3  6         108    108         104
+band C                     6         108    95          92
+channel through R4         1         18     12          8
+band S                     4         72     72          70
+logic area west of DL2     2         36     36          36
+total                      27        486    467         446
+=========================  ========  =====  ==========  =================
+
+Release 1.3 has its own list once its final database is signed off.
 
 A change takes a spare's input off its tie and joins it to the signal, and
 its output to the new load; the tie cells stay, since each feeds several
