@@ -210,8 +210,9 @@ sit behind ``cpd_sync`` and ``cpd_reset_sync``.
 ------------
 
 An instant accepted by the sample alignment reaches the sample store after the
-fixed latency of the reference generator, which is at most 16 cycles. The
-store writes the upstream sample and the reference sample in the same cycle.
+fixed latency of the reference generator, 19 cycles. That is one cycle less
+than the closest spacing of accepted instants, so the generator holds one
+instant at a time. The store writes the upstream sample and the reference sample in the same cycle.
 The write of the last instant of a block is the period start from which the
 block schedule counts (section 6).
 
@@ -219,9 +220,9 @@ The butterfly has a read-to-write latency of at most 8 cycles: address
 register, macro access, capture at the macro pins, transport, two multiplier
 stages, add and scale, and transport to the write bank. Each pass issues 512
 butterflies and then drains, and the next pass starts only after the last
-write of the previous pass. The multipliers of the accumulator have two
-stages, and the 32-bit accumulate has one. Phase B issues one bin per cycle
-and drains in 12 cycles.
+write of the previous pass. The multipliers of the accumulator have three
+stages (nibble products, partial products, product sums), and the 32-bit
+accumulate has one. Phase B issues one bin per cycle and drains in 13 cycles.
 
 5. Memories
 ===========
@@ -329,10 +330,10 @@ item              derivation                         cycles
 ================  =================================  ======
 start of phase A  at most 16 after the period start  16
 phase A           10 x (512 + 8) + 23 stalls         5,223
-phase B           1,024 + 12                         1,036
+phase B           1,024 + 13                         1,037
 phase C           10 x (512 + 8) + 23 stalls         5,223
 phase changes     A to B and B to C                  12
-total                                                11,510
+total                                                11,511
 limit                                                11,600
 ================  =================================  ======
 
@@ -340,9 +341,9 @@ Each pass issues 512 butterflies and drains for 8 cycles. Only the first pass
 of each forward transform reads a single-port store that the sample writes
 also use (UB in phase A, the delay line in phase C), and it lasts at most 535
 cycles. At 23.4375 cycles per instant at most 23 instants fall in it, so each
-of those passes stalls at most 23 cycles. The bound leaves 90 cycles against
+of those passes stalls at most 23 cycles. The bound leaves 89 cycles against
 the limit. If phase A starts at once and the delay-line reads of phase C are
-placed in cycles free of sample writes, the total is 11,471 cycles.
+placed in cycles free of sample writes, the total is 11,472 cycles.
 
 The register ``MAX_BLOCK_CYCLES`` holds the longest processing time of a run
 (gourdon-cpd Interface, section 8.3). The workload run of the testbench reads
@@ -1070,8 +1071,10 @@ ring request into the register file         ``req_addr[9]`` to ``ack_rdata[14]``
 
 Most classes that miss in route-18's database close once synthesis and repair
 aim at 7.5 ns, since release 1.1's repair stopped at its own margin. The
-causes that remain are listed below with their fixes, none of which adds a
-register on a data path or a cycle.
+causes that remain are listed below with their fixes. Up to release 1.2's
+RTL none added a register on a data path or a cycle; release 1.3 adds one
+stage to the reference generator's rounding and one to the accumulator's
+multipliers.
 
 * Logic depth in the multipliers' first stage. The shift-and-add array of a
   product by a 9-bit half operand takes about 20 cells in series (route-18's
@@ -1092,6 +1095,16 @@ register on a data path or a cycle.
   -1.001 ns from ``gain_round`` at the clock tree). ABC proves the new
   rounding equal to the old one whenever no product is negated in the gain
   step, which the step decodes ensure, and fails on a changed bias.
+  These rewrites still left the rounding at -0.60 ns after the tree's repair
+  in trial p6, within 0.5 ns of p4 and p5 on nearly the same RTL, with
+  ``negate`` driving 78 inversions ahead of the sum and the saturation and
+  the vector's select behind it. Release 1.3 gives the sum a cycle of its
+  own. The step after each multiply sums the four products and the bias, or
+  the gain step's two lane sums, into registers of the 24 bits that rounding
+  keeps, and the step after that saturates and writes the vector. Each of the
+  five rounded components so takes one step more, and the sequence 19 cycles
+  in place of 16 (section 4.2).
+
 * Two CORDIC iterations in series in one step, each a variable shift and a
   21-bit carry chain. The odd iteration's shift of the even one's result is
   replaced by the sum of the shifted register values plus the carry out of
@@ -1104,6 +1117,29 @@ register on a data path or a cycle.
   within 2^19, was proved unsatisfiable by ABC (``iprove``, 24 minutes),
   and the same miter with one carry dropped is satisfied at once. 40
   million random vectors in Verilator gave no mismatch either.
+  Release 1.3 keeps that sum and takes two more levels out of the step.
+  Each shifter is selected by one-hot flip-flops of its own (eight kept sets
+  of seven, behind the multiplier gate), which spares the shifters the buffer
+  tree of one shared iteration count (0.7 ns in trial p6). Each component is
+  summed twice, for both values of the carry from the low bits, and that
+  carry then selects one sum, so its 14-bit chain runs beside the main chain
+  and no longer ahead of it. Synthesis of a miter of the two step forms (all
+  inputs free, iterations 0 to 6) reduces its output to a constant 0, and the
+  same miter with the carries crossed is satisfied at once. Because the
+  carry-save form holds only within the reachable range, an assertion in the
+  RTL checks at every CORDIC step of every bench run that both components lie
+  within 2^19, and ``scripts/cordic_range_selftest.sh`` shows it firing on a
+  copy of the RTL whose final product is scaled by 16 in place of 4.
+
+* Logic depth in the accumulator's first multiplier stage, a 16 x 8 or
+  16 x 9 product of the upstream and reference components, which read
+  -0.645 ns after the tree's repair in trial p6 (-0.026 ns in p4). Its
+  products now take two stages: four 16 x 5 products of each reference
+  component's nibbles (the top nibble signed), then each pair summed into
+  the high and low partial products of before. The pipeline takes nine
+  stages, the ACC read moves to stage 6 so that it stays an odd distance from
+  the write at stage 9, and phase B drains in 13 cycles (section 6.2).
+
 * The fourteen macro wrappers hold the same BIST enable pipeline, which flat
   synthesis merged into one set of flip-flops in ``u_cr1``, so one flip-flop
   drove the enables of every macro across the die. With the SRAM clock
@@ -1135,9 +1171,11 @@ register on a data path or a cycle.
 The crossing from the ring request into the register file is bounded by one
 core period (``constraints/crossings.sdc``), which shrinks with the period.
 It reads +0.406 ns in route-18 at 7.5 ns and is left as it is. The butterfly
-keeps its read-to-write latency of 8 cycles, the reference generator its
-sequence of 16 cycles, and the block schedule of section 6 is unchanged, so
-the testbench's workload run at 7.5 ns still reads 11,482 cycles. The port
+keeps its read-to-write latency of 8 cycles. The reference generator's
+sequence of 19 cycles changes no schedule, since each instant is stored as
+it leaves and the period counts from that write, and the accumulator's extra
+stage adds one cycle to phase B, so the testbench's workload run at 7.5 ns
+reads 11,483 cycles against 11,482 before. The port
 paths keep the budgets of gourdon-cpd Interface, section 1.3, and
 ``prof_tready`` reaches only the data enables of the readout's output
 register and queue.
@@ -1270,73 +1308,79 @@ first inverse pass, when nothing reads it.
 
 The banks behind clock gates in release 1.1 are listed below, the two gates
 kept from release 1.0 (lane products and the register file's reply) among
-them. Release 1.3 keeps every gate and every share: the readout's issue gate
-opens without the end-of-stream term, which never coincides with an issue,
-and ``scripts/gate_activity_check.py`` measures all 54 gates within 0.1
-points of the table on the release 1.3 RTL with the bench's core clock at
-7.5 ns (shares are counted in cycles, so the clock does not move them). Loads is the share of cycles
-in which the load condition of release 1.0 holds (all of them for a bank that
-had none), the next two columns give the share of cycles in which the bank
+them. Release 1.3 keeps every gate. Its reference generator sums each product
+in a step of its own and holds the sum and the CORDIC shift selects behind the
+multiplier gate, which then opens for 19 of each instant's cycles in place
+of 16. The readout's issue gate opens without the end-of-stream term, which
+never coincides with an issue. ``scripts/gate_activity_check.py`` compares
+every one of the 54 gates with the column of release 1.3, measured on its RTL
+with the bench's core clock at 7.5 ns (shares are counted in cycles, so the
+clock does not move them), and passes within 0.1 points. Loads is the share
+of cycles in which the load condition of release 1.0 holds (all of them for a
+bank that had none, and the bank's own condition for the two banks added in
+release 1.3), the next three columns give the share of cycles in which the bank
 is clocked in each release, and the saving is the estimate of section 11.6.
 
-==================  =================================  ==========  =========  ==================  ==================  ============================  ===========
-unit                bank                               flip-flops  loads (%)  clocked in 1.0 (%)  clocked in 1.1 (%)  gate                          saving (uW)
-==================  =================================  ==========  =========  ==================  ==================  ============================  ===========
-sample_align        sample capture                     96          3.4        100.0               3.4                 ``u_sample_gate``             286
-sample_store        instant counter, sample registers  88          3.4        100.0               3.4                 ``u_sample_gate``             262
-sample_store        reference count                    12          3.4        100.0               3.4                 ``u_count_gate``              33
-reference_gen       NCO phase, instant registers       116         3.4        66.9                3.4                 ``u_instant_gate``            229
-reference_gen       CORDIC angle                       20          27.1       54.3                27.1                ``u_angle_gate``              19
-reference_gen       vector, real                       21          33.9       54.3                33.9                ``u_vector_real_gate``        17
-reference_gen       vector, imaginary                  21          33.9       54.3                33.9                ``u_vector_imag_gate``        17
-reference_gen       lane B operands                    34          17.0       54.3                17.0                ``u_operand_gate``            44
-scheduler           working settings                   106         0.0        100.0               0.0                 ``u_settings_gate``           321
-scheduler           block count                        13          0.0        100.0               0.0                 ``u_count_gate``              37
-scheduler           longest period                     16          0.0        100.0               0.0                 ``u_longest_gate``            46
-register_file       offset                             12          0.0        100.0               0.0                 ``u_offset_gate``             34
-register_file       frequency                          32          0.0        100.0               0.0                 ``u_frequency_gate``          95
-register_file       reference gain                     16          0.0        100.0               0.0                 ``u_gain_gate``               46
-register_file       run length                         12          0.0        100.0               0.0                 ``u_run_length_gate``         34
-register_file       FFT scale                          20          0.0        100.0               0.0                 ``u_scale_gate``              58
-register_file       shifts                             10          0.0        100.0               0.0                 ``u_shift_gate``              28
-register_file       error flags                        10          0.0        100.0               0.0                 ``u_error_gate``              28
-register_file       skipped blocks                     16          0.0        100.0               0.0                 ``u_skipped_gate``            46
-register_file       dropped instants                   16          0.0        100.0               0.0                 ``u_dropped_gate``            46
-register_file       skew count                         16          0.0        100.0               0.0                 ``u_skew_gate``               46
-engine.sequencer    butterfly index                    9           61.7       100.0               61.7                ``u_index_gate``              9
-engine.sequencer    window position                    12          61.6       100.0               61.6                ``u_position_gate``           14
-engine.sequencer    tag pipeline                       84          100.0      100.0               62.7                engine ``u_datapath_gate``    96
-engine              readout scaled average             65          62.7       62.7                0.9                 ``u_average_gate``            120
-engine.accumulator  tag pipeline                       83          100.0      100.0               5.3                 ``u_datapath_gate``           240
-engine.accumulator  visit counter                      10          5.3        100.0               5.3                 ``u_visit_gate``              27
-engine.accumulator  ACC write data                     64          5.3        100.0               5.3                 ``u_write_gate``              188
-engine.readout      issued lag                         10          0.9        100.0               0.9                 ``u_issue_gate``              28
-engine.readout      popped lag                         10          0.9        100.0               0.9                 ``u_popped_gate``             28
-engine.readout      queue entry 0                      33          0.9        100.0               0.9                 ``g_queue[0].u_entry_gate``   98
-engine.readout      queue entry 1                      33          0.0        100.0               0.0                 ``g_queue[1].u_entry_gate``   98
-engine.readout      queue entry 2                      33          0.0        100.0               0.0                 ``g_queue[2].u_entry_gate``   98
-engine.readout      queue entry 3                      33          0.0        100.0               0.0                 ``g_queue[3].u_entry_gate``   98
-engine.ports        sample write data                  66          3.4        100.0               3.4                 ``u_store_gate``              196
-engine.ports        WB and CR write data               64          61.5       100.0               61.5                ``u_result_gate``             97
-engine.ports        TW write data                      32          0.0        100.0               0.0                 ``u_twiddle_gate``            95
-dl0                 read data                          64          100.0      100.0               0.9                 ``u_read_gate``               188
-dl1                 read data                          64          100.0      100.0               1.7                 ``u_read_gate``               186
-dl2                 read data                          64          100.0      100.0               0.0                 ``u_read_gate``               190
-dl3                 read data                          64          100.0      100.0               0.0                 ``u_read_gate``               190
-ub                  read data                          64          100.0      100.0               2.6                 ``u_read_gate``               184
-wb0                 read data                          32          100.0      100.0               30.8                ``u_read_gate``               60
-wb1                 read data                          32          100.0      100.0               30.8                ``u_read_gate``               60
-wb2                 read data                          32          100.0      100.0               27.7                ``u_read_gate``               63
-wb3                 read data                          32          100.0      100.0               27.7                ``u_read_gate``               63
-tw                  read data                          32          100.0      100.0               61.5                ``u_read_gate``               29
-cr0                 read data                          32          100.0      100.0               2.6                 ``u_read_gate``               89
-cr1                 read data                          32          100.0      100.0               2.6                 ``u_read_gate``               89
-acc0                read data                          64          100.0      100.0               2.6                 ``u_read_gate``               184
-acc1                read data                          64          100.0      100.0               2.6                 ``u_read_gate``               184
-bist                fail bits                          14          0.0        100.0               0.0                 ``u_clock_gate``              43
-reference_gen       lane products                      120         54.3       54.3                54.3                ``u_clock_gate``              0
-register_file       reply and twiddle payload          75          0.0        0.0                 0.0                 ``u_clock_gate``              0
-==================  =================================  ==========  =========  ==================  ==================  ============================  ===========
+==================  =================================  ==========  =========  ==================  ==================  ==================  ============================  ===========
+unit                bank                               flip-flops  loads (%)  clocked in 1.0 (%)  clocked in 1.1 (%)  clocked in 1.3 (%)  gate                          saving (uW)
+==================  =================================  ==========  =========  ==================  ==================  ==================  ============================  ===========
+sample_align        sample capture                     96          3.4        100.0               3.4                 3.4                 ``u_sample_gate``             286
+sample_store        instant counter, sample registers  88          3.4        100.0               3.4                 3.4                 ``u_sample_gate``             262
+sample_store        reference count                    12          3.4        100.0               3.4                 3.4                 ``u_count_gate``              33
+reference_gen       NCO phase, instant registers       116         3.4        66.9                3.4                 3.4                 ``u_instant_gate``            229
+reference_gen       CORDIC angle                       20          27.1       54.3                27.1                27.1                ``u_angle_gate``              19
+reference_gen       vector, real                       21          33.9       54.3                33.9                33.9                ``u_vector_real_gate``        17
+reference_gen       vector, imaginary                  21          33.9       54.3                33.9                33.9                ``u_vector_imag_gate``        17
+reference_gen       lane B operands                    34          17.0       54.3                17.0                17.0                ``u_operand_gate``            44
+scheduler           working settings                   106         0.0        100.0               0.0                 0.0                 ``u_settings_gate``           321
+scheduler           block count                        13          0.0        100.0               0.0                 0.0                 ``u_count_gate``              37
+scheduler           longest period                     16          0.0        100.0               0.0                 0.0                 ``u_longest_gate``            46
+register_file       offset                             12          0.0        100.0               0.0                 0.0                 ``u_offset_gate``             34
+register_file       frequency                          32          0.0        100.0               0.0                 0.0                 ``u_frequency_gate``          95
+register_file       reference gain                     16          0.0        100.0               0.0                 0.0                 ``u_gain_gate``               46
+register_file       run length                         12          0.0        100.0               0.0                 0.0                 ``u_run_length_gate``         34
+register_file       FFT scale                          20          0.0        100.0               0.0                 0.0                 ``u_scale_gate``              58
+register_file       shifts                             10          0.0        100.0               0.0                 0.0                 ``u_shift_gate``              28
+register_file       error flags                        10          0.0        100.0               0.0                 0.0                 ``u_error_gate``              28
+register_file       skipped blocks                     16          0.0        100.0               0.0                 0.0                 ``u_skipped_gate``            46
+register_file       dropped instants                   16          0.0        100.0               0.0                 0.0                 ``u_dropped_gate``            46
+register_file       skew count                         16          0.0        100.0               0.0                 0.0                 ``u_skew_gate``               46
+engine.sequencer    butterfly index                    9           61.7       100.0               61.7                61.7                ``u_index_gate``              9
+engine.sequencer    window position                    12          61.6       100.0               61.6                61.6                ``u_position_gate``           14
+engine.sequencer    tag pipeline                       84          100.0      100.0               62.7                62.7                engine ``u_datapath_gate``    96
+engine              readout scaled average             65          62.7       62.7                0.9                 0.9                 ``u_average_gate``            120
+engine.accumulator  tag pipeline                       83          100.0      100.0               5.3                 5.3                 ``u_datapath_gate``           240
+engine.accumulator  visit counter                      10          5.3        100.0               5.3                 5.3                 ``u_visit_gate``              27
+engine.accumulator  ACC write data                     64          5.3        100.0               5.3                 5.3                 ``u_write_gate``              188
+engine.readout      issued lag                         10          0.9        100.0               0.9                 0.9                 ``u_issue_gate``              28
+engine.readout      popped lag                         10          0.9        100.0               0.9                 0.9                 ``u_popped_gate``             28
+engine.readout      queue entry 0                      33          0.9        100.0               0.9                 0.9                 ``g_queue[0].u_entry_gate``   98
+engine.readout      queue entry 1                      33          0.0        100.0               0.0                 0.0                 ``g_queue[1].u_entry_gate``   98
+engine.readout      queue entry 2                      33          0.0        100.0               0.0                 0.0                 ``g_queue[2].u_entry_gate``   98
+engine.readout      queue entry 3                      33          0.0        100.0               0.0                 0.0                 ``g_queue[3].u_entry_gate``   98
+engine.ports        sample write data                  66          3.4        100.0               3.4                 3.4                 ``u_store_gate``              196
+engine.ports        WB and CR write data               64          61.5       100.0               61.5                61.5                ``u_result_gate``             97
+engine.ports        TW write data                      32          0.0        100.0               0.0                 0.0                 ``u_twiddle_gate``            95
+dl0                 read data                          64          100.0      100.0               0.9                 0.9                 ``u_read_gate``               188
+dl1                 read data                          64          100.0      100.0               1.7                 1.7                 ``u_read_gate``               186
+dl2                 read data                          64          100.0      100.0               0.0                 0.0                 ``u_read_gate``               190
+dl3                 read data                          64          100.0      100.0               0.0                 0.0                 ``u_read_gate``               190
+ub                  read data                          64          100.0      100.0               2.6                 2.6                 ``u_read_gate``               184
+wb0                 read data                          32          100.0      100.0               30.8                30.8                ``u_read_gate``               60
+wb1                 read data                          32          100.0      100.0               30.8                30.8                ``u_read_gate``               60
+wb2                 read data                          32          100.0      100.0               27.7                27.7                ``u_read_gate``               63
+wb3                 read data                          32          100.0      100.0               27.7                27.7                ``u_read_gate``               63
+tw                  read data                          32          100.0      100.0               61.5                61.5                ``u_read_gate``               29
+cr0                 read data                          32          100.0      100.0               2.6                 2.6                 ``u_read_gate``               89
+cr1                 read data                          32          100.0      100.0               2.6                 2.6                 ``u_read_gate``               89
+acc0                read data                          64          100.0      100.0               2.6                 2.6                 ``u_read_gate``               184
+acc1                read data                          64          100.0      100.0               2.6                 2.6                 ``u_read_gate``               184
+bist                fail bits                          14          0.0        100.0               0.0                 0.0                 ``u_clock_gate``              43
+reference_gen       lane products                      120         54.3       54.3                54.3                64.4                ``u_clock_gate``              0
+reference_gen       lane sums                          48          64.4       \-                  \-                  64.4                ``u_clock_gate``              0
+reference_gen       CORDIC shift selects               56          64.4       \-                  \-                  64.4                ``u_clock_gate``              0
+register_file       reply and twiddle payload          75          0.0        0.0                 0.0                 0.0                 ``u_clock_gate``              0
+==================  =================================  ==========  =========  ==================  ==================  ==================  ============================  ===========
 
 11.5 Banks on the free clock
 ----------------------------

@@ -37,12 +37,12 @@ module cpd_accumulator (
     input  logic [63:0] acc1_rdata
 );
 
-    localparam int STAGES = 8;
+    localparam int STAGES = 9;
 
     // Bins are visited as k = 0, 512, 1, 513, ... so the ACC bank (bit 9)
-    // alternates every cycle. ACC reads are requested at stage 5 and writes
-    // at stage 8, an odd distance, so the bank written is never the one read.
-    localparam int ACC_READ_STAGE = 5;
+    // alternates every cycle. ACC reads are requested at stage 6 and writes
+    // at stage 9, an odd distance, so the bank written is never the one read.
+    localparam int ACC_READ_STAGE = 6;
 
     logic datapath_clk;
 
@@ -189,19 +189,39 @@ module cpd_accumulator (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: partial products
+    // Stage 5: nibble products
     // ------------------------------------------------------------------------
 
-    logic signed [7:0] ref_real_high;
-    logic signed [8:0] ref_real_low;
-    logic signed [7:0] ref_imag_high;
-    logic signed [8:0] ref_imag_low;
+    // Each reference component is cut into four nibbles, the top one signed,
+    // so that a stage holds a 16 x 5 product and no more.
+    function automatic logic signed [4:0] nibble(input logic signed [15:0] value, input int index);
+        if (index == 3) begin
+            return 5'(signed'(value[15:12]));
+        end else begin
+            return {1'b0, value[index*4 +: 4]};
+        end
+    endfunction
 
-    assign ref_real_high = reference_real[15:8];
-    assign ref_real_low  = {1'b0, reference_real[7:0]};
-    assign ref_imag_high = reference_imag[15:8];
-    assign ref_imag_low  = {1'b0, reference_imag[7:0]};
+    logic signed [3:0][20:0] real_real_nibble;
+    logic signed [3:0][20:0] imag_imag_nibble;
+    logic signed [3:0][20:0] real_imag_nibble;
+    logic signed [3:0][20:0] imag_real_nibble;
 
+    always_ff @(posedge datapath_clk) begin
+        for (int index = 0; index < 4; index++) begin
+            real_real_nibble[index] <= 21'(upstream_real) * 21'(nibble(reference_real, index));
+            imag_imag_nibble[index] <= 21'(upstream_imag) * 21'(nibble(reference_imag, index));
+            real_imag_nibble[index] <= 21'(upstream_real) * 21'(nibble(reference_imag, index));
+            imag_real_nibble[index] <= 21'(upstream_imag) * 21'(nibble(reference_real, index));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: partial products
+    // ------------------------------------------------------------------------
+
+    // High parts are the products with bits 15:8 (signed) and low parts those
+    // with bits 7:0 (unsigned) of the reference
     logic signed [24:0] real_real_high;
     logic signed [24:0] real_real_low;
     logic signed [24:0] imag_imag_high;
@@ -211,19 +231,23 @@ module cpd_accumulator (
     logic signed [24:0] imag_real_high;
     logic signed [24:0] imag_real_low;
 
+    function automatic logic signed [24:0] pair(input logic signed [20:0] upper, input logic signed [20:0] lower);
+        return (25'(upper) <<< 4) + 25'(lower);
+    endfunction
+
     always_ff @(posedge datapath_clk) begin
-        real_real_high <= 25'(upstream_real) * 25'(ref_real_high);
-        real_real_low  <= 25'(upstream_real) * 25'(ref_real_low);
-        imag_imag_high <= 25'(upstream_imag) * 25'(ref_imag_high);
-        imag_imag_low  <= 25'(upstream_imag) * 25'(ref_imag_low);
-        real_imag_high <= 25'(upstream_real) * 25'(ref_imag_high);
-        real_imag_low  <= 25'(upstream_real) * 25'(ref_imag_low);
-        imag_real_high <= 25'(upstream_imag) * 25'(ref_real_high);
-        imag_real_low  <= 25'(upstream_imag) * 25'(ref_real_low);
+        real_real_high <= pair(real_real_nibble[3], real_real_nibble[2]);
+        real_real_low  <= pair(real_real_nibble[1], real_real_nibble[0]);
+        imag_imag_high <= pair(imag_imag_nibble[3], imag_imag_nibble[2]);
+        imag_imag_low  <= pair(imag_imag_nibble[1], imag_imag_nibble[0]);
+        real_imag_high <= pair(real_imag_nibble[3], real_imag_nibble[2]);
+        real_imag_low  <= pair(real_imag_nibble[1], real_imag_nibble[0]);
+        imag_real_high <= pair(imag_real_nibble[3], imag_real_nibble[2]);
+        imag_real_low  <= pair(imag_real_nibble[1], imag_real_nibble[0]);
     end
 
     // ------------------------------------------------------------------------
-    // Stage 6: product sums
+    // Stage 7: product sums
     // ------------------------------------------------------------------------
 
     logic signed [33:0] product_real;
@@ -237,7 +261,7 @@ module cpd_accumulator (
     end
 
     // ------------------------------------------------------------------------
-    // Stages 7 and 8: shift by MAC_SHIFT, round and saturate
+    // Stages 8 and 9: shift by MAC_SHIFT, round and saturate
     // ------------------------------------------------------------------------
 
     // (p + 2^(sh-1)) >>> sh is formed as t = 2p >>> sh, then (t >>> 1) + t[0],

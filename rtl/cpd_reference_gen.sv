@@ -29,22 +29,28 @@ module cpd_reference_gen (
     // ------------------------------------------------------------------------
 
     // Only one instant is in flight, because instants are at least 20 cycles
-    // apart and the sequence takes 16. Two multiplier lanes serve both
-    // complex products (one component per step) and the gain.
-    localparam logic [3:0] STEP_IDLE            = 4'd0;
-    localparam logic [3:0] STEP_FIRST_MULTIPLY  = 4'd1;
-    localparam logic [3:0] STEP_FIRST_REAL      = 4'd2;
-    localparam logic [3:0] STEP_FIRST_IMAG      = 4'd3;
-    localparam logic [3:0] STEP_SECOND_MULTIPLY = 4'd4;
-    localparam logic [3:0] STEP_SECOND_REAL     = 4'd5;
-    localparam logic [3:0] STEP_SECOND_IMAG     = 4'd6;
-    localparam logic [3:0] STEP_ANGLE_FIRST     = 4'd6;
-    localparam logic [3:0] STEP_ANGLE_LAST      = 4'd12;
-    localparam logic [3:0] STEP_CORDIC_FIRST    = 4'd7;
-    localparam logic [3:0] STEP_CORDIC_LAST     = 4'd13;
-    localparam logic [3:0] STEP_GAIN_ROUND      = 4'd15;
+    // apart and the sequence takes 19. Two multiplier lanes serve both
+    // complex products (one component per step) and the gain. Each product
+    // is summed in the step after its multiply and rounded into the vector
+    // in the step after that.
+    localparam logic [4:0] STEP_IDLE            = 5'd0;
+    localparam logic [4:0] STEP_FIRST_MULTIPLY  = 5'd1;
+    localparam logic [4:0] STEP_FIRST_CROSS     = 5'd2;
+    localparam logic [4:0] STEP_FIRST_REAL      = 5'd3;
+    localparam logic [4:0] STEP_FIRST_IMAG      = 5'd4;
+    localparam logic [4:0] STEP_SECOND_MULTIPLY = 5'd5;
+    localparam logic [4:0] STEP_SECOND_CROSS    = 5'd6;
+    localparam logic [4:0] STEP_SECOND_REAL     = 5'd7;
+    localparam logic [4:0] STEP_SECOND_IMAG     = 5'd8;
+    localparam logic [4:0] STEP_ANGLE_FIRST     = 5'd8;
+    localparam logic [4:0] STEP_ANGLE_LAST      = 5'd14;
+    localparam logic [4:0] STEP_CORDIC_FIRST    = 5'd9;
+    localparam logic [4:0] STEP_CORDIC_LAST     = 5'd15;
+    localparam logic [4:0] STEP_GAIN_SUM        = 5'd17;
+    localparam logic [4:0] STEP_GAIN_ROUND      = 5'd18;
 
     localparam int SUM_BITS   = 39;
+    localparam int HELD_BITS  = 24;
     localparam int ANGLE_BITS = 18;
 
     // Arctangents in units of 2*pi/2^18, even and odd iterations
@@ -53,8 +59,8 @@ module cpd_reference_gen (
     localparam logic [7*17-1:0] ATAN_ODD  = {17'd5,    17'd20,    17'd81,   17'd326,
                                              17'd1303, 17'd5188,  17'd19344};
 
-    logic [3:0]  step;
-    logic [3:0]  step_next;
+    logic [4:0]  step;
+    logic [4:0]  step_next;
     logic        busy;
     logic [31:0] phase;
     logic        datapath_clk;
@@ -68,7 +74,7 @@ module cpd_reference_gen (
     logic        angle_step;
     logic [2:0]  angle_iteration;
     logic        cordic_step;
-    logic [2:0]  iteration;
+    logic        gain_sum;
     logic        gain_round;
 
     // ------------------------------------------------------------------------
@@ -83,7 +89,7 @@ module cpd_reference_gen (
         end else if (step == STEP_GAIN_ROUND) begin
             step_next = STEP_IDLE;
         end else if (busy) begin
-            step_next = step + 4'd1;
+            step_next = step + 5'd1;
         end else begin
             step_next = STEP_IDLE;
         end
@@ -95,7 +101,7 @@ module cpd_reference_gen (
             angle_step      <= 1'b0;
             angle_iteration <= 3'd0;
             cordic_step     <= 1'b0;
-            iteration       <= 3'd0;
+            gain_sum        <= 1'b0;
             gain_round      <= 1'b0;
             ref_valid       <= 1'b0;
         end else begin
@@ -103,7 +109,7 @@ module cpd_reference_gen (
             angle_step      <= (step_next >= STEP_ANGLE_FIRST) && (step_next <= STEP_ANGLE_LAST);
             angle_iteration <= 3'(step_next - STEP_ANGLE_FIRST);
             cordic_step     <= (step_next >= STEP_CORDIC_FIRST) && (step_next <= STEP_CORDIC_LAST);
-            iteration       <= 3'(step_next - STEP_CORDIC_FIRST);
+            gain_sum        <= (step_next == STEP_GAIN_SUM);
             gain_round      <= (step_next == STEP_GAIN_ROUND);
             ref_valid       <= gain_round;
         end
@@ -206,39 +212,52 @@ module cpd_reference_gen (
 
     // The final product takes its quarter turn while it is rounded, so each
     // component is placed by quadrant and, where needed, rounded negated.
+    // The sum controls lead the write controls by one step.
+    logic sum_first_next;
+    logic sum_second_next;
+    logic sum_real_next;
+    logic sum_final_next;
+    logic negate_next;
     logic first_next;
     logic second_next;
     logic real_next;
     logic imag_next;
     logic final_next;
-    logic negate_next;
 
+    logic negate;
+    logic lane1_invert;
+    logic round_negate;
     logic final_write;
     logic plain_write;
     logic write_to_imag;
-    logic negate;
-    logic lane1_invert;
+
+    assign sum_first_next  = (step_next == STEP_FIRST_CROSS)  || (step_next == STEP_FIRST_REAL);
+    assign sum_second_next = (step_next == STEP_SECOND_CROSS) || (step_next == STEP_SECOND_REAL);
+    assign sum_real_next   = (step_next == STEP_FIRST_CROSS)  || (step_next == STEP_SECOND_CROSS);
+    assign sum_final_next  = third_order ? sum_second_next : sum_first_next;
+    assign negate_next     = sum_final_next & (sum_real_next ? quadrant[1] : quadrant[1] ^ quadrant[0]);
 
     assign first_next  = (step_next == STEP_FIRST_REAL)  || (step_next == STEP_FIRST_IMAG);
     assign second_next = (step_next == STEP_SECOND_REAL) || (step_next == STEP_SECOND_IMAG);
     assign real_next   = (step_next == STEP_FIRST_REAL)  || (step_next == STEP_SECOND_REAL);
     assign imag_next   = (step_next == STEP_FIRST_IMAG)  || (step_next == STEP_SECOND_IMAG);
     assign final_next  = third_order ? second_next : first_next;
-    assign negate_next = final_next & (real_next ? quadrant[1] : quadrant[1] ^ quadrant[0]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            negate        <= 1'b0;
+            lane1_invert  <= 1'b0;
+            round_negate  <= 1'b0;
             final_write   <= 1'b0;
             plain_write   <= 1'b0;
             write_to_imag <= 1'b0;
-            negate        <= 1'b0;
-            lane1_invert  <= 1'b0;
         end else begin
+            negate        <= negate_next;
+            lane1_invert  <= negate_next ^ sum_real_next;
+            round_negate  <= negate;
             final_write   <= final_next;
             plain_write   <= third_order & first_next;
             write_to_imag <= final_next ? (real_next ? quadrant[0] : ~quadrant[0]) : imag_next;
-            negate        <= negate_next;
-            lane1_invert  <= negate_next ^ real_next;
         end
     end
 
@@ -276,32 +295,9 @@ module cpd_reference_gen (
     end
 
     // ------------------------------------------------------------------------
-    // Multiplier lanes, second stage with rounding
+    // Multiplier lanes, sum stage
     // ------------------------------------------------------------------------
 
-    function automatic logic signed [16:0] saturate16(input logic signed [SUM_BITS-1:0] value);
-        if (value > SUM_BITS'(32767)) begin
-            saturate16 = 17'sd32767;
-        end else if (value < SUM_BITS'(-32768)) begin
-            saturate16 = -17'sd32768;
-        end else begin
-            saturate16 = value[16:0];
-        end
-    endfunction
-
-    function automatic logic signed [16:0] saturate16_negated(input logic signed [SUM_BITS-1:0] value);
-        if (value > SUM_BITS'(32768)) begin
-            saturate16_negated = 17'sd32768;
-        end else if (value < SUM_BITS'(-32767)) begin
-            saturate16_negated = -17'sd32767;
-        end else begin
-            saturate16_negated = value[16:0];
-        end
-    endfunction
-
-    logic signed [SUM_BITS-1:0] lane0_product;
-    logic signed [SUM_BITS-1:0] lane1_product;
-    logic signed [SUM_BITS-1:0] gain_re_sum;
     logic signed [SUM_BITS-1:0] lane0_mask;
     logic signed [SUM_BITS-1:0] lane1_mask;
     logic signed [SUM_BITS-1:0] lane0_high_term;
@@ -310,11 +306,12 @@ module cpd_reference_gen (
     logic signed [SUM_BITS-1:0] lane1_low_term;
     logic signed [SUM_BITS-1:0] round_bias;
     logic signed [SUM_BITS-1:0] sum;
-    logic signed [SUM_BITS-1:0] sum_shifted;
+    logic signed [SUM_BITS-1:0] lane0_product;
+    logic signed [SUM_BITS-1:0] lane1_product;
+    logic signed [SUM_BITS-1:0] gain_re_sum;
     logic signed [SUM_BITS-1:0] gain_im_sum;
-    logic signed [16:0]         rounded;
-    logic signed [16:0]         rounded_gain_re;
-    logic signed [16:0]         rounded_gain_im;
+    logic signed [HELD_BITS-1:0] sum_held;
+    logic signed [HELD_BITS-1:0] gain_im_held;
 
     // A negated component is rounded as -floor((t + 2^14) / 2^15), which equals
     // floor((-t + 2^14 - 1) / 2^15), and its clamp range moves up by one. Terms
@@ -331,22 +328,53 @@ module cpd_reference_gen (
     assign lane1_high_term = (SUM_BITS'(lane1_high) ^ lane1_mask) <<< 8;
     assign lane1_low_term  = SUM_BITS'(lane1_low) ^ lane1_mask;
     assign round_bias      = (negate ? SUM_BITS'(256) : '0) + SUM_BITS'(16384) + (lane1_invert ? SUM_BITS'(257) : '0);
+    assign sum             = lane0_high_term + lane0_low_term + lane1_high_term + lane1_low_term + round_bias;
 
-    // Rounding and saturation
-    assign sum         = lane0_high_term + lane0_low_term + lane1_high_term + lane1_low_term + round_bias;
-    assign sum_shifted = sum >>> 15;
-    assign rounded     = negate ? saturate16_negated(sum_shifted) : saturate16(sum_shifted);
+    // Gain sums
+    // Each component is summed from its own lane, and no product is negated
+    // in that step.
+    assign lane0_product = (SUM_BITS'(lane0_high) <<< 8) + SUM_BITS'(lane0_low);
+    assign gain_re_sum   = lane0_product + SUM_BITS'(65536);
+    assign lane1_product = (SUM_BITS'(lane1_high) <<< 8) + SUM_BITS'(lane1_low);
+    assign gain_im_sum   = lane1_product + SUM_BITS'(65536);
 
-    // Gain rounding
-    // Each component is rounded from its own lane, so that the gain step stays
-    // out of the shared sum, where it drove the lane 1 terms, the bias and
-    // the shift ahead of the carry chain. No product is negated in that step.
-    assign lane0_product   = (SUM_BITS'(lane0_high) <<< 8) + SUM_BITS'(lane0_low);
-    assign gain_re_sum     = lane0_product + SUM_BITS'(65536);
-    assign rounded_gain_re = saturate16(gain_re_sum >>> 17);
-    assign lane1_product   = (SUM_BITS'(lane1_high) <<< 8) + SUM_BITS'(lane1_low);
-    assign gain_im_sum     = lane1_product + SUM_BITS'(65536);
-    assign rounded_gain_im = saturate16(gain_im_sum >>> 17);
+    // The sums are held from bit 15 up, the bits that rounding keeps
+    always_ff @(posedge datapath_clk) begin
+        sum_held     <= HELD_BITS'((gain_sum ? gain_re_sum : sum) >>> 15);
+        gain_im_held <= HELD_BITS'(gain_im_sum >>> 17);
+    end
+
+    // ------------------------------------------------------------------------
+    // Multiplier lanes, rounding stage
+    // ------------------------------------------------------------------------
+
+    function automatic logic signed [16:0] saturate16(input logic signed [HELD_BITS-1:0] value);
+        if (value > HELD_BITS'(32767)) begin
+            saturate16 = 17'sd32767;
+        end else if (value < HELD_BITS'(-32768)) begin
+            saturate16 = -17'sd32768;
+        end else begin
+            saturate16 = value[16:0];
+        end
+    endfunction
+
+    function automatic logic signed [16:0] saturate16_negated(input logic signed [HELD_BITS-1:0] value);
+        if (value > HELD_BITS'(32768)) begin
+            saturate16_negated = 17'sd32768;
+        end else if (value < HELD_BITS'(-32767)) begin
+            saturate16_negated = -17'sd32767;
+        end else begin
+            saturate16_negated = value[16:0];
+        end
+    endfunction
+
+    logic signed [16:0] rounded;
+    logic signed [16:0] rounded_gain_re;
+    logic signed [16:0] rounded_gain_im;
+
+    assign rounded         = round_negate ? saturate16_negated(sum_held) : saturate16(sum_held);
+    assign rounded_gain_re = saturate16(sum_held >>> 2);
+    assign rounded_gain_im = saturate16(gain_im_held);
 
     // ------------------------------------------------------------------------
     // CORDIC angle, one step ahead of the vector
@@ -395,17 +423,78 @@ module cpd_reference_gen (
     // CORDIC vector, two iterations per step
     // ------------------------------------------------------------------------
 
-    logic [3:0]         shift_even;
-    logic [3:0]         shift_odd;
-    logic [4:0]         shift_both;
-    logic [20:0]        below_odd;
+    // The shifts are selected by one-hot iteration flops, one set for each
+    // shifter. Kept apart, they spare the shifters the buffer tree that one
+    // shared iteration count needed.
+    logic [6:0] select_even_re;
+    logic [6:0] select_even_im;
+    logic [6:0] select_odd_re;
+    logic [6:0] select_odd_im;
+    logic [6:0] select_both_re;
+    logic [6:0] select_both_im;
+    logic [6:0] select_carry_re;
+    logic [6:0] select_carry_im;
+
+    logic [6:0] select_next;
+
+    always_comb begin
+        for (int k = 0; k < 7; k++) begin
+            select_next[k] = (step_next == STEP_CORDIC_FIRST + 5'(k));
+        end
+    end
+
+    // The multiplier gate closes after the last step, whose next step selects
+    // nothing, so the flops rest at zero.
+    (* keep *)
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_even_re  <= '0;
+            select_even_im  <= '0;
+            select_odd_re   <= '0;
+            select_odd_im   <= '0;
+            select_both_re  <= '0;
+            select_both_im  <= '0;
+            select_carry_re <= '0;
+            select_carry_im <= '0;
+        end else begin
+            select_even_re  <= select_next;
+            select_even_im  <= select_next;
+            select_odd_re   <= select_next;
+            select_odd_im   <= select_next;
+            select_both_re  <= select_next;
+            select_both_im  <= select_next;
+            select_carry_re <= select_next;
+            select_carry_im <= select_next;
+        end
+    end
+
+    function automatic logic signed [20:0] select_shift(input logic signed [20:0] value,
+                                                        input logic [6:0] select,
+                                                        input int first, input int pitch);
+        logic signed [20:0] shifted;
+        select_shift = '0;
+        for (int k = 0; k < 7; k++) begin
+            shifted      = value >>> (first + pitch * k);
+            select_shift = select_shift | (shifted & {21{select[k]}});
+        end
+    endfunction
+
+    // Carry into bit 2k + 1 of a + b + carry_in, for the selected k
+    function automatic logic select_carry(input logic [20:0] a, input logic [20:0] b,
+                                          input logic carry_in, input logic [6:0] select);
+        logic [14:0] low;
+        low = 15'(a[13:0]) + 15'(b[13:0]) + 15'(carry_in);
+        select_carry = 1'b0;
+        for (int k = 0; k < 7; k++) begin
+            select_carry = select_carry | (select[k] & (low[2*k+1] ^ a[2*k+1] ^ b[2*k+1]));
+        end
+    endfunction
+
     logic signed [20:0] even_re_shifted;
     logic signed [20:0] even_im_shifted;
     logic signed [20:0] even_re_step;
     logic signed [20:0] even_im_step;
     logic               even_im_carry;
-    logic [21:0]        low_re;
-    logic [21:0]        low_im;
     logic               carry_re;
     logic               carry_im;
     logic signed [20:0] odd_re_shifted;
@@ -416,19 +505,16 @@ module cpd_reference_gen (
     logic signed [20:0] odd_re_cross;
     logic signed [20:0] odd_im_step;
     logic signed [20:0] odd_im_cross;
-    logic               odd_re_carry;
-    logic               odd_im_carry;
-    logic               odd_im_round;
+    logic signed [20:0] next_re_clear;
+    logic signed [20:0] next_re_set;
+    logic signed [20:0] next_im_clear;
+    logic signed [20:0] next_im_set;
     logic signed [20:0] next_re;
     logic signed [20:0] next_im;
 
-    assign shift_even = {iteration, 1'b0};
-    assign shift_odd  = {iteration, 1'b1};
-    assign shift_both = {iteration, 2'b01};
-
     // Even iteration
-    assign even_re_shifted = vector_re >>> shift_even;
-    assign even_im_shifted = vector_im >>> shift_even;
+    assign even_re_shifted = select_shift(vector_re, select_even_re, 0, 2);
+    assign even_im_shifted = select_shift(vector_im, select_even_im, 0, 2);
     assign even_re_step    = even_im_shifted ^ {21{turn_even}};
     assign even_im_step    = even_re_shifted ^ {21{~turn_even}};
     assign even_im_carry   = ~turn_even;
@@ -438,31 +524,42 @@ module cpd_reference_gen (
     // shifter between two carry chains. A shifted sum is instead the sum of
     // the shifted terms plus the carry out of the bits shifted away, and a
     // ones' complement taken over that sum moves onto its terms, so each
-    // component is one carry-save sum of register values. The carries come
-    // from the low bits alone. This equals the two iterations in turn while
-    // the middle values stay within 21 bits, which every reachable vector
-    // does (at most 2^18.3 in magnitude).
-    assign below_odd       = (21'd1 << shift_odd) - 21'd1;
-    assign low_re          = 22'(vector_re & below_odd) + 22'(even_re_step & below_odd) + {21'd0, turn_even};
-    assign low_im          = 22'(vector_im & below_odd) + 22'(even_im_step & below_odd) + {21'd0, even_im_carry};
-    assign carry_re        = low_re[shift_odd];
-    assign carry_im        = low_im[shift_odd];
-    assign odd_re_shifted  = vector_re >>> shift_odd;
-    assign odd_im_shifted  = vector_im >>> shift_odd;
-    assign both_re_shifted = vector_re >>> shift_both;
-    assign both_im_shifted = vector_im >>> shift_both;
+    // component is one carry-save sum of register values. This equals the
+    // two iterations in turn while the middle values stay within 21 bits,
+    // which every reachable vector does (at most 2^18.3 in magnitude, checked
+    // below).
+    assign carry_re        = select_carry(vector_re, even_re_step, turn_even, select_carry_re);
+    assign carry_im        = select_carry(vector_im, even_im_step, even_im_carry, select_carry_im);
+    assign odd_re_shifted  = select_shift(vector_re, select_odd_re, 1, 2);
+    assign odd_im_shifted  = select_shift(vector_im, select_odd_im, 1, 2);
+    assign both_re_shifted = select_shift(vector_re, select_both_re, 1, 4);
+    assign both_im_shifted = select_shift(vector_im, select_both_im, 1, 4);
     assign odd_re_step     = odd_im_shifted ^ {21{turn_odd}};
     assign odd_re_cross    = both_re_shifted ^ {21{~turn_even ^ turn_odd}};
     assign odd_im_step     = odd_re_shifted ^ {21{~turn_odd}};
     assign odd_im_cross    = both_im_shifted ^ {21{turn_even ^ ~turn_odd}};
-    assign odd_re_carry    = turn_odd ^ carry_im;
-    assign odd_im_carry    = ~turn_odd;
-    assign odd_im_round    = ~turn_odd ^ carry_re;
 
-    assign next_re = vector_re + even_re_step + odd_re_step + odd_re_cross
-                   + {20'd0, turn_even} + {20'd0, odd_re_carry} + {20'd0, turn_odd};
-    assign next_im = vector_im + even_im_step + odd_im_step + odd_im_cross
-                   + {20'd0, even_im_carry} + {20'd0, odd_im_round} + {20'd0, odd_im_carry};
+    // The carries from the low bits come last, so both sums are formed
+    // and the carry selects one. The select is written as gates, because
+    // synthesis shares two adders that feed one multiplexer, which would put
+    // the carry back in front of the sum.
+    assign next_re_clear = vector_re + even_re_step + odd_re_step + odd_re_cross
+                         + {20'd0, turn_even} + {19'd0, turn_odd, 1'b0};
+    assign next_re_set   = even_re_step + 21'd1 + vector_re + odd_re_cross + odd_re_step
+                         + {20'd0, turn_even};
+    assign next_im_clear = vector_im + even_im_step + odd_im_step + odd_im_cross
+                         + {20'd0, even_im_carry} + {19'd0, ~turn_odd, 1'b0};
+    assign next_im_set   = even_im_step + 21'd1 + vector_im + odd_im_cross + odd_im_step
+                         + {20'd0, even_im_carry};
+    assign next_re = (next_re_set & {21{carry_im}}) | (next_re_clear & {21{~carry_im}});
+    assign next_im = (next_im_set & {21{carry_re}}) | (next_im_clear & {21{~carry_re}});
+
+    // Reachable range of the vector
+    always @(posedge clk) begin
+        if (cordic_step) begin
+            assert ((vector_re[20] == vector_re[19]) && (vector_im[20] == vector_im[19]));
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Vector registers

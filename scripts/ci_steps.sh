@@ -55,6 +55,8 @@ step "clock gate activity against the specification" \
     python3 scripts/gate_activity_check.py
 step "activity check refuses a stuck gate enable" \
     bash scripts/gate_activity_selftest.sh
+step "CORDIC range assertion refuses an out-of-range vector" \
+    bash scripts/cordic_range_selftest.sh
 step "flow through placement" \
     make --no-print-directory -f flow/flow.mk flow-place
 step "placed database: constraints, macros, supplies" \

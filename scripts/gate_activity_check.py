@@ -30,7 +30,7 @@ TOLERANCE = 0.1
 ROUNDING = 0.05
 
 SECTION = "Activity and gated banks"
-COLUMN = "clocked in 1.1 (%)"
+COLUMN = "clocked in 1.3 (%)"
 
 
 def fail(message):

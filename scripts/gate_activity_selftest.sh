@@ -36,10 +36,10 @@ patch --batch --forward --silent -p1 -d "$work/fault" <"$fault" || fail "$fault 
 cmp -s rtl/cpd_reference_gen.sv "$work/fault/rtl/cpd_reference_gen.sv" && fail "$fault changed nothing"
 echo "edit: $gate enabled in every cycle, in $work/fault/rtl"
 
-# Specification without the column of release 1.1
-sed 's/clocked in 1\.1 (%)/clocked in 1.x (%)/' doc/specification.rst >"$work/no_table.rst"
-cmp -s doc/specification.rst "$work/no_table.rst" && fail "the specification has no column 'clocked in 1.1 (%)'"
-echo "edit: specification whose table lacks the column 'clocked in 1.1 (%)'"
+# Specification without the column of release 1.3
+sed 's/clocked in 1\.3 (%)/clocked in 1.x (%)/' doc/specification.rst >"$work/no_table.rst"
+cmp -s doc/specification.rst "$work/no_table.rst" && fail "the specification has no column 'clocked in 1.3 (%)'"
+echo "edit: specification whose table lacks the column 'clocked in 1.3 (%)'"
 
 # Specification with one unreadable share
 sed '/``u_operand_gate``/s/ \([0-9]*\)\.\([0-9]\)\( *``u_operand_gate\)/ \1,\2\3/' doc/specification.rst \
@@ -93,7 +93,7 @@ echo
 judge "RTL with $gate always open" $fault_status "$work/fault.log" "^FAIL +$gate "
 echo "          $fault_line"
 grep -E '^FAIL +u_' "$work/fault.log" | grep -vF "$fault_line" | sed 's/^/          /'
-judge "specification without the column of release 1.1" $no_table_status "$work/no_table.log" "has no table with a column"
+judge "specification without the column of release 1.3" $no_table_status "$work/no_table.log" "has no table with a column"
 judge "specification with an unreadable share" $bad_share_status "$work/bad_share.log" "cannot read the share"
 
 # ============================================================================

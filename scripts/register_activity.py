@@ -67,15 +67,21 @@ bank("u_sample_store", "upstream blocks", ["upstream_blocks"],
 
 # Reference generator
 bank("u_reference_gen", "step decodes",
-     ["step", "angle_step", "angle_iteration", "cordic_step", "iteration", "gain_round", "ref_valid"])
+     ["step", "angle_step", "angle_iteration", "cordic_step", "gain_sum", "gain_round", "ref_valid"])
 bank("u_reference_gen", "NCO phase", ["phase"], "instant_valid", "u_instant_gate@1.1")
 bank("u_reference_gen", "rounding controls",
-     ["final_write", "plain_write", "write_to_imag", "negate", "lane1_invert"])
+     ["negate", "lane1_invert", "round_negate", "final_write", "plain_write", "write_to_imag"])
 bank("u_reference_gen", "instant registers",
      ["second_held", "gain_held", "third_order", "quadrant", "us_held", "epoch_held"],
      "instant_valid", "u_clock_gate@1.0 u_instant_gate@1.1")
 bank("u_reference_gen", "lane products", ["lane0_high", "lane0_low", "lane1_high", "lane1_low"],
      "instant_valid || busy", "u_clock_gate@1.0")
+bank("u_reference_gen", "lane sums", ["sum_held", "gain_im_held"],
+     "instant_valid || busy", "u_clock_gate@1.0", since="1.1")
+bank("u_reference_gen", "CORDIC shift selects",
+     ["select_even_re", "select_even_im", "select_odd_re", "select_odd_im",
+      "select_both_re", "select_both_im", "select_carry_re", "select_carry_im"],
+     "instant_valid || busy", "u_clock_gate@1.0", since="1.1")
 bank("u_reference_gen", "CORDIC angle", ["angle", "turn_even", "turn_odd"],
      "instant_valid || angle_step", "u_clock_gate@1.0 u_angle_gate@1.1")
 bank("u_reference_gen", "vector, real", ["vector_re"],
@@ -85,7 +91,7 @@ bank("u_reference_gen", "vector, imaginary", ["vector_im"],
      "cordic_step || instant_valid || ((final_write || plain_write) && write_to_imag) || gain_round",
      "u_clock_gate@1.0 u_vector_imag_gate@1.1")
 bank("u_reference_gen", "lane B operands", ["lane0_b", "lane1_b"],
-     "instant_valid || step == 4'd1 || step == 4'd4 || step == 4'd3 || step == 4'd5",
+     "instant_valid || step == 5'd1 || step == 5'd5 || step == 5'd4 || step == 5'd7",
      "u_clock_gate@1.0 u_operand_gate@1.1")
 
 # Scheduler
@@ -169,6 +175,7 @@ bank("u_engine.u_accumulator", "tag pipeline", ["tag_bin", "tag_parity"], "1'b1"
      "u_datapath_gate@1.1")
 bank("u_engine.u_accumulator", "MAC pipeline",
      ["upstream_real", "upstream_imag", "reference_real", "reference_imag",
+      "real_real_nibble", "imag_imag_nibble", "real_imag_nibble", "imag_real_nibble",
       "real_real_high", "real_real_low", "imag_imag_high", "imag_imag_low",
       "real_imag_high", "real_imag_low", "imag_real_high", "imag_real_low",
       "product_real", "product_imag", "shifted_real", "shifted_imag",
