@@ -337,7 +337,6 @@ module cpd_locator #(
     // Sample store and scheduler
     // ------------------------------------------------------------------------
 
-    logic [13:0] macro_blocked;
     logic        memory_blocked;
     logic        reference_restart;
     logic        counts_clear;
@@ -350,7 +349,22 @@ module cpd_locator #(
     logic [11:0] reference_count;
     logic [1:0]  upstream_blocks;
 
-    assign memory_blocked = bist_active | (|macro_blocked);
+    // Sample store's copy of the wrappers' BIST enable pipeline
+    // Each wrapper holds the same pipeline, so one copy gives the OR of their
+    // blocked outputs. The copy beside the store keeps its gate enable off an
+    // OR of fourteen wrappers across the die.
+    logic store_bist_macro;
+    logic store_bist_last;
+    logic store_bist_settled;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        store_bist_macro   <= bist_en;
+        store_bist_last    <= store_bist_macro;
+        store_bist_settled <= store_bist_last;
+    end
+
+    assign memory_blocked = bist_active | bist_en | store_bist_macro | store_bist_last | store_bist_settled;
 
     cpd_sample_store u_sample_store (
         .clk                (core_clk),
@@ -575,7 +589,6 @@ module cpd_locator #(
         .func_wdata      (dl_wdata),
         .func_wmask      (dl_wmask),
         .rdata           (dl0_rdata),
-        .blocked         (macro_blocked[0]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -598,7 +611,6 @@ module cpd_locator #(
         .func_wdata      (dl_wdata),
         .func_wmask      (dl_wmask),
         .rdata           (dl1_rdata),
-        .blocked         (macro_blocked[1]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -621,7 +633,6 @@ module cpd_locator #(
         .func_wdata      (dl_wdata),
         .func_wmask      (dl_wmask),
         .rdata           (dl2_rdata),
-        .blocked         (macro_blocked[2]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -644,7 +655,6 @@ module cpd_locator #(
         .func_wdata      (dl_wdata),
         .func_wmask      (dl_wmask),
         .rdata           (dl3_rdata),
-        .blocked         (macro_blocked[3]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -667,7 +677,6 @@ module cpd_locator #(
         .func_wdata      (ub_wdata),
         .func_wmask      (ub_wmask),
         .rdata           (ub_rdata),
-        .blocked         (macro_blocked[4]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -690,7 +699,6 @@ module cpd_locator #(
         .func_wdata      (wdata_even),
         .func_wmask      ({32{1'b1}}),
         .rdata           (wb0_rdata),
-        .blocked         (macro_blocked[5]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -713,7 +721,6 @@ module cpd_locator #(
         .func_wdata      (wdata_odd),
         .func_wmask      ({32{1'b1}}),
         .rdata           (wb1_rdata),
-        .blocked         (macro_blocked[6]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -736,7 +743,6 @@ module cpd_locator #(
         .func_wdata      (wdata_even),
         .func_wmask      ({32{1'b1}}),
         .rdata           (wb2_rdata),
-        .blocked         (macro_blocked[7]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -759,7 +765,6 @@ module cpd_locator #(
         .func_wdata      (wdata_odd),
         .func_wmask      ({32{1'b1}}),
         .rdata           (wb3_rdata),
-        .blocked         (macro_blocked[8]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -782,7 +787,6 @@ module cpd_locator #(
         .func_wdata      (tw_macro_wdata),
         .func_wmask      ({32{1'b1}}),
         .rdata           (tw_rdata_macro),
-        .blocked         (macro_blocked[9]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men_tw),
@@ -805,7 +809,6 @@ module cpd_locator #(
         .func_wdata      (wdata_even),
         .func_wmask      ({32{1'b1}}),
         .rdata           (cr0_rdata),
-        .blocked         (macro_blocked[10]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -828,7 +831,6 @@ module cpd_locator #(
         .func_wdata      (wdata_odd),
         .func_wmask      ({32{1'b1}}),
         .rdata           (cr1_rdata),
-        .blocked         (macro_blocked[11]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -851,7 +853,6 @@ module cpd_locator #(
         .func_wdata      (acc_wdata),
         .func_wmask      ({64{1'b1}}),
         .rdata           (acc0_rdata),
-        .blocked         (macro_blocked[12]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),
@@ -874,7 +875,6 @@ module cpd_locator #(
         .func_wdata      (acc_wdata),
         .func_wmask      ({64{1'b1}}),
         .rdata           (acc1_rdata),
-        .blocked         (macro_blocked[13]),
         .bist_en         (bist_en),
         .bist_clear      (bist_clear),
         .bist_men        (bist_men),

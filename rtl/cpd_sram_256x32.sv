@@ -15,7 +15,6 @@ module cpd_sram_256x32 (
     input  logic [31:0]  func_wdata,
     input  logic [31:0]  func_wmask,
     output logic [31:0]  rdata,
-    output logic         blocked,
 
     // BIST port
     input  logic         bist_en,
@@ -37,6 +36,7 @@ module cpd_sram_256x32 (
     logic             bist_enable_settled;
     logic             bist_guard;
     logic [WIDTH-1:0] macro_dout;
+    logic             blocked;
     logic             mismatch;
     logic             macro_enabled;
     logic             macro_men;
