@@ -84,11 +84,14 @@ export POST_PDN_TCL        = $(FLOW_DIR)/pdn_taps.tcl
 
 # Estimates use the platform's wire parasitics scaled to what sign-off
 # extracted (set_rc.tcl), and repair keeps margins on slew, capacitance and
-# setup for the rest of the gap.
+# setup for the rest of the gap. At a setup margin of 0.1 ns the tree's
+# repair left the multiplier, CORDIC and rounding paths at +0.1 ns on
+# minimum-size cells (trial p7); at 0.2 ns they ended at +0.18 to +0.44 ns
+# (trial p7b).
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
-export SETUP_SLACK_MARGIN    = 0.1
+export SETUP_SLACK_MARGIN    = 0.2
 
 export IO_PLACER_H           = Metal3
 export IO_PLACER_V           = Metal4
