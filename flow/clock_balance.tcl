@@ -1,6 +1,6 @@
 # =============================================================================
 # clock_balance.tcl
-# Clock group balance on the routed tree
+# Clock group balance on the estimated and routed tree
 # =============================================================================
 
 # The tree builder balances its branches on placement estimates, and
@@ -8,24 +8,29 @@
 # skew 0.889 ns on core_clk). Here the arrival range of every group of
 # registers below a band buffer or a clock gate is centred on one time,
 # measured on the extracted routing, by moving the group's root to another
-# net of the trunk above it and padding it with buffers. The SRAM branches then get the lead
-# on the new register mean. A group or SRAM within the dead band keeps its
+# net of the trunk above it and padding it with buffers. The SRAM branches
+# then get the lead on the new register mean. At the tree stage (round cts)
+# the same is done on the placement estimate, where a late group may also
+# take a feed from an earlier trunk net, and the SRAM branches are left to
+# flow/macro_clock.tcl. A group or SRAM within the dead band keeps its
 # tap, so that a later round only mends what the previous one left.
 # A group root moves only to a tree net of its own band whose driver stands
 # within 400 um. Moves over longer wires and across macro stacks were
 # misread by up to 0.4 ns once routed, since a clock gate's delay follows
 # the slew at its input (route-10, first round).
-set ::balance_clocks     {core_clk}
-set ::balance_dead_band  0.04
-set ::balance_lead       0.65
-set ::balance_reach      400.0
-set ::balance_beside     150.0
-set ::balance_window     0.34
-set ::balance_sram_reach 1200.0
-set ::balance_pad_delay  0.100
-set ::balance_fanout     8
-set ::balance_master     [[ord::get_db] findMaster sg13g2_buf_8]
-set ::balance_wire_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::balance_clocks        {core_clk}
+set ::balance_dead_band     0.04
+set ::balance_lead          0.65
+set ::balance_reach         400.0
+set ::balance_beside        150.0
+set ::balance_window        0.34
+set ::balance_sram_reach    1200.0
+set ::balance_feed_reach    1600.0
+set ::balance_pad_delay     0.100
+set ::balance_cts_pad_delay 0.12
+set ::balance_fanout        8
+set ::balance_master        [[ord::get_db] findMaster sg13g2_buf_8]
+set ::balance_wire_master   [[ord::get_db] findMaster sg13g2_buf_16]
 
 # The last round of repair (::balance_sram_only set by flow/eco.tcl) moves
 # no register group, so that its hold repair reads routed register clocks.
@@ -354,6 +359,28 @@ proc balance_unpad {input {dry 0}} {
     return [list $net $arrival]
 }
 
+# Pads above a root's input, and whether the chain starts with a feed (a
+# pad of the wire master beside its tap's driver)
+proc balance_chain {input} {
+    set net [$input getNet]
+    set count 0
+    set fed 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![balance_is_pad [$driver getInst]] || [balance_loads $net] > 1} {
+            return [list $count $fed]
+        }
+        set pad [$driver getInst]
+        incr count
+        set fed [expr {[$pad getMaster] eq $::balance_wire_master}]
+        set net [[$pad findITerm A] getNet]
+    }
+}
+
+proc balance_fed {input} {
+    return [lindex [balance_chain $input] 1]
+}
+
 # The tap and pad count that bring a root's input nearest a wanted arrival,
 # with the pad delay measured on the master beside the root. With isolate
 # set, a net other than the known one is taken through one pad at least
@@ -403,7 +430,11 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
         set beside [expr {$beside_driver ne "" && $net ne $known_net && $isolate != 2
                           && [balance_distance $beside_driver $driver] <= $::balance_beside}]
         if {$banded && [balance_band $driver] != $band && !$beside} {
-            continue
+            lassign [[$driver getInst] getLocation] dx dy
+            lassign [[$input getInst] getLocation] ix iy
+            if {$banded != 2 || [clock_crosses_macro $dx $dy $ix $iy]} {
+                continue
+            }
         }
         set distance [balance_distance $driver $input]
         if {$distance > $reach && $net ne [$input getNet] && !$beside} {
@@ -439,10 +470,10 @@ proc balance_choose {input candidates wanted pad_delay known {reach ""} {isolate
     return $best
 }
 
-# An SRAM branch on the routed tree keeps its long wire: its feed moves
-# only between the present tap and the nets beside that tap's driver, and
-# pads are added or taken off, so the measured delay from the feed's input
-# to the branch buffer holds. A branch moved to a far tap misread that wire
+# An SRAM branch, or a group on a feed, keeps its long wire on the routed
+# tree: its feed moves only between the present tap and the nets beside
+# that tap's driver, and pads are added or taken off, so the measured delay
+# from the feed's input to the branch buffer holds. A branch moved to a far tap misread that wire
 # by 0.1 to 0.3 ns, and three rounds left DL1's lead at 0.04 ns (route-13r).
 proc balance_choose_sram {input candidates wanted pad_delay known} {
     lassign $known known_net known_arrival
@@ -644,9 +675,58 @@ proc balance_spares {clock} {
     utl::info FLW 989 "$moved spare flops moved onto band-tree nets, $padded padded where they stand"
 }
 
+# Early leaves padded
+# At the tree stage a leaf buffer whose registers arrive well ahead of the
+# rest of their group takes pads before its input, so that the group's range
+# closes before its root is centred. The band S tree spread its 46 registers
+# over 0.36 ns (trial h1), which no move of its root can mend. Only leaves
+# that drive registers alone are padded, and none past the group's median.
+proc balance_leaves {clock} {
+    set block [ord::get_db_block]
+    set times [dict create]
+    set leaves [dict create]
+    foreach term [balance_registers $clock] {
+        set root [balance_root_of $term]
+        set driver [[$term getNet] getFirstOutput]
+        if {$root eq "" || $driver eq "NULL"} {
+            continue
+        }
+        set arrival [balance_arrival $term]
+        dict lappend times [$root getName] $arrival
+        set leaf [$driver getInst]
+        if {$leaf ne $root && [balance_is_buffer $leaf] && ![balance_is_pad $leaf]} {
+            dict lappend leaves [$leaf getName] [list [$root getName] $arrival]
+        }
+    }
+    set padded 0
+    dict for {name entries} $leaves {
+        set leaf [$block findInst $name]
+        set driven 0
+        foreach term [[[clock_output $leaf] getNet] getITerms] {
+            if {[$term isInputSignal] && [clock_output [$term getInst]] ne ""} {
+                set driven 1
+            }
+        }
+        if {$driven} {
+            continue
+        }
+        set group [lsort -real [dict get $times [lindex $entries 0 0]]]
+        set median [lindex $group [expr {[llength $group] / 2}]]
+        set high [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+        set pads [expr {int(($median - $high) / $::balance_cts_pad_delay + 0.3)}]
+        if {$pads < 1} {
+            continue
+        }
+        set input [clock_input $leaf]
+        balance_connect $input [$input getNet] $pads [string map {. _} $name]_balance
+        incr padded
+    }
+    utl::info FLW 979 "$padded early leaf buffers padded toward their group's median"
+}
+
 proc balance_clock {clock} {
     set block [ord::get_db_block]
-    set pad_delay $::balance_pad_delay
+    set pad_delay [expr {$::balance_round eq "cts" ? $::balance_cts_pad_delay : $::balance_pad_delay}]
     if {$::balance_round ne "cts" && !$::balance_sram_only} {
         balance_spares $clock
     }
@@ -660,14 +740,24 @@ proc balance_clock {clock} {
         }
     }
     balance_summary $clock "before balance"
+    if {$::balance_round eq "cts"} {
+        balance_leaves $clock
+    }
 
     # Register groups
-    # One pass: in this session a new wire has no parasitics and a pad
-    # reads 0.12 ns against 0.100 once routed, so a second pass measured on
-    # the edits overshot (route-6, second round). The next round measures
-    # the routed result instead.
+    # One pass on the routed tree: in this session a new wire has no
+    # parasitics and a pad reads 0.12 ns against 0.100 once routed, so a
+    # second pass measured on the edits overshot (route-6, second round).
+    # The next round measures the routed result instead. At the tree stage
+    # the edits are estimated like the rest of the tree, so four passes
+    # follow the load that moved roots add to their taps (eight read gates
+    # on one delay net made it 0.13 ns slower in trial h1's first run).
     set wires [dict create]
-    for {set pass 0} {$pass < ($::balance_sram_only ? 0 : 1)} {incr pass} {
+    set passes [expr {$::balance_sram_only ? 0 : ($::balance_round eq "cts" ? 4 : 1)}]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        if {$::balance_round eq "cts"} {
+            estimate_parasitics -placement
+        }
         set groups [balance_groups $clock]
         dict for {key figures} $groups {
             if {[dict exists $wires $key]} {
@@ -676,7 +766,12 @@ proc balance_clock {clock} {
                 dict set groups $key [list $count [expr {$mean + $wire}] [expr {$low + $wire}] [expr {$high + $wire}]]
             }
         }
-        set target [balance_target $groups]
+        # The centre is kept from the first pass at the tree stage, since
+        # pads added in one pass pulled the next pass's median 0.09 ns later
+        # (trial h1)
+        if {$pass == 0 || $::balance_round ne "cts"} {
+            set target [balance_target $groups]
+        }
         utl::info FLW 987 [format "%s pass %d: group ranges centred on %.3f ns" $clock [expr {$pass + 1}] $target]
         set moved 0
         dict for {key figures} $groups {
@@ -698,9 +793,75 @@ proc balance_clock {clock} {
             set input [clock_input $root]
             set unrouted [expr {[dict exists $wires $key] ? [dict get $wires $key] : 0.0}]
             set wanted [expr {[balance_arrival $input] + $offset + $unrouted}]
-            set known [balance_unpad $input]
             set candidates [balance_nets [balance_context $root] 0]
+
+            # Later passes at the tree stage first try the pad count alone
+            # on the present tap, which the estimate predicts well, since a
+            # move changes the load on two nets and was misjudged by up to
+            # 0.2 ns in trial h1
+            if {$::balance_round eq "cts" && $pass > 0} {
+                lassign [balance_chain $input] present fed
+                set pads [expr {$present + round($offset / $::balance_cts_pad_delay)}]
+                if {$pads != $present && $pads >= $fed} {
+                    set tap [lindex [balance_unpad $input] 0]
+                    balance_connect $input $tap $pads [string map {. _} $key]_balance [expr {$fed ? 2 : 0}]
+                    incr moved
+                    utl::info FLW 984 [format "%-46s %4d registers, %.3f to %.3f ns, %+.3f ns: tap %s and %d pads" \
+                        $key $count $low $high $offset [$tap getName] $pads]
+                    continue
+                }
+            }
+            # A group on a feed keeps its long wire on the routed tree, and
+            # only its pads change, as for an SRAM branch
+            if {$::balance_round ne "cts" && [balance_fed $input]} {
+                set known [balance_unpad $input 1]
+                set choice [balance_choose_sram $input $candidates $wanted $pad_delay $known]
+                if {$choice ne {}} {
+                    lassign $choice cost tap pads error
+                    balance_unpad $input
+                    balance_connect $input $tap $pads [string map {. _} $key]_balance 2
+                    incr moved
+                    utl::info FLW 988 [format "%-46s %4d registers, %.3f to %.3f ns, %+.3f ns: feed on %s and %d pads" \
+                        $key $count $low $high $offset [$tap getName] $pads]
+                    continue
+                }
+            }
+            set known [balance_unpad $input]
             set choice [balance_choose $input $candidates $wanted $pad_delay $known]
+
+            # A late group that no tap of its band within reach serves
+            # takes a feed from an earlier trunk net, placed beside that
+            # net's driver, with its long wire kept out of the macro stacks.
+            # The lowest net above its present tap that is early enough comes
+            # first, so that its paths to the groups beside it part as low in
+            # the tree as they can: band S's tree fed from the far half of the
+            # trunk put 0.15 ns of derate on the reference generator's paths
+            # (trial h1).
+            if {$::balance_round eq "cts" && $offset < 0.0 && ($choice eq {} || [lindex $choice 3] > $::balance_dead_band)} {
+                set fed {}
+                set net [$input getNet]
+                while {[set driver [$net getFirstOutput]] ne "NULL" && [set upper [clock_input [$driver getInst]]] ne ""} {
+                    set net [$upper getNet]
+                    if {$net in $candidates} {
+                        set fed [balance_choose $input [list $net] $wanted $pad_delay $known $::balance_feed_reach 2 2]
+                        if {$fed ne {} && [lindex $fed 3] <= $pad_delay / 2.0 && [lindex $fed 2] <= 3} {
+                            break
+                        }
+                        set fed {}
+                    }
+                }
+                if {$fed eq {}} {
+                    set fed [balance_choose $input $candidates $wanted $pad_delay $known $::balance_feed_reach 2 2]
+                }
+                if {$fed ne {} && ($choice eq {} || [lindex $fed 3] < [lindex $choice 3])} {
+                    lassign $fed cost tap pads error
+                    balance_connect $input $tap $pads [string map {. _} $key]_balance 2
+                    incr moved
+                    utl::info FLW 988 [format "%-46s %4d registers, %.3f to %.3f ns, %+.3f ns: feed on %s and %d pads" \
+                        $key $count $low $high $offset [$tap getName] $pads]
+                    continue
+                }
+            }
             # No tap in the root's band: on the routed tree it keeps its
             # net, padded anew. At the tree stage it is left alone, since
             # the estimate of a wire across a stack is not good enough.
@@ -713,7 +874,7 @@ proc balance_clock {clock} {
             }
             lassign $choice cost tap pads error
             set driver [$tap getFirstOutput]
-            if {$driver ne "NULL" && ($pads > 0 || $tap ne [$input getNet])} {
+            if {$::balance_round ne "cts" && $driver ne "NULL" && ($pads > 0 || $tap ne [$input getNet])} {
                 dict set wires $key [balance_connection_delay [balance_distance $driver $input]]
             }
             balance_connect $input $tap $pads [string map {. _} $key]_balance
@@ -725,9 +886,17 @@ proc balance_clock {clock} {
             break
         }
     }
+    if {$::balance_round eq "cts"} {
+        estimate_parasitics -placement
+    }
     set mean [balance_summary $clock "after balance"]
 
     # SRAM branches
+    # At the tree stage flow/macro_clock.tcl fits their pads once the groups
+    # are centred.
+    if {$::balance_round eq "cts"} {
+        return
+    }
     set wanted_sram [expr {$mean - $::balance_lead}]
     foreach port [get_property [get_clocks $clock] sources] {
         set ungated [balance_nets [[$block findBTerm [get_full_name $port]] getNet] 1]

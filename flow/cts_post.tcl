@@ -211,17 +211,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 972 "clock buffers sized: [join [lmap {change count} $sized {format "%d %s" $count $change}] {, }]"
 estimate_parasitics -placement
 
-# Sinks toward the median, the groups centred, then the SRAM branch
+# Sinks toward the median, the SRAM branches, then the groups centred
 # With the clock wires estimated from extraction the estimate holds to about
 # 0.15 ns between registers (trial c1), so the register groups below band
-# buffers and clock gates are centred here once, as the repair rounds do on
-# the routed tree. On trial c8's tree one pass took the estimated spread from
-# 0.35 to 0.30 ns.
+# buffers and clock gates are centred here, as the repair rounds do on the
+# routed tree. The SRAM branches come first, so that the groups are centred
+# with the feeds already loading the trunk, and their pads are then fitted
+# again for the lead on the new register mean.
 source [file join [file dirname [info script]] clock_sinks.tcl]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] macro_clock.tcl]
 set ::balance_round cts
 source [file join [file dirname [info script]] clock_balance.tcl]
-source [file join [file dirname [info script]] macro_clock.tcl]
+macro_clock_fit
+macro_clock_report
 
 # Clock buffers without loads
 # The sink moves can take every load off a buffer of the tree (route-14:
