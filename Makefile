@@ -63,12 +63,12 @@ final-checks:
 SPARE_RUN =
 
 spare-map:
-	SPARE_DB=$(CURDIR)/build/flow/results/ihp-sg13g2/cpd_locator/eco4/6_final.odb SPARE_SOURCE=$(SPARE_RUN) \
+	SPARE_DB=$(CURDIR)/build/flow/results/ihp-sg13g2/cpd_locator/eco5/6_final.odb SPARE_SOURCE=$(SPARE_RUN) \
 	    openroad -exit -no_init -no_splash scripts/spare_map.tcl
 
 # The correlation run's power and drop are signed off beside the main run,
 # against their own goal (signoff/cpd_locator_workload.toml).
-signoff: flow-eco4
+signoff: flow-eco5
 	@status=0; \
 	$(MAKE) --no-print-directory power-workload >build/power_workload.log 2>&1 & workload=$$!; \
 	$(SIGNOFF) || status=1; \
@@ -88,7 +88,7 @@ power-workload:
 
 # The views are built from the routed database of VIEWS_VARIANT, with the
 # parasitics of the sign-off run VIEWS_SIGNOFF_RUN (build/signoff/NAME).
-VIEWS_VARIANT     = eco4
+VIEWS_VARIANT     = eco5
 VIEWS_SIGNOFF_RUN = cpd_locator
 
 .PHONY: views

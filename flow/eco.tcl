@@ -23,7 +23,7 @@ file mkdir $eco_dir
 # rules changed 759 cells and rerouted 1,331 nets at once, and the rerouted
 # nets made new long detours (trial c: -0.365 ns at sign-off); applied in
 # the second round they changed 251 cells and left 5 slew misses (trial d).
-set ::later_rules [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) in {later last}}]
+set ::later_rules [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) in {later last skew}}]
 
 # -----------------------------------------------------------------------------
 # Extracted parasitics
@@ -519,8 +519,13 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 # routed register clock arrivals; it moves only SRAM branches that lead by
 # too little, each through a pad of its own at its tap (see
 # flow/clock_balance.tcl).
-set ::balance_sram_only [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "last"}]
+set ::balance_sram_only [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) in {last skew}}]
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Late groups and setup misses of the skew round (flow/eco_skew.tcl)
+if {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES) eq "skew"} {
+    source [file join [file dirname [info script]] eco_skew.tcl]
+}
 
 if {$::later_rules} {
     set_diodes_aside

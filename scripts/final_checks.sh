@@ -13,10 +13,10 @@ cd "$root" || exit 1
 # Inputs
 # ============================================================================
 
-# The database of the last repair round after routing (eco4 back to eco),
+# The database of the last repair round after routing (eco5 back to eco),
 # else the routed one
 results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
-for variant in eco eco2 eco3 eco4; do
+for variant in eco eco2 eco3 eco4 eco5; do
     if [ -f "$root/build/flow/results/ihp-sg13g2/cpd_locator/$variant/6_final.odb" ]; then
         results=$root/build/flow/results/ihp-sg13g2/cpd_locator/$variant
     fi

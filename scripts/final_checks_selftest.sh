@@ -20,10 +20,10 @@ fail() {
 
 # The bad inputs are made from the final database and chain map, or from
 # those given.
-# The database of the last repair round after routing (eco4 back to eco),
+# The database of the last repair round after routing (eco5 back to eco),
 # else the routed one
 results=$root/build/flow/results/ihp-sg13g2/cpd_locator/base
-for variant in eco eco2 eco3 eco4; do
+for variant in eco eco2 eco3 eco4 eco5; do
     if [ -f "$root/build/flow/results/ihp-sg13g2/cpd_locator/$variant/6_final.odb" ]; then
         results=$root/build/flow/results/ihp-sg13g2/cpd_locator/$variant
     fi

@@ -146,7 +146,7 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 # Results of the flow
 [vars]
 flow_dir     = "build/flow"
-flow_variant = "eco4"
+flow_variant = "eco5"
 
 # The workload and its window come from the configuration that includes
 # this file (cpd_locator.toml or cpd_locator_workload.toml).

@@ -14,7 +14,7 @@ source views/sessions.sh
 # Inputs
 # ============================================================================
 
-variant=${VIEWS_VARIANT:-eco4}
+variant=${VIEWS_VARIANT:-eco5}
 run=${VIEWS_SIGNOFF_RUN:-cpd_locator}
 out=${VIEWS_DIR:-$root/build/views}
 jobs=${VIEWS_JOBS:-2}
