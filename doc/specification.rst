@@ -516,14 +516,20 @@ The core clock tree drives the three logic bands. The macro clock pins hang on
 a branch of that tree that arrives about 0.65 ns ahead of the flip-flops that
 capture the macro outputs, because the macro read path cannot close at 7.5 ns
 without it (section 10.3). The macro clock pins are kept out of the tree
-builder, and each macro then gets a clock buffer fed from the point of the
-built tree whose arrival comes nearest that target, in the macro's own
-logic band where one is near enough. The long wire to the macro hangs on a
-feed buffer (``sg13g2_buf_16``) placed beside the driver of that tree net,
-and each tree net feeds one macro at most, so that the registers on the net
-keep their arrival. In route-10, four macro buffers on
-one net of the middle band's tree added 1,800 um of wire to it, and that
-half of the band routed 0.16 ns later than its estimate. The ``ring_clk`` tree serves the ring node in band
+builder. Once the tree is built each macro gets a branch of its own that
+leaves the trunk ahead of the band buffers: a feed buffer
+(``sg13g2_buf_16``) beside the driver of an early trunk net, the long wire,
+a repeater (``sg13g2_buf_16``) halfway along any wire over 1 mm, and
+``sg13g2_buf_8`` pads beside the macro ahead of its clock buffer. The pads
+are fitted on the estimate for the lead on the register mean, and the
+branch's wire runs through the channels, never around a macro stack. Of the
+trunk nets early enough, the branch takes the one from which its path parts
+latest from the path to the flip-flops behind the macro's read gate, which
+keeps the derate of section 8.4 low, and each trunk net takes two feeds at
+most. In route-10, four macro buffers hung straight on one net of the
+middle band's tree added 1,800 um of wire to it, and that half of the band
+routed 0.16 ns later than its estimate.
+The ``ring_clk`` tree serves the ring node in band
 N, and the ``tck`` tree serves the TAP in band S. In the test modes the three
 trees are driven by the tester at once, and shift hold between them is
 repaired at both corners.
@@ -575,15 +581,25 @@ to match long ones that were in fact fast. With the extracted figures
 0.29 ns later than estimated, about 0.14 ns of it common to all of them in
 the trunk from the pin.
 
-After the sinks are moved, the register groups below the band buffers and
-clock gates are centred once on the estimate, as described below for the
-routed tree. The remaining error and spread are balanced again on the routed
-database. In each of the first three repair rounds the
+After the sinks are moved and the macro branches built, the register groups
+below the band buffers and clock gates are centred on the estimate, as
+described below for the routed tree, in four passes that each estimate the
+tree anew. The centre is set by the first pass, and the later passes change
+only the pad count on the tap taken. A leaf buffer whose registers arrive
+well before the rest of its group takes pads up to the group's median, and a
+late group that no tap of its band within 400 um serves takes a feed from an
+earlier trunk net, built like a macro branch. The macro branches' pads are
+then fitted again on the new register mean. On trial h1's placement this
+gave 0.310 ns of register skew and SRAM leads of 0.585 to 0.666 ns on the
+estimate, against 0.410 ns and 0.358 to 0.715 ns before, with at most
+0.143 ns of derate on a read path (DL3, section 10.3). The remaining error
+and spread are balanced again on the routed database. In each of the first three repair rounds the
 registers of ``core_clk`` are grouped by the band buffer or clock gate above
 them, each group's arrival range is measured on the extracted routing, and
 each root is moved to another net of the trunk above it, within its own
 gating, within its logic band and within 400 um of the net's driver, and
 padded with ``sg13g2_buf_8`` cells, so that the ranges share one centre.
+A group on a feed keeps its long wire, and only its pads change.
 Beside the root a pad of ``sg13g2_buf_8`` is as fast as one of
 ``sg13g2_buf_16`` (0.124 against 0.123 ns into its own input at the slow
 corner) for half the input capacitance; release 1.0 and the release 1.1 runs
@@ -606,7 +622,12 @@ other loads keep their arrival. The fourth round
 moves no register group, so that its hold repair reads routed register
 clock arrivals. It only moves an SRAM branch that leads by less than
 0.57 ns, and only earlier, which widens the hold margin at that macro's
-inputs.
+inputs. A fifth round mends what the moves within 400 um cannot. A group
+whose latest register lies more than 0.37 ns after the earliest register of
+the clock takes a feed from an earlier net of its trunk, and the flip-flops
+that still miss setup take ``sg13g2_buf_8`` pads at their clock pins, as
+many as the paths they launch can spare (less 0.10 ns) and never past
+0.34 ns after the earliest register.
 
 8.4 Clock tree targets
 ----------------------
