@@ -883,10 +883,14 @@ host tells the revisions apart by the low byte of ID or by the IDCODE
 version field, and must not read STATUS bit 8 as a flag on a block whose ID
 low byte is 0x01.
 
-Release 1.3 is the same design at a core clock of up to 133.33 MHz (7.5 ns)
-instead of 120 MHz, and it keeps release 1.2's values above, ID and IDCODE
-included. Its ports, registers, frames, TAP and every cycle count seen at
-the ports are those of release 1.2: no register was added on a data path,
-and the readout, the butterfly and the block schedule keep their latencies.
-The chip's own identification tells a release 1.3 block from a release 1.2
-one. The port budgets of section 1.3 are unchanged in ns.
+Release 1.3, not yet signed off, is the same design at a core clock of up
+to 133.33 MHz (7.5 ns) instead of 120 MHz, and it keeps release 1.2's values
+above, ID and IDCODE included. Its ports, registers, frames and TAP are those
+of release 1.2. Two internal stages are added: the reference generator
+rounds each product one step after summing it (its sequence takes 19 cycles
+in place of 16, still within the closest instant spacing of 20 cycles), and
+the accumulator's multipliers take a third stage, so a block's processing
+takes one cycle more and ``MAX_BLOCK_CYCLES`` reads one more for the same
+run. The readout and the butterfly keep their latencies. The chip's own
+identification tells a release 1.3 block from a release 1.2 one. The port
+budgets of section 1.3 are unchanged in ns.

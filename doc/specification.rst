@@ -1201,6 +1201,17 @@ paths keep the budgets of gourdon-cpd Interface, section 1.3, and
 ``prof_tready`` reaches only the data enables of the readout's output
 register and queue.
 
+Taken through sign-off (attempt 3, run a3), these fixes closed every class
+at 7.5 ns but the butterfly's first multiplier stage. Its product of
+``diff_real`` by the cosine's upper part read +0.030 ns after global
+routing and -0.885 ns at sign-off, while the product of ``diff_imag`` by the
+same operand, synthesized to a shorter carry chain, kept a positive slack.
+The butterfly has no cycle to spare, so the stage needs less depth within
+its cycle. The Booth encoding of the twiddle, 1.3 ns of that path with its
+buffers, depends on the twiddle alone and can move into stage 1, which
+holds only the sum, the difference and the twiddle's unfolding. The next
+class, the accumulator's nibble products, read +0.023 ns.
+
 11. Power
 =========
 

@@ -107,6 +107,12 @@ p4-full        f5d5d5d   repair 4, sign-off     -0.262     -0.262     +0.056  0 
 route-20       aac96c3   repair 2, stopped      -6.245     -6.245     \-      0         \-       DL1 compare tree
 p5             fcabcac   clock tree, 7.5 ns     -0.930     -23.0      +0.150  \-        \-       47,162 cells synthesized
 p6             4097d45   clock tree, 7.5 ns     -0.602     -19.5      +0.150  \-        \-       76 endpoints short
+p7             c0f59e3   clock tree, 7.5 ns     -0.313     -0.3       +0.150  \-        \-       new stages, placement
+p7b            951a7b7   clock tree, 7.5 ns     -0.313     -0.3       +0.150  \-        \-       setup margin 0.2 ns
+h1             b4fb9b1   clock tree trial       -0.47      -17.0      +0.150  \-        \-       skew 0.310, lead ok
+a2             e9a5eaa   make signoff, clean    -1.684     -14.66     +0.058  0         0        55.5%, 60,583 cells
+a3             b4fb9b1   make signoff, clean    -0.885     -9.062     +0.061  0         0        57.5%, 66,791 cells
+t5             f0b69c4   skew round trial       -0.336     -2.3       +0.060  \-        \-       on a3's second round
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -214,7 +220,9 @@ or flow files of the run. Runs fp-1 and fp-2 ran on working trees between the
 commits named and the next ones, which recorded their flow files.
 
 Runs p1 to p6, p4-full, route-19a and route-20 are the trials and stopped
-runs of the 133.33 MHz speed grade, recorded in grade-1.rst. P4-full is
+runs of the 133.33 MHz speed grade, recorded in grade-1.rst, and p7, p7b,
+h1, t5 and the attempts a2 and a3 are recorded in grade-2.rst (their
+slack is sign-off's for a2 and a3, and the round's own for t5). P4-full is
 trial p4 taken through routing, its repair rounds and sign-off in its
 worktree (the flow of f5d5d5d, whose clean run route-19b was stopped in
 detailed routing). Their slack is the flow's own after the clock
