@@ -687,6 +687,12 @@ clock         register insertion   register skew   SRAM clock lead
 In release 1.0 (run route-7) ``core_clk`` reached 1.945 to 2.270 ns with
 0.325 ns of skew, on a tree of ``sg13g2_buf_16`` buffers.
 
+At 7.5 ns, run a3s (attempt 3 with its skew round, not a release) put the
+``core_clk`` registers at 2.142 to 2.509 ns (0.367 ns of skew) and the SRAM
+clock pins 0.602 to 0.716 ns ahead of the register mean, within all three
+targets. Attempt 2, whose SRAM branches took the nearest tap of the built
+tree, reached 0.480 ns of skew and leads of 0.184 to 0.693 ns.
+
 On route-5-eco, before the balance on the routed tree, ``core_clk`` had
 0.889 ns of skew and SRAM leads of 0.180 to 0.551 ns.
 
@@ -1204,7 +1210,8 @@ register and queue.
 Taken through sign-off (attempt 3, run a3), these fixes closed every class
 at 7.5 ns but the butterfly's first multiplier stage. Its product of
 ``diff_real`` by the cosine's upper part read +0.030 ns after global
-routing and -0.885 ns at sign-off, while the product of ``diff_imag`` by the
+routing, -0.885 ns at sign-off after the four repair rounds and -0.636 ns
+after the skew round (section 8.3), while the product of ``diff_imag`` by the
 same operand, synthesized to a shorter carry chain, kept a positive slack.
 The butterfly has no cycle to spare, so the stage needs less depth within
 its cycle. The Booth encoding of the twiddle, 1.3 ns of that path with its

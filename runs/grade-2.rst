@@ -201,3 +201,86 @@ and 10.79 mW), the drop was 0.46%, and scan shift, BIST over the TAP, the
 four-state reset, utilization (57.5%), pin sides and the pin match passed.
 The size check counted 44,749 cells, buffers and ties aside (attempt 2:
 37,167).
+
+Skew round (run a3s)
+====================
+
+Commit f0b69c4 adds a fifth round after the last repair round (the skew
+round, flow/eco_skew.tcl) for the two misses that the routed rounds could
+not mend. Trial t5 ran it at four threads on the second round's database
+(-0.336 ns after its repair). Run a3s then ran it at eight threads on a3's
+last round, in a copy of a3's build whose files were dated after the
+checkout so that only the new round ran, and signed off the result as
+``make signoff`` of f0b69c4 does (its pending list was still e2f0aef's):
+
+.. code-block:: text
+
+   [INFO FLW-0992] u_dl3.u_read_gate.u_gate     64 registers, 2.576 to 2.614 ns, -0.171 ns: feed on clknet_3_1_0_core_clk and 2 pads
+   [INFO FLW-0992] u_sample_store.u_sample_gate.u_gate  88 registers, 2.196 to 2.492 ns, -0.049 ns: feed on clknet_2_1_0_core_clk and 1 pads
+   [INFO FLW-0994] clknet_leaf_91_u_engine.datapath_clk: 5 flip-flops miss by up to 0.885 ns, launched paths leave 0.745 ns, clock at 2.213 ns: 2 pads
+   [INFO FLW-0994] clknet_leaf_90_u_engine.datapath_clk: 5 flip-flops miss by up to 0.860 ns, launched paths leave 0.780 ns, clock at 2.219 ns: 2 pads
+   [INFO FLW-0994] clknet_leaf_89_u_engine.datapath_clk: 2 flip-flops miss by up to 0.458 ns, launched paths leave 0.363 ns, clock at 2.232 ns: 2 pads
+   [INFO FLW-0950] repaired: setup WNS -0.377 ns, TNS -2.874 ns, hold WNS 0.060 ns, 0 slew, 0 capacitance
+
+The skew limit capped the butterfly flip-flops' pads at two, against the
+seven that their launched paths had room for. Sign-off and the final checks:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: eco2_split_5_net on Metal3 at place27179/A (ratio 213.20, at most 200.00)
+   OPEN  slack        76 of 78 items passed
+         fail setup/func/slow_1p08V_125C: -0.63597 ns (at least 0), u_engine.u_butterfly.cosine[13]$_DFF_P_/Q to u_engine.u_butterfly.real_cos_high[21]$_DFF_P_/D; 12 of 10631 endpoints miss, by 6.118 ns in all
+   SIGNOFF FAIL cpd_locator (not signed off): 26 passed; failed: antenna; open: slack, record
+   FAIL  clock_core_clk  insertion 2.142 to 2.509 ns, mean 2.319 ns, limit 2.700 ns; skew 0.367 ns, limit 0.400 ns; macro lead 0.602 to 0.716 ns at 28 clock pins, target 0.550 to 0.750 ns; passes, so its pending row must go
+   PASS  hold_buffers    890 cells, 14533.3 um2 of 885601.4 um2 cell area, 1.64%, limit 10%
+   pin_match: PASS 181 signal pins and 10 supply taps of build/views/cpd_locator.lef match the pin map
+         fail power_mw: 43.743 (at most 41.03)
+
+The clock tree now meets every target of section 8.4 (the check failed only
+on its pending row, since removed). The slack improved by 0.249 ns, so run
+a3s, the best of the three attempts, supports a core clock period of
+8.136 ns in every mode. Its worst paths by class, read as for a3: butterfly
+first stage -0.636 ns, accumulator nibble products +0.034 ns, butterfly
+second stage +0.129 ns (the padded flip-flops launch it), ``prof_tready``
++0.447 ns, accumulate +0.510 ns, BIST compare +0.519 ns, macro read
++0.535 ns, reference multiplier +0.557 ns, and every other class beyond
++0.55 ns. Hold ended at +0.062 ns (fast corner), the BIST drew 111.78 mW
+and the correlation run 43.74 mW (clock 12.31 mW), and the drop was 0.46%.
+
+Not run: ``--record`` and ``--release`` (nothing passes), the strict
+antenna deck, the spare cell list of release 1.3 (no release).
+
+What the attempts leave
+=======================
+
+Three attempts were made, each a full run with a stated fix of what the run
+before it showed. Attempt 2 (a2) fixed what p4 showed (DL1's compare tree,
+the pins); attempt 3 (a3) what p6 and a2 showed (the logic depth of the
+reference generator and the accumulator, the SRAM lead, the skew); and its
+skew round what a3 showed (DL3's read group). The speed grade is not
+closed. The one
+class that misses is the butterfly's first multiplier stage, whose product
+of ``diff_real`` by the cosine's upper part lost 0.9 ns between global and
+detailed routing while the same product of ``diff_imag`` kept its slack.
+The butterfly has no cycle to spare; the fix proposed in specification
+10.9 moves the twiddle's Booth encoding into stage 1. The antenna miss
+wants the routed rounds' antenna repair to run with a ratio margin, and the
+correlation run's power is 2.7 mW over its goal.
+
+Mutants
+=======
+
+Sign-off's mutants check passes on the RTL of commit dddd8c4 (CI trial of
+4f7b8df): 27 of 30 of all mutants and 17 of 20 of the control mutants are
+caught. The six survivors are release 1.2's under new numbers, with their
+causes in records mut-2, route-16 and route-18: 18 (the lane B operand
+gate's enable stuck at 1, which ``scripts/gate_activity_check.py`` catches),
+25 (ACC0's enable stuck high), 33 (ACC0 read in the first block), 96 (the
+ring node's ``waiting``), 107 (the readout queue's flush) and 110 (the BIST
+start outside IDLE). The pair that blocked the sample store through either
+of two equal terms (20 and 98 in grade-1) is not among the survivors
+since the store has its own copy of the BIST enable pipeline. No
+survivor comes from the reference generator's or the accumulator's new
+stages. On commit c0f59e3 the check had caught 26 of 30 and 16 of 20, with
+the eight survivors of grade-1.

@@ -113,6 +113,7 @@ h1             b4fb9b1   clock tree trial       -0.47      -17.0      +0.150  \-
 a2             e9a5eaa   make signoff, clean    -1.684     -14.66     +0.058  0         0        55.5%, 60,583 cells
 a3             b4fb9b1   make signoff, clean    -0.885     -9.062     +0.061  0         0        57.5%, 66,791 cells
 t5             f0b69c4   skew round trial       -0.336     -2.3       +0.060  \-        \-       on a3's second round
+a3s            f0b69c4   skew round, sign-off   -0.636     -6.118     +0.062  0         0        skew 0.367, 2.509 ns
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -221,8 +222,9 @@ commits named and the next ones, which recorded their flow files.
 
 Runs p1 to p6, p4-full, route-19a and route-20 are the trials and stopped
 runs of the 133.33 MHz speed grade, recorded in grade-1.rst, and p7, p7b,
-h1, t5 and the attempts a2 and a3 are recorded in grade-2.rst (their
-slack is sign-off's for a2 and a3, and the round's own for t5). P4-full is
+h1, t5, the attempts a2 and a3 and a3's skew round a3s are recorded in
+grade-2.rst (their slack is sign-off's for a2, a3 and a3s, and the round's
+own for t5). P4-full is
 trial p4 taken through routing, its repair rounds and sign-off in its
 worktree (the flow of f5d5d5d, whose clean run route-19b was stopped in
 detailed routing). Their slack is the flow's own after the clock

@@ -16,8 +16,8 @@ BIST and an IEEE 1149.1 TAP. The design is described in
 
 ![routed cpd_locator](runs/routed.png)
 
-The picture shows the routed layout of attempt 3 at 133.33 MHz (run a3,
-commit b4fb9b1, last repair round; Metal2 to Metal5; not a release), on the
+The picture shows the routed layout of attempt 3 at 133.33 MHz after its
+skew round (run a3s, commit f0b69c4; Metal2 to Metal5; not a release), on the
 floorplan that every release since 1.1 keeps: five macro rows, three logic
 bands, the channels through R2 and R3 and through R4, and the logic area
 west of DL2 in R5. Its placement is in [runs/placement.png](runs/placement.png).
@@ -33,16 +33,20 @@ targets and figures are in the table below and in
 **Release 1.3** (133.33 MHz, a 7.5 ns core clock) is not signed off after
 three attempts, each a full run through sign-off
 ([runs/grade-1.rst](runs/grade-1.rst), [runs/grade-2.rst](runs/grade-2.rst)).
-The best, attempt 3 (commit b4fb9b1, run a3), closes every path class at
-7.5 ns but one: the butterfly's first multiplier stage, in the product of
-`diff_real` by the upper part of the cosine, misses by 0.885 ns at the slow
-corner in `func` and `bist` (12 endpoints). That run therefore supports a
-core clock period of 8.385 ns (119.3 MHz) in every mode: 7.5 ns less its
-worst setup slack, a figure of the run and not a release. The next classes
-are the accumulator's nibble products (+0.023 ns) and the butterfly's
-second stage (+0.193 ns). Attempt 3 also misses the correlation run's
-power goal (43.61 mW against 41.03 mW), the register skew (0.517 ns against
-0.40 ns) and one antenna ratio (213 against 200 on a net of a repair round).
+The best is attempt 3 with the skew round that followed its repair rounds
+(run a3s: run a3 of commit b4fb9b1, then the fifth round of commit f0b69c4
+on its database). It closes every path class at 7.5 ns but one: the
+butterfly's first multiplier stage, in the product of `diff_real` by the
+upper part of the cosine, misses by 0.636 ns at the slow corner in `func`
+and `bist` (12 endpoints; 0.885 ns before the skew round). That run
+therefore supports a core clock period of 8.136 ns (122.9 MHz) in every
+mode: 7.5 ns less its worst setup slack, a figure of the run and not a
+release. The next classes are the accumulator's nibble products
+(+0.034 ns) and the butterfly's second stage (+0.129 ns). The run meets the
+clock tree targets (skew 0.367 ns, SRAM lead 0.602 to 0.716 ns at all 28
+pins) and misses the correlation run's power goal (43.74 mW against
+41.03 mW) and one antenna ratio (213 against 200 on a net of a repair
+round).
 Release 1.3's RTL adds a step to the reference generator's rounding (19
 cycles in place of 16) and a stage to the accumulator's multipliers (phase B
 drains in 13 cycles; 11,483 cycles a block), with the same function
@@ -50,14 +54,13 @@ drains in 13 cycles; 11,483 cycles a block), with the same function
 
 Open items, each a row of `signoff/pending`:
 
-| item | figure (attempt 3) | cause |
+| item | figure (run a3s) | cause |
 |---|---|---|
-| setup | -0.885 ns at `u_engine.u_butterfly.real_cos_high[18]` from `cosine[13]`, 12 endpoints | the 17 x 9 Booth product: 1.3 ns of encoding and buffers, compressor `sg13g2_xnor2_1` cells at 0.4 to 0.7 ns of slew, a 26-bit carry chain; +0.030 ns at global route, lost in detailed routing, and no repair round changed its cells |
+| setup | -0.636 ns at `u_engine.u_butterfly.real_cos_high[21]` from `cosine[13]`, 12 endpoints (-0.885 ns before the skew round) | the 17 x 9 Booth product: 1.3 ns of encoding and buffers, compressor `sg13g2_xnor2_1` cells at 0.4 to 0.7 ns of slew, a 26-bit carry chain; +0.030 ns at global route, lost in detailed routing; the skew round's clock pads, capped by the skew limit, gave back 0.25 ns |
 | antenna | one net over the ratio, 213 against 200 | `eco2_split_5_net` on Metal3, a net that a repair round split |
-| correlation run power | 43.61 mW against the goal of 41.03 mW (BIST 111.69 mW against 115.12 mW) | against attempt 2: clock 12.17 against 10.49 mW, sequential 10.65 against 9.84 mW, combinational 11.74 against 10.79 mW (the new stages, 11% more cell area with the 0.2 ns setup margin, the SRAM branch feeds and pads) |
-| `core_clk` skew | 0.517 ns (at most 0.40 ns); SRAM lead 0.597 to 0.716 ns, met at all 28 pins | DL3's read group arrives 0.16 ns after every other group on the routed tree, and the routed rounds do not feed groups |
+| correlation run power | 43.74 mW against the goal of 41.03 mW (BIST 111.78 mW against 115.12 mW) | against attempt 2: clock 12.31 against 10.49 mW, sequential 10.65 against 9.84 mW, combinational 11.74 against 10.79 mW (the new stages, 11% more cell area with the 0.2 ns setup margin, the SRAM branch feeds and pads) |
 | `record` | release 1.2's figures at 8.333 ns | release 1.3's are written with `--record` once a run passes |
-| clock network power | 12.17 mW in the correlation run (sign-off's clock group) against 10.22 mW; 10.49 mW in attempt 2 | the band and gated trees' `sg13g2_buf_16` levels and dummy loads, and since attempt 3 the SRAM branch feeds, repeaters and pads |
+| clock network power | 12.31 mW in the correlation run (sign-off's clock group) against 10.22 mW; 10.49 mW in attempt 2 | the band and gated trees' `sg13g2_buf_16` levels and dummy loads, and since attempt 3 the SRAM branch feeds, repeaters and pads |
 
 ## Releases
 
@@ -69,7 +72,7 @@ Each release is rebuilt from its commit by `git checkout COMMIT` and
 | 1.0 | 35f0f41 | 120 MHz | first release | route-7 |
 | 1.1 | 846e70e | 120 MHz | register clock gates, clock tree and power | route-16 |
 | 1.2 | 3654065 | 120 MHz | metal-only: STATUS bit 8, ID 0x43504402, IDCODE 0x2C0D1001; its `make signoff` builds release 1.1 and then the change | route-18 |
-| 1.3 | not released | 133.33 MHz | release 1.2's function at 7.5 ns; three attempts, the best supports 8.385 ns | not signed off |
+| 1.3 | not released | 133.33 MHz | release 1.2's function at 7.5 ns; three attempts, the best supports 8.136 ns | not signed off |
 
 The histories are in [runs/history.rst](runs/history.rst), the table of
 runs in [runs/runs.rst](runs/runs.rst), and a record of each run that
@@ -78,29 +81,29 @@ decided something beside it.
 ## Targets
 
 The table gives each target with release 1.2's figure (route-18, 120 MHz)
-and the figure of attempt 3 at 133.33 MHz (run a3, commit b4fb9b1, not a
-release; runs/grade-2.rst). Powers are estimates at the typical corner.
+and the figure of attempt 3 with its skew round at 133.33 MHz (run a3s,
+commit f0b69c4, not a release; runs/grade-2.rst). Powers are estimates at the typical corner.
 
-| target | release 1.2 (route-18) | release 1.3, attempt 3 |
+| target | release 1.2 (route-18) | release 1.3, run a3s |
 |---|---|---|
-| core clock, setup at slow with OCV 5% and 250 ps uncertainty | 120 MHz, met in every mode, worst +0.429 ns | 133.33 MHz, missed by 0.885 ns (butterfly first multiplier stage), 12 endpoints |
-| worst path by class at 7.5 ns | \- | butterfly first stage -0.885, accumulator nibble products +0.023, butterfly second stage +0.193, `prof_tready` +0.447, BIST compare +0.516, macro read +0.528, accumulate +0.528, reference multiplier +0.557, accumulator pair sums +0.680, CORDIC step +0.889 ns; every other class beyond +0.4 ns |
-| hold in every mode at both corners | met, worst +0.065 ns (fast) | met, worst +0.061 ns |
+| core clock, setup at slow with OCV 5% and 250 ps uncertainty | 120 MHz, met in every mode, worst +0.429 ns | 133.33 MHz, missed by 0.636 ns (butterfly first multiplier stage), 12 endpoints; supports 8.136 ns |
+| worst path by class at 7.5 ns | \- | butterfly first stage -0.636, accumulator nibble products +0.034, butterfly second stage +0.129, `prof_tready` +0.447, accumulate +0.510, BIST compare +0.519, macro read +0.535, reference multiplier +0.557, accumulator pair sums +0.689, CORDIC step +0.889 ns; every other class beyond +0.5 ns |
+| hold in every mode at both corners | met, worst +0.065 ns (fast) | met, worst +0.062 ns (fast) |
 | slew, capacitance, fanout, DRC, LVS | met | met |
 | antennas | met | one net at a ratio of 213 (at most 200) |
 | block processed within 11,600 cycles | 11,482 cycles | 11,483 cycles |
 | synthesized cells within 1.5 times the planned size (93,000) | met (84,067 with ABC's buffers) | met, 44,749 buffers and ties aside (91,534 with ABC's buffers); 66,791 placed |
-| 56% utilization, near 1.6:1, die at most 4,913,000 um2 | 55.2% routed, core 1.60:1, die 4,912,140 um2 | 57.5% routed, same outline |
-| `core_clk` skew at most 0.40 ns, insertion at most 2.70 ns | 0.360 ns, 2.086 to 2.445 ns | 0.517 ns, missed; 2.132 to 2.649 ns |
-| SRAM clock lead (0.20 to 0.40 ns at 120 MHz, 0.55 to 0.75 ns at 133.33 MHz) | 0.263 to 0.372 ns | 0.597 to 0.716 ns |
+| 56% utilization, near 1.6:1, die at most 4,913,000 um2 | 55.2% routed, core 1.60:1, die 4,912,140 um2 | 57.5% routed (66,806 cells), same outline |
+| `core_clk` skew at most 0.40 ns, insertion at most 2.70 ns | 0.360 ns, 2.086 to 2.445 ns | 0.367 ns, 2.142 to 2.509 ns |
+| SRAM clock lead (0.20 to 0.40 ns at 120 MHz, 0.55 to 0.75 ns at 133.33 MHz) | 0.263 to 0.372 ns | 0.602 to 0.716 ns |
 | pins and taps as in the pin map | 181 pins, 10 taps | 181 pins, 10 taps (pin match passes) |
 | eight chains within 2%, lockup latches | 473 and 472 flops, 4 latches | 535 and 534 flops, 4 latches |
 | scan shift, BIST over the TAP, four-state reset on the final netlist | pass | pass |
 | hold buffers under 10% of cell area | 2.02% | 1.64% |
-| power, all-macro BIST | 98.67 mW | 111.69 mW (goal at most 115.12 mW) |
-| power, correlation run | 35.17 mW | 43.61 mW (goal at most 41.03 mW), missed |
+| power, all-macro BIST | 98.67 mW | 111.78 mW (goal at most 115.12 mW) |
+| power, correlation run | 35.17 mW | 43.74 mW (goal at most 41.03 mW), missed |
 | static IR drop within 1.6% at the heavier workload | 0.42% (BIST) | 0.46% (BIST) |
-| clock network power, correlation run | 9.69 mW (at most 9.20 mW), missed | 12.17 mW (at most 10.22 mW), missed |
+| clock network power, correlation run | 9.69 mW (at most 9.20 mW), missed | 12.31 mW (at most 10.22 mW), missed |
 
 ## Building and testing
 
