@@ -1,11 +1,12 @@
 # gourdon-cpd
 
 `cpd_locator` is the common-path-distortion locator of a cable headend upstream
-receiver, built in IHP SG13G2 for a core clock of 133.33 MHz (release 1.3;
-releases 1.0 to 1.2 ran at 120 MHz). It forms a second- or third-order mixing
-product of two downstream sub-band streams, shifts it to the upstream
-channel, and correlates it against the upstream samples with a 1,024-point
-FFT and coherent averaging over 1 to 4,096 blocks. Between runs the average
+receiver, built in IHP SG13G2 for a core clock of 120 MHz (releases 1.0 to
+1.2), with a 133.33 MHz speed grade (release 1.3) not yet closed. It forms
+a second- or third-order mixing product of two downstream sub-band streams,
+shifts it to the upstream channel, and correlates it against the upstream
+samples with a 1,024-point FFT and coherent averaging over 1 to 4,096
+blocks. Between runs the average
 is inverse transformed and streamed to the host as a 512-lag delay profile,
 whose peak gives the round-trip delay to a corroded plant connector. The
 block is flat, with 14 single-port SRAM macros, full scan, a March C- memory
@@ -46,8 +47,7 @@ release. The next classes are the accumulator's nibble products
 clock tree targets (skew 0.367 ns, SRAM lead 0.602 to 0.716 ns at all 28
 pins) and misses the correlation run's power goal (43.74 mW against
 41.03 mW) and one antenna ratio (213 against 200 on a net of a repair
-round).
-Release 1.3's RTL adds a step to the reference generator's rounding (19
+round). Release 1.3's RTL adds a step to the reference generator's rounding (19
 cycles in place of 16) and a stage to the accumulator's multipliers (phase B
 drains in 13 cycles; 11,483 cycles a block), with the same function
 (Specification, sections 4.2, 6.2 and 10.9).
