@@ -41,7 +41,7 @@ butterfly multiplier, first stage    -1.349     -0.250
 After the tree's repair p7 read -0.313 ns, and every path of the three
 classes ended at +0.097 to +0.107 ns, on cells of the smallest drive: the
 repair stops at its margin of 0.1 ns. Trial p7b repeated p7 with a margin of
-0.2 ns (commit 951a7b7). The classes then ended at +0.205 ns (accumulator
+0.2 ns (commit bf88602). The classes then ended at +0.205 ns (accumulator
 nibbles), +0.222 ns (CORDIC), +0.436 and +0.671 ns (rounding), +0.238 ns
 (reference multiplier) and +0.179 ns (accumulator product sums), and the
 butterfly's first stage at +0.090 ns. The worst path was then one endpoint,

@@ -108,7 +108,7 @@ route-20       aac96c3   repair 2, stopped      -6.245     -6.245     \-      0 
 p5             fcabcac   clock tree, 7.5 ns     -0.930     -23.0      +0.150  \-        \-       47,162 cells synthesized
 p6             4097d45   clock tree, 7.5 ns     -0.602     -19.5      +0.150  \-        \-       76 endpoints short
 p7             c0f59e3   clock tree, 7.5 ns     -0.313     -0.3       +0.150  \-        \-       new stages, placement
-p7b            951a7b7   clock tree, 7.5 ns     -0.313     -0.3       +0.150  \-        \-       setup margin 0.2 ns
+p7b            bf88602   clock tree, 7.5 ns     -0.313     -0.3       +0.150  \-        \-       setup margin 0.2 ns
 h1             b4fb9b1   clock tree trial       -0.47      -17.0      +0.150  \-        \-       skew 0.310, lead ok
 a2             e9a5eaa   make signoff, clean    -1.684     -14.66     +0.058  0         0        55.5%, 60,583 cells
 a3             b4fb9b1   make signoff, clean    -0.885     -9.062     +0.061  0         0        57.5%, 66,791 cells
