@@ -59,7 +59,8 @@ set_input_delay  {*}$tck_outside -min 0.0 $tap_inputs
 set_input_delay  {*}$tck_outside -max [expr {0.4 * $tck_period}] $tap_inputs
 
 # TAP outputs
-# TDO and its enable leave on the falling edge of TCK.
+# TDO and its enable leave on the falling edge of TCK and are captured on
+# the next rising edge, so half a period less the budget remains inside.
 set tap_outputs [get_ports {tdo tdo_en}]
-set_output_delay {*}$tck_outside -clock_fall -min 0.0 $tap_outputs
-set_output_delay {*}$tck_outside -clock_fall -max [expr {0.4 * $tck_period}] $tap_outputs
+set_output_delay {*}$tck_outside -min 0.0 $tap_outputs
+set_output_delay {*}$tck_outside -max [expr {0.4 * $tck_period}] $tap_outputs

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # TAP flops kept plain
 # The TAP controller, its instruction register and the test-mode flops hold
 # the test mode itself, so shifting them would change the mode under test.
-# The other falling-edge TAP flops (tdo, tdo_en and the BIST start flag) stay
+# The other falling-edge TAP flops (tdo, tdo_en, the BIST request toggle and the BIST start flag) stay
 # out as well. In a rising-edge chain a bit would pass through them and the
 # next flop in one shift cycle, and in capture they would get only half a
 # test cycle after the scan_en budget. The TAP is found as the owner of the
@@ -24,7 +24,7 @@ set tap [string range [$tdo_flop getName] 0 [string last . [$tdo_flop getName]]]
 
 set kept {}
 foreach inst [$block getInsts] {
-    foreach register {state ir bist_mode scan_mode tdo start_pending} {
+    foreach register {state ir bist_mode bist_request scan_mode tdo start_pending} {
         if {[string match "${tap}${register}*" [$inst getName]]} {
             $inst setDoNotTouch 1
             lappend kept $inst

@@ -8,8 +8,10 @@ module cpd_bist (
     input  logic        rst_n,
     input  logic        scan_mode,
     input  logic        bist_mode,
+    input  logic        bist_request,
 
     // status
+    output logic        bist_accepted,
     output logic        bist_active,
     output logic        bist_done,
     output logic [13:0] bist_fail,
@@ -47,7 +49,12 @@ module cpd_bist (
 
     bist_state_t state;
     logic        mode_sync;
-    logic        mode_served;
+    logic        mode_last;
+    logic        request_sync;
+    logic        request_last;
+    logic        requested;
+    logic        request_new;
+    logic        proceed;
     logic        aborted;
     logic [1:0]  guard_count;
     logic        start;
@@ -83,28 +90,46 @@ module cpd_bist (
         .q     (mode_sync)
     );
 
-    assign start = (state == IDLE) & mode_sync & ~mode_served;
-    assign busy  = start | (state != IDLE);
+    cpd_sync u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (bist_request),
+        .q     (request_sync)
+    );
+
+    // A change of the request toggle asks for a new BIST. One that comes
+    // while a BIST runs aborts it, and the new one starts from IDLE. The
+    // mode and the toggle change on one TCK edge but can be synchronized a
+    // cycle apart, so a start waits for a second cycle of the mode. A core
+    // reset leaves a request, so a BIST that is current starts again.
+    assign request_new = requested | (request_sync != request_last);
+    assign start       = (state == IDLE) & mode_sync & mode_last & request_new;
+    assign proceed     = mode_sync & ~request_new;
+    assign busy        = start | (state != IDLE);
 
     assign last_command = (element == LAST_ELEMENT) & (address == 9'd511);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= IDLE;
-            mode_served <= 1'b0;
-            aborted     <= 1'b0;
-            guard_count <= '0;
-            bist_en     <= 1'b0;
-            bist_active <= 1'b0;
-            bist_done   <= 1'b0;
-            bist_start  <= 1'b0;
+            state         <= IDLE;
+            mode_last     <= 1'b0;
+            request_last  <= 1'b0;
+            requested     <= 1'b1;
+            bist_accepted <= 1'b0;
+            aborted       <= 1'b0;
+            guard_count   <= '0;
+            bist_en       <= 1'b0;
+            bist_active   <= 1'b0;
+            bist_done     <= 1'b0;
+            bist_start    <= 1'b0;
         end else begin
-            bist_start <= start;
+            bist_start   <= start;
+            mode_last    <= mode_sync;
+            request_last <= request_sync;
+            requested    <= request_new & ~start;
 
-            if (!mode_sync) begin
-                mode_served <= 1'b0;
-            end else if (start) begin
-                mode_served <= 1'b1;
+            if (start) begin
+                bist_accepted <= request_sync;
             end
 
             case (state)
@@ -122,7 +147,7 @@ module cpd_bist (
                 // Wrapper guard after A_BIST_EN rises
                 ENTRY: begin
                     guard_count <= guard_count + 2'd1;
-                    if (!mode_sync) begin
+                    if (!proceed) begin
                         state   <= DRAIN;
                         aborted <= 1'b1;
                     end else if (guard_count == 2'd2) begin
@@ -131,7 +156,7 @@ module cpd_bist (
                 end
 
                 MARCH: begin
-                    if (!mode_sync) begin
+                    if (!proceed) begin
                         state   <= DRAIN;
                         aborted <= 1'b1;
                     end else if (last_command) begin
@@ -173,11 +198,11 @@ module cpd_bist (
         address_next = address;
         issue_next   = 1'b0;
 
-        if (state == ENTRY && guard_count == 2'd2 && mode_sync) begin
+        if (state == ENTRY && guard_count == 2'd2 && proceed) begin
             element_next = 3'd0;
             address_next = 9'd0;
             issue_next   = 1'b1;
-        end else if (state == MARCH && mode_sync && !last_command) begin
+        end else if (state == MARCH && proceed && !last_command) begin
             issue_next = 1'b1;
             if (two_ops && !phase) begin
                 phase_next = 1'b1;

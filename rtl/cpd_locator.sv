@@ -60,7 +60,7 @@ module cpd_locator #(
     logic scan_mode;
     logic core_reset_n;
     logic ring_reset_n;
-    logic core_ready;
+    logic core_running;
 
     cpd_reset_sync u_core_reset_sync (
         .clk         (core_clk),
@@ -76,11 +76,13 @@ module cpd_locator #(
         .rst_n_out   (ring_reset_n)
     );
 
-    cpd_reset_sync u_core_reset_ring_sync (
-        .clk         (ring_clk),
-        .rst_n_async (core_rst_n),
-        .scan_mode   (scan_mode),
-        .rst_n_out   (core_ready)
+    // The ring node reads the core reset's state as data, so both its
+    // assertion and its release pass through this synchronizer.
+    cpd_sync u_core_state_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_reset_n),
+        .d     (core_rst_n),
+        .q     (core_running)
     );
 
     // ------------------------------------------------------------------------
@@ -88,6 +90,8 @@ module cpd_locator #(
     // ------------------------------------------------------------------------
 
     logic        bist_mode;
+    logic        bist_request;
+    logic        bist_accepted;
     logic        bist_active;
     logic        bist_done;
     logic [13:0] bist_fail;
@@ -108,17 +112,19 @@ module cpd_locator #(
     cpd_tap #(
         .IDCODE (IDCODE)
     ) u_tap (
-        .tck         (tck),
-        .trst_n      (trst_n),
-        .tms         (tms),
-        .tdi         (tdi),
-        .tdo         (tdo),
-        .tdo_en      (tdo_en),
-        .bist_mode   (bist_mode),
-        .scan_mode   (scan_mode),
-        .bist_active (bist_active),
-        .bist_done   (bist_done),
-        .bist_fail   (bist_fail)
+        .tck           (tck),
+        .trst_n        (trst_n),
+        .tms           (tms),
+        .tdi           (tdi),
+        .tdo           (tdo),
+        .tdo_en        (tdo_en),
+        .bist_mode     (bist_mode),
+        .bist_request  (bist_request),
+        .scan_mode     (scan_mode),
+        .bist_accepted (bist_accepted),
+        .bist_active   (bist_active),
+        .bist_done     (bist_done),
+        .bist_fail     (bist_fail)
     );
 
     cpd_bist u_bist (
@@ -126,6 +132,8 @@ module cpd_locator #(
         .rst_n              (core_reset_n),
         .scan_mode          (scan_mode),
         .bist_mode          (bist_mode),
+        .bist_request       (bist_request),
+        .bist_accepted      (bist_accepted),
         .bist_active        (bist_active),
         .bist_done          (bist_done),
         .bist_fail          (bist_fail),
@@ -161,7 +169,7 @@ module cpd_locator #(
     ) u_ring_node (
         .clk            (ring_clk),
         .rst_n          (ring_reset_n),
-        .core_ready     (core_ready),
+        .core_running   (core_running),
         .ring_in_data   (ring_in_data),
         .ring_in_valid  (ring_in_valid),
         .ring_in_start  (ring_in_start),

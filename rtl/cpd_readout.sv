@@ -192,7 +192,8 @@ module cpd_readout (
     end
 
     // A stop while streaming keeps the beat on offer and then completes the
-    // packet with zero beats, reading nothing more from the banks.
+    // packet with zero beats, reading nothing more from the banks. The last
+    // beat's data and tlast stay on the port after it transfers.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prof_tvalid <= 1'b0;
@@ -201,8 +202,10 @@ module cpd_readout (
         end else if (flush) begin
             prof_tvalid <= 1'b0;
         end else if (load_output) begin
-            if (completion) begin
-                prof_tvalid <= ~next_lag[9];
+            if (completion && prof_tvalid && prof_tlast) begin
+                prof_tvalid <= 1'b0;
+            end else if (completion) begin
+                prof_tvalid <= 1'b1;
                 prof_tdata  <= 32'd0;
                 prof_tlast  <= (next_lag == 10'd511);
             end else if (from_queue) begin

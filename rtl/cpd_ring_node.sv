@@ -8,7 +8,7 @@ module cpd_ring_node #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        core_ready,
+    input  logic        core_running,
 
     input  logic [7:0]  ring_in_data,
     input  logic        ring_in_valid,
@@ -60,7 +60,12 @@ module cpd_ring_node #(
     logic        request_byte;
     logic        reply_byte;
 
+    logic [15:0] frame_addr;
+    logic [31:0] frame_wdata;
+    logic        frame_held;
+
     logic        payload_missed;
+    logic        queued;
     logic        waiting;
     logic        reply_ready;
     logic        core_lost;
@@ -69,6 +74,8 @@ module cpd_ring_node #(
     logic [1:0]  status_code;
 
     logic        can_request;
+    logic        can_queue;
+    logic        raise;
     logic        complete;
     logic        capture;
     logic [1:0]  decided_code;
@@ -121,25 +128,41 @@ module cpd_ring_node #(
     end
 
     // ------------------------------------------------------------------------
+    // Frame payload
+    // ------------------------------------------------------------------------
+
+    // The payload of each frame for this node is collected here, so that one
+    // access can wait while an earlier request is still raised. Collection
+    // stops while that access waits, and a frame that loses a payload byte
+    // to it is marked as busy.
+    always_ff @(posedge clk) begin
+        if (payload_byte && !queued) begin
+            case (position)
+                BYTE_ADDRESS_HIGH: frame_addr[15:8]   <= ring_in_data;
+                BYTE_ADDRESS_LOW:  frame_addr[7:0]    <= ring_in_data;
+                BYTE_DATA_0:       frame_wdata[31:24] <= ring_in_data;
+                BYTE_DATA_1:       frame_wdata[23:16] <= ring_in_data;
+                BYTE_DATA_2:       frame_wdata[15:8]  <= ring_in_data;
+                // Last data byte
+                default: begin
+                    frame_wdata[7:0] <= ring_in_data;
+                    frame_held       <= frame_write;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Request payload
     // ------------------------------------------------------------------------
 
-    // Payload flops change only while req is low. A payload byte that arrives
-    // while an earlier access still holds req marks the frame as busy.
+    // Loaded only as req rises, so it is stable while req is high. A request
+    // raised with byte 6 takes that byte from the ring directly.
     always_ff @(posedge clk) begin
-        if (payload_byte && !req) begin
-            case (position)
-                BYTE_ADDRESS_HIGH: req_addr[15:8]  <= ring_in_data;
-                BYTE_ADDRESS_LOW:  req_addr[7:0]   <= ring_in_data;
-                BYTE_DATA_0:       req_wdata[31:24] <= ring_in_data;
-                BYTE_DATA_1:       req_wdata[23:16] <= ring_in_data;
-                BYTE_DATA_2:       req_wdata[15:8]  <= ring_in_data;
-                // Last data byte
-                default: begin
-                    req_wdata[7:0] <= ring_in_data;
-                    req_write      <= frame_write;
-                end
-            endcase
+        if (raise) begin
+            req_addr  <= frame_addr;
+            req_wdata <= request_byte ? {frame_wdata[31:8], ring_in_data} : frame_wdata;
+            req_write <= request_byte ? frame_write : frame_held;
         end
     end
 
@@ -147,23 +170,36 @@ module cpd_ring_node #(
     // Handshake and frame status
     // ------------------------------------------------------------------------
 
-    assign can_request = core_ready & ~req & ~ack_sync & ~payload_missed;
+    // A frame whose byte 6 meets a raised request, or an acknowledge that has
+    // not yet fallen, waits in the payload flops and is raised after the
+    // acknowledge falls. Only one access can wait.
+    assign can_request = core_running & ~req & ~ack_sync & ~queued & ~payload_missed;
+    assign can_queue   = core_running & (req | ack_sync) & ~queued & ~payload_missed;
+    assign raise       = (request_byte & can_request) | (queued & core_running & ~req & ~ack_sync);
     assign complete    = req & ack_sync;
-    assign capture     = waiting & complete & core_ready & ~header_byte & ~reply_byte;
+    assign capture     = waiting & ~queued & complete & core_running & ~header_byte & ~reply_byte;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req            <= 1'b0;
+            queued         <= 1'b0;
             payload_missed <= 1'b0;
             waiting        <= 1'b0;
             reply_ready    <= 1'b0;
             core_lost      <= 1'b0;
         end else begin
-            // Request, raised with the last data byte
-            if (request_byte && can_request) begin
+            // Request, raised with the last data byte or after the wait
+            if (raise) begin
                 req <= 1'b1;
-            end else if (!core_ready || complete) begin
+            end else if (!core_running || complete) begin
                 req <= 1'b0;
+            end
+
+            // A waiting access outlives its frame, and a core reset drops it
+            if (!core_running || raise) begin
+                queued <= 1'b0;
+            end else if (request_byte && can_queue) begin
+                queued <= 1'b1;
             end
 
             // Frame status
@@ -173,17 +209,17 @@ module cpd_ring_node #(
                 reply_ready    <= 1'b0;
                 core_lost      <= 1'b0;
             end else begin
-                if (payload_byte && req) begin
+                if (payload_byte && queued) begin
                     payload_missed <= 1'b1;
                 end
 
                 // A busy or late frame is left with neither flag and gets code 3
                 if (request_byte) begin
-                    waiting   <= can_request;
-                    core_lost <= ~core_ready;
+                    waiting   <= can_request | can_queue;
+                    core_lost <= ~core_running;
                 end else if (reply_byte) begin
                     waiting <= 1'b0;
-                end else if (waiting && !core_ready) begin
+                end else if (waiting && !core_running) begin
                     waiting   <= 1'b0;
                     core_lost <= 1'b1;
                 end else if (capture) begin
@@ -208,7 +244,7 @@ module cpd_ring_node #(
 
     // The reply is decided when byte 13 arrives and held for bytes 14 to 17
     always_comb begin
-        if (core_lost || !core_ready) begin
+        if (core_lost || !core_running) begin
             decided_code = CODE_CORE_RESET;
         end else if (reply_ready) begin
             decided_code = reply_code;
@@ -241,7 +277,7 @@ module cpd_ring_node #(
     assign data_byte   = frame_write                ? ring_in_data :
                          (current_code == CODE_OK)  ? read_byte    :
                                                       8'd0;
-    assign status_byte = {4'd0, current_code, current_code != CODE_OK, 1'b1};
+    assign status_byte = {4'd0, current_code, current_code != CODE_OK, current_code == CODE_OK};
 
     // ------------------------------------------------------------------------
     // Forwarding

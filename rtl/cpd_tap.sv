@@ -13,9 +13,11 @@ module cpd_tap #(
     output logic        tdo,
     output logic        tdo_en,
     output logic        bist_mode,
+    output logic        bist_request,
     output logic        scan_mode,
 
     // BIST status, core_clk domain
+    input  logic        bist_accepted,
     input  logic        bist_active,
     input  logic        bist_done,
     input  logic [13:0] bist_fail
@@ -53,6 +55,7 @@ module cpd_tap #(
     logic [3:0]  ir;
     logic [31:0] dr_shift;
     logic        start_pending;
+    logic        accepted_sync;
     logic        active_sync;
     logic        done_sync;
     logic        status_active;
@@ -126,9 +129,28 @@ module cpd_tap #(
         end
     end
 
+    // Request toggle
+    // Every Update-IR that loads BIST changes it, also while BIST is current,
+    // and the core starts a new BIST on each change. Test-Logic-Reset leaves
+    // it as it is, so that the core never sees a change without a load.
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            bist_request <= 1'b0;
+        end else if (state == UPDATE_IR && ir_shift == IR_BIST) begin
+            bist_request <= ~bist_request;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // BIST status
     // ------------------------------------------------------------------------
+
+    cpd_sync u_accepted_sync (
+        .clk   (tck),
+        .rst_n (trst_n),
+        .d     (bist_accepted),
+        .q     (accepted_sync)
+    );
 
     cpd_sync u_active_sync (
         .clk   (tck),
@@ -144,17 +166,18 @@ module cpd_tap #(
         .q     (done_sync)
     );
 
-    // Status reads active from the update that starts BIST until the core
-    // answers. Without this, the synchronizers would show the previous
-    // done for two TCK while the core has already cleared the fail bits.
+    // Status reads active from the update that loads BIST until the core has
+    // accepted this request and its new active and cleared done are both
+    // seen. Without this, the synchronizers would show the previous done
+    // while the core has already cleared the fail bits.
     always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             start_pending <= 1'b0;
         end else if (state == TEST_LOGIC_RESET) begin
             start_pending <= 1'b0;
         end else if (state == UPDATE_IR) begin
-            start_pending <= (ir_shift == IR_BIST) & (start_pending | ~bist_mode);
-        end else if (active_sync) begin
+            start_pending <= (ir_shift == IR_BIST);
+        end else if ((accepted_sync == bist_request) && active_sync && !done_sync) begin
             start_pending <= 1'b0;
         end
     end

@@ -436,7 +436,7 @@ verdict routing_layers $layer_problems
 
 # The TAP controller, its instruction register, the mode flops and the other
 # falling-edge TAP flops stay plain.
-set plain_allowed {u_tap.state* u_tap.ir* u_tap.bist_mode* u_tap.scan_mode* u_tap.tdo* u_tap.start_pending*}
+set plain_allowed {u_tap.state* u_tap.ir* u_tap.bist_mode* u_tap.bist_request* u_tap.scan_mode* u_tap.tdo* u_tap.start_pending*}
 
 proc is_flop {master} {
     return [string match sg13g2_*df* $master]

@@ -227,8 +227,9 @@ for macro in MACROS:
     bank(macro, "BIST fail", ["bist_fail"], "bist_clear || mismatch")
 
 # BIST controller
-bank("u_bist", "control", ["state", "mode_served", "aborted", "guard_count", "bist_en",
-                           "bist_active", "bist_done", "bist_start"])
+bank("u_bist", "control", ["state", "mode_last", "request_last", "requested", "bist_accepted",
+                           "aborted", "guard_count", "bist_en", "bist_active", "bist_done",
+                           "bist_start"])
 bank("u_bist", "fail bits", ["bist_fail"],
      "start || state == 3'd2 || state == 3'd3 || state == 3'd4", "u_clock_gate@1.1")
 bank("u_bist", "command registers",
@@ -240,17 +241,19 @@ bank("u_bist", "command registers",
 # Ring node, on ring_clk
 bank("u_ring_node", "frame position", ["in_frame", "position", "frame_mine", "frame_write"],
      clock="ring_clk")
-bank("u_ring_node", "request payload", ["req_addr", "req_wdata", "req_write"], "payload_byte && !req",
+bank("u_ring_node", "frame payload", ["frame_addr", "frame_wdata", "frame_held"],
+     "payload_byte && !queued", clock="ring_clk")
+bank("u_ring_node", "request payload", ["req_addr", "req_wdata", "req_write"], "raise",
      clock="ring_clk")
-bank("u_ring_node", "handshake", ["req", "payload_missed", "waiting", "reply_ready", "core_lost"],
-     clock="ring_clk")
+bank("u_ring_node", "handshake", ["req", "queued", "payload_missed", "waiting", "reply_ready",
+                                  "core_lost"], clock="ring_clk")
 bank("u_ring_node", "reply", ["reply_code", "reply_data"], "capture", clock="ring_clk")
 bank("u_ring_node", "forwarding", ["status_code", "ring_out_data", "ring_out_valid", "ring_out_start"],
      clock="ring_clk")
 
 # TAP, on tck
-bank("u_tap", "controller and instruction", ["state", "ir_shift", "ir", "bist_mode", "scan_mode",
-                                             "start_pending"], clock="tck")
+bank("u_tap", "controller and instruction", ["state", "ir_shift", "ir", "bist_mode", "bist_request",
+                                             "scan_mode", "start_pending"], clock="tck")
 bank("u_tap", "data register", ["dr_shift"], "state == 4'h6 || state == 4'h2", clock="tck")
 bank("u_tap", "test data output", ["tdo", "tdo_en"], clock="tck")
 
