@@ -69,6 +69,14 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["shift", "capture"]
 reason = "scan mode bypasses the reset synchronizers and the tester holds both resets inactive"
 
+# Core reset state into the ring node
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_core_state_sync.*"]
+modes  = ["func", "bist"]
+reason = "the ring node reads the core reset's state as data, so its assertion and its release pass through a two-stage synchronizer in ring_clk"
+
 # Functional resets
 [[crossing]]
 scheme = "reset"
@@ -111,6 +119,18 @@ reason = "held in core flops while the acknowledge is high, and read only after 
 scheme = "synchroniser"
 from   = ["u_tap.bist_mode"]
 reason = "level from the TAP instruction, synchronized in the BIST controller"
+
+# BIST request toggle from the TAP
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_request"]
+reason = "toggle level that changes once for each Update-IR that loads BIST, synchronized in the BIST controller"
+
+# Accepted BIST request into the TAP
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.bist_accepted"]
+reason = "the request toggle's value at the last BIST start, a level synchronized in the TAP"
 
 # BIST status into the TAP
 [[crossing]]
