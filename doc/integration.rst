@@ -360,8 +360,8 @@ chain  measured length  lockup latches            run
 =====  ===============  ========================  ============
 
 A pattern shifts in for as many cycles as the longest chain has flip-flops.
-The falling-edge TAP flip-flops (``tdo``, ``tdo_en`` and the BIST start
-flag) are not on the chains.
+The falling-edge TAP flip-flops (``tdo``, ``tdo_en``, the BIST request
+toggle and the BIST start flag) are not on the chains.
 
 8. Memory BIST
 ==============
@@ -374,7 +374,7 @@ running and the core out of reset.
 step  action
 ====  ===========================================================================================
 1     Wait at least three ``tck`` cycles after ``core_rst_n`` rises, so that the status is valid.
-2     Load BIST (1000) through Shift-IR and Update-IR. ``bist_mode`` rises and the BIST starts.
+2     Load BIST (1000) through Shift-IR and Update-IR. The BIST starts.
 3     Wait in Run-Test/Idle for the length of the BIST (table below).
 4     Capture and shift the 16-bit status register, bit 0 first.
 5     Repeat step 4 until done (bit 14) is 1 and active (bit 15) is 0.
@@ -386,7 +386,7 @@ core answers, so a stale done is never seen. A new instruction or a TAP
 reset before done aborts the BIST. Once the BIST has finished, done and the
 fail bits hold until the next BIST or core reset, and they can also be read
 in the register BIST_STATUS over the ring. Loading BIST again starts a new
-BIST. The BIST aborts any run, drops incoming samples
+BIST, also while one runs. The BIST aborts any run, drops incoming samples
 and leaves the macros with test patterns, so the host must load the twiddle
 table again before the next run. The measured length of the BIST is listed
 below.

@@ -17,7 +17,7 @@ are complex values in two's complement, with I in bits 15:0 and Q in bits
 ==================  ===  =====  ===============  =================================
 port                dir  width  clock            function
 ==================  ===  =====  ===============  =================================
-``core_clk``        in   1                       core clock, 133.33 MHz or less
+``core_clk``        in   1                       core clock, 62.5 to 133.33 MHz
 ``core_rst_n``      in   1      asynchronous     core reset, active low
 ``dsa_tdata``       in   32     ``core_clk``     downstream sub-band A sample
 ``dsa_tvalid``      in   1      ``core_clk``     sub-band A valid
@@ -266,7 +266,8 @@ The twiddle (C, S) for k = 0 to 511 comes from table entry e = k mod 256,
 which holds {S_e, C_e}. For k < 256, C = C_e and S = S_e. For k of 256 or
 more, C = -S_e and S = C_e. C and S are exact 17-bit values. The forward
 twiddle is (C - jS) / 2^15 and the inverse twiddle (C + jS) / 2^15. The host
-loads C_e and S_e as the cosine and sine of 2 pi e / 1,024 in Q15.
+loads C_e = round(32,767 cos(2 pi e / 1,024)) and
+S_e = round(32,767 sin(2 pi e / 1,024)) as signed 16-bit values.
 
 5.3 Butterfly
 -------------
@@ -399,8 +400,9 @@ earlier samples were made with the old settings.
 In PENDING the run begins at the first period start at which the reference
 count is at least OFFSET + 512 and the upstream block count is 2. The state
 becomes RUNNING, and that period performs phase C only. In RUNNING each period
-start of block b performs phases A and B for block b and increments
-BLOCK_COUNT. Phase C follows unless BLOCK_COUNT has reached RUN_LENGTH + 1.
+start of block b performs phases A and B for block b. BLOCK_COUNT is
+incremented when phase B of the block ends. Phase C follows unless
+BLOCK_COUNT has reached RUN_LENGTH + 1.
 After phase B of the last block the state becomes READOUT.
 
 In READOUT the engine performs the inverse transform and sends the profile
@@ -592,7 +594,7 @@ The reply codes are listed below.
 code  meaning           access
 ====  ================  ==========================================================
 0     ok                performed
-1     core in reset     not performed
+1     core in reset     not performed, or cleared by the reset
 2     refused           not performed (twiddle access outside IDLE or during BIST)
 3     unmapped or late  not performed if unmapped, unknown if late (section 10.3)
 ====  ================  ==========================================================
@@ -604,9 +606,12 @@ A frame for another node is forwarded unchanged, bytes 13 to 17 included.
 
 Each input byte appears on the outputs one ``ring_clk`` cycle later with the
 same valid and start, and only bytes 13 to 17 of a frame for this node are
-replaced. The node raises its request to the core once byte 6 has arrived. If
-the access has not been acknowledged when byte 13 arrives, the reply is code 3
-with data 0. The request stays raised, and the access can still be performed
+replaced. The node raises its request to the core once byte 6 has arrived.
+If an earlier request is still raised then, or its acknowledge has not yet
+fallen, the access waits and its request is raised as soon as the
+acknowledge falls. One access can wait. A frame for this node whose byte 6
+arrives while one waits gets code 3 and is not performed. If the access has
+not been acknowledged when byte 13 arrives, the reply is code 3 with data 0. The request stays raised, and the access can still be performed
 after the reply has left. After a late reply the host must therefore read the
 register back before relying on it. At 31.25 MHz the handshake completes
 within the six gap bytes, and a late reply does not occur in normal operation.
@@ -689,9 +694,11 @@ bits  content
 ====  =====================================
 
 Active and done reach ``tck`` through two-stage synchronizers and can lag the
-core by up to three ``tck`` cycles. From the Update-IR that loads the BIST
-instruction until the synchronized active rises, the register reads active 1
-and done 0, which hides the status of the previous BIST. The fail bits are
+core by up to three ``tck`` cycles. Active and done can change one ``tck``
+apart, so 0x0000 or 0xC000 can be read once between 0x8000 and 0x4000. From
+each Update-IR that loads the BIST instruction until the core has accepted
+that load and its new active is seen, the register reads active 1 and done 0,
+which hides the status of the previous BIST. The fail bits are
 captured as 0 until the synchronized done is 1. After a core reset the
 register is valid from the third rising ``tck`` edge after the reset is
 released, and a status captured earlier must be discarded.
@@ -729,15 +736,16 @@ value   meaning
 12. Memory BIST
 ===============
 
-The BIST starts when the BIST instruction becomes current and ``bist_mode``
-rises. Its start stops any run or readout as described in section 8.4. While
+Each Update-IR that loads the BIST instruction starts a BIST, also while BIST
+is current. A BIST that is still running is then aborted and the new one
+starts once the macros are released. The start stops any run or readout as described in section 8.4. While
 the BIST is active, bist_active reads 1, instants are dropped (section 4.1),
 twiddle accesses are refused and a START is refused. When the March C- test
 has finished and the macros are released, bist_active falls and bist_done is
 set, and the fail bits are then valid. Done and the fail bits hold until the
 next BIST start or core reset. A core reset stops a BIST and clears its
-status. If the BIST instruction is still current, the synchronized
-``bist_mode`` rises again after the reset and the BIST starts again.
+status. If the BIST instruction is still current, the BIST starts again after
+the reset.
 
 The fail bits are in the order below, in BIST_STATUS[13:0] and in the BIST
 status register of the TAP.
@@ -791,10 +799,11 @@ reset           minimum length           effect
 The core reset must last until the ring node has seen it through its
 synchronizer, dropped a pending request and begun to answer for the core. Its
 minimum of eight ``ring_clk`` cycles covers that and is also more than 16
-``core_clk`` cycles. The ring reset must last until the core has seen the
-request fall and dropped its acknowledge, while the payload is still held. In
-scan mode ``core_rst_n`` and ``ring_rst_n`` have no effect, because the reset
-synchronizers hold their outputs inactive. ``trst_n`` acts in all modes.
+``core_clk`` cycles at 62.5 MHz or more. The ring reset must last until the
+core has seen the request fall and dropped its acknowledge, while the payload
+is still held. In scan mode the reset synchronizers hold their outputs
+inactive, so ``core_rst_n`` and ``ring_rst_n`` reset no register behind them.
+``trst_n`` acts in all modes.
 
 13.2 Ports during and after reset
 ---------------------------------
@@ -804,14 +813,19 @@ synchronizers, and their domains leave reset on the second or third rising
 clock edge after the port rises. No port accepts a transfer while the logic
 behind it is in reset.
 
-* Core. While the core is in reset the sample inputs are ignored,
-  ``prof_tvalid`` is low, and a frame for this node gets code 1 with read data
-  0 and raises no request. Instants are accepted from the fourth rising edge
-  of ``core_clk`` after ``core_rst_n`` rises. A frame whose byte 6 arrives
-  four or more ``ring_clk`` cycles after ``core_rst_n`` rises is served, which
-  includes a frame that starts in the first ring cycle after the release.
-  After its reset the core serves only a request that rises after the reset
-  has ended.
+* Core. While the core is in reset the sample inputs are ignored and
+  ``prof_tvalid`` is low. The ring node sees the state of ``core_rst_n``
+  through a two-stage synchronizer in ``ring_clk``, for its assertion and its
+  release. A frame whose byte 13 is sampled on the third rising edge of
+  ``ring_clk`` after ``core_rst_n`` falls, or later while the reset lasts,
+  gets code 1 with read data 0, and a frame whose byte 6 is sampled then
+  raises no request. On the first and second edges the node still answers
+  for a running core. Instants are accepted from the fourth rising edge of
+  ``core_clk`` after ``core_rst_n`` rises. A frame whose byte 6 is sampled on
+  the fourth rising edge of ``ring_clk`` after ``core_rst_n`` rises, or
+  later, is served, which includes a frame that starts in the first ring
+  cycle after the release. After its reset the core serves only a request
+  that rises after the reset has ended.
 * Ring. While the ring node is in reset its outputs are low and input bytes
   are neither decoded nor forwarded. Bytes are handled from the fourth rising
   edge of ``ring_clk`` after ``ring_rst_n`` rises, and a frame must not start
@@ -826,9 +840,9 @@ behind it is in reset.
 The table below gives the outcome wherever two requests can meet on one
 address or resource. Where the order is free, either outcome can occur.
 
-=============================  ===========================================  ===========================================================================================================================
+=============================  ===========================================  ==============================================================================================================================================================================================================
 request                        meets                                        outcome
-=============================  ===========================================  ===========================================================================================================================
+=============================  ===========================================  ==============================================================================================================================================================================================================
 register access                a run in any state                           served, a holding write applies at the next accepted START, the run is unchanged
 register access                another register access                      cannot meet, accesses are served one at a time through one handshake
 twiddle access                 engine busy (state not IDLE) or BIST active  refused with code 2 and read data 0, TWIDDLE_REFUSED set, table unchanged
@@ -849,16 +863,17 @@ TAP scans, IDCODE, BYPASS      core                                         core
 SCAN instruction               core in functional operation                 clock gates open and resets held off, functional behaviour is not defined
 BIST status capture            BIST in progress                             active 1, done 0, fail bits 0
 new instruction or ``trst_n``  BIST in progress                             BIST aborted, done stays 0
-core reset                     ring access in progress                      code 1, request dropped, no access after the reset unless a new frame asks for it
+BIST loaded again              BIST in progress or done                     a new BIST starts, one in progress is aborted first, the status reads active until the new BIST ends
+STOP                           lag 511 on offer                             the beat transfers, PROFILE_ABORTED set, run_done 0, a STOP served after that transfer has no effect
+core reset                     ring access in progress                      code 1 if the core is in reset at byte 13 or was reset before the node saw the acknowledge, whether or not the access was performed, request dropped, no access after the reset unless a new frame asks for it
+core reset                     register or twiddle write just performed     a performed register write is cleared by the reset, a performed twiddle write stays in the table
 ring reset                     request already raised                       performed once with the address and data of its frame or not at all, either can occur, reply lost
 core reset                     profile stream                               ``prof_tvalid`` low at once, the packet ends without ``prof_tlast``
 core reset                     BIST in progress                             BIST stopped and status cleared, it starts again if the BIST instruction is still current
-frame for this node            previous access not yet acknowledged         request waits for the acknowledge to fall, reply code 3 if not acknowledged by byte 13
+frame for this node            previous access not yet acknowledged         request raised once the acknowledge falls, code 0 if acknowledged by byte 13, otherwise code 3, performed once either way
+frame for this node            an access already waiting                    code 3, not performed
 start byte                     frame in progress                            old frame abandoned and its reply lost, a raised request is still performed
-=============================  ===========================================  ===========================================================================================================================
-
-A twiddle write that the core performed just before a core reset remains in
-the table, because the macros are not reset.
+=============================  ===========================================  ==============================================================================================================================================================================================================
 
 15. Revisions
 =============

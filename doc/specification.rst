@@ -106,9 +106,10 @@ the TAP, so they are open in scan mode.
 
 Each clock domain has its own reset. ``core_rst_n`` and ``ring_rst_n`` are
 asserted asynchronously and released through a two-stage synchronizer
-(``cpd_reset_sync``) in their domain. The core reset is also synchronized into
-``ring_clk``, which lets the ring node answer for the core while it is in
-reset. ``trst_n`` acts directly on the TAP controller, the instruction
+(``cpd_reset_sync``) in their domain. The ring node reads the state of
+``core_rst_n`` as data, through a two-stage synchronizer (``cpd_sync``) in
+``ring_clk`` for its assertion and its release, which lets it answer for the
+core while the core is in reset. ``trst_n`` acts directly on the TAP controller, the instruction
 register and the test-mode flip-flops, in assertion and in release. IEEE
 1149.1 requires the controller to leave Test-Logic-Reset on the first rising
 edge of TCK after TRST is released, in step with the chip TAP, and a
@@ -133,8 +134,10 @@ ring request                            ring  core  level request through ``cpd_
 request payload (write, address, data)  ring  core  flip-flops without reset, held stable while the request is high
 acknowledge                             core  ring  ``cpd_sync`` with reset value 1 in the ring node
 reply (status code, read data)          core  ring  held stable while the acknowledge is high
-core reset                              core  ring  ``cpd_reset_sync`` in ``ring_clk``
-``bist_mode``                           TAP   core  ``cpd_sync``, its rise starts the BIST and its fall aborts it
+core reset state                        core  ring  ``cpd_sync`` in ``ring_clk`` on ``core_rst_n``, assertion and release
+``bist_mode``                           TAP   core  ``cpd_sync``, a BIST starts only while it is 1 and its fall aborts it
+BIST request toggle                     TAP   core  ``cpd_sync``, each change starts a BIST
+accepted BIST request                   core  TAP   ``cpd_sync``, the toggle value at the last BIST start
 BIST active and done                    core  TAP   ``cpd_sync``
 BIST fail bits                          core  TAP   captured only when the synchronized done is 1, when they are static
 ``scan_mode``                           TAP   all   static test setting, not synchronized
@@ -367,8 +370,8 @@ synchronizer holds its output inactive. ``scan_en`` selects shift or capture.
 The TAP controller, its instruction register and the ``scan_mode`` and
 ``bist_mode`` flip-flops are not scanned. They hold the test mode while the
 chains shift, and shifting through them would leave scan mode in mid-pattern.
-The other falling-edge flip-flops of the TAP (``tdo``, ``tdo_en`` and the
-BIST start flag) are not scanned either. In a rising-edge chain a bit would
+The other falling-edge flip-flops of the TAP (``tdo``, ``tdo_en``, the BIST
+request toggle and the BIST start flag) are not scanned either. In a rising-edge chain a bit would
 pass through one of them and the next flip-flop in one shift cycle.
 
 The macros are not scanned, but the flip-flops that register their outputs
