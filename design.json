@@ -52,7 +52,12 @@
       "+test=bist +period_ns=7.5",
       "+test=bist_fault +sram_stuck=u_dl3 +sram_coupling=u_wb2 +period_ns=7.5",
       "+test=errors +period_ns=7.5",
-      "+test=resets +period_ns=7.5"
+      "+test=resets +period_ns=7.5",
+      "+test=status_done +period_ns=7.5",
+      "+test=profile_hold +period_ns=7.5",
+      "+test=bist_reload +period_ns=7.5",
+      "+test=ring_queue +period_ns=7.5",
+      "+test=core_reset_edge +period_ns=7.5"
     ]
   },
   "spec": "doc/specification.rst",

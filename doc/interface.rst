@@ -816,15 +816,17 @@ behind it is in reset.
 * Core. While the core is in reset the sample inputs are ignored and
   ``prof_tvalid`` is low. The ring node sees the state of ``core_rst_n``
   through a two-stage synchronizer in ``ring_clk``, for its assertion and its
-  release. A frame whose byte 13 is sampled on the third rising edge of
+  release. A frame whose byte 13 is sampled on the fourth rising edge of
   ``ring_clk`` after ``core_rst_n`` falls, or later while the reset lasts,
   gets code 1 with read data 0, and a frame whose byte 6 is sampled then
   raises no request. On the first and second edges the node still answers
-  for a running core. Instants are accepted from the fourth rising edge of
-  ``core_clk`` after ``core_rst_n`` rises. A frame whose byte 6 is sampled on
-  the fourth rising edge of ``ring_clk`` after ``core_rst_n`` rises, or
-  later, is served, which includes a frame that starts in the first ring
-  cycle after the release. After its reset the core serves only a request
+  for a running core, and on the third either can occur (the third when the
+  fall meets the synchronizer's setup time at the first edge). Instants are
+  accepted from the fourth rising edge of ``core_clk`` after ``core_rst_n``
+  rises. A frame whose byte 6 is sampled on the fourth rising edge of
+  ``ring_clk`` after ``core_rst_n`` rises, or later, is served (on the third
+  when the rise meets the setup time at the first edge), which includes a
+  frame that starts in the first ring cycle after the release. After its reset the core serves only a request
   that rises after the reset has ended.
 * Ring. While the ring node is in reset its outputs are low and input bytes
   are neither decoded nor forwarded. Bytes are handled from the fourth rising
