@@ -43,21 +43,16 @@
     "plusargs": [
       "+test=workload +period_ns=7.5",
       "+test=cases +period_ns=7.5",
-      "+test=offset_max +period_ns=7.5",
-      "+test=two_runs +period_ns=7.5",
-      "+test=settings_during_run +period_ns=7.5",
-      "+test=ring_b2b +period_ns=7.5",
-      "+test=tap +period_ns=7.5",
-      "+test=bist_midrun +period_ns=7.5",
+      "+test=offset_max +then=profile_hold +period_ns=7.5",
+      "+test=two_runs +then=ring_queue +period_ns=7.5",
+      "+test=settings_during_run +then=status_done +period_ns=7.5",
+      "+test=ring_b2b +then=ring_read_only +period_ns=7.5",
+      "+test=tap +then=bist_restart +period_ns=7.5",
+      "+test=bist_midrun +then=bist_reload +period_ns=7.5",
       "+test=bist +period_ns=7.5",
       "+test=bist_fault +sram_stuck=u_dl3 +sram_coupling=u_wb2 +period_ns=7.5",
       "+test=errors +period_ns=7.5",
-      "+test=resets +period_ns=7.5",
-      "+test=status_done +period_ns=7.5",
-      "+test=profile_hold +period_ns=7.5",
-      "+test=bist_reload +period_ns=7.5",
-      "+test=ring_queue +period_ns=7.5",
-      "+test=core_reset_edge +period_ns=7.5"
+      "+test=resets +then=core_reset_edge +period_ns=7.5"
     ]
   },
   "spec": "doc/specification.rst",
