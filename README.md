@@ -74,6 +74,11 @@ Each release is rebuilt from its commit by `git checkout COMMIT` and
 | 1.2 | 3654065 | 120 MHz | metal-only: STATUS bit 8, ID 0x43504402, IDCODE 0x2C0D1001; its `make signoff` builds release 1.1 and then the change | route-18 |
 | 1.3 | not released | 133.33 MHz | release 1.2's function at 7.5 ns; three attempts, the best supports 8.136 ns | not signed off |
 
+Release 1.2's metal-only change is kept in `eco/` (its stage, patches and
+make file) with its sign-off configuration `signoff/cpd_locator_rev2.toml`.
+They run at commit 3654065, where the Makefile includes `eco/eco.mk`; later
+commits leave them out of the build and of CI.
+
 The histories are in [runs/history.rst](runs/history.rst), the table of
 runs in [runs/runs.rst](runs/runs.rst), and a record of each run that
 decided something beside it.
