@@ -903,7 +903,21 @@ low byte is 0x01.
 Release 1.3, not yet signed off, is the same design at a core clock of up
 to 133.33 MHz (7.5 ns) instead of 120 MHz, and it keeps release 1.2's values
 above, ID and IDCODE included. Its ports, registers, frames and TAP are those
-of release 1.2. Two internal stages are added: the reference generator
+of release 1.2 except for the behaviour listed below, where release 1.2 broke
+the rules of this document.
+
+==================================================  ==========================================  ================================================
+item                                                release 1.2                                 release 1.3
+==================================================  ==========================================  ================================================
+reply status done bit (section 10.2)                1 for every code                            1 for code 0 only
+frame whose byte 6 meets a raised request (10.3)    code 3, not performed                       waits, performed once (section 14)
+core reset state in the ring node (13.2)            assertion seen at once                      seen through a two-stage synchronizer
+``prof_tdata``, ``prof_tlast`` after a stop (7)     cleared when the last beat transfers        hold the last beat
+BIST loaded while BIST is current (12)              no new BIST, the old status is read         a new BIST starts
+``tdo``, ``tdo_en`` budget in the SDC (1.3)         against the falling edge of ``tck``         against the rising edge that captures them
+==================================================  ==========================================  ================================================
+
+Two internal stages are added: the reference generator
 rounds each product one step after summing it (its sequence takes 19 cycles
 in place of 16, still within the closest instant spacing of 20 cycles), and
 the accumulator's multipliers take a third stage, so a block's processing
