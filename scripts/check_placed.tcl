@@ -104,6 +104,34 @@ verdict queries "every query of the flow constraints matches" $unmatched
 set unconstrained {}
 set unstitched 0
 
+# The reset inputs have no clock and are bounded by set_max_delay alone
+# (constraints/resets.sdc), which check_timing does not count. An endpoint
+# whose data starts only at them is therefore bounded, not unconstrained.
+set bounded_inputs {core_rst_n ring_rst_n trst_n}
+set bounded 0
+
+proc starts_at_bounded_inputs {object} {
+    set starts [get_fanin -to [get_pins $object] -flat -startpoints_only]
+    if {![llength $starts]} {
+        return 0
+    }
+    foreach start $starts {
+        if {[get_name $start] ni $::bounded_inputs} {
+            return 0
+        }
+        set paths [find_timing_paths -from $start -to [get_pins $object] -path_delay max]
+        if {![llength $paths]} {
+            return 0
+        }
+        foreach path $paths {
+            if {[$path slack] > 1e20} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # Outputs without delay, registers without clock, unconstrained endpoints
 # and loops
 foreach error [sta::check_timing_cmd 0 1 0 1 1 1 0] {
@@ -114,11 +142,19 @@ foreach error [sta::check_timing_cmd 0 1 0 1 1 1 0] {
             incr unstitched
             continue
         }
+        if {$pin ne "NULL" && [string match "*unconstrained endpoint*" $kind]
+            && [starts_at_bounded_inputs $object]} {
+            incr bounded
+            continue
+        }
         lappend unconstrained "[string trimright $kind .]: $object"
     }
 }
 if {$unstitched} {
     puts "note  $unstitched scan pins have no driver yet"
+}
+if {$bounded} {
+    puts "note  $bounded endpoints are bounded only by set_max_delay from [join $bounded_inputs {, }]"
 }
 verdict endpoints "every endpoint and register is constrained" $unconstrained
 
