@@ -388,16 +388,17 @@ fail bits hold until the next BIST or core reset, and they can also be read
 in the register BIST_STATUS over the ring. Loading BIST again starts a new
 BIST, also while one runs. The BIST aborts any run, drops incoming samples
 and leaves the macros with test patterns, so the host must load the twiddle
-table again before the next run. The measured length of the BIST is listed
-below.
+table again before the next run. The figures below were measured in the
+simulation of the routed netlist at a core clock of 7.5 ns and a TCK of
+50 ns.
 
-==========================  =================  ============
-figure                      measured           run
-==========================  =================  ============
-BIST length, final netlist  5,411 core cycles  route-16
-status reads until done     22                 route-16
-status with no fault        0x4000             route-16
-==========================  =================  ============
+=================================================================================================  =================  ==========
+figure                                                                                             measured           run
+=================================================================================================  =================  ==========
+BIST length, from the Update-IR to the first status capture that reads done, polling as in step 5  5,467 core cycles  rep-1-base
+status reads until done                                                                            20                 rep-1-base
+status with no fault                                                                               0x4000             rep-1-base
+=================================================================================================  =================  ==========
 
 9. Timing models
 ================

@@ -31,36 +31,52 @@ corners, the own final checks, the views and a `--release` run. Its
 targets and figures are in the table below and in
 [runs/route-18.rst](runs/route-18.rst).
 
-**Release 1.3** (133.33 MHz, a 7.5 ns core clock) is not signed off after
-three attempts, each a full run through sign-off
-([runs/grade-1.rst](runs/grade-1.rst), [runs/grade-2.rst](runs/grade-2.rst)).
-The best is attempt 3 with the skew round that followed its repair rounds
-(run a3s: run a3 of commit b4fb9b1, then the fifth round of commit f0b69c4
-on its database). It closes every path class at 7.5 ns but one: the
-butterfly's first multiplier stage, in the product of `diff_real` by the
-upper part of the cosine, misses by 0.636 ns at the slow corner in `func`
-and `bist` (12 endpoints; 0.885 ns before the skew round). That run
-therefore supports a core clock period of 8.136 ns (122.9 MHz) in every
-mode: 7.5 ns less its worst setup slack, a figure of the run and not a
-release. The next classes are the accumulator's nibble products
-(+0.034 ns) and the butterfly's second stage (+0.129 ns). The run meets the
-clock tree targets (skew 0.367 ns, SRAM lead 0.602 to 0.716 ns at all 28
-pins) and misses the correlation run's power goal (43.74 mW against
-41.03 mW) and one antenna ratio (213 against 200 on a net of a repair
-round). Release 1.3's RTL adds a step to the reference generator's rounding (19
-cycles in place of 16) and a stage to the accumulator's multipliers (phase B
-drains in 13 cycles; 11,483 cycles a block), with the same function
-(Specification, sections 4.2, 6.2 and 10.9).
+**Release 1.3** (133.33 MHz, a 7.5 ns core clock) is not signed off. Its
+RTL now also mends five faults against the interface and times `tdo` and
+`tdo_en` against the rising edge of `tck` (Interface, section 15): the
+reply status sets done only for code 0, a frame whose byte 6 meets a raised
+request waits and is performed, the ring node sees the core reset through a
+synchronizer, the profile outputs hold after a stopped packet, and every
+load of BIST starts a BIST. Run rep-1 (commit 7a4ad7b, a clean
+`make signoff`) did not finish within the session: its first repair round
+alone took over 1.5 h on this machine, so the four repair rounds and the
+skew round were not reached ([runs/rep-1.rst](runs/rep-1.rst)). Its routed
+database before the repair rounds was signed off on its own (run
+rep-1-base, configuration of commit fc32251): SIGNOFF FAIL in electrical
+(153 slew and 46 capacitance misses, the SRAM data inputs) and hold (-0.134
+ns at the fast corner), which the repair rounds exist to mend, and setup
+-1.903 ns in the butterfly's first multiplier stage; equivalence, the RTL
+comparison, gate simulation, crossings, DRC, LVS and drop pass, and so do
+scan shift, BIST over the TAP (5,467 core cycles) and the four-state reset
+on its netlist. `tdo` and `tdo_en` meet their budget in every mode at both
+corners. The sign-off of the flow's final layout of this RTL is open.
 
-Open items, each a row of `signoff/pending`:
+The best complete run of release 1.3 is still attempt 3 with its skew round
+(run a3s: run a3 of commit b4fb9b1, then the fifth round of commit f0b69c4,
+on the RTL before the repairs; [runs/grade-1.rst](runs/grade-1.rst),
+[runs/grade-2.rst](runs/grade-2.rst)). It closes every path class at 7.5 ns
+but one: the butterfly's first multiplier stage, in the product of
+`diff_real` by the upper part of the cosine, misses by 0.636 ns at the slow
+corner in `func` and `bist` (12 endpoints). That run supports a core clock
+period of 8.136 ns (122.9 MHz) in every mode, a figure of the run and not a
+release. It meets the clock tree targets (skew 0.367 ns, SRAM lead 0.602 to
+0.716 ns at all 28 pins) and misses the correlation run's power goal (43.74
+mW against 41.03 mW) and one antenna ratio (213 against 200 on a net of a
+repair round). Release 1.3's RTL adds a step to the reference generator's
+rounding (19 cycles in place of 16) and a stage to the accumulator's
+multipliers (phase B drains in 13 cycles, 11,483 cycles a block), with the
+same function (Specification, sections 4.2, 6.2 and 10.9).
 
-| item | figure (run a3s) | cause |
+Open items, each a row of `signoff/pending` (the `slack` and `record` rows
+name their items):
+
+| item | figure | cause |
 |---|---|---|
-| setup | -0.636 ns at `u_engine.u_butterfly.real_cos_high[21]` from `cosine[13]`, 12 endpoints (-0.885 ns before the skew round) | the 17 x 9 Booth product: 1.3 ns of encoding and buffers, compressor `sg13g2_xnor2_1` cells at 0.4 to 0.7 ns of slew, a 26-bit carry chain; +0.030 ns at global route, lost in detailed routing; the skew round's clock pads, capped by the skew limit, gave back 0.25 ns |
-| antenna | one net over the ratio, 213 against 200 | `eco2_split_5_net` on Metal3, a net that a repair round split |
-| correlation run power | 43.74 mW against the goal of 41.03 mW (BIST 111.78 mW against 115.12 mW) | against attempt 2: clock 12.31 against 10.49 mW, sequential 10.65 against 9.84 mW, combinational 11.74 against 10.79 mW (the new stages, 11% more cell area with the 0.2 ns setup margin, the SRAM branch feeds and pads) |
-| `record` | release 1.2's figures at 8.333 ns | release 1.3's are written with `--record` once a run passes |
-| clock network power | 12.31 mW in the correlation run (sign-off's clock group) against 10.22 mW; 10.49 mW in attempt 2 | the band and gated trees' `sg13g2_buf_16` levels and dummy loads, and since attempt 3 the SRAM branch feeds, repeaters and pads |
+| setup, `func` and `bist` at the slow corner | rep-1-base: -1.903 ns at `u_engine.u_butterfly.real_cos_high[24]` from `cosine[11]`, 17 endpoints, before the repair rounds; a3s: -0.636 ns after them | the 17 x 9 Booth product: 1.3 ns of encoding and buffers, compressor `sg13g2_xnor2_1` cells, a 26-bit carry chain |
+| correlation run power | rep-1-base: 44.28 mW against the goal of 41.03 mW (BIST 112.29 mW against 115.12 mW); a3s: 43.74 mW | clock 12.55, sequential 10.71 and combinational 11.97 mW: the added stages, 11% more cell area with the 0.2 ns setup margin, the SRAM branch feeds and pads |
+| `record` | period, setup slack, synthesized cells, cell area, wire length, timed and excepted endpoints, BIST power and the bench windows differ from release 1.2's figures at 8.333 ns | release 1.3's are written with `--record` once a run passes; the excepted endpoints (1,642 against 1,618) follow the new synchronizers, with the same 24 exceptions |
+| clock network power | rep-1-base: 12.55 mW in the correlation run (sign-off's clock group) against 10.22 mW; a3s 12.31 mW | the band and gated trees' `sg13g2_buf_16` levels and dummy loads, and the SRAM branch feeds, repeaters and pads |
+| final layout of the repaired RTL | not signed off | run rep-1 stopped in its first repair round; rep-1-base fails electrical and hold before the rounds |
 
 ## Releases
 
@@ -72,7 +88,7 @@ Each release is rebuilt from its commit by `git checkout COMMIT` and
 | 1.0 | 35f0f41 | 120 MHz | first release | route-7 |
 | 1.1 | 846e70e | 120 MHz | register clock gates, clock tree and power | route-16 |
 | 1.2 | 3654065 | 120 MHz | metal-only: STATUS bit 8, ID 0x43504402, IDCODE 0x2C0D1001; its `make signoff` builds release 1.1 and then the change | route-18 |
-| 1.3 | not released | 133.33 MHz | release 1.2's function at 7.5 ns; three attempts, the best supports 8.136 ns | not signed off |
+| 1.3 | not released | 133.33 MHz | release 1.2's function at 7.5 ns with five interface faults and the TDO budget mended; three attempts, the best supports 8.136 ns | not signed off |
 
 Release 1.2's metal-only change is kept in `eco/` (its stage, patches and
 make file) with its sign-off configuration `signoff/cpd_locator_rev2.toml`.
@@ -85,30 +101,32 @@ decided something beside it.
 
 ## Targets
 
-The table gives each target with release 1.2's figure (route-18, 120 MHz)
-and the figure of attempt 3 with its skew round at 133.33 MHz (run a3s,
-commit f0b69c4, not a release; runs/grade-2.rst). Powers are estimates at the typical corner.
+The table gives each target with release 1.2's figure (route-18, 120 MHz),
+the figure of attempt 3 with its skew round at 133.33 MHz (run a3s, commit
+f0b69c4, not a release; runs/grade-2.rst) and that of the repaired RTL's
+routed database before its repair rounds (run rep-1-base, commit 7a4ad7b;
+runs/rep-1.rst). Powers are estimates at the typical corner.
 
-| target | release 1.2 (route-18) | release 1.3, run a3s |
-|---|---|---|
-| core clock, setup at slow with OCV 5% and 250 ps uncertainty | 120 MHz, met in every mode, worst +0.429 ns | 133.33 MHz, missed by 0.636 ns (butterfly first multiplier stage), 12 endpoints; supports 8.136 ns |
-| worst path by class at 7.5 ns | \- | butterfly first stage -0.636, accumulator nibble products +0.034, butterfly second stage +0.129, `prof_tready` +0.447, accumulate +0.510, BIST compare +0.519, macro read +0.535, reference multiplier +0.557, accumulator pair sums +0.689, CORDIC step +0.889 ns; every other class beyond +0.5 ns |
-| hold in every mode at both corners | met, worst +0.065 ns (fast) | met, worst +0.062 ns (fast) |
-| slew, capacitance, fanout, DRC, LVS | met | met |
-| antennas | met | one net at a ratio of 213 (at most 200) |
-| block processed within 11,600 cycles | 11,482 cycles | 11,483 cycles |
-| synthesized cells within 1.5 times the planned size (93,000) | met (84,067 with ABC's buffers) | met, 44,749 buffers and ties aside (91,534 with ABC's buffers); 66,791 placed |
-| 56% utilization, near 1.6:1, die at most 4,913,000 um2 | 55.2% routed, core 1.60:1, die 4,912,140 um2 | 57.5% routed (66,806 cells), same outline |
-| `core_clk` skew at most 0.40 ns, insertion at most 2.70 ns | 0.360 ns, 2.086 to 2.445 ns | 0.367 ns, 2.142 to 2.509 ns |
-| SRAM clock lead (0.20 to 0.40 ns at 120 MHz, 0.55 to 0.75 ns at 133.33 MHz) | 0.263 to 0.372 ns | 0.602 to 0.716 ns |
-| pins and taps as in the pin map | 181 pins, 10 taps | 181 pins, 10 taps (pin match passes) |
-| eight chains within 2%, lockup latches | 473 and 472 flops, 4 latches | 535 and 534 flops, 4 latches |
-| scan shift, BIST over the TAP, four-state reset on the final netlist | pass | pass |
-| hold buffers under 10% of cell area | 2.02% | 1.64% |
-| power, all-macro BIST | 98.67 mW | 111.78 mW (goal at most 115.12 mW) |
-| power, correlation run | 35.17 mW | 43.74 mW (goal at most 41.03 mW), missed |
-| static IR drop within 1.6% at the heavier workload | 0.42% (BIST) | 0.46% (BIST) |
-| clock network power, correlation run | 9.69 mW (at most 9.20 mW), missed | 12.31 mW (at most 10.22 mW), missed |
+| target | release 1.2 (route-18) | release 1.3, run a3s | repaired RTL, rep-1-base, before the rounds |
+|---|---|---|---|
+| core clock, setup at slow with OCV 5% and 250 ps uncertainty | 120 MHz, met in every mode, worst +0.429 ns | 133.33 MHz, missed by 0.636 ns (butterfly first multiplier stage), 12 endpoints; supports 8.136 ns | missed by 1.903 ns, same product, 17 endpoints |
+| worst path by class at 7.5 ns | \- | butterfly first stage -0.636, accumulator nibble products +0.034, butterfly second stage +0.129, `prof_tready` +0.447, accumulate +0.510, BIST compare +0.519, macro read +0.535, reference multiplier +0.557, accumulator pair sums +0.689, CORDIC step +0.889 ns; every other class beyond +0.5 ns | not read |
+| hold in every mode at both corners | met, worst +0.065 ns (fast) | met, worst +0.062 ns (fast) | missed, -0.134 ns (fast), 46 endpoints of a scan path |
+| slew, capacitance, fanout, DRC, LVS | met | met | DRC and LVS met, 153 slew and 46 capacitance misses |
+| antennas | met | one net at a ratio of 213 (at most 200) | met |
+| block processed within 11,600 cycles | 11,482 cycles | 11,483 cycles | 11,483 cycles |
+| synthesized cells within 1.5 times the planned size (93,000) | met (84,067 with ABC's buffers) | met, 44,749 buffers and ties aside (91,534 with ABC's buffers); 66,791 placed | met, 94,492 with ABC's buffers |
+| 56% utilization, near 1.6:1, die at most 4,913,000 um2 | 55.2% routed, core 1.60:1, die 4,912,140 um2 | 57.5% routed (66,806 cells), same outline | 57.7% (67,121 cells), same outline |
+| `core_clk` skew at most 0.40 ns, insertion at most 2.70 ns | 0.360 ns, 2.086 to 2.445 ns | 0.367 ns, 2.142 to 2.509 ns | 0.638 ns, 2.156 to 2.794 ns, missed before the rounds |
+| SRAM clock lead (0.20 to 0.40 ns at 120 MHz, 0.55 to 0.75 ns at 133.33 MHz) | 0.263 to 0.372 ns | 0.602 to 0.716 ns | 0.527 to 0.734 ns |
+| pins and taps as in the pin map | 181 pins, 10 taps | 181 pins, 10 taps (pin match passes) | not read |
+| eight chains within 2%, lockup latches | 473 and 472 flops, 4 latches | 535 and 534 flops, 4 latches | 542 and 541 flops, 4 latches |
+| scan shift, BIST over the TAP, four-state reset on the final netlist | pass | pass | pass |
+| hold buffers under 10% of cell area | 2.02% | 1.64% | 1.52% |
+| power, all-macro BIST | 98.67 mW | 111.78 mW (goal at most 115.12 mW) | 112.29 mW |
+| power, correlation run | 35.17 mW | 43.74 mW (goal at most 41.03 mW), missed | 44.28 mW, missed |
+| static IR drop within 1.6% at the heavier workload | 0.42% (BIST) | 0.46% (BIST) | 0.46% (BIST) |
+| clock network power, correlation run | 9.69 mW (at most 9.20 mW), missed | 12.31 mW (at most 10.22 mW), missed | 12.55 mW, missed |
 
 ## Building and testing
 
