@@ -42,14 +42,50 @@ if {$unannotated + $partial > 0} { set failed 1 }
 
 # Constraints
 # Inputs without an input delay are left out of the check, because the
-# asynchronous resets carry set_max_delay bounds instead.
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-set report [string trim [sta::redirect_string_end]]
-if {$report ne ""} {
-    puts "Error: views: check_setup in $mode\n$report"
+# asynchronous resets carry set_max_delay bounds instead. For the same
+# reason an endpoint whose data starts only at a reset input, and is bounded
+# there, counts as constrained although check_setup lists it.
+set bounded_inputs {core_rst_n ring_rst_n trst_n}
+
+proc bounded_at_reset_inputs {object} {
+    set starts [get_fanin -to [get_pins $object] -flat -startpoints_only]
+    if {![llength $starts]} {
+        return 0
+    }
+    foreach start $starts {
+        if {[get_name $start] ni $::bounded_inputs} {
+            return 0
+        }
+        set paths [find_timing_paths -from $start -to [get_pins $object] -path_delay max]
+        if {![llength $paths]} {
+            return 0
+        }
+        foreach path $paths {
+            if {[$path slack] > 1e20} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set problems {}
+set bounded 0
+foreach error [sta::check_timing_cmd 0 0 1 1 1 1 1] {
+    set kind [lindex $error 0]
+    foreach object [lrange $error 1 end] {
+        if {[string match "*unconstrained endpoint*" $kind] && [bounded_at_reset_inputs $object]} {
+            incr bounded
+            continue
+        }
+        lappend problems "$kind $object"
+    }
+}
+if {[llength $problems]} {
+    puts "Error: views: check_setup in $mode\n[join $problems \n]"
     set failed 1
 }
+puts "views: $mode $corner, $bounded endpoints bounded only by set_max_delay from [join $bounded_inputs {, }]"
 
 # Slack against sign-off
 # Sign-off times the same netlist, libraries, SPEF and reference pins in the
