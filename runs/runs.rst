@@ -115,8 +115,9 @@ a3             b4fb9b1   make signoff, clean    -0.885     -9.062     +0.061  0 
 t5             f0b69c4   skew round trial       -0.336     -2.3       +0.060  \-        \-       on a3's second round
 a3s            f0b69c4   skew round, sign-off   -0.636     -6.118     +0.062  0         0        skew 0.367, 2.509 ns
 mut-3          637b3e3   RTL mutants            \-         \-         \-      \-        \-       27 of 30, 17 of 20
-rep-1          7a4ad7b   make signoff, stopped  \-         \-         \-      0         \-       in repair round one
+rep-1          7a4ad7b   make signoff, stopped  \-         \-         \-      0         \-       after repair round one
 rep-1-base     7a4ad7b   routed, sign-off       -1.903     -18.43     -0.134  0         0        57.7%, 67,121 cells
+rep-1-eco1     7a4ad7b   repair 1, sign-off     -2.294     -25.68     +0.041  0         0        57.9%, 68,265 cells
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -236,6 +237,7 @@ hold figure is the flow's repair target. Trials p2 and p3 ran from working
 trees whose changes commit 5f6b133 holds, with p3 before the review's fixes.
 
 Run rep-1 is the clean ``make signoff`` of the repaired ring node, readout
-and BIST RTL, stopped in its first repair round, and rep-1-base the sign-off
-of its routed database before the repair rounds, both recorded in
+and BIST RTL, stopped after its first repair round, and rep-1-base and
+rep-1-eco1 the sign-offs of its routed database before the repair rounds
+and of that round's database, all recorded in
 rep-1.rst; mut-3 records the mutants of that RTL.

@@ -38,18 +38,21 @@ reply status sets done only for code 0, a frame whose byte 6 meets a raised
 request waits and is performed, the ring node sees the core reset through a
 synchronizer, the profile outputs hold after a stopped packet, and every
 load of BIST starts a BIST. Run rep-1 (commit 7a4ad7b, a clean
-`make signoff`) did not finish within the session: its first repair round
-alone took over 1.5 h on this machine, so the four repair rounds and the
-skew round were not reached ([runs/rep-1.rst](runs/rep-1.rst)). Its routed
-database before the repair rounds was signed off on its own (run
-rep-1-base, configuration of commit fc32251): SIGNOFF FAIL in electrical
-(153 slew and 46 capacitance misses, the SRAM data inputs) and hold (-0.134
-ns at the fast corner), which the repair rounds exist to mend, and setup
--1.903 ns in the butterfly's first multiplier stage; equivalence, the RTL
-comparison, gate simulation, crossings, DRC, LVS and drop pass, and so do
-scan shift, BIST over the TAP (5,467 core cycles) and the four-state reset
-on its netlist. `tdo` and `tdo_en` meet their budget in every mode at both
-corners. The sign-off of the flow's final layout of this RTL is open.
+`make signoff`) did not finish within the session: the first of its five
+repair rounds alone took over 1.5 h on this machine, so it was stopped at
+the start of the second ([runs/rep-1.rst](runs/rep-1.rst)). Its two
+complete layouts were signed off on their own with the configuration of
+commit fc32251, with the own final checks and the views: the routed
+database before the rounds (run rep-1-base) and the first round's database
+(run rep-1-eco1). Both give SIGNOFF FAIL in electrical (27 slew and 8
+capacitance misses after round one, at SRAM data inputs), which the later
+rounds exist to mend, and miss setup in the butterfly's first multiplier
+stage (-2.294 ns after round one, -1.903 ns before it). Hold is met after
+round one (+0.041 ns). Equivalence, the RTL comparison, gate simulation,
+crossings, antennas, DRC, LVS and drop pass, and so do scan shift, BIST
+over the TAP (5,467 core cycles), the four-state reset and the pin match.
+`tdo` and `tdo_en` meet their budget in every mode at both corners. The
+sign-off of the flow's final layout of this RTL is open.
 
 The best complete run of release 1.3 is still attempt 3 with its skew round
 (run a3s: run a3 of commit b4fb9b1, then the fifth round of commit f0b69c4,
@@ -72,11 +75,11 @@ name their items):
 
 | item | figure | cause |
 |---|---|---|
-| setup, `func` and `bist` at the slow corner | rep-1-base: -1.903 ns at `u_engine.u_butterfly.real_cos_high[24]` from `cosine[11]`, 17 endpoints, before the repair rounds; a3s: -0.636 ns after them | the 17 x 9 Booth product: 1.3 ns of encoding and buffers, compressor `sg13g2_xnor2_1` cells, a 26-bit carry chain |
-| correlation run power | rep-1-base: 44.28 mW against the goal of 41.03 mW (BIST 112.29 mW against 115.12 mW); a3s: 43.74 mW | clock 12.55, sequential 10.71 and combinational 11.97 mW: the added stages, 11% more cell area with the 0.2 ns setup margin, the SRAM branch feeds and pads |
+| setup, `func` and `bist` at the slow corner | rep-1-eco1: -2.294 ns at `u_engine.u_butterfly.real_cos_high[24]` from `cosine[11]`, 35 endpoints (rep-1-base: -1.903 ns, 17 endpoints); a3s, the RTL before the repairs after all rounds: -0.636 ns | the 17 x 9 Booth product: 1.3 ns of encoding and buffers, compressor `sg13g2_xnor2_1` cells, a 26-bit carry chain |
+| correlation run power | rep-1-eco1: 44.39 mW against the goal of 41.03 mW (BIST 112.47 mW against 115.12 mW); a3s: 43.74 mW | clock 12.52, sequential 10.71 and combinational 12.11 mW: the added stages, 11% more cell area with the 0.2 ns setup margin, the SRAM branch feeds and pads |
 | `record` | period, setup slack, synthesized cells, cell area, wire length, timed and excepted endpoints, BIST power and the bench windows differ from release 1.2's figures at 8.333 ns | release 1.3's are written with `--record` once a run passes; the excepted endpoints (1,642 against 1,618) follow the new synchronizers, with the same 24 exceptions |
-| clock network power | rep-1-base: 12.55 mW in the correlation run (sign-off's clock group) against 10.22 mW; a3s 12.31 mW | the band and gated trees' `sg13g2_buf_16` levels and dummy loads, and the SRAM branch feeds, repeaters and pads |
-| final layout of the repaired RTL | not signed off | run rep-1 stopped in its first repair round; rep-1-base fails electrical and hold before the rounds |
+| clock network power | rep-1-eco1: 12.52 mW in the correlation run (sign-off's clock group) against 10.22 mW; a3s 12.31 mW | the band and gated trees' `sg13g2_buf_16` levels and dummy loads, and the SRAM branch feeds, repeaters and pads |
+| final layout of the repaired RTL | not signed off | run rep-1 stopped after its first repair round; rep-1-eco1 fails electrical, rep-1-base also hold |
 
 ## Releases
 
@@ -104,29 +107,29 @@ decided something beside it.
 The table gives each target with release 1.2's figure (route-18, 120 MHz),
 the figure of attempt 3 with its skew round at 133.33 MHz (run a3s, commit
 f0b69c4, not a release; runs/grade-2.rst) and that of the repaired RTL's
-routed database before its repair rounds (run rep-1-base, commit 7a4ad7b;
-runs/rep-1.rst). Powers are estimates at the typical corner.
+layout after the first of its five repair rounds (run rep-1-eco1, commit
+7a4ad7b; runs/rep-1.rst). Powers are estimates at the typical corner.
 
-| target | release 1.2 (route-18) | release 1.3, run a3s | repaired RTL, rep-1-base, before the rounds |
+| target | release 1.2 (route-18) | release 1.3, run a3s | repaired RTL, rep-1-eco1, after round one |
 |---|---|---|---|
-| core clock, setup at slow with OCV 5% and 250 ps uncertainty | 120 MHz, met in every mode, worst +0.429 ns | 133.33 MHz, missed by 0.636 ns (butterfly first multiplier stage), 12 endpoints; supports 8.136 ns | missed by 1.903 ns, same product, 17 endpoints |
+| core clock, setup at slow with OCV 5% and 250 ps uncertainty | 120 MHz, met in every mode, worst +0.429 ns | 133.33 MHz, missed by 0.636 ns (butterfly first multiplier stage), 12 endpoints; supports 8.136 ns | missed by 2.294 ns, same product, 35 endpoints |
 | worst path by class at 7.5 ns | \- | butterfly first stage -0.636, accumulator nibble products +0.034, butterfly second stage +0.129, `prof_tready` +0.447, accumulate +0.510, BIST compare +0.519, macro read +0.535, reference multiplier +0.557, accumulator pair sums +0.689, CORDIC step +0.889 ns; every other class beyond +0.5 ns | not read |
-| hold in every mode at both corners | met, worst +0.065 ns (fast) | met, worst +0.062 ns (fast) | missed, -0.134 ns (fast), 46 endpoints of a scan path |
-| slew, capacitance, fanout, DRC, LVS | met | met | DRC and LVS met, 153 slew and 46 capacitance misses |
+| hold in every mode at both corners | met, worst +0.065 ns (fast) | met, worst +0.062 ns (fast) | met, worst +0.041 ns (fast) |
+| slew, capacitance, fanout, DRC, LVS | met | met | DRC and LVS met, 27 slew and 8 capacitance misses |
 | antennas | met | one net at a ratio of 213 (at most 200) | met |
 | block processed within 11,600 cycles | 11,482 cycles | 11,483 cycles | 11,483 cycles |
 | synthesized cells within 1.5 times the planned size (93,000) | met (84,067 with ABC's buffers) | met, 44,749 buffers and ties aside (91,534 with ABC's buffers); 66,791 placed | met, 94,492 with ABC's buffers |
-| 56% utilization, near 1.6:1, die at most 4,913,000 um2 | 55.2% routed, core 1.60:1, die 4,912,140 um2 | 57.5% routed (66,806 cells), same outline | 57.7% (67,121 cells), same outline |
-| `core_clk` skew at most 0.40 ns, insertion at most 2.70 ns | 0.360 ns, 2.086 to 2.445 ns | 0.367 ns, 2.142 to 2.509 ns | 0.638 ns, 2.156 to 2.794 ns, missed before the rounds |
-| SRAM clock lead (0.20 to 0.40 ns at 120 MHz, 0.55 to 0.75 ns at 133.33 MHz) | 0.263 to 0.372 ns | 0.602 to 0.716 ns | 0.527 to 0.734 ns |
-| pins and taps as in the pin map | 181 pins, 10 taps | 181 pins, 10 taps (pin match passes) | not read |
+| 56% utilization, near 1.6:1, die at most 4,913,000 um2 | 55.2% routed, core 1.60:1, die 4,912,140 um2 | 57.5% routed (66,806 cells), same outline | 57.9% (68,265 cells), same outline |
+| `core_clk` skew at most 0.40 ns, insertion at most 2.70 ns | 0.360 ns, 2.086 to 2.445 ns | 0.367 ns, 2.142 to 2.509 ns | 0.338 ns, 2.233 to 2.572 ns |
+| SRAM clock lead (0.20 to 0.40 ns at 120 MHz, 0.55 to 0.75 ns at 133.33 MHz) | 0.263 to 0.372 ns | 0.602 to 0.716 ns | 0.509 to 0.707 ns, missed at the lowest pin |
+| pins and taps as in the pin map | 181 pins, 10 taps | 181 pins, 10 taps (pin match passes) | 181 pins, 10 taps (pin match passes) |
 | eight chains within 2%, lockup latches | 473 and 472 flops, 4 latches | 535 and 534 flops, 4 latches | 542 and 541 flops, 4 latches |
 | scan shift, BIST over the TAP, four-state reset on the final netlist | pass | pass | pass |
-| hold buffers under 10% of cell area | 2.02% | 1.64% | 1.52% |
-| power, all-macro BIST | 98.67 mW | 111.78 mW (goal at most 115.12 mW) | 112.29 mW |
-| power, correlation run | 35.17 mW | 43.74 mW (goal at most 41.03 mW), missed | 44.28 mW, missed |
+| hold buffers under 10% of cell area | 2.02% | 1.64% | 1.51% |
+| power, all-macro BIST | 98.67 mW | 111.78 mW (goal at most 115.12 mW) | 112.47 mW |
+| power, correlation run | 35.17 mW | 43.74 mW (goal at most 41.03 mW), missed | 44.39 mW, missed |
 | static IR drop within 1.6% at the heavier workload | 0.42% (BIST) | 0.46% (BIST) | 0.46% (BIST) |
-| clock network power, correlation run | 9.69 mW (at most 9.20 mW), missed | 12.31 mW (at most 10.22 mW), missed | 12.55 mW, missed |
+| clock network power, correlation run | 9.69 mW (at most 9.20 mW), missed | 12.31 mW (at most 10.22 mW), missed | 12.52 mW, missed |
 
 ## Building and testing
 
