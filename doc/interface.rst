@@ -14,10 +14,10 @@ register ring and a TAP. Its ports are listed below. Samples and profile beats
 are complex values in two's complement, with I in bits 15:0 and Q in bits
 31:16.
 
-==================  ===  =====  ===============  =================================
+==================  ===  =====  ===============  =========================================================================
 port                dir  width  clock            function
-==================  ===  =====  ===============  =================================
-``core_clk``        in   1                       core clock, 62.5 to 133.33 MHz
+==================  ===  =====  ===============  =========================================================================
+``core_clk``        in   1                       core clock, 62.5 to 133.33 MHz; samples at 5.12 MS/s need 120 MHz or more
 ``core_rst_n``      in   1      asynchronous     core reset, active low
 ``dsa_tdata``       in   32     ``core_clk``     downstream sub-band A sample
 ``dsa_tvalid``      in   1      ``core_clk``     sub-band A valid
@@ -46,7 +46,7 @@ port                dir  width  clock            function
 ``scan_en``         in   1      test clocks      scan enable, 1 for shift
 ``scan_in``         in   8      test clocks      scan chain inputs
 ``scan_out``        out  8      test clocks      scan chain outputs
-==================  ===  =====  ===============  =================================
+==================  ===  =====  ===============  =========================================================================
 
 The scan ports are connected when scan is inserted in layout. In the RTL
 ``scan_en`` and ``scan_in`` are not read and ``scan_out`` is tied to 0.
@@ -590,14 +590,14 @@ bits  field  value
 
 The reply codes are listed below.
 
-====  ================  ==========================================================
-code  meaning           access
-====  ================  ==========================================================
-0     ok                performed
-1     core in reset     not performed, or cleared by the reset
-2     refused           not performed (twiddle access outside IDLE or during BIST)
-3     unmapped or late  not performed if unmapped, unknown if late (section 10.3)
-====  ================  ==========================================================
+====  ======================  ===================================================================
+code  meaning                 access
+====  ======================  ===================================================================
+0     ok                      performed
+1     core in reset           not performed, or cleared by the reset
+2     refused                 not performed (twiddle access outside IDLE or during BIST)
+3     unmapped, late or busy  not performed if unmapped or busy, unknown if late (section 10.3)
+====  ======================  ===================================================================
 
 A frame for another node is forwarded unchanged, bytes 13 to 17 included.
 
@@ -609,12 +609,14 @@ same valid and start, and only bytes 13 to 17 of a frame for this node are
 replaced. The node raises its request to the core once byte 6 has arrived.
 If an earlier request is still raised then, or its acknowledge has not yet
 fallen, the access waits and its request is raised as soon as the
-acknowledge falls. One access can wait. A frame for this node whose byte 6
-arrives while one waits gets code 3 and is not performed. If the access has
-not been acknowledged when byte 13 arrives, the reply is code 3 with data 0. The request stays raised, and the access can still be performed
-after the reply has left. After a late reply the host must therefore read the
-register back before relying on it. At 31.25 MHz the handshake completes
-within the six gap bytes, and a late reply does not occur in normal operation.
+acknowledge falls. One access can wait. A frame for this node any of whose
+bytes 1 to 6 arrives while one waits gets code 3 and is not performed. If
+the access has not been acknowledged when byte 13 arrives, the reply is code
+3 with data 0. The request stays raised, and the access can still be
+performed after the reply has left. After a late reply the host must
+therefore read the register back before relying on it. At 31.25 MHz the
+handshake completes within the six gap bytes, and a late reply does not
+occur in normal operation.
 
 Frames for this node can follow each other back to back without idle cycles,
 because the handshake returns to idle within a frame. There is no other
@@ -798,7 +800,7 @@ reset           minimum length           effect
 
 The core reset must last until the ring node has seen it through its
 synchronizer, dropped a pending request and begun to answer for the core. Its
-minimum of eight ``ring_clk`` cycles covers that and is also more than 16
+minimum of eight ``ring_clk`` cycles covers that and is also at least 16
 ``core_clk`` cycles at 62.5 MHz or more. The ring reset must last until the
 core has seen the request fall and dropped its acknowledge, while the payload
 is still held. In scan mode the reset synchronizers hold their outputs
@@ -842,40 +844,40 @@ behind it is in reset.
 The table below gives the outcome wherever two requests can meet on one
 address or resource. Where the order is free, either outcome can occur.
 
-=============================  ===========================================  ==============================================================================================================================================================================================================
-request                        meets                                        outcome
-=============================  ===========================================  ==============================================================================================================================================================================================================
-register access                a run in any state                           served, a holding write applies at the next accepted START, the run is unchanged
-register access                another register access                      cannot meet, accesses are served one at a time through one handshake
-twiddle access                 engine busy (state not IDLE) or BIST active  refused with code 2 and read data 0, TWIDDLE_REFUSED set, table unchanged
-START                          PENDING, RUNNING or READOUT                  refused, START_REFUSED set, the run continues and no settings are copied
-START and STOP in one write    any state                                    in IDLE the START acts and the STOP has no effect, otherwise the STOP acts and the START is refused
-START with TWIDDLES_LOADED     twiddles-loaded bit clear                    START refused, the bit is set by the same write
-START accepted                 period start in the same cycle               the run can begin at that period start or at the next one that meets the conditions, the order is free
-STOP                           period start in the same cycle               IDLE and RUN_ABORTED in either order
-ERRORS write of 1              new event on that flag in the same cycle     the event wins and the flag stays set
-sample write                   engine read of UB or a delay-line macro      the write is served and the engine stalls one cycle, no sample is lost
-BIST start                     PENDING or RUNNING                           IDLE at once, RUN_ABORTED set, twiddles-loaded and sample counts cleared
-BIST start                     READOUT before the first beat                IDLE at once, RUN_ABORTED set, twiddles-loaded and sample counts cleared
-BIST start                     READOUT during the stream                    offered beat held until it transfers, packet completed with zero beats, PROFILE_ABORTED set, then IDLE, while the BIST runs
-BIST active                    sample input                                 instants dropped and counted (section 4.1)
-BIST active                    START                                        refused, START_REFUSED set
-BIST active                    TWIDDLES_LOADED write                        ignored, because the BIST leaves the table blank
-TAP scans, IDCODE, BYPASS      core                                         core untouched
-SCAN instruction               core in functional operation                 clock gates open and resets held off, functional behaviour is not defined
-BIST status capture            BIST in progress                             active 1, done 0, fail bits 0
-new instruction or ``trst_n``  BIST in progress                             BIST aborted, done stays 0
-BIST loaded again              BIST in progress or done                     a new BIST starts, one in progress is aborted first, the status reads active until the new BIST ends
-STOP                           lag 511 on offer                             the beat transfers, PROFILE_ABORTED set, run_done 0, a STOP served after that transfer has no effect
-core reset                     ring access in progress                      code 1 if the core is in reset at byte 13 or was reset before the node saw the acknowledge, whether or not the access was performed, request dropped, no access after the reset unless a new frame asks for it
-core reset                     register or twiddle write just performed     a performed register write is cleared by the reset, a performed twiddle write stays in the table
-ring reset                     request already raised                       performed once with the address and data of its frame or not at all, either can occur, reply lost
-core reset                     profile stream                               ``prof_tvalid`` low at once, the packet ends without ``prof_tlast``
-core reset                     BIST in progress                             BIST stopped and status cleared, it starts again if the BIST instruction is still current
-frame for this node            previous access not yet acknowledged         request raised once the acknowledge falls, code 0 if acknowledged by byte 13, otherwise code 3, performed once either way
-frame for this node            an access already waiting                    code 3, not performed
-start byte                     frame in progress                            old frame abandoned and its reply lost, a raised request is still performed
-=============================  ===========================================  ==============================================================================================================================================================================================================
+=============================  ============================================  ==========================================================================================================================================================================================================================================================
+request                        meets                                         outcome
+=============================  ============================================  ==========================================================================================================================================================================================================================================================
+register access                a run in any state                            served, a holding write applies at the next accepted START, the run is unchanged
+register access                another register access                       cannot meet, accesses are served one at a time through one handshake
+twiddle access                 engine busy (state not IDLE) or BIST active   refused with code 2 and read data 0, TWIDDLE_REFUSED set, table unchanged
+START                          PENDING, RUNNING or READOUT                   refused, START_REFUSED set, the run continues and no settings are copied
+START and STOP in one write    any state                                     in IDLE the START acts and the STOP has no effect, otherwise the STOP acts and the START is refused
+START with TWIDDLES_LOADED     twiddles-loaded bit clear                     START refused, the bit is set by the same write
+START accepted                 period start in the same cycle                the run can begin at that period start or at the next one that meets the conditions, the order is free
+STOP                           period start in the same cycle                IDLE and RUN_ABORTED in either order
+ERRORS write of 1              new event on that flag in the same cycle      the event wins and the flag stays set
+sample write                   engine read of UB or a delay-line macro       the write is served and the engine stalls one cycle, no sample is lost
+BIST start                     PENDING or RUNNING                            IDLE at once, RUN_ABORTED set, twiddles-loaded and sample counts cleared
+BIST start                     READOUT before the first beat                 IDLE at once, RUN_ABORTED set, twiddles-loaded and sample counts cleared
+BIST start                     READOUT during the stream                     offered beat held until it transfers, packet completed with zero beats, PROFILE_ABORTED set, then IDLE, while the BIST runs
+BIST active                    sample input                                  instants dropped and counted (section 4.1)
+BIST active                    START                                         refused, START_REFUSED set
+BIST active                    TWIDDLES_LOADED write                         ignored, because the BIST leaves the table blank
+TAP scans, IDCODE, BYPASS      core                                          core untouched
+SCAN instruction               core in functional operation                  clock gates open and resets held off, functional behaviour is not defined
+BIST status capture            BIST in progress                              active 1, done 0, fail bits 0
+new instruction or ``trst_n``  BIST in progress                              BIST aborted, done stays 0
+BIST loaded again              BIST in progress or done                      a new BIST starts, one in progress is aborted first, the status reads active until the new BIST ends
+STOP                           lag 511 on offer                              the beat transfers, PROFILE_ABORTED set, run_done 0, a STOP served after that transfer has no effect
+core reset                     ring access in progress                       code 1 if byte 13 comes while the node sees the core in reset (section 13.2) or the core was reset before the node saw the acknowledge, whether or not the access was performed, request dropped, no access after the reset unless a new frame asks for it
+core reset                     register or twiddle write just performed      a performed register write is cleared by the reset, a performed twiddle write stays in the table
+ring reset                     request already raised                        performed once with the address and data of its frame or not at all, either can occur, reply lost
+core reset                     profile stream                                ``prof_tvalid`` low at once, the packet ends without ``prof_tlast``
+core reset                     BIST in progress                              BIST stopped and status cleared, it starts again if the BIST instruction is still current
+frame for this node            previous access not yet acknowledged          request raised once the acknowledge falls, code 0 if acknowledged by byte 13, otherwise code 3, performed once either way
+frame for this node            an access waiting at any of its bytes 1 to 6  code 3, not performed
+start byte                     frame in progress                             old frame abandoned and its reply lost, a raised request is still performed
+=============================  ============================================  ==========================================================================================================================================================================================================================================================
 
 15. Revisions
 =============
