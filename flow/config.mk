@@ -95,6 +95,9 @@ export SETUP_SLACK_MARGIN    = 0.2
 
 export IO_PLACER_H           = Metal3
 export IO_PLACER_V           = Metal4
+# The middle of each side channel between facing SRAM rows is blocked for
+# placement before the first global placement (channel_blockages.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/channel_blockages.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
