@@ -14,9 +14,10 @@
 # half-perimeter were routed at 412 and 385 um, and the path read -1.9 ns at
 # global route against +0.16 ns on placement estimates.
 #
-# Runs before the first global placement (PRE_GLOBAL_PLACE_SKIP_IO_TCL); the
-# blockages stay in the database, so that detailed placement and the repair
-# rounds keep new cells out of them as well.
+# Runs before the first global placement (PRE_GLOBAL_PLACE_SKIP_IO_TCL).
+# The blockages guide global placement only: channel_unblock.tcl removes
+# them before detailed placement, which legalizes the placer's overflow
+# where it stands.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
