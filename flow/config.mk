@@ -155,8 +155,10 @@ export GND_NETS_VOLTAGES =
 
 # The layer adjustments set at the floorplan are kept in the database.
 # Global route stops on overflow, so that detailed routing never starts on
-# a congested route.
+# a congested route. With the side channels kept free of logic, their
+# buses all pass the channels' mouths, and 30 iterations of rip-up left 5
+# gcells over capacity there (trial r3); the router gets 100.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1   # repair runs in grt_pre.tcl instead
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 \
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 \
                                 -congestion_report_iter_step 5 -verbose
