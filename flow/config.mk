@@ -95,9 +95,6 @@ export SETUP_SLACK_MARGIN    = 0.2
 
 export IO_PLACER_H           = Metal3
 export IO_PLACER_V           = Metal4
-# The middle of each side channel between facing SRAM rows is blocked for
-# placement before the first global placement (channel_blockages.tcl).
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/channel_blockages.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
@@ -155,10 +152,8 @@ export GND_NETS_VOLTAGES =
 
 # The layer adjustments set at the floorplan are kept in the database.
 # Global route stops on overflow, so that detailed routing never starts on
-# a congested route. With the side channels kept free of logic, their
-# buses all pass the channels' mouths, and 30 iterations of rip-up left 5
-# gcells over capacity there (trial r3); the router gets 100.
+# a congested route.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1   # repair runs in grt_pre.tcl instead
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 \
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 \
                                 -congestion_report_iter_step 5 -verbose
