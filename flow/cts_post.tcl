@@ -262,16 +262,11 @@ estimate_parasitics -placement
 # Setup repair strings rebuffer cells one behind the other (six of them,
 # 0.8 ns, on the reference generator's worst path in run route-5d), so the
 # strings are taken out and setup is then repaired by sizing only.
-# The butterfly's products are repaired with extra margin
-# (product_margin.tcl), taken off before hold repair.
 source [file join [file dirname [info script]] buffer_chains.tcl]
-source [file join [file dirname [info script]] product_margin.tcl]
 estimate_parasitics -placement
-::product_margin::apply
 repair_timing_helper -setup
 remove_rebuffer_chains 3
 repair_timing_helper -setup -skip_buffering
-::product_margin::remove
 repair_timing_helper -hold
 
 # Legalize repair buffers

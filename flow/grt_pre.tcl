@@ -11,19 +11,14 @@
 # parasitics; what the route leaves is mended on the routed database.
 # Strings of rebuffer cells that the repair after the tree left are taken
 # out first, and again after setup repair, which then only resizes.
-# The butterfly's products are repaired with extra margin
-# (product_margin.tcl), taken off before hold repair.
 source [file join [file dirname [info script]] buffer_chains.tcl]
-source [file join [file dirname [info script]] product_margin.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 remove_rebuffer_chains 3
 repair_design_helper
-::product_margin::apply
 repair_timing_helper -setup
 remove_rebuffer_chains 3
 repair_timing_helper -setup -skip_buffering
-::product_margin::remove
 repair_timing_helper -hold
 detailed_placement
 
