@@ -118,6 +118,10 @@ mut-3          637b3e3   RTL mutants            \-         \-         \-      \-
 rep-1          7a4ad7b   make signoff, stopped  \-         \-         \-      0         \-       after repair round one
 rep-1-base     7a4ad7b   routed, sign-off       -1.903     -18.43     -0.134  0         0        57.7%, 67,121 cells
 rep-1-eco1     7a4ad7b   repair 1, sign-off     -2.294     -25.68     +0.041  0         0        57.9%, 68,265 cells
+r2             d8ca68f   detailed placement     \-         \-         \-      \-        \-       1,109 cells not legalized
+r3             bb9a547   global route, failed   \-         \-         \-      5         \-       channel blockages
+v1             bb9a547   global route trial     -4.33      -184.0     \-      0         \-       r3, 100 iterations
+r5             1570439   global route, failed   -0.033     \-         \-      86        \-       product margin
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -240,4 +244,7 @@ Run rep-1 is the clean ``make signoff`` of the repaired ring node, readout
 and BIST RTL, stopped after its first repair round, and rep-1-base and
 rep-1-eco1 the sign-offs of its routed database before the repair rounds
 and of that round's database, all recorded in
-rep-1.rst; mut-3 records the mutants of that RTL.
+rep-1.rst; mut-3 records the mutants of that RTL. Trials r2, r3, v1 and r5
+read the butterfly product's routed delay on rep-1's stages and tried two
+flow changes against it, both withdrawn (rep-2.rst); r5's slack is its
+estimate ahead of global routing.

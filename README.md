@@ -54,6 +54,18 @@ over the TAP (5,467 core cycles), the four-state reset and the pin match.
 `tdo` and `tdo_en` meet their budget in every mode at both corners. The
 sign-off of the flow's final layout of this RTL is open.
 
+Rep-1's stages show why the butterfly misses ([runs/rep-2.rst](runs/rep-2.rst)):
+the repair ahead of global routing ends at +0.157 ns on placement
+estimates, while the same netlist reads -1.91 ns on global-route parasitics
+and -1.903 ns at sign-off. The product lies as a strip 300 um wide along the
+twiddle SRAM's pin edge and into the DL1/WB2 channel, and its nets are
+routed at up to three times their half-perimeter. Two flow changes against
+it were tried to global route and withdrawn (commit f723859 restores
+rep-1's flow): keeping the side channels free of logic (trials r3, v1: -4.33
+ns at global route) and an extra repair margin on the product (trial r5: 86
+gcells over capacity). No layout of the repaired RTL has been routed since
+rep-1.
+
 The best complete run of release 1.3 is still attempt 3 with its skew round
 (run a3s: run a3 of commit b4fb9b1, then the fifth round of commit f0b69c4,
 on the RTL before the repairs; [runs/grade-1.rst](runs/grade-1.rst),
@@ -79,7 +91,7 @@ name their items):
 | correlation run power | rep-1-eco1: 44.39 mW against the goal of 41.03 mW (BIST 112.47 mW against 115.12 mW); a3s: 43.74 mW | clock 12.52, sequential 10.71 and combinational 12.11 mW: the added stages, 11% more cell area with the 0.2 ns setup margin, the SRAM branch feeds and pads |
 | `record` | period, setup slack, synthesized cells, cell area, wire length, timed and excepted endpoints, BIST power and the bench windows differ from release 1.2's figures at 8.333 ns | release 1.3's are written with `--record` once a run passes; the excepted endpoints (1,642 against 1,618) follow the new synchronizers, with the same 24 exceptions |
 | clock network power | rep-1-eco1: 12.52 mW in the correlation run (sign-off's clock group) against 10.22 mW; a3s 12.31 mW | the band and gated trees' `sg13g2_buf_16` levels and dummy loads, and the SRAM branch feeds, repeaters and pads |
-| final layout of the repaired RTL | not signed off | run rep-1 stopped after its first repair round; rep-1-eco1 fails electrical, rep-1-base also hold |
+| final layout of the repaired RTL | not signed off | run rep-1 stopped after its first repair round; rep-1-eco1 fails electrical, rep-1-base also hold; the flow changes of trials r3 and r5 against the butterfly's routed delay failed at global route (runs/rep-2.rst) |
 
 ## Releases
 
