@@ -85,15 +85,17 @@ module cpd_butterfly (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: partial products
+    // Stage 2: partial products in carry-save form
     // ------------------------------------------------------------------------
 
     // Each twiddle is split into a signed upper part and an unsigned lower
-    // byte, so every product here is 17 x 9 bits and stage 3 only adds.
-    logic signed [8:0]  cos_high;
-    logic signed [8:0]  cos_low;
-    logic signed [8:0]  sin_high;
-    logic signed [8:0]  sin_low;
+    // byte, so every product is 17 x 9 bits. The two products that stage 3
+    // adds are reduced together to a sum and a carry vector, and the carry
+    // propagation is left to stage 3.
+    logic [8:0]         cos_high;
+    logic [8:0]         cos_low;
+    logic [8:0]         sin_high;
+    logic [8:0]         sin_low;
     logic signed [17:0] sum_rounded_real;
     logic signed [17:0] sum_rounded_imag;
 
@@ -105,26 +107,88 @@ module cpd_butterfly (
     assign sum_rounded_real = 18'(sum_real) + 18'(scale);
     assign sum_rounded_imag = 18'(sum_imag) + 18'(scale);
 
-    logic signed [25:0] real_cos_high;
-    logic signed [25:0] real_cos_low;
-    logic signed [25:0] imag_sin_high;
-    logic signed [25:0] imag_sin_low;
-    logic signed [25:0] imag_cos_high;
-    logic signed [25:0] imag_cos_low;
-    logic signed [25:0] real_sin_high;
-    logic signed [25:0] real_sin_low;
+    // Booth row of x times one radix-4 digit of the multiplier, held as an
+    // unsigned row whose sign bit is inverted, so it reads 2^17 high
+    function automatic logic [17:0] booth_row(input logic [16:0] x, input logic [2:0] triplet,
+                                              input logic negate);
+        logic one;
+        logic two;
+        logic [17:0] selected;
+
+        one      = triplet[1] ^ triplet[0];
+        two      = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+        selected = two ? {x, 1'b0} : (one ? {x[16], x} : 18'd0);
+        selected = selected ^ {18{triplet[2] ^ negate}};
+        return {~selected[17], selected[16:0]};
+    endfunction
+
+    function automatic logic [55:0] carry_save(input logic [27:0] a, input logic [27:0] b,
+                                               input logic [27:0] c);
+        logic [26:0] carry;
+
+        carry = (a[26:0] & b[26:0]) | (a[26:0] & c[26:0]) | (b[26:0] & c[26:0]);
+        return {carry, 1'b0, a ^ b ^ c};
+    endfunction
+
+    // x * y + w * z as {carry, sum}, plus PRODUCT_BIAS. A set negate flag
+    // takes the product with the negated multiplier.
+    function automatic logic [55:0] product_pair(input logic [16:0] x, input logic [8:0] y,
+                                                 input logic negate_y, input logic [16:0] w,
+                                                 input logic [8:0] z, input logic negate_z);
+        logic [10:0] y_bits;
+        logic [10:0] z_bits;
+        logic [4:0]  y_negative;
+        logic [4:0]  z_negative;
+        logic [27:0] rows [11];
+        logic [55:0] level_1a, level_1b, level_1c;
+        logic [55:0] level_2a, level_2b;
+        logic [55:0] level_3a, level_3b;
+        logic [55:0] level_4;
+
+        y_bits = {y[8], y, 1'b0};
+        z_bits = {z[8], z, 1'b0};
+
+        // Rows, with each row's increment placed in the next row's free bits
+        for (int digit = 0; digit < 5; digit++) begin
+            y_negative[digit] = y_bits[2 * digit + 2] ^ negate_y;
+            z_negative[digit] = z_bits[2 * digit + 2] ^ negate_z;
+            rows[digit]     = 28'(booth_row(x, y_bits[2 * digit +: 3], negate_y)) << (2 * digit);
+            rows[digit + 5] = 28'(booth_row(w, z_bits[2 * digit +: 3], negate_z)) << (2 * digit);
+            if (digit > 0) begin
+                rows[digit][2 * digit - 2]     = y_negative[digit - 1];
+                rows[digit + 5][2 * digit - 2] = z_negative[digit - 1];
+            end
+        end
+        rows[10] = 28'({y_negative[4] & z_negative[4], y_negative[4] ^ z_negative[4]}) << 8;
+
+        // Carry-save tree
+        level_1a = carry_save(rows[0], rows[1], rows[2]);
+        level_1b = carry_save(rows[3], rows[4], rows[5]);
+        level_1c = carry_save(rows[6], rows[7], rows[8]);
+        level_2a = carry_save(level_1a[27:0], level_1a[55:28], level_1b[27:0]);
+        level_2b = carry_save(level_1b[55:28], level_1c[27:0], level_1c[55:28]);
+        level_3a = carry_save(level_2a[27:0], level_2a[55:28], level_2b[27:0]);
+        level_3b = carry_save(level_2b[55:28], rows[9], rows[10]);
+        level_4  = carry_save(level_3a[27:0], level_3a[55:28], level_3b[27:0]);
+        return carry_save(level_4[27:0], level_4[55:28], level_3b[55:28]);
+    endfunction
+
+    logic [27:0] real_high_sum;
+    logic [27:0] real_high_carry;
+    logic [27:0] real_low_sum;
+    logic [27:0] real_low_carry;
+    logic [27:0] imag_high_sum;
+    logic [27:0] imag_high_carry;
+    logic [27:0] imag_low_sum;
+    logic [27:0] imag_low_carry;
     logic signed [16:0] sum_scaled_real;
     logic signed [16:0] sum_scaled_imag;
 
     always_ff @(posedge clk) begin
-        real_cos_high   <= 26'(diff_real) * 26'(cos_high);
-        real_cos_low    <= 26'(diff_real) * 26'(cos_low);
-        imag_sin_high   <= 26'(diff_imag) * 26'(sin_high);
-        imag_sin_low    <= 26'(diff_imag) * 26'(sin_low);
-        imag_cos_high   <= 26'(diff_imag) * 26'(cos_high);
-        imag_cos_low    <= 26'(diff_imag) * 26'(cos_low);
-        real_sin_high   <= 26'(diff_real) * 26'(sin_high);
-        real_sin_low    <= 26'(diff_real) * 26'(sin_low);
+        {real_high_carry, real_high_sum} <= product_pair(diff_real, cos_high, 1'b0, diff_imag, sin_high, 1'b0);
+        {real_low_carry, real_low_sum}   <= product_pair(diff_real, cos_low,  1'b0, diff_imag, sin_low,  1'b0);
+        {imag_high_carry, imag_high_sum} <= product_pair(diff_imag, cos_high, 1'b0, diff_real, sin_high, 1'b1);
+        {imag_low_carry, imag_low_sum}   <= product_pair(diff_imag, cos_low,  1'b0, diff_real, sin_low,  1'b1);
         sum_scaled_real <= scale ? sum_rounded_real[17:1] : sum_rounded_real[16:0];
         sum_scaled_imag <= scale ? sum_rounded_imag[17:1] : sum_rounded_imag[16:0];
     end
@@ -133,9 +197,12 @@ module cpd_butterfly (
     // Stage 3: product sums with rounding constant
     // ------------------------------------------------------------------------
 
-    logic signed [35:0] rounding;
+    // Ten rows of 2^17 at digit offsets 0 to 8 (Booth rows of both products)
+    localparam logic [35:0] PRODUCT_BIAS = 36'd89391104;
 
-    assign rounding = scale ? 36'sd32768 : 36'sd16384;
+    logic [35:0] rounding;
+
+    assign rounding = (scale ? 36'd32768 : 36'd16384) - (PRODUCT_BIAS << 8) - PRODUCT_BIAS;
 
     logic signed [35:0] product_real;
     logic signed [35:0] product_imag;
@@ -143,10 +210,10 @@ module cpd_butterfly (
     logic signed [16:0] sum_aligned_imag;
 
     always_ff @(posedge clk) begin
-        product_real     <= ((36'(real_cos_high) + 36'(imag_sin_high)) <<< 8)
-                          + 36'(real_cos_low) + 36'(imag_sin_low) + rounding;
-        product_imag     <= ((36'(imag_cos_high) - 36'(real_sin_high)) <<< 8)
-                          + 36'(imag_cos_low) - 36'(real_sin_low) + rounding;
+        product_real     <= ((36'(real_high_sum) + 36'(real_high_carry)) << 8)
+                          + 36'(real_low_sum) + 36'(real_low_carry) + rounding;
+        product_imag     <= ((36'(imag_high_sum) + 36'(imag_high_carry)) << 8)
+                          + 36'(imag_low_sum) + 36'(imag_low_carry) + rounding;
         sum_aligned_real <= sum_scaled_real;
         sum_aligned_imag <= sum_scaled_imag;
     end

@@ -158,8 +158,8 @@ bank("u_engine", "operands", ["operand_a", "operand_b", "twiddle_entry", "twiddl
 bank("u_engine", "saturation events", ["ev_fft_saturation", "ev_readout_saturation"])
 for stage, registers in enumerate([
         ["sum_real", "sum_imag", "diff_real", "diff_imag", "cosine", "sine"],
-        ["real_cos_high", "real_cos_low", "imag_sin_high", "imag_sin_low", "imag_cos_high",
-         "imag_cos_low", "real_sin_high", "real_sin_low", "sum_scaled_real", "sum_scaled_imag"],
+        ["real_high_sum", "real_high_carry", "real_low_sum", "real_low_carry", "imag_high_sum",
+         "imag_high_carry", "imag_low_sum", "imag_low_carry", "sum_scaled_real", "sum_scaled_imag"],
         ["product_real", "product_imag", "sum_aligned_real", "sum_aligned_imag"],
         ["result_0", "result_1", "saturated"]], start=1):
     bank("u_engine", f"butterfly stage {stage}", [f"u_butterfly.{name}" for name in registers],
