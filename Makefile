@@ -8,7 +8,7 @@ SIGNOFF        = signoff run $(SIGNOFF_CONFIG)
 
 include flow/flow.mk
 
-.PHONY: ci cases cases-check model-test bench mutants reset-x early
+.PHONY: ci cases cases-check model-test bench mutants reset-x butterfly-check early
 
 # -----------------------------------------------------------------------------
 # Landing checks
@@ -42,6 +42,9 @@ mutants:
 
 reset-x:
 	scripts/reset_x_sim.sh
+
+butterfly-check:
+	bash scripts/butterfly_check.sh
 
 # -----------------------------------------------------------------------------
 # Placed design

@@ -1210,17 +1210,42 @@ paths keep the budgets of gourdon-cpd Interface, section 1.3, and
 ``prof_tready`` reaches only the data enables of the readout's output
 register and queue.
 
-Taken through sign-off (attempt 3, run a3), these fixes closed every class
-at 7.5 ns but the butterfly's first multiplier stage. Its product of
-``diff_real`` by the cosine's upper part read +0.030 ns after global
-routing, -0.885 ns at sign-off after the four repair rounds and -0.636 ns
-after the skew round (section 8.3), while the product of ``diff_imag`` by the
-same operand, synthesized to a shorter carry chain, kept a positive slack.
-The butterfly has no cycle to spare, so the stage needs less depth within
-its cycle. The Booth encoding of the twiddle, 1.3 ns of that path with its
-buffers, depends on the twiddle alone and can move into stage 1, which
-holds only the sum, the difference and the twiddle's unfolding. The next
-class, the accumulator's nibble products, read +0.023 ns.
+With these fixes every class but one meets 7.5 ns after the repair rounds.
+The exception was the butterfly's first multiplier stage, whose product of
+``diff_real`` by the cosine's upper part missed by 0.636 ns after the skew
+round (section 8.3). Routed layouts of the repaired RTL read it at
+-1.903 ns, with 4.4 ns of its 9.1 ns data path in the product's 26-bit carry
+chain, behind the Booth encoding and the compressor tree. The butterfly has
+no cycle to spare, so stage 2 ends in carry-save form and the carry chain
+is in stage 3, which already adds the products:
+
+* Stage 2 reduces each pair of products that stage 3 adds (the real part's
+  two upper products, its two lower products, and the same for the
+  imaginary part) with one radix-4 Booth carry-save tree to a sum and a
+  carry vector of 28 bits. Each Booth row holds its sign bit inverted, so
+  the rows need no sign extension, and the sum of the ten rows' offsets
+  (89,391,104 for each vector pair) is taken off in stage 3's rounding
+  constant. The imaginary part's subtracted product takes the negated
+  Booth digits of the sine.
+* Stage 3 adds, for each part, the upper sum and carry shifted by 8, the
+  lower sum and carry, and the constant in one carry-save sum with a single
+  carry chain, as it did with the four products.
+
+The results and the latency are unchanged. Synthesized alone at the slow
+corner without wires, stage 2 reads +1.40 ns at 7.5 ns against -0.89 ns
+with the products in stage 2, stage 3 +2.66 ns against +2.26 ns, and the
+butterfly's cell area is 15% smaller. ``scripts/butterfly_check.sh``
+compares the butterfly at its ports with a bit-exact reference of the
+arithmetic of Interface, section 5.3, in Verilator: every reachable
+difference (-65,535 to 65,535) against every upper cosine part in both
+scale settings, the same for the imaginary difference against the sine
+with no negation and with both negations, and 25 million random operand
+sets in every setting, about 231 million results in all. The settings with
+one negation get one million random pairs each in the sweep of the sine.
+The reference is first compared with the model's transforms, and the
+check's self-test shows it refusing a rounding constant one too large. The
+next class, the accumulator's nibble products, read +0.023 ns before the
+change.
 
 11. Power
 =========

@@ -57,6 +57,10 @@ step "activity check refuses a stuck gate enable" \
     bash scripts/gate_activity_selftest.sh
 step "CORDIC range assertion refuses an out-of-range vector" \
     bash scripts/cordic_range_selftest.sh
+step "butterfly arithmetic against its reference" \
+    bash scripts/butterfly_check.sh
+step "butterfly check refuses a wrong rounding constant" \
+    bash scripts/butterfly_check_selftest.sh
 step "flow through placement" \
     make --no-print-directory -f flow/flow.mk flow-place
 step "placed database: constraints, macros, supplies" \

@@ -153,14 +153,16 @@ It checks the generated test cases against the model, runs `signoff` on the
 lock, design, bench, coverage and mutants, checks every register clock
 gate's activity against the specification and that the check refuses a
 stuck gate enable, shows the reference generator's CORDIC range assertion
-firing on an out-of-range fault, takes the flow through placement, checks the placed
+firing on an out-of-range fault, compares the butterfly with a bit-exact
+reference of its arithmetic and shows that comparison refusing a wrong
+rounding constant, takes the flow through placement, checks the placed
 database and the floorplan and scan targets, and runs the early sign-off on
 the placed database.
 
 | target | what it does |
 |---|---|
 | `make signoff` | the flow to GDS with its four repair rounds and the skew round on the routed database, then `signoff run signoff/cpd_locator.toml` (all-macro BIST power), the own final checks and the views, with the correlation run's power beside them (`make power-workload`, `signoff/cpd_locator_workload.toml`) |
-| `make bench`, `make mutants`, `make reset-x` | the testbench and the mutants under `signoff`, and the four-state reset simulation |
+| `make bench`, `make mutants`, `make reset-x`, `make butterfly-check` | the testbench and the mutants under `signoff`, the four-state reset simulation, and the butterfly against its arithmetic reference |
 | `make cases`, `make cases-check`, `make model-test` | the test cases from the model, their check, and the model's own tests |
 | `make -f flow/flow.mk flow-place`, `flow-cts`, `flow-grt`, `flow-final`, `flow-eco5` | the flow by stage |
 | `make final-checks`, `make views`, `make spare-map` | the own checks, the hand-off views with the pin match against the pin map, and the spare cell list |
