@@ -122,6 +122,10 @@ r2             d8ca68f   detailed placement     \-         \-         \-      \-
 r3             bb9a547   global route, failed   \-         \-         \-      5         \-       channel blockages
 v1             bb9a547   global route trial     -4.33      -184.0     \-      0         \-       r3, 100 iterations
 r5             1570439   global route, failed   -0.033     \-         \-      86        \-       product margin
+rep-3-base     2f95905   routed, sign-off       -0.809     -2.501     -0.040  0         0        56.0%, 60,928 cells
+rep-3-eco1     2f95905   repair 1, sign-off     -0.142     -0.142     +0.038  0         0        56.3%, 61,977 cells
+rep-3          2f95905   make signoff, clean    +0.011     0          +0.033  0         0        56.3%, 62,080 cells
+rep-3-s        da9e4c7   skew round, sign-off   +0.011     0          +0.033  0         0        SIGNOFF OPEN (record)
 =============  ========  =====================  =========  =========  ======  ========  =======  ======================
 
 Runs t10 to t14 are of the release 1.1 candidate, recorded in route-15.rst:
@@ -248,3 +252,9 @@ rep-1.rst; mut-3 records the mutants of that RTL. Trials r2, r3, v1 and r5
 read the butterfly product's routed delay on rep-1's stages and tried two
 flow changes against it, both withdrawn (rep-2.rst); r5's slack is its
 estimate ahead of global routing.
+
+Run rep-3 is the clean ``make signoff`` of the butterfly's carry-save first
+stage (2f95905), rep-3-base and rep-3-eco1 the sign-offs of its routed
+database before the repair rounds and of the first round's database, and
+rep-3-s the sign-off of its final database with a pending list that lacks
+the rows it meets, all recorded in rep-3.rst.
